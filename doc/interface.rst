@@ -1,0 +1,444 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, beats, registers and timing of smap
+.. ============================================================================
+
+==========================================
+delphos-smap interface specification
+==========================================
+
+1. Overview
+===========
+
+The stream mapper ``smap`` takes the four downlink layers of two 400 MHz carriers
+(120 kHz subcarrier spacing, 264 resource blocks or 3,168 subcarriers each) from the
+fronthaul link, multiplies every subcarrier by the 4x4 complex precoder of its
+subband, and delivers one frequency-domain stream to each of the four RF chains. It
+tracks the analog beam of each chain, issues beam commands, and zeroes the samples
+that fall inside a beam switch window.
+
+The block is built with ``LANES = 8``, which carries both carriers. With
+``LANES = 4`` the block carries carrier 0 only, and every statement below about
+carrier 1 does not apply. This document describes ``LANES = 8`` unless it says
+otherwise.
+
+This document gives everything that is visible at the ports and registers, and is
+the reference for the testbench and the reference model.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The block has the following ports. Buses are little-endian. Chain ``c`` of a
+per-chain bus occupies the bits given in the width column.
+
+======================  =====  ====================  ===========  =====
+Port                    Dir    Width                 Clock        Edge
+======================  =====  ====================  ===========  =====
+``core_clk``            in     1                                  north
+``core_rst_n``          in     1                     async        north
+``fh_clk``              in     1                                  west
+``fh_rst_n``            in     1                     async        west
+``ring_clk``            in     1                                  south
+``ring_rst_n``          in     1                     async        south
+``ingress_data``        in     256                   fh_clk       west
+``ingress_valid``       in     1                     fh_clk       west
+``ingress_credit``      out    9 (``LANES`` + 1)     fh_clk       west
+``egress_data``         out    128, chain c 32c+31   core_clk     east
+``egress_valid``        out    4                     core_clk     east
+``egress_symbol_start`` out    4                     core_clk     east
+``beam_command``        out    40, chain c 10c+9     core_clk     east
+``beam_strobe``         out    4                     core_clk     east
+``ring_in``             in     8                     ring_clk     south
+``ring_out``            out    8                     ring_clk     south
+``scan_en``             in     1                     shift        south
+``test_mode``           in     1                     static       south
+``scan_in``             in     16                    shift        south
+``scan_out``            out    16                    shift        south
+======================  =====  ====================  ===========  =====
+
+Every input is sampled and every output is launched on the rising edge of its
+clock. All outputs come from registers.
+
+2.2 Clocks
+----------
+
+The three clocks are asynchronous to each other. All three must run while any
+reset is asserted.
+
+==============  ===============  ==========  ================================
+Clock           Functional       Shift       Source
+==============  ===============  ==========  ================================
+``core_clk``    1474.56 MHz      100 MHz     chip PLL, three times 491.52 MHz
+``fh_clk``      390.625 MHz      100 MHz     fronthaul deframer
+``ring_clk``    100 MHz          100 MHz     configuration domain
+==============  ===============  ==========  ================================
+
+2.3 Timing budgets
+------------------
+
+The budgets below count from the mean arrival of the port's clock at the block's
+registers. The integration notes give that mean latency.
+
+========================================  ================  ===============
+Ports                                     Input delay max   Output delay max
+========================================  ================  ===============
+``ingress_data``, ``ingress_valid``       1,150 ps
+``ingress_credit``                                          1,150 ps
+``egress_*``                                                270 ps
+``beam_*``                                                  340 ps
+``ring_in``, ``ring_out``                 5 ns              5 ns
+``scan_in``, ``scan_out``, ``scan_en``    2 ns (shift)      2 ns (shift)
+========================================  ================  ===============
+
+3. Resets
+=========
+
+3.1 Reset behaviour
+-------------------
+
+Each reset is active low, asserted asynchronously and released synchronously
+inside the block. No port accepts a transfer while the logic behind it is in
+reset. The reset of one domain has the following effect.
+
+==============  ==============================================  ==================================================
+Reset           Own domain                                      Other domains
+==============  ==============================================  ==================================================
+``core_rst_n``  Everything on core_clk returns to its reset     The fh side drops every beat it holds or receives
+                state: configuration copies take their reset    (returning the credits) until restart (3.3). The
+                values, all tokens, records and samples in      ring node resends every register to the core side
+                flight are dropped, beams become unknown.       once the core side is out of reset.
+``fh_rst_n``    Staging slots and credits are cleared. The      The core side drops the partial symbol and every
+                sender must clear its own credit counts and     token, record and sample in flight, and waits for a
+                send nothing while fh_rst_n is low. Two         new set header. Core configuration registers and
+                credits per class are issued after release.     beams are kept.
+``ring_rst_n``  Registers take their reset values. ring_out     The core side configuration registers take the
+                is 0 and ring_in is ignored.                    reset values through the ring handshake after
+                                                                release.
+==============  ==============================================  ==================================================
+
+During a core reset and a flush caused by an fh reset, ``egress_valid``,
+``egress_symbol_start`` and ``beam_strobe`` are low from the third core_clk cycle
+of the reset on.
+
+3.2 Minimum reset length
+------------------------
+
+Each reset must stay asserted for at least the length below, with all clocks
+running. The length covers the reset tree, the regional clock gates (whose enable
+registers reset to 1 so that every region is clocked during reset), and the
+synchronizers through which the other domains see the reset.
+
+==============  =========================  ===========================================
+Reset           Minimum length             What it must clear
+==============  =========================  ===========================================
+``core_rst_n``  8 ring_clk cycles (80 ns)  core reset tree, six gates, fh and ring
+                                           synchronizers of the core reset status
+``fh_rst_n``    8 fh_clk cycles (20.5 ns)  fh reset tree, core synchronizer of the fh
+                                           reset status (three core cycles)
+``ring_rst_n``  8 ring_clk cycles (80 ns)  ring reset tree and configuration handshake
+==============  =========================  ===========================================
+
+3.3 Restart after a one-sided reset
+-----------------------------------
+
+After a reset of either ``core_rst_n`` or ``fh_rst_n``, both sides restart at a
+symbol boundary. The fh side drops every beat until the first set header that
+arrives after both sides are out of reset (the restart header). After the restart
+header, layer beats of each (carrier, layer) stream are dropped until a layer beat
+of that stream arrives with resource block 0 and the restart header's symbol
+number. Precoder beats that follow the restart header are used. Dropped beats
+return their credits as usual. The first symbol after restart is the restart
+header's symbol, and it leaves the east port complete and correct.
+
+3.4 First access after a reset
+------------------------------
+
+The first transfer after each reset is served as follows.
+
+==============  ================================================================
+Reset released  First transfer
+==============  ================================================================
+``fh_rst_n``    The first credit pulses of every class start between the 3rd and
+                the 8th fh_clk rising edge after fh_rst_n rises. A beat may be sent
+                in the cycle after its credit pulse.
+``ring_rst_n``  A frame whose command byte is sampled on the 1st or 2nd ring_clk
+                rising edge after ring_rst_n rises is dropped and not forwarded.
+                From the 3rd edge on, frames are served.
+``core_rst_n``  The core side takes the restart header (3.3) at any time after
+                release. Ring register values reach the core side within 16
+                ring_clk cycles after release.
+==============  ================================================================
+
+4. Ingress
+==========
+
+4.1 Beats and credits
+---------------------
+
+A beat is one 256-bit word on ``ingress_data`` qualified by ``ingress_valid``.
+Every beat belongs to a credit class. Classes 0 to 7 are the (carrier, layer)
+streams, class ``4k + l`` for carrier ``k`` and layer ``l``. Class 8 carries set
+headers, precoder beats and closing headers.
+
+The block has two staging slots per class. A credit stands for one slot. A pulse of
+``ingress_credit[i]`` (high for one fh_clk cycle) returns one credit of class
+``i``; a class can be pulsed in consecutive cycles. A credit returns when its beat
+has moved from staging into the layer buffer (layer beats) or into the precoder
+FIFO (class 8), or when its beat is dropped. The sender starts with zero credits
+after fh_rst_n, receives two per class after release (3.4), and sends a beat only
+against a credit. The block accepts every beat that is sent against a credit, at
+full rate, one per fh_clk cycle.
+
+The credit loop is the time from a credit pulse to the ``ingress_valid`` cycle of
+the beat that uses it. The block carries one beat of each class every 13.2 fh_clk
+cycles when the credit loop is 16 fh_clk cycles or less. A longer loop is legal
+and lowers the throughput.
+
+4.2 Beat header
+---------------
+
+Every beat carries its header in bits 255 to 234. Bits 233 to 220 are zero.
+
+===========  ==========  ====================================================
+Bits         Field       Meaning
+===========  ==========  ====================================================
+255:254      type        0 layer, 1 precoder, 2 set header, 3 closing header
+253          carrier     carrier k (0 or 1)
+252:251      layer       layer l of a layer beat
+251          pair        row pair p of a precoder beat (rows 2p and 2p+1)
+250:243      symbol      symbol number, modulo 256
+242:234      index       resource block (layer beat) or subband (precoder)
+===========  ==========  ====================================================
+
+4.3 Layer beat
+--------------
+
+A layer beat holds the 12 subcarriers of one resource block of one layer in block
+floating point. Sample ``j`` (0 to 11, subcarrier ``12 rb + j``) occupies bits
+``18j+17 : 18j``, with the 9-bit signed mantissa of I in the upper 9 bits and
+that of Q in the lower 9 bits. The unsigned 4-bit exponent ``e`` of the resource
+block occupies bits 219 to 216.
+
+Each mantissa ``m`` is expanded to the 16-bit sample ``sat16(m * 2^e)``, where
+``sat16`` clamps to the range -32,768 to 32,767.
+
+4.4 Precoder beat
+-----------------
+
+A precoder beat holds rows ``2p`` and ``2p+1`` of the precoder matrix of subband
+``s`` (the index field) of carrier ``k``, for symbol ``symbol``. Row ``r`` is the
+record of chain ``r``: four coefficients ``W[r][l]`` for layers 0 to 3. The
+coefficient ``W[2p+i][l]`` occupies bits ``96i + 24l + 23 : 96i + 24l``, with the
+12-bit signed I part in the upper 12 bits and the Q part in the lower 12 bits.
+Bits 219 to 192 are zero.
+
+4.5 Set header and closing header
+---------------------------------
+
+A set header opens symbol ``symbol`` and carries its parameters in the payload.
+
+===========  ===============  ================================================
+Bits         Field            Meaning
+===========  ===============  ================================================
+10c+9:10c    beam[c]          analog beam identifier of chain c (c = 0 to 3)
+41:40        enable           bit k enables carrier k
+50:42        subband size     resource blocks per subband, 0 = register value
+219:51       zero
+===========  ===============  ================================================
+
+The effective carrier enables of the symbol are ``enable`` AND the ``CARRIERS``
+register. The effective subband size ``S`` is the header field, or the ``SUBBAND``
+register when the field is 0. Values of ``S`` from 1 to 5 are taken as 6, and
+values above 264 as 264. The symbol has ``ceil(264 / S)`` subbands, and resource
+block ``rb`` lies in subband ``floor(rb / S)``.
+
+A closing header (type 3, payload zero) follows the last symbol of a burst. It
+tells the block that no symbol follows, so that the end of the last symbol leaves
+the east port without waiting for another set header (5.3).
+
+4.6 Ordering rules
+------------------
+
+The sender must keep to the following rules. The block's behaviour is undefined if
+they are broken.
+
+#. Each symbol starts with its set header, on class 8.
+#. For each carrier, the precoder beats of a symbol follow its set header in the
+   order (subband 0, pair 0), (0, 1), (1, 0), (1, 1) and so on, for every subband
+   of the symbol. Precoder beats are sent for both carriers, enabled or not.
+#. For each carrier ``k``, both precoder beats of subband ``s`` arrive before any
+   layer beat of carrier ``k`` whose resource block lies in subband ``s``.
+#. Each of the eight streams sends resource blocks 0 to 263 of every symbol in
+   order, for enabled and disabled carriers alike.
+#. No stream leads another by more than 16 resource blocks, counted over all
+   symbols sent.
+#. The set header of symbol ``m+1`` and its precoder beats may be sent while layer
+   beats of symbol ``m`` are still being sent. At most three symbols are open at a
+   time (a symbol is open from its set header until its last layer beat).
+#. A closing header may follow the last beat of class 8 of a symbol. The next set
+   header may follow at any time.
+
+Sending whole layer sections one after another breaks rule 5 and stalls the link.
+
+5. Processing
+=============
+
+5.1 Precoding
+-------------
+
+For subcarrier ``n`` of a symbol, with layer samples ``x[l]`` (16-bit I and Q)
+and the coefficients ``W[c][l]`` of its subband and carrier, chain ``c`` receives
+
+::
+
+    accI = sum over l of ( xI[l] * WI[c][l] - xQ[l] * WQ[c][l] )
+    accQ = sum over l of ( xI[l] * WQ[c][l] + xQ[l] * WI[c][l] )
+    yI   = sat16( (accI + 1024) >> 11 )
+    yQ   = sat16( (accQ + 1024) >> 11 )
+
+where the sums are exact and ``>>`` is an arithmetic shift (rounding half up).
+Coefficients are therefore in Q1.11 and samples keep their scale.
+
+5.2 Carrier enables
+-------------------
+
+A disabled carrier's samples leave the east port with ``egress_valid`` low and
+``egress_data`` zero in their cycle. Its layer and precoder beats are still sent
+and consumed.
+
+5.3 Beam tracking and switch windows
+------------------------------------
+
+The block holds the current beam of each chain. After a core reset the beams are
+unknown. At the boundary from symbol ``m`` to ``m+1`` of one burst, chain ``c``
+switches when ``beam[c]`` of ``m+1`` differs from its current beam. The first
+symbol after a core reset, an fh reset or a closing header switches every chain
+whose beam differs from the current one, and every chain when the beams are
+unknown.
+
+The switch window of a switching chain covers the last ``PRE`` subcarriers of
+symbol ``m`` (``n >= 3168 - PRE``) and the first ``POST`` subcarriers of symbol
+``m+1`` (``n < POST``). ``PRE`` is taken from symbol ``m``'s set header time and
+``POST`` from symbol ``m+1``'s (6.2). The window has no ``PRE`` part for the
+first symbol after a reset or a closing header. Inside the window the chain's
+samples of both carriers are zero; ``egress_valid`` still follows the carrier
+enables.
+
+For each switch, ``beam_command`` of the chain takes the new beam and
+``beam_strobe`` of the chain is high for one core_clk cycle. The strobe comes
+before the first sample of its window leaves the east port, by 2 to 8 core_clk
+cycles; with an empty window (``PRE`` and ``POST`` zero) it comes 2 to 8 cycles
+before subcarrier 0 of symbol ``m+1``. Commands of one chain come in symbol order.
+``beam_command`` holds its value between strobes.
+
+6. Egress
+=========
+
+6.1 Output stream
+-----------------
+
+Each chain's output is a sequence of pairs. A pair carries subcarrier ``n`` of
+carrier 0 in one cycle and subcarrier ``n`` of carrier 1 in the next cycle (with
+``LANES = 4``, a pair is one cycle). ``egress_data`` of chain ``c`` is
+``{yI[15:0], yQ[15:0]}`` and ``egress_valid[c]`` is the carrier's enable.
+``egress_symbol_start[c]`` is high in the first cycle of the pair of subcarrier
+0. Consecutive pairs start at least 4 cycles apart. Outside pairs,
+``egress_valid`` and ``egress_symbol_start`` are low and ``egress_data`` is zero.
+Pairs leave every chain in the same cycles. Subcarriers leave in order 0 to
+3,167, symbol after symbol.
+
+6.2 Throughput and latency
+--------------------------
+
+At full load the block maps one subcarrier of both carriers every 4 core_clk
+cycles, 737.28 million subcarriers per second, against the 709.6 million needed.
+From the cycle in which a lane reads the coefficient of layer 0 of a subcarrier
+to the cycle in which its word is written to the output FIFO, the latency is
+fixed at 9 core_clk cycles. The word leaves the east port 3 to 5 cycles later.
+
+7. Register ring
+================
+
+7.1 Frames
+----------
+
+The ring carries bytes on ``ring_in`` and ``ring_out``. The node forwards every
+byte to ``ring_out`` one ring_clk cycle after it arrives on ``ring_in``, except
+as stated here. A byte with bit 7 set, outside a frame, starts a frame of four
+consecutive bytes.
+
+======  ==========  =========================================================
+Byte    Field       Meaning
+======  ==========  =========================================================
+0       command     bit 7 = 1, bit 6 = 1 write or 0 read, bits 5:0 node id
+1       address     register address
+2       data high   data bits 15:8
+3       data low    data bits 7:0
+======  ==========  =========================================================
+
+The node id of ``smap`` is 1. A write frame addressed to the node updates the
+register after byte 3 and is forwarded unchanged. A read frame addressed to the
+node is forwarded with bytes 2 and 3 replaced by the register's value. Frames for
+other ids pass unchanged. A write to a read-only or unused address is ignored,
+and a read of an unused address returns 0.
+
+7.2 Registers
+-------------
+
+The registers are 16 bits wide. Unused bits read 0.
+
+=======  ============  ======  ========  ==========================================
+Address  Name          Access  Reset     Meaning
+=======  ============  ======  ========  ==========================================
+0x00     ``ID``        R       0x5301    block identifier
+0x01     ``CARRIERS``  RW      0x0003    bits 1:0, carrier enable mask
+0x02     ``SUBBAND``   RW      0x0006    bits 8:0, subband size when the header
+                                         field is 0
+0x03     ``PRE``       RW      0x0000    bits 7:0, switch window slots before the
+                                         boundary
+0x04     ``POST``      RW      0x0000    bits 9:0, switch window slots after the
+                                         boundary
+=======  ============  ======  ========  ==========================================
+
+A written value applies to every set header that the block takes more than 16
+ring_clk cycles after byte 3 of the write frame. The set header's parameters
+(``CARRIERS``, ``SUBBAND``, ``PRE``, ``POST``) are latched when the block takes
+the set header, and hold for that symbol.
+
+8. Conflicts
+============
+
+Where two requests can meet on one resource in the same cycle, the outcome is as
+follows.
+
+========================================  ==============================================
+Requests                                  Outcome
+========================================  ==============================================
+Loader write and lane prefetch read on    The prefetch read is served, the write waits for
+one precoder SRAM                         the next free cycle. A prefetch never reads a
+                                          record that is still being written.
+Ring write and set header latch in the    The latch takes the value from before the write.
+same core_clk cycle
+Credit return and fh reset in the same    The reset wins and no pulse is sent. Two fresh
+cycle                                     credits per class follow release.
+Token return and set header in the same   The header waits one cycle if no base is free. The
+cycle                                     order in which bases are reused is free.
+Set header with no free base              It waits in the precoder FIFO and holds its credit.
+Two beats of one class in staging         Moved on in arrival order.
+Beam strobes of several chains            Independent; they can share a cycle.
+Read frame and write frame to one         Each frame acts in arrival order on ring_in.
+register
+========================================  ==============================================
+
+9. Test ports
+=============
+
+``test_mode`` is 0 in functional operation and 1 in scan shift and capture. With
+``test_mode`` high, the reset synchronizers pass the reset pins directly.
+``scan_en`` selects shift in the scan flops and opens every regional clock gate.
+``scan_in`` and ``scan_out`` are 16 chains, each within one clock domain:
+chains 0 to 11 on core_clk, 12 to 14 on fh_clk and 15 on ring_clk. In the RTL
+``scan_out`` is driven low; the chains are stitched in the layout.

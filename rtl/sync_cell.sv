@@ -1,0 +1,30 @@
+// ============================================================================
+// sync_cell.sv
+// Two-flop synchronizer for one level signal
+// ============================================================================
+
+module sync_cell #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_q <= RESET_VALUE;
+      sync_q <= RESET_VALUE;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
+endmodule
