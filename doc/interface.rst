@@ -34,30 +34,30 @@ the reference for the testbench and the reference model.
 The block has the following ports. Buses are little-endian. Chain ``c`` of a
 per-chain bus occupies the bits given in the width column.
 
-======================  =====  ====================  ===========  =====
-Port                    Dir    Width                 Clock        Edge
-======================  =====  ====================  ===========  =====
-``core_clk``            in     1                                  north
-``core_rst_n``          in     1                     async        north
-``fh_clk``              in     1                                  west
-``fh_rst_n``            in     1                     async        west
-``ring_clk``            in     1                                  south
-``ring_rst_n``          in     1                     async        south
-``ingress_data``        in     256                   fh_clk       west
-``ingress_valid``       in     1                     fh_clk       west
-``ingress_credit``      out    9 (``LANES`` + 1)     fh_clk       west
-``egress_data``         out    128, chain c 32c+31   core_clk     east
-``egress_valid``        out    4                     core_clk     east
-``egress_symbol_start`` out    4                     core_clk     east
-``beam_command``        out    40, chain c 10c+9     core_clk     east
-``beam_strobe``         out    4                     core_clk     east
-``ring_in``             in     8                     ring_clk     south
-``ring_out``            out    8                     ring_clk     south
-``scan_en``             in     1                     shift        south
-``test_mode``           in     1                     static       south
-``scan_in``             in     16                    shift        south
-``scan_out``            out    16                    shift        south
-======================  =====  ====================  ===========  =====
+=======================  =====  ====================  ===========  =====
+Port                     Dir    Width                 Clock        Edge
+=======================  =====  ====================  ===========  =====
+``core_clk``             in     1                                  north
+``core_rst_n``           in     1                     async        north
+``fh_clk``               in     1                                  west
+``fh_rst_n``             in     1                     async        west
+``ring_clk``             in     1                                  south
+``ring_rst_n``           in     1                     async        south
+``ingress_data``         in     256                   fh_clk       west
+``ingress_valid``        in     1                     fh_clk       west
+``ingress_credit``       out    9 (``LANES`` + 1)     fh_clk       west
+``egress_data``          out    128, chain c 32c+31   core_clk     east
+``egress_valid``         out    4                     core_clk     east
+``egress_symbol_start``  out    4                     core_clk     east
+``beam_command``         out    40, chain c 10c+9     core_clk     east
+``beam_strobe``          out    4                     core_clk     east
+``ring_in``              in     8                     ring_clk     south
+``ring_out``             out    8                     ring_clk     south
+``scan_en``              in     1                     shift        south
+``test_mode``            in     1                     static       south
+``scan_in``              in     16                    shift        south
+``scan_out``             out    16                    shift        south
+=======================  =====  ====================  ===========  =====
 
 Every input is sampled and every output is launched on the rising edge of its
 clock. All outputs come from registers.
@@ -112,16 +112,18 @@ Reset           Own domain                                      Other domains
                 flight are dropped, beams become unknown.       once the core side is out of reset.
 ``fh_rst_n``    Staging slots and credits are cleared. The      The core side drops the partial symbol and every
                 sender must clear its own credit counts and     token, record and sample in flight, and waits for a
-                send nothing while fh_rst_n is low. Two         new set header. Core configuration registers and
-                credits per class are issued after release.     beams are kept.
+                send nothing while fh_rst_n is low. Two         new set header. Core configuration registers are
+                credits per class are issued after release.     kept and the beams become unknown.
 ``ring_rst_n``  Registers take their reset values. ring_out     The core side configuration registers take the
                 is 0 and ring_in is ignored.                    reset values through the ring handshake after
                                                                 release.
 ==============  ==============================================  ==================================================
 
-During a core reset and a flush caused by an fh reset, ``egress_valid``,
-``egress_symbol_start`` and ``beam_strobe`` are low from the third core_clk cycle
-of the reset on.
+During a core reset, ``egress_valid``, ``egress_symbol_start`` and
+``beam_strobe`` are low from the third core_clk cycle after core_rst_n falls.
+During the flush caused by an fh reset they are low from the fifth core_clk cycle
+after fh_rst_n falls. ``beam_command`` is 0 after a core reset or an fh reset
+until the first strobe.
 
 3.2 Minimum reset length
 ------------------------
@@ -145,8 +147,9 @@ Reset           Minimum length             What it must clear
 -----------------------------------
 
 After a reset of either ``core_rst_n`` or ``fh_rst_n``, both sides restart at a
-symbol boundary. The fh side drops every beat until the first set header that
-arrives after both sides are out of reset (the restart header). After the restart
+symbol boundary. The fh side drops every beat until the first set header sampled
+on the 8th or a later fh_clk edge after both resets are high again (the restart
+header). A set header sampled earlier may be dropped. After the restart
 header, layer beats of each (carrier, layer) stream are dropped until a layer beat
 of that stream arrives with resource block 0 and the restart header's symbol
 number. Precoder beats that follow the restart header are used. Dropped beats
@@ -167,9 +170,10 @@ Reset released  First transfer
 ``ring_rst_n``  A frame whose command byte is sampled on the 1st or 2nd ring_clk
                 rising edge after ring_rst_n rises is dropped and not forwarded.
                 From the 3rd edge on, frames are served.
-``core_rst_n``  The core side takes the restart header (3.3) at any time after
-                release. Ring register values reach the core side within 16
-                ring_clk cycles after release.
+``core_rst_n``  The restart header (3.3) waits in the precoder FIFO until the
+                ring register values have reached the core side, which happens
+                within 16 ring_clk cycles after both core_rst_n and ring_rst_n
+                are high. It is then taken.
 ==============  ================================================================
 
 4. Ingress
@@ -269,6 +273,8 @@ they are broken.
 #. For each carrier, the precoder beats of a symbol follow its set header in the
    order (subband 0, pair 0), (0, 1), (1, 0), (1, 1) and so on, for every subband
    of the symbol. Precoder beats are sent for both carriers, enabled or not.
+   Every precoder beat of a symbol comes before the next set header or closing
+   header.
 #. For each carrier ``k``, both precoder beats of subband ``s`` arrive before any
    layer beat of carrier ``k`` whose resource block lies in subband ``s``.
 #. Each of the eight streams sends resource blocks 0 to 263 of every symbol in
@@ -278,8 +284,10 @@ they are broken.
 #. The set header of symbol ``m+1`` and its precoder beats may be sent while layer
    beats of symbol ``m`` are still being sent. At most three symbols are open at a
    time (a symbol is open from its set header until its last layer beat).
-#. A closing header may follow the last beat of class 8 of a symbol. The next set
-   header may follow at any time.
+#. The last symbol of a burst must be followed by a closing header, after its
+   last beat of class 8. Without it, the last ``PRE`` subcarriers of that symbol
+   wait for the next set header. The next set header may follow a closing header
+   at any time.
 
 Sending whole layer sections one after another breaks rule 5 and stalls the link.
 
@@ -312,8 +320,8 @@ and consumed.
 5.3 Beam tracking and switch windows
 ------------------------------------
 
-The block holds the current beam of each chain. After a core reset the beams are
-unknown. At the boundary from symbol ``m`` to ``m+1`` of one burst, chain ``c``
+The block holds the current beam of each chain. After a core reset or an fh
+reset the beams are unknown. At the boundary from symbol ``m`` to ``m+1`` of one burst, chain ``c``
 switches when ``beam[c]`` of ``m+1`` differs from its current beam. The first
 symbol after a core reset, an fh reset or a closing header switches every chain
 whose beam differs from the current one, and every chain when the beams are
@@ -321,8 +329,8 @@ unknown.
 
 The switch window of a switching chain covers the last ``PRE`` subcarriers of
 symbol ``m`` (``n >= 3168 - PRE``) and the first ``POST`` subcarriers of symbol
-``m+1`` (``n < POST``). ``PRE`` is taken from symbol ``m``'s set header time and
-``POST`` from symbol ``m+1``'s (6.2). The window has no ``PRE`` part for the
+``m+1`` (``n < POST``). ``PRE`` is latched with symbol ``m``'s set header and
+``POST`` with symbol ``m+1``'s (7.2). The window has no ``PRE`` part for the
 first symbol after a reset or a closing header. Inside the window the chain's
 samples of both carriers are zero; ``egress_valid`` still follows the carrier
 enables.
@@ -332,7 +340,8 @@ For each switch, ``beam_command`` of the chain takes the new beam and
 before the first sample of its window leaves the east port, by 2 to 8 core_clk
 cycles; with an empty window (``PRE`` and ``POST`` zero) it comes 2 to 8 cycles
 before subcarrier 0 of symbol ``m+1``. Commands of one chain come in symbol order.
-``beam_command`` holds its value between strobes.
+``beam_command`` holds its value between strobes, except that a core or fh reset
+clears it to 0.
 
 6. Egress
 =========

@@ -132,6 +132,7 @@ module smap
   logic [8:0] cfg_subband;
   logic [7:0] cfg_pre;
   logic [9:0] cfg_post;
+  logic       cfg_valid;
 
   ring_node u_ring_node (
     .ring_clk     (ring_clk),
@@ -144,7 +145,8 @@ module smap
     .cfg_carriers (cfg_carriers),
     .cfg_subband  (cfg_subband),
     .cfg_pre      (cfg_pre),
-    .cfg_post     (cfg_post)
+    .cfg_post     (cfg_post),
+    .cfg_valid    (cfg_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -242,6 +244,7 @@ module smap
     .cfg_subband   (cfg_subband),
     .cfg_pre       (cfg_pre),
     .cfg_post      (cfg_post),
+    .cfg_valid     (cfg_valid),
     .head_valid    (head_valid),
     .head_base     (head_base),
     .head_symbol   (head_symbol),
