@@ -1,0 +1,699 @@
+.. ============================================================================
+.. specification.rst
+.. Structure, clocking, floorplan and sign-off targets of smap
+.. ============================================================================
+
+==========================
+delphos-smap specification
+==========================
+
+1. Design
+=========
+
+``smap`` maps the four downlink layers of two 400 MHz carriers onto the four RF
+chains of the radio unit. Every subcarrier is multiplied by the 4x4 complex
+precoder of its subband. The block also tracks the analog beam of each chain and
+zeroes the samples that fall inside a beam switch window. What is seen at the
+ports and registers is given in the delphos-smap interface specification. This
+document gives the structure behind it and the physical plan, for ``LANES = 8``.
+It is built flat in ASAP7 and signed off at 1474.56 MHz at the SS corner
+(0.63 V, 100 C).
+
+1.1 Data flow
+-------------
+
+Data flows from the west edge to the east edge through the following steps.
+
+#. ``ingress_unpack`` (fh_clk) takes one 256-bit beat per cycle against a
+   credit, holds it in one of the two staging slots of its class, and expands a
+   layer beat into six 64-bit words for the layer buffer of its stream. Set
+   headers, precoder beats and closing headers go to the precoder FIFO.
+#. Eight layer buffers, one per (carrier, layer) stream, carry the samples from
+   fh_clk to core_clk.
+#. ``precoder_loader`` takes the class 8 beats in order on core_clk, keeps the set
+   tokens and the free list, and writes each precoder row into the SRAM of the
+   lane that uses it.
+#. ``slot_sequencer`` starts at most one slot every 4 core_clk cycles. In a slot
+   ``layer_reader`` broadcasts subcarrier n of both carriers, layer 0 to layer 3
+   on successive cycles. Lane 4k + c (carrier k, chain c) multiplies each layer
+   sample by W[c][l] of the current subband and accumulates the four products.
+#. ``beam_tracker`` computes the switch mask of the slot. Each ``chain_egress``
+   packs the two carriers' results of its chain into one 64-bit word (carrier 0
+   in the low half), writes it to its output FIFO, and sends carrier 0 and
+   carrier 1 on consecutive cycles.
+
+``ring_node`` holds the registers on ring_clk and copies them to core_clk.
+``clock_regions`` drives the six regional clock gates.
+
+1.2 Throughput
+--------------
+
+At 120 kHz subcarrier spacing a carrier sends 112,000 symbols per second, so a
+symbol lasts 8.93 us, or 13,165.7 core_clk cycles. One slot every 4 cycles takes
+3,168 x 4 = 12,672 cycles per symbol. The remaining 493 cycles (3.7%) absorb the
+stalls at symbol boundaries, so the lanes are busy 96% of the time at full load.
+The block maps 2 x 1474.56 / 4 = 737.28 million subcarriers per second against
+the 2 x 3,168 x 112,000 = 709.6 million needed. The sustained workload run
+reports the measured rate in subcarriers per microsecond as
+``FIGURE msc_per_s``.
+
+1.3 Units
+---------
+
+The units are listed below with their clock and planned size. The counts are
+planned instances after synthesis. The measured counts are recorded in the run
+records.
+
+======================================  ===================  =====================  =====  ==================
+Unit                                    Module               Clock                  Count  Planned instances
+======================================  ===================  =====================  =====  ==================
+Ingress unpack, staging, expansion      ``ingress_unpack``   fh_clk                 1      8,000
+Layer buffer and pointer crossing       ``layer_buffer``     fh_clk, R5             8      2,400 in total
+Layer reader and broadcast              ``layer_reader``     R5                     1      2,500
+Precoder loader, tokens, free list      ``precoder_loader``  fh_clk, ungated, R5    1      5,500
+Slot sequencer                          ``slot_sequencer``   ungated                1      800
+MAC lane with address generator         ``mac_lane``         R0 to R3               8      6,500 each
+Beam tracker and mask                   ``beam_tracker``     R4                     1      2,500
+Chain egress and output FIFO            ``chain_egress``     R4                     4      1,500 each
+Register ring node                      ``ring_node``        ring_clk, ungated      1      1,100
+Regional clock control                  ``clock_regions``    ungated                1      100
+======================================  ===================  =====================  =====  ==================
+
+The total is about 80,900 instances, of which the lanes take 52,000. The
+sign-off limits allow 156,000 cells.
+
+1.4 Memories
+------------
+
+All 20 memories are macros of the kit behind the project's wrappers
+(``coef_ram`` and ``dual_clock_ram``).
+
+====================  =====  ========================  =================  ==============
+Use                   Count  Macro                     Clocks             Size (um)
+====================  =====  ========================  =================  ==============
+Precoder sets         8      ``fakeram_256x64``        R0 to R3           16.72 x 42.0
+Layer buffers         8      ``fakeregfile_128x64``    fh_clk and R5      8.36 x 33.6
+Chain output FIFOs    4      ``fakeregfile_128x64``    R4 on both ports   8.36 x 33.6
+====================  =====  ========================  =================  ==============
+
+The macros have typical-only timing views. Their timing is derated by 10% at
+sign-off, and every figure below that rests on them (the SRAM access time of
+about 240 ps and the paths through it) is an estimate. The pins of each macro lie
+on one long edge on M4, and M1 to M4 are blocked over the macro.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clock domains
+-----------------
+
+The three clocks are asynchronous to each other. The table gives what each
+clock drives and its period in both modes.
+
+=============  =====================================================  ==========  ========
+Clock          Drives                                                 func        shift
+=============  =====================================================  ==========  ========
+``core_clk``   sequencer, loader core side, reader, lanes, tracker,   678.17 ps   10 ns
+               egress, read side of the layer buffers, core side of
+               the ring node
+``fh_clk``     ingress unpack, write side of the layer buffers, fh    2.56 ns     10 ns
+               side of the precoder FIFO
+``ring_clk``   ring side of the ring node                             10 ns       10 ns
+=============  =====================================================  ==========  ========
+
+2.2 Modes
+---------
+
+The block has two modes. In ``func`` ``test_mode`` and ``scan_en`` are 0. In
+``shift`` ``test_mode`` is 1, all three clocks run at 100 MHz, and ``scan_en``
+selects shift or capture. Constraints are written for each mode.
+
+2.3 Reset scheme
+----------------
+
+Each reset pin is asserted asynchronously and released through ``reset_sync`` in
+its own domain, on the second rising edge after the pin rises. All other flops
+use the synchronized reset synchronously, or no reset where they hold only data,
+because ASAP7 has no scan flop with an asynchronous reset. With ``test_mode`` high
+the reset synchronizers pass the pins directly.
+
+Each domain sees the reset of the other fronthaul domain through a
+``sync_cell`` whose reset value is 1. The core side runs on ``core_flush``, which
+is the core reset or the fh reset seen in core_clk. The fh side runs on
+``fh_clear``, which is the fh reset or the core reset seen in fh_clk. A reset of
+either side therefore clears both sides of the layer buffers and of the
+precoder FIFO. The ring node sees the core reset through a third ``sync_cell``
+and sends every register to the core side again after it.
+
+Every regional enable register resets to 1. The edge that resets it is followed
+by the gate's latch opening in the low phase, so every gated flop sees the next
+edge with its reset asserted.
+
+2.4 Minimum reset lengths
+-------------------------
+
+A reset must last until every clock, pipeline and handshake that it clears has
+taken it. A synchronizer is counted at three edges of its clock, which is one
+partial period before the first sampling edge, one edge that may resolve a
+metastable sample to the old value, and one edge through the second stage.
+The table derives what each reset needs and compares it with the length that the
+interface specification requires.
+
+==============  ================================================  ==============  ========================
+Reset           What must take it                                 Needed          Specified
+==============  ================================================  ==============  ========================
+``core_rst_n``  core flops and enable registers (edge 1), gated   4 ring_clk      8 ring_clk cycles, 80 ns
+                flops (edge 2), fh side through its synchronizer  cycles, 40 ns
+                (3 fh_clk edges, then fh_clear on the 4th,
+                10.2 ns), ring node through its synchronizer
+                (3 ring_clk edges) and the abort of its
+                handshake (1 more edge)
+``fh_rst_n``    fh flops (1 fh_clk edge), core side through its   2 fh_clk        8 fh_clk cycles, 20.5 ns
+                synchronizer (3 core_clk edges), core_flush on    cycles, 5.1 ns
+                the ungated flops and enable registers (edge 4),
+                gated flops (edge 5), 3.4 ns in all
+``ring_rst_n``  ring flops (1 ring_clk edge), core side drops     2 ring_clk      8 ring_clk cycles, 80 ns
+                its acknowledge after the request falls (3        cycles, 20 ns
+                core_clk edges)
+==============  ================================================  ==============  ========================
+
+The core reset is set by the ring node, the slowest domain that must see it. If
+the ring node missed a core reset, the core side would keep the register reset
+values. The fh reset is set by the core flush, which must complete before the fh
+side can write again. Every specified length is at least twice what is needed.
+In ``shift`` the same cycle counts apply at 100 MHz.
+
+After release, ``ingress_unpack`` leaves reset after the second fh_clk edge, so
+the first credit pulses come from the third edge on. ``fh_core_down`` holds its
+reset value for two more edges, so a beat sent in the cycle after its first
+credit is sampled on the fifth edge and is taken.
+
+3. Pipeline
+===========
+
+3.1 Slot timing
+---------------
+
+A slot starts in cycle S and carries one subcarrier n of both carriers. The table
+gives where each step of the slot takes place.
+
+============  ================  ======================================================
+Cycle         Unit              Step
+============  ================  ======================================================
+S             sequencer         ``slot_start`` for one cycle, slot descriptor to the
+                                tracker with ``slot_valid``
+S+1, S+2      reader            output register, then flank pipeline register
+S+3           lane, cycle 0     layer 0 in the lane input register, coefficient
+                                register read, Booth partial products
+S+3+l         lane              layer l in the input register (l = 0 to 3)
+S+4 to S+10   lane, 1 to 7      product (1), accumulate (2 to 5), round and
+                                saturate (6), transport register (7)
+S+11          egress, cycle 8   ``y_data`` and the mask ``m_*`` are valid, mask and
+                                carrier pairing
+S+12          egress, cycle 9   output FIFO write
+S+13          tracker           ``beam_strobe`` high for a switch whose window starts
+                                at this slot
+S+13 to S+15  egress            FIFO read, read data register, output register
+S+16, S+17    egress            carrier 0, then carrier 1 on ``egress_data``
+============  ================  ======================================================
+
+3.2 Fixed latency
+-----------------
+
+The latency N is counted from the cycle in which a lane reads the coefficient of
+layer 0 of a subcarrier (lane cycle 0, S+3) to the cycle in which the word of
+that subcarrier drives the output FIFO write port (S+12). N = 12 - 3 = 9 cycles,
+within the 10 allowed. The spare cycle is kept for a second transport register
+from the far lane group if placement needs it. Each lane asserts that
+``y_valid`` follows a layer 0 ``x_valid`` by exactly 8 cycles. Each egress
+asserts that its FIFO write follows the word strobe of stage 8 by exactly 1
+cycle. The testbench checks N at the ports through the strobe timing below.
+
+3.3 Egress pacing and strobe timing
+-----------------------------------
+
+The word strobe of stage 8 is ``m_valid`` from the tracker, which sees every
+slot. It is not ``y_valid`` of a lane, because the lanes of a disabled carrier
+are not clocked for every slot (section 7.2). Both carriers' samples are zeroed
+when ``m_zero`` is set or when their carrier is disabled.
+
+Slots start at least 4 cycles apart, so words enter each output FIFO at least 4
+cycles apart. A word is read as soon as it is present and at least 4 cycles have
+passed since the previous pair started. It leaves the east port 4 cycles after
+its FIFO write (carrier 0) and 5 cycles after it (carrier 1), so the FIFO never
+holds more than 2 words. Each egress asserts
+this bound. The FIFO depth of 128 words is set by the macro, not by the
+traffic.
+
+The strobe of a switch is set at the end of S+12 of the first slot of its
+window, or of subcarrier 0 of the new symbol when the window is empty. The first
+sample of that slot leaves in S+16, so the strobe leads it by 3 cycles. The
+interface allows 2 to 8.
+
+4. Ingress and layer buffers
+============================
+
+4.1 Link load and credit loop
+-----------------------------
+
+At the minimum subband size of 6 resource blocks a symbol carries
+8 x 264 = 2,112 layer beats, 2 x 44 x 2 = 176 precoder beats and one set header,
+2,289 beats in all. A symbol lasts 3,487.7 fh_clk cycles, so the link is 66%
+busy. Each layer class needs one beat every 3,487.7 / 264 = 13.2 cycles. The
+write port of a layer buffer is busy 6 cycles per beat, or 45% of the time.
+
+A staging slot is taken when its beat is sampled, the six words are written in
+the next six cycles, and the credit pulse follows in the seventh. The slot is
+free again after 7 + L cycles, where L is the credit loop of the sender. Two
+slots carry one beat every (7 + L) / 2 cycles. The required 13.2 cycles allow
+L = 19.4. The block's own peak rate is one beat per stream every 48 core_clk
+cycles (12.7 fh_clk cycles), which allows L = 18.4. The interface states a loop
+of 16 cycles or less, which leaves 2.4 cycles for implementation.
+
+4.2 Buffer capacity
+-------------------
+
+Each layer buffer holds 128 words of two samples, or 21 resource blocks and 2
+words. ``ingress_unpack`` starts a beat only when at least 6 words are free. With
+two staging slots a stream can hold 23 resource blocks ahead of the reader. The
+reader takes subcarrier n of all eight streams in one slot, so the streams must
+be interleaved. A stream may lead another by at most 16 resource blocks. A
+stream whose credits are all held has 23 blocks waiting. If the reader were
+waiting for the data of another stream, that stream would lag by 23 blocks,
+more than the lead rule allows. A full stream therefore never blocks the stream
+that the reader waits for.
+
+The hold at a symbol boundary (section 6.5) stops the reader at subcarrier
+3,168 - PRE. With the largest PRE of 255, the rest of the symbol is 127 words
+after the word held in the reader, and the last beat starts with 7 words free.
+The whole tail of a symbol therefore fits in the buffer while the block waits for
+the next set header.
+
+5. Precoder memory map
+======================
+
+Lane (k, c) stores row c of every subband matrix of carrier k. A row is a 96-bit
+record of four coefficients, W[c][l] at bits 24l + 23 to 24l (12-bit I above
+12-bit Q). A set holds 44 records, one per subband at the minimum size of 6
+resource blocks. Two records share three words, so a set takes 66 words. Three
+sets lie at bases 0, 66 and 132 and fill 198 of the 256 words.
+
+The addressing follows the index splitting of Mapping Array Communication onto
+FIFO Communication, section 3. The base address of a set travels in its token,
+and the lane's own address generator computes only the offset of record r within
+the set.
+
+===========  ===================  =====================  ======================
+Record r     Start word           Full word              Shared word (half)
+===========  ===================  =====================  ======================
+even         b + r + r/2          b + r + r/2            b + r + r/2 + 1 (low)
+odd          b + r + (r-1)/2      b + r + (r-1)/2 + 1    b + r + (r-1)/2 (high)
+===========  ===================  =====================  ======================
+
+In both cases the record starts at word b + r + (r >> 1). The macro has no write
+mask, so the loader writes the full word and merges the shared half word by a
+read-modify-write. A record can be used as soon as both writes are done. Lane
+prefetch reads take priority over loader accesses, and a prefetch never reads a
+record that is still being written, because it waits for the completion count
+(section 6.3).
+
+6. Set protocol
+===============
+
+6.1 Tokens and free list
+------------------------
+
+A set is handed from the loader to the lanes as a token, and its base returns
+through a free list once the set is used. This is the token FIFO with recycling
+of memory blocks of Mapping Array Communication onto FIFO Communication, section
+3. The free list starts with the bases 0, 66 and 132 after every flush. The token
+FIFO holds three tokens, one per base. A token holds the base, the symbol
+number, the four beams, the effective carrier enables (header AND
+``CARRIERS``), the effective subband size S (header field or ``SUBBAND``,
+clamped to 6 to 264), the subband count ceil(264 / S), PRE, POST and a closed
+flag. All are latched when the loader takes the set header. Three bases cover
+the three open symbols that the interface allows. A base returns 4 cycles after
+the last slot of its symbol starts, so a used set holds its base only briefly.
+
+6.2 Set header and closing header
+---------------------------------
+
+The loader takes a set header only when a base is free. Otherwise the header
+waits in the precoder FIFO and keeps its credit. A base returned in the same
+cycle is seen one cycle later. The new token joins the tail of the token FIFO
+and becomes the fill set. A closing header sets the closed flag of the tail
+token, and is ignored when the token FIFO is empty.
+
+After a core reset the loader takes no set header until the first configuration
+transfer from the ring node has arrived. Without this rule the restart header
+could latch the register reset values (section 14).
+
+6.3 Completion counts
+---------------------
+
+Precoder beats are written into the fill set. The count of (fill set, carrier k)
+becomes s + 1 once all writes of both beats of subband s are done. The beats of
+a carrier arrive in subband order, so the count is the number of leading records
+that are complete. The loader publishes the counts of the head token and of the
+token after it. Those are the only sets that the lanes read.
+
+6.4 Prefetch and slot start
+---------------------------
+
+Each lane holds an active record, used by every MAC, and one shadow record. A
+prefetch reads the two words of a record into the shadow. The prefetch of record
+r of a set is issued only when the published count of that set for the carrier
+is greater than r. After the first slot of subband s of the head set, the next
+record is record s + 1 of the head set. After the first slot of the last subband
+it is record 0 of the next token, once that token exists and its count covers
+it.
+
+A slot of subband s starts when both carriers' lanes hold record s in the active
+register and the layer data of its subcarrier is present. The first slot of a
+subband moves the shadow into the active register. The next record is needed
+only before the first slot of the next subband, so the sequencer never waits for
+record s + 1 in order to start subband s. A subband may therefore be larger than
+the layer buffers. The lanes of a disabled carrier take every record, so their
+active record stays in step.
+
+6.5 Hold at the symbol boundary
+-------------------------------
+
+A slot with n >= 3,168 - PRE of the head symbol does not start until the token
+FIFO holds a token after the head, or the head is closed. The beams of the next
+symbol are then known before any PRE part of a switch window starts. A closed
+head has no successor in its burst, so its switch windows have no PRE part.
+
+6.6 Token return
+----------------
+
+The head token is popped when the last slot of its symbol starts. Its base
+returns to the free list 4 cycles later, when that slot has left the coefficient
+stage. No lane reads the set after its last prefetch, so the return is safe.
+
+6.7 Restart after a one-sided reset
+-----------------------------------
+
+A reset of either fronthaul domain clears the whole core side (free list back to
+three bases, token FIFO empty, counts zero, records invalid, sequencer idle) and
+the precoder FIFO. The fh side drops every beat until the first set header after
+both sides are out of reset (the restart header). After it, each stream drops its
+layer beats until resource block 0 of the restart header's symbol arrives on that
+stream. Dropped beats return their credits. A beat of symbol m that arrives after
+the restart header therefore never enters the buffers as a beat of the restart
+symbol.
+
+The beam tracker loses its beams on every flush, whether a core reset or an fh
+reset caused it, as the interface specification states. The first symbol after
+the restart therefore commands every chain, and ``beam_command`` reads 0 until
+that strobe.
+
+6.8 Sender rules the protocol relies on
+---------------------------------------
+
+The protocol relies on the ordering rules of the interface specification,
+section 4.6, and on one rule that follows from the fill set being the tail
+token. Every precoder beat of symbol m arrives before the set header of symbol
+m + 1 and before any closing header that follows m. A beat of m that came later
+would be written into the set of m + 1.
+
+6.9 Properties
+--------------
+
+The set protocol is the main job of the loader and is model-checked at message
+level before the loader's RTL is written. The model checks ownership (the loader
+never writes a base held by a token or draining, and the free list never holds a
+base in use), data (every slot uses the record written for its symbol, subband
+and carrier), order (tokens are used in header order and records in subband
+order) and freedom from deadlock with a sender that keeps the rules, including
+subbands larger than the buffers and a pause after a closing header. The
+results of the model are not yet recorded in this specification.
+
+7. Clock plan
+=============
+
+7.1 Trunk
+---------
+
+core_clk enters at the center of the north edge. A root buffer at the pin drives
+a trunk to a central tap just north of the keep-out. From the tap the trunk
+branches to the six regional gates, each at a fixed site in its region, and to
+the ungated tree. The two lane groups stand at equal distances from the
+keep-out center (42.5 um to each group's center), so the branches to R0 and R2,
+and to R1 and R3, are mirror images. All branches are matched in wire length and
+buffer stages from the tap. Delay cells take only the residual, because ASAP7 has
+one RC corner and a delay cell that balances a wire at SS is about half as long
+at FF. The tree builder then runs on each gated net and on the ungated net with
+one latency target. fh_clk and ring_clk get ordinary trees.
+
+The targets are an insertion delay of 380 ps or less and a skew of 60 ps or less
+over every core_clk register in every region, at SS and FF. The planning value
+of the mean latency at the leaves is 300 ps at SS, of which about 120 ps is the
+trunk up to the gates.
+
+7.2 Regions
+-----------
+
+The table lists the six regions and the terms that open their gates.
+
+======  ==================================================  ================================================
+Region  Contents                                            Wake terms
+======  ==================================================  ================================================
+R0      lanes 0 and 1 (carrier 0, chains 0 and 1), SRAMs    ``seq_wake[0]``, ``rec_valid`` of lanes 0 and 1
+R1      lanes 2 and 3, SRAMs                                ``seq_wake[1]``, ``rec_valid`` of lanes 2 and 3
+R2      lanes 4 and 5 (carrier 1), SRAMs                    ``seq_wake[2]``, ``rec_valid`` of lanes 4 and 5
+R3      lanes 6 and 7, SRAMs                                ``seq_wake[3]``, ``rec_valid`` of lanes 6 and 7
+R4      beam tracker, chain egress, output FIFOs            ``seq_wake[4]``, ``egress_busy``,
+                                                            ``tracker_busy``
+R5      layer reader, read side of the layer buffers,       ``seq_wake[5]``, ``loader_busy``,
+        core datapath of the loader                         ``fh_pending`` synchronized to core_clk
+======  ==================================================  ================================================
+
+``region_open[i]`` is the enable register of region i. It is set while its wake
+term is high and for 15 cycles after it falls, and it resets to 1. The terms
+added for R4 keep it open while an egress holds a word in its FIFO or output
+stage or a stage 8 word, and while the tracker has a descriptor in its pipeline,
+a pending strobe or a running window. The terms added for R5 keep it open while
+the loader processes a beat or its FIFO holds one, and while any staging slot,
+layer buffer or precoder FIFO holds data as seen from fh_clk. Samples held in the
+reader are served because the sequencer wakes R5 for every slot that it starts.
+
+The sequencer raises the wake of a region at least one cycle before it needs it
+and holds it while a slot is in flight there. A slot needs R5 from S to its layer
+3 broadcast, its lane groups from S to S+12 and R4 from S to S+14. The lane
+groups of a disabled carrier are woken only for prefetches and for the first slot
+of each subband.
+
+7.3 Gated-region rule
+---------------------
+
+The edge at the end of cycle t reaches the flops of region i only if
+``region_open[i]`` is 1 during cycle t. A request from the ungated domain into a
+gated region (a valid with its ready, or a pulse) therefore counts only in a
+cycle in which that region is open. The requester keeps its wake term up and
+waits otherwise. A signal from a gated region read elsewhere is a register
+output and holds while its region is closed. Every busy output stays high while
+its unit holds work that it has not finished.
+
+7.4 Enable path
+---------------
+
+Each enable is computed one cycle ahead from ungated registers and launched from
+``enable_r<i>_q`` beside its gate. The register sees the leaf latency while the
+gate sees the trunk latency. The path keeps 678 - (300 - 120) - 20 - 40 = 438 ps,
+about 440 ps, at SS after the latency offset, the 20 ps setup uncertainty and
+40 ps for the ICG setup. Placement beside the gate meets it. At FF the same
+offset helps hold.
+
+7.5 Gated share
+---------------
+
+The ungated part of core_clk holds only the enable registers and their hold
+counters, the sequencer, the token FIFO and free list, the busy trackers, the
+core side configuration registers and the synchronizers. At least 85% of the
+core_clk flops are behind the six gates. The measured share is recorded in the
+run records.
+
+8. Floorplan
+============
+
+8.1 Core size
+-------------
+
+The core is a 1.5:1 rectangle sized for 63% starting utilization. The standard
+cells take about 11,500 um2 (0.147 um2 per instance on average) and the macros
+8,990 um2 (8 x 702.2 + 12 x 280.9). With a keep-out of a tenth of the width
+square, W x H - (W / 10)^2 = 20,490 / 0.63 and W = 1.5 H give H = 148.4 um. The
+core is 222 x 148 um.
+
+8.2 Keep-out
+------------
+
+The keep-out for the radio unit's process monitor and thermal sensor is a 22 um
+square centered at 55% of the width and 45% of the height, at (122, 67) um. It
+spans x = 111 to 133 um and y = 56 to 78 um. It is blocked for placement and for
+M1 to M7. The M8 and M9 power straps pass over it.
+
+8.3 Bands
+---------
+
+The data flow runs west to east in three bands. The lane groups take the full
+height on either side of the keep-out. Their edges are set from the keep-out
+(111 and 133 um) so that both groups are 63 um wide and have 9,324 um2 each.
+Each group holds 3,833 um2 of lane cells and 2,809 um2 of SRAM, 71%. The west
+band holds about 2,700 um2 of logic and 2,247 um2 of buffers, so a width of
+48 um gives 70%, close to the lane groups. The east band takes the rest, 26 um,
+and is 62% full.
+
+================  ===========  ====================================================
+Band              x (um)       Contents
+================  ===========  ====================================================
+West              0 to 48      ingress pins, ``ingress_unpack``, the eight layer
+                               buffers, fh side of the loader, layer reader
+Carrier 0 group   48 to 111    lanes 0 to 3, R0 north, R1 south
+Center strip      111 to 133   north of the keep-out the ungated control strip
+                               under the trunk tap, south of it the ring node and
+                               the south flank pipeline registers
+Carrier 1 group   133 to 196   lanes 4 to 7, R2 north, R3 south
+East              196 to 222   output FIFOs, ``chain_egress``, ``beam_tracker``,
+                               egress and beam pins
+================  ===========  ====================================================
+
+The layer broadcast and the coefficient write bus pass the keep-out on both
+flanks, each with its own pipeline registers.
+
+8.4 Macro placement
+-------------------
+
+Every macro stands with its long edge vertical and its pin edge facing the logic
+that it serves, with a 2 um halo for pin access. The placement script finds the
+macros by their instance path and computes their sites from these rules.
+
+* The eight layer buffers stand in two columns of four (134.4 um) in the west
+  band, with their pins facing the channel between the columns. The write logic
+  and the read pointer logic sit in that channel.
+* Each lane's SRAM stands at the north (R0, R2) or south (R1, R3) core edge of
+  its group, flush with the edge, two per half group, with its pins facing its
+  lane.
+* The four output FIFOs stand in one column (134.4 um) on the west side of the
+  east band with their pins facing east, toward ``chain_egress``.
+
+Rows beside a macro are kept at 14 um or more so that they get taps, and every
+cell lies within 30 um of a tap.
+
+8.5 Pins and layers
+-------------------
+
+Ports are placed on the edge of the unit that serves them. The 268 west pins at
+a pitch of 0.384 um take 103 um of the 148 um edge. The 180 east pins take 69
+um. The 52 south pins take 20 um of the 222 um edge. Signals route on M1 to M7.
+M8 and M9 carry only power.
+
+9. Power
+========
+
+The power grid has the following layers.
+
+=======  ==========  ==========  ==========  ===========================================
+Layer    Direction   Width (um)  Pitch (um)  Use
+=======  ==========  ==========  ==========  ===========================================
+M1, M2   horizontal  0.018       0.54        rails along the rows
+M5       vertical    0.12        5.4         straps, stitched to M2, and to the macros'
+                                             M4 pins
+M6       horizontal  0.288       5.4         straps
+M8       horizontal  1.6         10.8        straps, VSS 5.4 um from VDD
+M9       vertical    1.6         10.8        straps and supply pins, VSS 5.4 um from VDD
+=======  ==========  ==========  ==========  ===========================================
+
+Each layer is stitched to the next one used, with stacked vias through M7
+between M6 and M8. The M9 straps are the block's supply pins. The chip grid feeds them at the bump
+sites given in the integration notes, which are the sources of the static drop
+analysis. Each 256x64 macro counts 4 mW and each 128x64 macro 3 mW, 68 mW for
+the 20 macros. Static drop is held to 3% of the supply on each rail (19 mV at
+0.63 V). SLVT cells are limited to 25% of the instances, and LVT is the main
+threshold.
+
+10. Test
+========
+
+The block is full scan with 16 chains. Each chain lies within one clock domain,
+so no lockup latch is needed. Chains 0 to 11 are on core_clk, 12 to 14 on fh_clk
+and 15 on ring_clk, each domain balanced by flop count. They shift at 100 MHz.
+No chain ends on the first stage of a synchronizer. The chains are stitched by
+location in the layout, and ``scan_out`` is driven low in the RTL.
+
+With ``test_mode`` high the reset synchronizers pass the reset pins directly, so
+every flop can be reset from the pin. The regional gates take ``scan_en`` on their
+test enable, so every gate passes the clock during shift. In capture the gates
+follow their functional enables.
+
+11. Crossings
+=============
+
+Every signal that crosses between clocks uses one of the schemes in the table. A
+single bit goes through ``sync_cell``. A multi-bit value crosses as a Gray pointer
+with one ``sync_cell`` per bit, or as data held stable under a synchronized
+request and acknowledge.
+
+============================  ===================  ======================================
+Crossing                      Direction            Scheme
+============================  ===================  ======================================
+Layer buffer data             fh to core           two-clock SRAM, 8-bit Gray write
+                                                   pointer into R5, 8-bit Gray read
+                                                   pointer back into fh_clk
+Precoder FIFO                 fh to core           4 flop entries of 224 bits, 3-bit Gray
+                                                   pointers both ways
+``fh_pending``                fh to core           ``sync_cell`` in ``clock_regions``
+Configuration                 ring to core         four-phase request and acknowledge,
+                                                   29 bits held stable
+Core reset status             core to fh, ring     ``sync_cell``, reset value 1
+fh reset status               fh to core           ``sync_cell``, reset value 1
+Reset pins                    pin to each domain   ``reset_sync``, bypassed by
+                                                   ``test_mode``
+============================  ===================  ======================================
+
+A reset of one side clears that side of each crossing and holds its outgoing
+pointer at 0. The other side learns of it through the reset status bit and
+empties its own side. Traffic then restarts at a symbol boundary (section 6.7).
+The configuration is sent after a ring reset, after a core reset and whenever a
+register changes. A new value may wait for one transfer in progress, and each
+transfer passes two synchronizers in each direction, so a value reaches the core
+side within about 10 ring_clk cycles, inside the 16 that the interface allows.
+
+12. Sign-off targets
+====================
+
+The block is signed off flat as level ``smap`` in both modes at SS and FF with
+5% OCV. The table gives every target and what measures it.
+
+========================================  ====================================  ==============================
+Item                                      Target                                Measured by
+========================================  ====================================  ==============================
+Setup uncertainty                         core 20 ps, fh 75 ps, ring 300 ps     sign-off command
+Hold uncertainty                          8 ps                                  sign-off command
+Setup and hold slack, both modes          0 or more at SS and FF                sign-off command
+Port budgets                              interface specification, 2.3          sign-off command
+core_clk insertion delay                  380 ps or less at SS and FF           trunk report
+core_clk skew, all regions                60 ps or less at SS and FF            trunk report
+Regional gates on the trunk               six                                   trunk report
+core_clk flops behind the gates           85% or more                           trunk report
+Gate enable paths                         one cycle from a register, met at     trunk report
+                                          SS and FF
+Coefficient read to output FIFO write     9 cycles, fixed (10 at most)          lane and egress assertions,
+                                                                                testbench
+Sustained throughput                      710 subcarriers per us or more        workload run
+SLVT share                                25% of instances or less              project script
+Static IR drop                            3% per rail                           sign-off command
+Starting utilization                      63%                                   floorplan check
+Keep-out, pin sides, macro orientation    section 8                             floorplan check
+Routing layers                            signal M1 to M7, power M8 and M9      floorplan check
+Scan chains                               16, each in one domain                scan shift simulation
+Cells                                     156,000 or fewer                      sign-off command
+========================================  ====================================  ==============================
+
+13. Status
+==========
+
+RTL freeze has not been declared yet. The instance counts, the latency of the
+trunk and the gated share above are planning values until the run records give
+measured ones.
