@@ -1,0 +1,27 @@
+# ============================================================================
+# smap_func.sdc
+# Functional mode constraints of the stream mapper
+# ============================================================================
+
+# ---------------------------------------------------------------- periods (ps)
+set core_clk_period 678.17
+set fh_clk_period   2560.0
+set ring_clk_period 10000.0
+
+source constraints/smap_clocks.sdc
+
+# ---------------------------------------------------------------- test controls
+# Functional mode: test_mode is tied low by the system.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan_en is held low, so every scan flop takes D and every
+# regional gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/smap_ports.sdc
+
+# ---------------------------------------------------------------- south: scan chains
+# The chains shift only with scan_en high, which this mode excludes, so no
+# value from scan_in is ever taken.
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_out is read by the tester only in shift mode.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,97 @@
+# ============================================================================
+# place.tcl
+# Scan swap, timing-driven placement and repair of smap
+# ============================================================================
+
+source flow/setup.tcl
+
+read_db $build_dir/floorplan/$design.odb
+read_libraries
+read_timing_views func
+
+source flow/scan_swap.tcl
+
+# ---------------------------------------------------------------- lane regions
+set block [ord::get_db_block]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![regexp $lanes(cells) [string map {\\ ""} [$inst getName]] -> lane]} continue
+  set clock_region [expr {($lane / 4) * 2 + ($lane % 4) / 2}]
+  [$block findRegion R$clock_region] addInst $inst
+  incr members
+}
+puts "place: $members lane cells held in the regions R0 to R3"
+
+# ---------------------------------------------------------------- density
+# The target density follows the cells over the free rows, with a margin
+# for the buffers of repair.
+set dbu   [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  set row_area [expr {$row_area + double([$bounds dx]) * [$bounds dy] / ($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set density [expr {min(0.90, $cell_area / $row_area + $place(density_margin))}]
+puts [format "place: cells %.1f um2 over %.1f um2 of rows, target density %.3f" $cell_area $row_area $density]
+
+# ---------------------------------------------------------------- global placement
+# A first pass without the pins gives them their order along each edge.
+global_placement -skip_io -density $density -pad_left $place(pad_left) -pad_right $place(pad_right)
+
+source flow/pins.tcl
+constrain_pins
+place_pins -hor_layers $routing(pin_horizontal) -ver_layers $routing(pin_vertical) -corner_avoidance 2
+
+global_placement -timing_driven -routability_driven -density $density \
+  -pad_left $place(pad_left) -pad_right $place(pad_right)
+
+# ---------------------------------------------------------------- repair
+# scan_en is held by case analysis in this mode, but it needs its buffer
+# tree all the same.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+check_placement -verbose
+
+# The regions have placed the lanes. They go now, because the placer keeps
+# every other cell out of a region, clock tree buffers and later repair
+# cells included.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ---------------------------------------------------------------- reports
+file mkdir $build_dir/place
+estimate_parasitics -placement
+set timing_report $build_dir/place/timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -sort_by_slack -group_path_count 40 -format end -digits 1 >> $timing_report
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $timing_report
+
+set instances 0
+set slvt 0
+foreach inst [$block getInsts] {
+  incr instances
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set cells_report [open $build_dir/place/cells.rpt w]
+puts $cells_report [format "instances %d, SLVT %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
+close $cells_report
+report_design_area > $build_dir/place/area.rpt
+
+# ---------------------------------------------------------------- save
+write_db  $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def

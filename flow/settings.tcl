@@ -1,0 +1,67 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of smap, by stage of the flow
+# ============================================================================
+
+# ---------------------------------------------------------------- run
+set build_dir   [expr {[info exists ::env(SMAP_BUILD)] ? $::env(SMAP_BUILD) : "build/smap"}]
+set design      smap
+set platform    $::env(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------- floorplan
+# Core sized from the synthesized area of cells and macros, over the core
+# less the keep-out. Widths and heights in um, core coordinates.
+set floorplan(utilization)   0.63
+set floorplan(aspect)        1.5
+set floorplan(core_margin)   1.08
+set floorplan(site_width)    0.054
+set floorplan(row_height)    0.270
+
+# Keep-out for the process monitor and thermal sensor, as shares of the core
+set keepout(side)            0.10
+set keepout(x)               0.55
+set keepout(y)               0.45
+
+# The east band holds the output FIFO column and the egress logic. The west
+# band is wider by the keep-out side, so that both lane groups, which end at
+# the keep-out flanks at 50% and 60% of the width, are equally wide.
+set band(east_width)         26.0
+
+# Space kept free of rows around every macro
+set macro(halo_x)            1.08
+set macro(halo_y)            0.54
+
+# Memory instances and the index that each name carries: stream 4k + l,
+# lane 4k + c and chain c, for carrier k, layer l and chain c
+set macro(layer_buffer)      {^g_stream\[(\d+)\]\.u_layer_buffer\.u_ram\.u_macro$}
+set macro(coef_ram)          {^g_lane\[(\d+)\]\.u_lane\.u_coef_ram\.u_macro$}
+set macro(output_fifo)       {^g_chain\[(\d+)\]\.u_egress\.u_fifo_ram\.u_macro$}
+set macro(count)             20
+
+# Cells of lane 4k + c, which stay inside the region of their clock gate:
+# R0 and R1 are the north and south halves of lane group 0, R2 and R3 those
+# of lane group 1, and chains 0 and 1 lie north
+set lanes(cells)             {^g_lane\[(\d+)\]\.u_lane\.}
+
+# ---------------------------------------------------------------- scan
+# The two stages of every synchronizer and reset synchronizer stay plain
+# flops, so that no chain runs through them.
+set scan(plain_flops)        {\.(meta|sync)_q($|\$|\[)}
+
+# ---------------------------------------------------------------- taps
+set tap(master)              TAPCELL_ASAP7_75t_L
+set tap(distance)            25
+
+# ---------------------------------------------------------------- routing layers
+# M1 holds the cell pins and the rails of every row, so signals start on M2.
+# M8 and M9 carry only the supply straps.
+set routing(signal)          {M2 M7}
+set routing(clock)           {M4 M7}
+set routing(pin_horizontal)  M4
+set routing(pin_vertical)    M5
+set routing(supply_pins)     M9
+
+# ---------------------------------------------------------------- placement
+set place(density_margin)    0.10
+set place(pad_left)          1
+set place(pad_right)         1
