@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk
+# Tool commands of the flow and the rules that run them
+# ============================================================================
+
+# ---------------------------------------------------------------- commands
+# Synthesis and layout run at a pinned thread count, so that a rebuild gives
+# the same layout.
+SYNTH_TOOL     := gatesyn
+LAYOUT_TOOL    := laypnr
+OPENROAD       := openroad
+SYNTH_THREADS  := 8
+LAYOUT_THREADS := 8
+
+# Printed into each stage's input stamp, so that a new tool version redoes it
+SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1)
+LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) --version 2>&1 | head -1)
+
+# ---------------------------------------------------------------- rules
+# $(call run_synthesis,netlist,constraints,sources)
+define run_synthesis
+$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3) > $(dir $(1))synth.log 2>&1 \
+  || { tail -20 $(dir $(1))synth.log; exit 1; }
+endef
+
+# $(call run_layout,script,log)
+define run_layout
+$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+endef
+
+# $(call run_picture,script,stage,log)
+define run_picture
+QT_QPA_PLATFORM=offscreen STAGE=$(2) $(OPENROAD) -no_init -exit $(1) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+endef
+
+# $(call run_check,script,def,log)
+define run_check
+DEF=$(2) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(3); exit $${PIPESTATUS[0]}
+endef
