@@ -11,7 +11,7 @@ export SMAP_BUILD := $(BUILD)/smap
 SMAP_SOURCES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SMAP_SDC     := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan early stamp-always
+.PHONY: synth floorplan place picture check-floorplan check-slvt early stamp-always
 .DELETE_ON_ERROR:
 
 # $(call content_stamp,stamp,settings text,files)
@@ -63,3 +63,6 @@ check-floorplan: $(SMAP_BUILD)/place/smap.odb
 
 early: $(SMAP_BUILD)/place/smap.odb
 	signoff run signoff/smap.toml --early $(SMAP_BUILD)/place/smap.def
+
+check-slvt: $(SMAP_BUILD)/place/smap.odb
+	@$(call run_check,flow/check_slvt.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_slvt.log)

@@ -21,6 +21,59 @@ sdc  = ["constraints/smap_func.sdc"]
 name = "shift"
 sdc  = ["constraints/smap_shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# The specification's output budget of the west credits, and the budgets of
+# every port in scan shift, where all three clocks run at 100 MHz.
+[[timing.port]]
+name      = "ingress_credit*"
+modes     = ["func"]
+output_ns = [0.0, 1.15]
+
+[[timing.port]]
+name     = "ingress_*"
+modes    = ["shift"]
+input_ns = [0.0, 1.15]
+
+[[timing.port]]
+name      = "ingress_credit*"
+modes     = ["shift"]
+output_ns = [0.0, 1.15]
+
+[[timing.port]]
+name      = "egress_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name      = "beam_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name     = "ring_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x64"
