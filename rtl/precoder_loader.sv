@@ -176,7 +176,9 @@ module precoder_loader
   logic               take_closing;
   logic               count_update;
 
-  assign tail = token_count_q - 2'd1;
+  // A precoder beat always follows its set header, so the token FIFO is never
+  // empty when the tail is used; the empty case reads entry 0 to stay in range.
+  assign tail = (token_count_q == 2'd0) ? 2'd0 : token_count_q - 2'd1;
 
   always_comb begin
     take_set  = 2'd0;
