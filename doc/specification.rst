@@ -60,27 +60,31 @@ reports the measured rate in subcarriers per microsecond as
 1.3 Units
 ---------
 
-The units are listed below with their clock and planned size. The counts are
-planned instances after synthesis. The measured counts are recorded in the run
-records.
+The units are listed below with their clock and size. The plan's estimates are
+given beside the cell counts of the first synthesis (run record r01), which
+replace them as the planned sizes of this specification.
 
-======================================  ===================  =====================  =====  ==================
-Unit                                    Module               Clock                  Count  Planned instances
-======================================  ===================  =====================  =====  ==================
-Ingress unpack, staging, expansion      ``ingress_unpack``   fh_clk                 1      8,000
-Layer buffer and pointer crossing       ``layer_buffer``     fh_clk, R5             8      2,400 in total
-Layer reader and broadcast              ``layer_reader``     R5                     1      2,500
-Precoder loader, tokens, free list      ``precoder_loader``  fh_clk, ungated, R5    1      5,500
-Slot sequencer                          ``slot_sequencer``   ungated                1      800
-MAC lane with address generator         ``mac_lane``         R0 to R3               8      6,500 each
-Beam tracker and mask                   ``beam_tracker``     R4                     1      2,500
-Chain egress and output FIFO            ``chain_egress``     R4                     4      1,500 each
-Register ring node                      ``ring_node``        ring_clk, ungated      1      1,100
-Regional clock control                  ``clock_regions``    ungated                1      100
-======================================  ===================  =====================  =====  ==================
+======================================  ===================  =====================  =====  ===========  ==============
+Unit                                    Module               Clock                  Count  Estimate     First synthesis
+======================================  ===================  =====================  =====  ===========  ==============
+Ingress unpack, staging, expansion      ``ingress_unpack``   fh_clk                 1      8,000        17,892
+Layer buffer and pointer crossing       ``layer_buffer``     fh_clk, R5             8      2,400 total  2,055 total
+Layer reader and broadcast              ``layer_reader``     R5                     1      2,500        2,222
+Precoder loader, tokens, free list      ``precoder_loader``  fh_clk, ungated, R5    1      5,500        5,033
+Slot sequencer                          ``slot_sequencer``   ungated                1      800          471
+MAC lane with address generator         ``mac_lane``         R0 to R3               8      6,500 each   4,278 each
+Beam tracker and mask                   ``beam_tracker``     R4                     1      2,500        1,126
+Chain egress and output FIFO            ``chain_egress``     R4                     4      1,500 each   565 each
+Register ring node                      ``ring_node``        ring_clk, ungated      1      1,100        415
+Regional clock control                  ``clock_regions``    ungated                1      100          120
+======================================  ===================  =====================  =====  ===========  ==============
 
-The total is about 80,900 instances, of which the lanes take 52,000. The
-sign-off limits allow 156,000 cells.
+The first synthesis gave 65,884 cells, and placement with taps, scan flops and
+repair buffers gave 76,251 instances, against the 78,000 of the plan. ``LANES``
+stays at 8, which comes nearest. The ingress unpack is twice its estimate
+because its 18 staging slots hold 4,400 bits in flip-flops, each with a hold
+multiplexer, and the lanes are a third smaller than estimated. The sign-off
+limits allow 156,000 cells.
 
 1.4 Memories
 ------------
