@@ -31,11 +31,9 @@ module smap_egress_checker (
   cycle_fifo    strobes [CHAINS];
   logic [3:0]   strobe_last;
   logic [9:0]   command_last  [CHAINS];
-  logic [9:0]   last_strobed  [CHAINS];
-  bit           strobed_ever  [CHAINS];
   bit           armed;
   bit           flush_core;
-  int           release_edges;
+  bit           flushed;
   int           reset_edges;
 
   initial begin
@@ -48,13 +46,11 @@ module smap_egress_checker (
     strobe_last     = '0;
     armed           = 0;
     flush_core      = 0;
+    flushed         = 0;
     reset_edges     = 0;
-    release_edges   = 100;
     for (int c = 0; c < CHAINS; c++) begin
       strobes[c]      = new();
       command_last[c] = '0;
-      last_strobed[c] = '0;
-      strobed_ever[c] = 0;
     end
   end
 
@@ -75,15 +71,12 @@ module smap_egress_checker (
     subcarrier      = 0;
     second_pending  = 0;
     last_pair_start = -1;
-    for (int c = 0; c < CHAINS; c++)
+    // Beams become unknown and beam_command reads 0 after either reset.
+    for (int c = 0; c < CHAINS; c++) begin
       strobes[c].clear();
-    if (flush_core) begin
-      tracker.forget();
-    end else begin
-      for (int c = 0; c < CHAINS; c++)
-        if (strobed_ever[c])
-          tracker.commit(c, last_strobed[c]);
+      command_last[c] = '0;
     end
+    tracker.forget();
     output_symbol = -1;
   endfunction
 
@@ -280,8 +273,6 @@ module smap_egress_checker (
           fail($sformatf("beam_strobe[%0d] high for more than one cycle", c));
         if (!strobes[c].push(core_cycle, command))
           fail($sformatf("more than 16 strobes of chain %0d wait for a window", c));
-        last_strobed[c] = command;
-        strobed_ever[c] = 1;
       end else if (check_hold && command !== command_last[c]) begin
         fail($sformatf("beam_command[%0d] changed from %0d to %0d without a strobe", c,
                        command_last[c], command));
@@ -298,15 +289,19 @@ module smap_egress_checker (
   // ==========================================================================
   // Per-cycle check
   // ==========================================================================
+  // Outputs may still move in the first cycles of a reset: three for a core
+  // reset, five for the flush that an fh reset causes.
+  function automatic int flush_edge();
+    return flush_core ? 3 : 5;
+  endfunction
+
   always @(posedge core_clk) begin
     core_cycle++;
 
-    if (!core_rst_n)
-      release_edges = 0;
-    else if (release_edges < 100)
-      release_edges++;
     if (core_rst_n && fh_rst_n) begin
       reset_edges = 0;
+      flush_core  = 0;
+      flushed     = 0;
     end else begin
       reset_edges++;
       armed = 1;
@@ -314,14 +309,13 @@ module smap_egress_checker (
         flush_core = 1;
     end
 
-    // Outputs may still move in the first three cycles of a reset.
     if (!armed) begin
       ;
-    end else if (reset_edges >= 1 && reset_edges <= 3) begin
+    end else if (reset_edges >= 1 && !flushed) begin
       observe_beams(0, 0);
-      if (reset_edges == 3) begin
+      if (reset_edges >= flush_edge()) begin
         drop_expected();
-        flush_core = 0;
+        flushed = 1;
       end
     end else begin
       if (egress_valid !== 4'b0000 && egress_valid !== 4'b1111)
@@ -332,16 +326,14 @@ module smap_egress_checker (
         if (!egress_valid[c] && egress_data[32 * c +: 32] !== 32'd0)
           fail($sformatf("egress_data[%0d] %08h while egress_valid is low", c, egress_data[32 * c +: 32]));
 
-      if (reset_edges > 3) begin
+      if (reset_edges > 0) begin
         if (egress_valid !== 4'b0000 || egress_symbol_start !== 4'b0000 || beam_strobe !== 4'b0000)
           fail($sformatf("egress_valid %04b symbol_start %04b beam_strobe %04b on core_clk edge %0d of a reset",
                          egress_valid, egress_symbol_start, beam_strobe, reset_edges));
-        if (!core_rst_n)
-          tracker.forget();
-        observe_beams(0);
+        observe_beams(1);
         strobe_last = '0;
       end else begin
-        observe_beams(release_edges > 4);
+        observe_beams(1);
         check_samples();
       end
     end

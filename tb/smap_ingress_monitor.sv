@@ -27,6 +27,7 @@ module smap_ingress_monitor (
   int  reset_edges;
   bit  released_once;
   bit  low_after_edge = 0;
+  int  both_high_edges = 0;
 
   // ==========================================================================
   // Order state, restarted at each set header after a reset
@@ -104,6 +105,10 @@ module smap_ingress_monitor (
       class_complete("set header");
     size = effective_subband(int'(beat[50:42]), int'(node_registers.subband[8:0]));
     if (!synced) begin
+      restart_edge_seen = both_high_edges;
+      if (both_high_edges < 8)
+        fail($sformatf("restart header of symbol %0d sampled on fh_clk edge %0d after the resets, before the 8th",
+                       beat[250:243], both_high_edges));
       synced       = 1;
       restart_base = 0;
       for (int i = 0; i < STREAMS; i++) begin
@@ -200,6 +205,13 @@ module smap_ingress_monitor (
     class_closed = 1;
   endfunction
 
+  // The last symbol of the run ends its burst
+  function automatic void final_check();
+    if (synced && headers.size() > 0 && !class_closed)
+      fail($sformatf("no closing header follows symbol %0d, the last of the run",
+                     headers[headers.size() - 1].number));
+  endfunction
+
   // ==========================================================================
   // Per-cycle check
   // ==========================================================================
@@ -207,6 +219,10 @@ module smap_ingress_monitor (
     if (ingress_valid && low_after_edge)
       fail("beat sent while fh_rst_n is low");
     low_after_edge = !fh_rst_n;
+    if (!fh_rst_n || !core_rst_n)
+      both_high_edges = 0;
+    else if (both_high_edges < 1000)
+      both_high_edges++;
     if (!fh_rst_n) begin
       reset_edges++;
       if (released_once && reset_edges > 1 && ingress_credit != '0)

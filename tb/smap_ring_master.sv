@@ -58,18 +58,22 @@ module smap_ring_master (
   // ==========================================================================
   // Node model for the byte sampled at this edge
   // ==========================================================================
+  // In test mode the reset pin acts directly, without the synchronizer's
+  // two edges, so no frame is dropped after release.
   function automatic ring_want_t node_byte(ring_byte_t in_byte);
     ring_want_t result;
     bit         for_node;
-    result = '{in_byte.value, 1, 0, in_byte.tag};
+    bit         settling;
+    result   = '{in_byte.value, 1, 0, in_byte.tag};
+    settling = release_edges <= 2 && scan_test_mode !== 1'b1;
 
     if (frame_position < 0) begin
-      if (release_edges <= 2)
+      if (settling)
         result.known = 0;
       if (in_byte.value[7]) begin
         frame_position = 0;
         frame_command  = in_byte.value;
-        frame_dropped  = release_edges <= 2;
+        frame_dropped  = settling;
         if (frame_dropped) begin
           frames_dropped++;
           result = '{8'h00, 0, 1, in_byte.tag};

@@ -25,6 +25,7 @@ module smap_sender (
   cycle_fifo      credit_pulse [CLASSES];
   symbol_progress active [int];
   symbol_progress class_symbol;
+  symbol_progress stale_symbol;
   symbol_record   last_pushed;
   int             next_rank      = 0;
   bit             burst_break    = 1;
@@ -40,6 +41,7 @@ module smap_sender (
     ingress_valid = 1'b0;
     ingress_data  = '0;
     class_symbol  = null;
+    stale_symbol  = null;
     last_pushed   = null;
     for (int c = 0; c < CLASSES; c++)
       credit_pulse[c] = new();
@@ -76,11 +78,6 @@ module smap_sender (
       beats_at_loop++;
   endfunction
 
-  function automatic bit registers_default();
-    return node_registers.carriers == 16'h0003 && node_registers.subband == 16'h0006 &&
-           node_registers.pre == 16'h0000 && node_registers.post == 16'h0000;
-  endfunction
-
   // Position of the leading stream of carrier k, counted from the symbol start
   function automatic int carrier_reach(symbol_progress progress, int k);
     int best;
@@ -112,11 +109,13 @@ module smap_sender (
   // ==========================================================================
   function automatic bit header_allowed();
     int base;
-    if (plan.size() == 0 || hold_headers || !core_rst_n || !ring_rst_n)
+    if (plan.size() == 0 || hold_headers || !core_rst_n)
       return 0;
-    if (!ignore_settle && !registers_default() && $realtime < settle_until)
+    if (!ring_reset_headers && (!ring_rst_n || $realtime < settle_until))
       return 0;
-    if (restart_pending && $realtime < core_release_time + restart_gap_ns)
+
+    // The beat driven now is sampled on the next edge.
+    if (restart_pending && release_edge_count + 1 < restart_edge)
       return 0;
     if (class_symbol != null)
       if (!class_symbol.class_done())
@@ -152,6 +151,8 @@ module smap_sender (
       last_pushed.next_kind   = NEXT_SYMBOL;
       last_pushed.next_symbol = symbol;
     end
+    if (restart_pending && hold_after_restart)
+      hold_class = 1;
     restart_pending = 0;
     burst_break     = 0;
     last_pushed     = symbol;
@@ -182,8 +183,28 @@ module smap_sender (
     symbol_progress progress;
     bit progress_open;
     int k_first;
-    if (!credit_ready(8))
+    if (hold_class || !credit_ready(8))
       return 0;
+
+    // Rest of the class 8 beats of the symbol that a reset cut off, and its
+    // closing header, sent once the core side is up again and dropped there
+    if (stale_symbol != null) begin
+      if (!core_rst_n || release_edge_count < 3)
+        return 0;
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (stale_symbol.precoders[k] < 2 * stale_symbol.symbol.subbands) begin
+          beat = stale_symbol.symbol.precoder_beat(k, stale_symbol.precoders[k] / 2,
+                                                   stale_symbol.precoders[k] % 2);
+          stale_symbol.precoders[k]++;
+          take_credit(8);
+          return 1;
+        end
+      end
+      beat = stale_symbol.symbol.close_beat();
+      stale_symbol = null;
+      take_credit(8);
+      return 1;
+    end
 
     progress = class_symbol;
     if (progress == null)
@@ -372,6 +393,8 @@ module smap_sender (
     end
 
     next_rank       = started + 1;
+    if (finish_after_reset && class_symbol != null)
+      stale_symbol = class_symbol;
     class_symbol    = null;
     last_pushed     = null;
     restart_pending = 1;
@@ -387,6 +410,7 @@ module smap_sender (
     int           stream;
 
     if (!fh_rst_n) begin
+      release_edge_count = 0;
       for (int c = 0; c < CLASSES; c++)
         credit_pulse[c].clear();
       if (!in_reset) begin
@@ -401,12 +425,13 @@ module smap_sender (
 
       if (!core_rst_n && !core_low)
         restart_streams();
-      if (core_rst_n && core_low) begin
-        core_release_time = $realtime;
-        if (settle_until < $realtime + 180.0)
-          settle_until = $realtime + 180.0;
-      end
       core_low = !core_rst_n;
+
+      // fh_clk edges since both resets are high
+      if (!core_rst_n)
+        release_edge_count = 0;
+      else if (release_edge_count < 1000)
+        release_edge_count++;
 
       for (int c = 0; c < CLASSES; c++)
         if (ingress_credit[c] && !credit_pulse[c].push(cycle - 1))

@@ -99,7 +99,7 @@ module smap_tb;
     .ring_in             (ring_in),
     .ring_out            (ring_out),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (scan_test_mode),
     .scan_in             (16'h0000),
     .scan_out            (scan_out)
   );
@@ -314,6 +314,7 @@ module smap_tb;
     end
     repeat (200) @(posedge core_clk);
     u_egress.final_check();
+    u_ingress.final_check();
     u_ring.read_all();
 
     $display("SUMMARY test %s: %0d symbols checked, %0d set headers, lead up to %0d, %0d of %0d beats sent %0d cycles after their credit",
@@ -368,7 +369,7 @@ module smap_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("restart_gap_ns=%f", restart_gap_ns));
+    void'($value$plusargs("restart_edge=%d", restart_edge));
     void'($urandom(seed));
     $display("RUN test %s seed %0d core period %0.5f ns", test_name, seed, core_period_ns);
     run_test(test_name);

@@ -26,10 +26,13 @@ package smap_tb_pkg;
   int             layer_gap          = 0;
   bit             hold_headers       = 0;
   bit             hold_layers        = 0;
+  bit             hold_class         = 0;
+  bit             hold_after_restart = 0;
+  bit             finish_after_reset = 0;
+  bit             ring_reset_headers = 0;
+  logic           scan_test_mode     = 1'b0;
   realtime        settle_until       = 0;
-  bit             ignore_settle      = 0;
-  real            restart_gap_ns     = 0.0;
-  realtime        core_release_time  = 0;
+  int             restart_edge       = 8;
 
   bit             abandon_on_reset   = 0;
 
@@ -137,6 +140,8 @@ package smap_tb_pkg;
   int             headers_sent       = 0;
   int             symbols_finished   = 0;
   bit             restart_pending    = 0;
+  int             release_edge_count = 0;
+  int             restart_edge_seen  = 0;
   bit             sender_idle        = 1;
   int             class_credits   [CLASSES];
   int             max_lead_seen      = 0;

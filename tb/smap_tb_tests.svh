@@ -195,7 +195,14 @@
   task automatic test_core_reset();
     logic [9:0] beams [CHAINS];
     int         sent;
+    int         restart_field;
     credit_loop = 2;
+
+    // The restart symbols carry their subband size in the header field. With
+    // +restart_field=0 they use the SUBBAND register instead, which the
+    // restart header must then latch after waiting for the configuration.
+    restart_field = 12;
+    void'($value$plusargs("restart_field=%d", restart_field));
     initial_reset();
     u_ring.write(ADDR_SUBBAND, 16'd12);
     u_ring.write(ADDR_PRE, 16'd40);
@@ -208,13 +215,18 @@
     wait_checked(1);
     wait_stream(0, 1, 137);
     note($sformatf("core reset with streams at resource blocks %p", stream_rb));
+    // the cut symbol's class 8 beats go on after release, ahead of the
+    // restart header, and must be dropped
     plan.delete();
+    void'(plan_symbol(beams, 2'b11, 9'(restart_field)));
     void'(plan_symbol(beams, 2'b11, 9'd0));
-    void'(plan_symbol(beams, 2'b11, 9'd0));
+    finish_after_reset = 1;
     pulse_resets(1, 0, 0);
     wait_checked(2);
+    finish_after_reset = 0;
 
-    // defaults again, then the restart header in the first cycle after release
+    // defaults again, then the restart header sampled on the 8th fh_clk edge
+    // after release, the earliest edge on which it must be taken
     change_register(ADDR_SUBBAND, 16'd6);
     change_register(ADDR_PRE, 16'd0);
     change_register(ADDR_POST, 16'd0);
@@ -226,6 +238,11 @@
     pulse_resets(1, 0, 0);
     hold_headers = 0;
     wait_headers_sent(sent + 1);
+    @(posedge fh_clk);
+    #0.1;
+    if (restart_edge_seen != restart_edge)
+      fail($sformatf("restart header sampled on fh_clk edge %0d after release, not on edge %0d",
+                     restart_edge_seen, restart_edge));
     note($sformatf("restart header sent, tail streams at resource blocks %p", stream_rb));
     hold_layers = 0;
     finish_run(100000.0);
@@ -298,6 +315,7 @@
     logic [9:0]  beams [CHAINS];
     logic [15:0] value;
     int          tag;
+    int          sent;
     credit_loop = 2;
     initial_reset();
     u_ring.idle(4);
@@ -347,10 +365,42 @@
     if (node_registers.subband != 16'd24 || node_registers.pre != 16'd0)
       fail("model of the first frames after a ring reset");
 
+    // in test mode a frame on the first edge after release is served
+    scan_test_mode = 1'b1;
+    ring_first_frame(1, ADDR_SUBBAND, 16'd24);
+    u_ring.idle(4);
+    scan_test_mode = 1'b0;
+    u_ring.idle(4);
+    u_ring.read_all();
+    if (node_registers.subband != 16'd24)
+      fail("model of the first frame after a ring reset in test mode");
+
     beams[0] += 1;
     void'(plan_symbol(beams, 2'b11, 9'd0));
     void'(plan_symbol(beams, 2'b11, 9'd0, 1));
     release_headers();
+    wait_checked(3);
+
+    // Core and ring reset, the ring released 320 ns after the core. The
+    // restart header is sent during the ring reset and nothing follows it, so
+    // only the header keeps the loader awake until the configuration arrives.
+    // A write made after that must not reach the header.
+    hold_layers = 1;
+    beams[1] += 1;
+    void'(plan_symbol(beams, 2'b11, 9'd0, 1));
+    sent               = headers_sent;
+    ring_reset_headers = 1;
+    hold_after_restart = 1;
+    pulse_resets(1, 0, 1, 80.0, 0.0, 400.0);
+    if (headers_sent != sent + 1)
+      fail("the restart header was not sent during the ring reset");
+    #200.0;
+    u_ring.write(ADDR_CARRIERS, 16'h0001);
+    #300.0;
+    ring_reset_headers = 0;
+    hold_after_restart = 0;
+    hold_class         = 0;
+    hold_layers        = 0;
     finish_run(100000.0);
   endtask
 
