@@ -197,10 +197,21 @@ module precoder_loader
   // cycle sees the value from before the write, as for any same-cycle write.
   logic [8:0]         cfg_sbsize_q;
   logic [COUNT_W-1:0] cfg_subbands_q;
+  logic               cfg_ready_q;
 
   always_ff @(posedge clk) begin
     cfg_sbsize_q   <= clamp_size(cfg_subband);
     cfg_subbands_q <= subband_count(cfg_subband);
+  end
+
+  // The subband size is decoded one cycle after the register arrives, so a
+  // header is taken only from the cycle after the configuration is valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_ready_q <= 1'b0;
+    end else begin
+      cfg_ready_q <= cfg_valid;
+    end
   end
 
   // Token FIFO with the head in entry 0
@@ -341,7 +352,7 @@ module precoder_loader
   assign hdr_field      = beat_q.payload[SBSIZE_LO +: SBSIZE_BITS];
 
   assign fifo_pop       = !beat_valid_q && fifo_nonempty && stage_open;
-  assign take_header    = settled && is_header && free_q != '0 && cfg_valid && stage_open;
+  assign take_header    = settled && is_header && free_q != '0 && cfg_ready_q && stage_open;
   assign take_closing   = settled && is_closing && stage_open;
   assign finish_beat    = settled && is_precoder && pending_q == '0 && stage_open;
   assign drop_beat      = settled && beat_q.kind == BEAT_LAYER && stage_open;
