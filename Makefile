@@ -28,7 +28,7 @@ include tools/sim.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,mutants
 
 .PHONY: bench ci
 bench:

@@ -89,3 +89,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "mac_lane"
+text   = ["default:"]
+reason = "the write state register resets to idle and every transition names a state, so the three unused codes never occur after reset"
