@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Simulator rules: four-state reset check and bench runs
+# Simulator rules: reset check, bench runs and scan flush
 # ============================================================================
 
 SIMULATOR    := poppy
@@ -29,3 +29,28 @@ sim:
 	     && tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
+
+# ---------------------------------------------------------------- scan shift
+# The chains are flushed in the routed netlist once routing has written one,
+# else in the netlist of the scan stage. The kit's cell models are read where
+# they are installed.
+SCAN_SIM_BUILD   := $(SIM_BUILD)/scan
+SCAN_SIM_NETLIST := $(if $(wildcard $(SMAP_BUILD)/final/smap.v),$(SMAP_BUILD)/final/smap.v,$(SMAP_BUILD)/scan/smap.v)
+SCAN_KIT_MODELS   = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: scan-sim
+
+$(SMAP_BUILD)/scan/smap.v: $(SMAP_BUILD)/scan/smap.odb flow/write_netlist.tcl
+	$(call run_layout,flow/write_netlist.tcl,$(SMAP_BUILD)/scan/write_netlist.log)
+
+$(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_BUILD)/smap_scan_cells.v &: \
+    $(SMAP_BUILD)/scan/smap.odb $(SCAN_SIM_NETLIST) tb/smap_scan_setup.py $(wildcard sim/*.sv)
+	python3 tb/smap_scan_setup.py --chains $(SMAP_BUILD)/scan/chains.txt --netlist $(SCAN_SIM_NETLIST) \
+	  --kit $(SCAN_KIT_MODELS) --models sim/*.sv --out $(SCAN_SIM_BUILD)
+
+scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_BUILD)/smap_scan_cells.v
+	$(SIMULATOR) sim -nospecify --timescale 1ns/1ps -I$(SCAN_SIM_BUILD) $(addprefix -v ,$(SCAN_KIT_MODELS)) \
+	  $(SCAN_SIM_BUILD)/smap_scan_cells.v sim/*.sv $(SCAN_SIM_NETLIST) tb/smap_scan_tb.sv --top smap_scan_tb \
+	  > $(SCAN_SIM_BUILD)/scan_sim.log 2>&1 || { grep -v warning $(SCAN_SIM_BUILD)/scan_sim.log | tail -20; exit 1; }
+	@grep "^chain" $(SCAN_SIM_BUILD)/scan_sim.log
+	@tail -1 $(SCAN_SIM_BUILD)/scan_sim.log | grep "SCAN PASS"
