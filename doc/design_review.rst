@@ -38,15 +38,14 @@ Eleven faults were accepted and fixed, and one was rejected.
      - high
      - Enable registers reset to 1, configuration registers are ungated, and the
        core reset length covers the gate latch (2.3, 2.4).
-     - four-state reset simulation, core reset in mid-traffic with carrier 1
-       disabled
+     - ``make xcheck``, bench run ``core_reset``
    * - A2
      - A core reset at resource block 137 of one stream and 136 of another
        resumes in mid-symbol with the streams offset for good.
      - high
      - Both sides restart at a symbol boundary, and the outgoing Gray pointer of
        the reset side is held at 0 (6.7, 11).
-     - each reset alone in mid-symbol, reset in each cycle of a pointer transfer
+     - bench runs ``core_reset``, ``fh_reset`` and ``reset_sweep``
    * - A3
      - Carrier 1 disabled at subcarrier 1,000 freezes its lanes with work in
        flight, so a base never returns. A subband size change in mid-symbol reads
@@ -54,69 +53,67 @@ Eleven faults were accepted and fixed, and one was rejected.
      - high
      - Enables and subband size travel in the set header and token, and a
        disabled carrier's lanes still take every record (6.1, 6.4).
-     - carrier enable and subband size changes in mid-traffic
+     - bench run ``config``
    * - A4
      - Whole layer sections sent one after another fill one buffer while the
        reader waits for the other seven streams.
      - high
      - The streams are interleaved with a lead of at most 16 resource blocks
        (4.2).
-     - run at the lead limit, sender ordering check
+     - bench run ``lead``, the ingress monitor in every run
    * - A5
      - Credits for buffer space let 21 beats of one class arrive in 21 cycles
        against a write port that takes 6 cycles a beat.
      - high
      - A credit stands for one of two staging slots, and the longest credit loop
        is derived (4.1).
-     - full-rate burst of each class, run at the longest credit loop
+     - bench runs ``lead`` and ``credit_loop``
    * - A6
      - A whole-set token never completes, because subband 43 follows 2,064 layer
        beats and the buffers take 168.
      - high
      - Token at the set header, completion counts, per-subband start, shared
        half word merged by read-modify-write (5, 6.3).
-     - set protocol model, run with every precoder at its latest place
+     - ``make model``, bench run ``late``
    * - A7
      - The first record of symbol m+1 and its beams are needed before symbol m
        ends.
      - medium
      - Prefetch across the boundary and the hold on the last PRE slots (6.4,
        6.5).
-     - beam change on every symbol with a window across the boundary, late set
-       header
+     - bench run ``beams``
    * - A8
      - After reset the loader writes set 0 into closed lane regions and all 528
        writes are lost.
      - high
      - R0 to R3 also open for a loader write or prefetch of their group (7.2).
-     - set 0 loaded with idle lanes, set written during an idle gap
+     - bench run ``bursts``
    * - A9
      - R4 closes after the last FIFO read, so the last carrier 1 sample is lost
        or ``egress_valid`` sticks high.
      - medium
      - R4 stays open while egress or tracker hold work (7.2).
-     - end of burst, checking the last sample, the fall of ``egress_valid`` and
-       the strobe width
+     - bench run ``bursts``
    * - A10
      - Delay cells that balance a long trunk wire at SS are half as long at FF,
        so skew is lost at one corner.
      - medium
      - Branches matched in wire length and buffer stages from a central tap
        (7.1).
-     - trunk report at SS and FF
+     - trunk report at SS and FF (not yet run on a built tree)
    * - A11
      - The keep-out leaves 66 um for carrier 0 and 57 um for carrier 1, 68%
        against 79% utilization.
      - medium
      - Band edges at 48, 111, 133 and 196 um, 71% in each group (8.3).
-     - floorplan check of utilization per band
+     - ``check-floorplan`` (lane group utilization)
    * - A12
      - East ports miss their budgets with a 300 ps leaf latency.
      - rejected
      - Port budgets count from the mean clock arrival at the registers, so the
        insertion delay does not enter them. Port registers sit within 30 ps of
        that mean.
-     - sign-off port budgets, port register skew check
+     - sign-off port budgets and port register skew (not yet run on a routed design)
 
 3. Second review
 ================
@@ -140,42 +137,41 @@ the specification.
      - high
      - A slot needs only its own record in the active register. The next record
        is needed before the first slot of the next subband (6.4).
-     - run at subband sizes 32 and 264, set protocol model
+     - bench runs ``late`` (subband size 32) and ``config`` (264)
    * - B2
      - The last symbol before a pause waits at the hold for a set header that
        comes with the next burst.
      - high
      - A closing header closes the tail token and releases the hold (6.2, 6.5).
-     - burst end with a closing header and a long pause
+     - bench run ``bursts``
    * - B3
      - The prefetch of subband 0 of symbol m+1 reads a set whose beats have not
        arrived, and 72 or more subcarriers use stale coefficients.
      - high
      - Counts are published for the head and the next token, and a prefetch
        waits until the count of its set covers the record (6.3, 6.4).
-     - late precoder beats of subband 0 after an early set header
+     - bench run ``late``
    * - B4
      - An fh reset alone clears two staged beats whose credits never return, or
        issues credits to a sender that still holds its own.
      - high
      - The sender clears its counts and sends nothing while ``fh_rst_n`` is low.
        Two credits per class follow release from the third edge on (2.4).
-     - fh reset alone in mid-traffic, first beat in the cycle after the first
-       credit
+     - bench run ``fh_reset``
    * - B5
      - R5 closes with a subcarrier still held in the reader, and R4 closes with
        a switch window running.
      - high
      - R4 also wakes on egress and tracker busy, R5 on loader busy and
        fh-side data, and the sequencer wakes R5 for every slot (7.2).
-     - end of burst with a window across it, last word of a burst
+     - bench run ``beams`` (300-slot window before a pause)
    * - B6
      - After a core reset, blocks 260 to 263 of symbol m enter the buffers as
        blocks 0 to 3 of the restart symbol.
      - high
      - Each stream drops layer beats until resource block 0 of the restart
        header's symbol (6.7).
-     - core reset alone with the next set header sent before the end of m
+     - bench run ``core_reset``
 
 4. Interface and unit contracts
 ===============================
@@ -205,7 +201,7 @@ against the window. The faults below remain.
      - high
      - Rule 2 now requires every precoder beat of a symbol before the next set
        header or closing header (6.8).
-     - sender ordering check, loader symbol assertion, set protocol model
+     - the ingress monitor in every run, ``make model``
    * - C2
      - Carrier 0 disabled and carrier 1 enabled. Each egress takes ``y_valid`` of
        the carrier 0 lane, whose region is woken only for prefetches and the
@@ -214,7 +210,7 @@ against the window. The faults below remain.
      - high
      - Stage 8 uses ``m_valid`` as the word strobe, and the lane latency check
        is made only for an enabled carrier (3.3).
-     - carrier 1 only run, checking 3,168 pairs per symbol
+     - bench run ``config`` (each carrier disabled alone)
    * - C3
      - Beams B on every chain, ``fh_rst_n`` pulsed alone, restart header with
        beams B. The interface specification, section 3.1, keeps the beams, so no
@@ -224,7 +220,7 @@ against the window. The faults below remain.
      - The interface specification now makes the beams unknown after an fh
        reset as well, so every chain is commanded on the restart symbol and
        ``beam_command`` reads 0 until then (6.7).
-     - fh reset alone with unchanged beams, counting strobes
+     - bench run ``fh_reset`` (every chain strobed after the restart)
    * - C4
      - ``SUBBAND`` = 12, header field 0, core reset alone in mid-traffic. The
        restart header is taken within 16 ring_clk cycles of release, before the
@@ -237,7 +233,7 @@ against the window. The faults below remain.
        configuration transfer after a core reset, and the loader takes no set
        header before it (6.2). Section 3.4 of the interface specification says
        that the restart header waits for it.
-     - core reset alone with registers away from their reset values
+     - bench run ``core_reset`` with the subband size from the register
    * - C5
      - The bench sends a set header in the second fh_clk cycle after
        ``core_rst_n`` rises. The fh side still sees the core reset for up to 4
@@ -248,7 +244,7 @@ against the window. The faults below remain.
      - Section 3.3 of the interface specification now states that the restart
        header is the first set header sampled on the 8th or a later fh_clk edge
        after both resets are high, and an earlier one may be dropped.
-     - first access after core reset, header cycle swept from 1 to 8
+     - bench runs ``core_reset`` and ``random_start`` (restart header on the 8th edge)
    * - C6
      - ``fh_rst_n`` falls in mid-traffic. The core sees it 2 or 3 edges later
        and resets egress on the next edge, so ``egress_valid`` can be high in
@@ -258,7 +254,7 @@ against the window. The faults below remain.
      - Section 3.1 of the interface specification now gives the fifth core_clk
        cycle after ``fh_rst_n`` falls for an fh reset, and the third for a core
        reset.
-     - fh reset alone in mid-traffic, checking the quiet cycle
+     - bench run ``fh_reset`` (quiet outputs from the fifth cycle)
    * - C7
      - A burst ends without a closing header and PRE = 64. Rule 7 of the
        interface specification, section 4.6, makes the closing header optional,
@@ -266,7 +262,7 @@ against the window. The faults below remain.
      - low
      - Rule 7 now requires a closing header after the last symbol of a burst,
        and states that without it the tail waits for the next set header.
-     - burst end with and without a closing header
+     - bench run ``bursts``, the ingress monitor
    * - C8
      - ``beam_command`` holds data-only flops and the interface specification
        gives no reset value, so the four-state simulation shows it unknown
@@ -274,4 +270,4 @@ against the window. The faults below remain.
      - low
      - ``beam_command`` resets to 0 on a flush, and sections 3.1 and 5.3 of the
        interface specification state it.
-     - four-state reset simulation
+     - ``make xcheck``, bench runs ``core_reset`` and ``fh_reset``
