@@ -524,44 +524,51 @@ run records.
 8.1 Core size
 -------------
 
-The core is a 1.5:1 rectangle sized for 63% starting utilization. The standard
-cells take about 11,500 um2 (0.147 um2 per instance on average) and the macros
-8,990 um2 (8 x 702.2 + 12 x 280.9). With a keep-out of a tenth of the width
-square, W x H - (W / 10)^2 = 20,490 / 0.63 and W = 1.5 H give H = 148.4 um. The
-core is 222 x 148 um.
+The core is a 1.5:1 rectangle sized for 63% starting utilization of the
+synthesized cells and macros over the core less the keep-out. With the cell and
+macro area ``A`` of the first synthesis (18,644.5 um2, of which the 20 macros
+take 8,988.7 um2) and a keep-out of a tenth of the width square,
+W x H - (W / 10)^2 = A / 0.63 and W = 1.5 H. The floorplan script computes this
+from the netlist and rounds to the site grid, which gave a core of
+213.354 x 142.290 um in run r01.
 
 8.2 Keep-out
 ------------
 
-The keep-out for the radio unit's process monitor and thermal sensor is a 22 um
-square centered at 55% of the width and 45% of the height, at (122, 67) um. It
-spans x = 111 to 133 um and y = 56 to 78 um. It is blocked for placement and for
-M1 to M7. The M8 and M9 power straps pass over it.
+The keep-out for the radio unit's process monitor and thermal sensor is a square
+of a tenth of the core width (21.33 um) centered at 55% of the width and 45% of
+the height. In run r01 it spans x = 106.68 to 128.01 um of the core. It is
+blocked for placement and for M1 to M7. The M8 and M9 power straps pass over
+it.
 
 8.3 Bands
 ---------
 
 The data flow runs west to east in three bands. The lane groups take the full
-height on either side of the keep-out. Their edges are set from the keep-out
-(111 and 133 um) so that both groups are 63 um wide and have 9,324 um2 each.
-Each group holds 3,833 um2 of lane cells and 2,809 um2 of SRAM, 71%. The west
-band holds about 2,700 um2 of logic and 2,247 um2 of buffers, so a width of
-48 um gives 70%, close to the lane groups. The east band takes the rest, 26 um,
-and is 62% full.
+height on either side of the keep-out. Both groups have the same width, so the
+west band is as wide as the east band plus the keep-out, since the keep-out's
+flanks lie at 50% and 60% of the width. The east band holds one column of
+output FIFOs and the egress logic. The table gives the band edges of run r01,
+where each lane group is 59.346 um wide and 67% full after placement.
 
-================  ===========  ====================================================
-Band              x (um)       Contents
-================  ===========  ====================================================
-West              0 to 48      ingress pins, ``ingress_unpack``, the eight layer
-                               buffers, fh side of the loader, layer reader
-Carrier 0 group   48 to 111    lanes 0 to 3, R0 north, R1 south
-Center strip      111 to 133   north of the keep-out the ungated control strip
-                               under the trunk tap, south of it the ring node and
-                               the south flank pipeline registers
-Carrier 1 group   133 to 196   lanes 4 to 7, R2 north, R3 south
-East              196 to 222   output FIFOs, ``chain_egress``, ``beam_tracker``,
-                               egress and beam pins
-================  ===========  ====================================================
+================  =================  ==============================================
+Band              x (um)             Contents
+================  =================  ==============================================
+West              0 to 48.438        ingress pins, ``ingress_unpack``, the eight
+                                     layer buffers, fh side of the loader, layer
+                                     reader
+Carrier 0 group   48.438 to 107.784  lanes 0 to 3, R0 north, R1 south
+Center strip      107.784 to         north of the keep-out the ungated control
+                  129.114            strip under the trunk tap, south of it the
+                                     ring node and the south flank pipeline
+Carrier 1 group   129.114 to         lanes 4 to 7, R2 north, R3 south
+                  188.460
+East              188.460 to         output FIFOs, ``chain_egress``,
+                  213.354            ``beam_tracker``, egress and beam pins
+================  =================  ==============================================
+
+The ingress unpack is twice the plan's estimate, so the west band is overfull
+and part of its logic lies in the center strip and the east band.
 
 The layer broadcast and the coefficient write bus pass the keep-out on both
 flanks, each with its own pipeline registers.
@@ -589,9 +596,9 @@ cell lies within 30 um of a tap.
 -------------------
 
 Ports are placed on the edge of the unit that serves them. The 268 west pins at
-a pitch of 0.384 um take 103 um of the 148 um edge. The 180 east pins take 69
-um. The 52 south pins take 20 um of the 222 um edge. Signals route on M1 to M7.
-M8 and M9 carry only power.
+a pitch of 0.384 um take 103 um of the 142 um edge. The 180 east pins take 69
+um. The 52 south pins take 20 um of the 213 um edge. Signals route on M2 to
+M7, since M1 carries the row rails. M8 and M9 carry only power.
 
 9. Power
 ========
@@ -605,12 +612,14 @@ M1, M2   horizontal  0.018       0.54        rails along the rows
 M5       vertical    0.12        5.4         straps, stitched to M2, and to the macros'
                                              M4 pins
 M6       horizontal  0.288       5.4         straps
+M7       vertical    0.544       10.8        straps joining M6 to M8, which both run
+                                             horizontally
 M8       horizontal  1.6         10.8        straps, VSS 5.4 um from VDD
 M9       vertical    1.6         10.8        straps and supply pins, VSS 5.4 um from VDD
 =======  ==========  ==========  ==========  ===========================================
 
-Each layer is stitched to the next one used, with stacked vias through M7
-between M6 and M8. The M9 straps are the block's supply pins. The chip grid feeds them at the bump
+Each layer is stitched to the next one, with a cut pitch of 0.078 um between
+M6 and M7 and 0.114 um between M8 and M9 to keep the via spacing rules. The M9 straps are the block's supply pins. The chip grid feeds them at the bump
 sites given in the integration notes, which are the sources of the static drop
 analysis. Each 256x64 macro counts 4 mW and each 128x64 macro 3 mW, 68 mW for
 the 20 macros. Static drop is held to 3% of the supply on each rail (19 mV at
@@ -690,7 +699,7 @@ SLVT share                                25% of instances or less              
 Static IR drop                            3% per rail                           sign-off command
 Starting utilization                      63%                                   floorplan check
 Keep-out, pin sides, macro orientation    section 8                             floorplan check
-Routing layers                            signal M1 to M7, power M8 and M9      floorplan check
+Routing layers                            signal M2 to M7, power M8 and M9      floorplan check
 Scan chains                               16, each in one domain                scan shift simulation
 Cells                                     156,000 or fewer                      sign-off command
 ========================================  ====================================  ==============================
