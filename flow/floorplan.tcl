@@ -144,10 +144,11 @@ proc column_y {index height} {
   return [snap [expr {$core_y0 + $core_height - ($index + 1) * ($gap + $height)}] $floorplan(row_height)]
 }
 
-proc place_fixed {inst x y orientation} {
+proc place_fixed {inst x y orientation {on_site 1}} {
   global floorplan
+  set x [expr {$on_site ? [snap $x $floorplan(site_width)] : $x}]
   place_macro -macro_name [$inst getName] -orientation $orientation \
-    -location [list [snap $x $floorplan(site_width)] [snap $y $floorplan(row_height)]]
+    -location [list $x [snap $y $floorplan(row_height)]]
   $inst setPlacementStatus FIRM
 }
 
@@ -165,7 +166,10 @@ foreach inst [$block getInsts] {
     if {$carrier == 0} {
       place_fixed $inst $core_x0 [column_y $layer $height] MY
     } else {
-      place_fixed $inst [expr {$west_x1 - $width}] [column_y $layer $height] R0
+      # Flush with the lane group's edge, where the coefficient memories
+      # stand: snapped to a site, the two columns' obstructions would stand
+      # a few nm apart, closer than the spacing rules allow.
+      place_fixed $inst [expr {$west_x1 - $width}] [column_y $layer $height] R0 0
     }
     incr placed
   }

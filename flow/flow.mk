@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement stages of smap
+# Stages of smap from synthesis to the final layout
 # ============================================================================
 # A stage runs again when the content of its inputs changes. Each stage
 # keeps a stamp of its inputs' sha256 sums, which is rewritten only when a
@@ -51,6 +51,67 @@ $(SMAP_BUILD)/place/inputs.sha256: $(SMAP_BUILD)/floorplan/smap.odb stamp-always
 
 $(SMAP_BUILD)/place/smap.odb: $(SMAP_BUILD)/place/inputs.sha256
 	$(call run_layout,flow/place.tcl,$(SMAP_BUILD)/place/place.log)
+
+# ---------------------------------------------------------------- scan chains
+SCAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl
+
+scan: $(SMAP_BUILD)/scan/smap.odb
+
+$(SMAP_BUILD)/scan/inputs.sha256: $(SMAP_BUILD)/place/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/place/smap.def $(SCAN_SCRIPTS))
+
+$(SMAP_BUILD)/scan/smap.odb: $(SMAP_BUILD)/scan/inputs.sha256
+	$(call run_layout,flow/scan_stitch.tcl,$(SMAP_BUILD)/scan/scan.log)
+
+# ---------------------------------------------------------------- clock trunk and trees
+CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/clock_trunk.tcl
+
+cts: $(SMAP_BUILD)/cts/smap.odb
+
+$(SMAP_BUILD)/cts/inputs.sha256: $(SMAP_BUILD)/scan/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/scan/smap.def $(CTS_SCRIPTS) $(SMAP_SDC))
+
+$(SMAP_BUILD)/cts/smap.odb: $(SMAP_BUILD)/cts/inputs.sha256
+	$(call run_layout,flow/clock_trunk.tcl,$(SMAP_BUILD)/cts/cts.log)
+
+# Both corners run, each in a session of its own, before the result counts.
+trunk-report: $(SMAP_BUILD)/cts/smap.odb
+	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/cts/smap.def,$(SMAP_BUILD)/cts/trunk_report_ss.txt); ss=$$?; \
+	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/cts/smap.def,$(SMAP_BUILD)/cts/trunk_report_ff.txt); ff=$$?; \
+	cat $(SMAP_BUILD)/cts/trunk_report_ss.txt $(SMAP_BUILD)/cts/trunk_report_ff.txt > $(SMAP_BUILD)/cts/trunk_report.txt; \
+	test $$ss -eq 0 -a $$ff -eq 0
+
+# ---------------------------------------------------------------- routing and final views
+ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/route.tcl
+
+route: $(SMAP_BUILD)/route/smap.odb
+
+$(SMAP_BUILD)/route/inputs.sha256: $(SMAP_BUILD)/cts/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/cts/smap.def $(ROUTE_SCRIPTS) $(SMAP_SDC))
+
+$(SMAP_BUILD)/route/smap.odb: $(SMAP_BUILD)/route/inputs.sha256
+	$(call run_layout,flow/route.tcl,$(SMAP_BUILD)/route/route.log)
+
+final: $(SMAP_BUILD)/final/smap.gds final-picture
+
+# The routing stage writes the final DEF and netlist.
+$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v: $(SMAP_BUILD)/route/smap.odb
+	@test -f $@
+
+$(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/route/smap.odb flow/gds_merge.py
+	$(call run_gds,flow/gds_merge.py,$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/gds.log)
+
+# The same figures on the routed layout with its extracted parasitics
+final-trunk-report: $(SMAP_BUILD)/route/smap.odb
+	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ss.txt,$(SMAP_BUILD)/final/smap.spef); ss=$$?; \
+	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ff.txt,$(SMAP_BUILD)/final/smap.spef); ff=$$?; \
+	cat $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt > $(SMAP_BUILD)/final/trunk_report.txt; \
+	test $$ss -eq 0 -a $$ff -eq 0
+
+final-picture: $(SMAP_BUILD)/final/smap_final.png
+
+$(SMAP_BUILD)/final/smap_final.png: $(SMAP_BUILD)/route/smap.odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,final,$(SMAP_BUILD)/final/picture.log)
 
 # ---------------------------------------------------------------- picture and checks
 picture: $(SMAP_BUILD)/place/smap_place.png
