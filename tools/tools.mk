@@ -9,6 +9,7 @@
 SYNTH_TOOL     := gatesyn
 LAYOUT_TOOL    := laypnr
 OPENROAD       := openroad
+KLAYOUT        := klayout
 SYNTH_THREADS  := 8
 LAYOUT_THREADS := 8
 
@@ -39,3 +40,16 @@ endef
 define run_check
 DEF=$(2) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(3); exit $${PIPESTATUS[0]}
 endef
+
+# $(call run_report,script,corner,def,report[,spef]): the session's log beside the report
+define run_report
+( CORNER=$(2) DEF=$(3) SPEF=$(5) $(OPENROAD) -no_init -exit $(1) > $(basename $(4)).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO|trunk report)' $(basename $(4)).log | tee $(4); exit $$status )
+endef
+
+# $(call run_gds,script,def,gds,log)
+define run_gds
+DEF=$(2) GDS=$(3) $(KLAYOUT) -zz -r $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+include tools/eqcheck.mk

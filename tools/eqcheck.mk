@@ -1,0 +1,50 @@
+# ============================================================================
+# eqcheck.mk
+# Equivalence of the final netlist against the RTL
+# ============================================================================
+# eqcheck refuses inputs in its working folder and paths through a link, so
+# it runs in the real build folder with its inputs one folder below.
+
+EQUIV_DIR     = $(realpath $(BUILD))/smap/equiv
+EQUIV_NETLIST  = $(BUILD)/smap/final/smap.v
+EQUIV_LIBS     = $(foreach vt,LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)))
+EQUIV_MACROS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: equiv
+
+# Scan is held off (scan_en 0) and scan_out, tied low in the RTL, is taken
+# off both sides. The three clocks are asynchronous, so the pulse rule is
+# off and crossings are left to the crossing checks of sign-off. The
+# reference holds x where the RTL reads past the end of an array (the
+# findings list them), and an x there may match any value. Both designs
+# start from all three resets held for four cycles, which covers the reset
+# synchronizers.
+equiv: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top smap $(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACROS),--lib $(lib)) \
+	  --blackbox fakeram_256x64 --blackbox fakeregfile_128x64 --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(SMAP_SOURCES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'smap'"; \
+	  echo "verilog_design2_top: 'smap'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) $(EQUIV_MACROS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'fh_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, fh_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(LAYOUT_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
