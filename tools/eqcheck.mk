@@ -28,6 +28,7 @@ equiv: $(EQUIV_NETLIST)
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(SMAP_SOURCES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(BUILD)/smap/synth/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -39,6 +40,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'fh_clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {core_rst_n: 0, fh_rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \

@@ -64,7 +64,8 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # ---------------------------------------------------------------- build
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist -flat -paths $netlist
 report_cell_usage > $out_dir/cells.rpt
