@@ -127,3 +127,6 @@ early: $(SMAP_BUILD)/place/smap.odb
 
 check-slvt: $(SMAP_BUILD)/place/smap.odb
 	@$(call run_check,flow/check_slvt.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_slvt.log)
+
+check-route: $(SMAP_BUILD)/route/smap.odb
+	tclsh flow/check_route.tcl $(SMAP_BUILD)/route/timing.rpt signoff/pending

@@ -53,6 +53,10 @@ global_placement -timing_driven -routability_driven -density $density \
   -pad_left $place(pad_left) -pad_right $place(pad_right)
 
 # ---------------------------------------------------------------- repair
+# Every switching port gets its own buffer beside the pin, so that no port
+# meets logic directly (ingress_valid fed an AND gate without one).
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in this mode, but it needs its buffer
 # tree all the same.
 estimate_parasitics -placement
