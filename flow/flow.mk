@@ -130,3 +130,41 @@ check-slvt: $(SMAP_BUILD)/place/smap.odb
 
 check-route: $(SMAP_BUILD)/route/smap.odb
 	tclsh flow/check_route.tcl $(SMAP_BUILD)/route/timing.rpt signoff/pending
+
+# ---------------------------------------------------------------- hand-off views
+# A LEF abstract, a timing model at each corner, the final netlist,
+# parasitics, GDS and both modes' constraints of the routed block.
+VIEWS         := $(SMAP_BUILD)/views
+VIEW_CORNERS  := ss ff tt
+VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smap_$(corner).lib) \
+                 $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds smap_func.sdc smap_shift.sdc)
+
+.PHONY: views check-views
+views: $(VIEW_FILES)
+
+$(VIEWS)/smap.lef: $(SMAP_BUILD)/route/smap.odb flow/settings.tcl flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
+
+$(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds: $(VIEWS)/%: $(SMAP_BUILD)/final/%
+	@mkdir -p $(VIEWS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Each mode's constraints with the files that they source written in place,
+# so that the copy stands alone.
+$(VIEWS)/smap_%.sdc: constraints/smap_%.sdc constraints/smap_clocks.sdc constraints/smap_ports.sdc
+	@mkdir -p $(VIEWS)
+	awk '/^source constraints\//{ while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+
+# The models are timed without the input drivers, which would count the
+# clock port's driver into every arc.
+$(VIEWS)/model/smap_func.sdc: $(VIEWS)/smap_func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/smap_%.lib: $(SMAP_BUILD)/route/smap.odb $(SMAP_BUILD)/final/smap.spef $(VIEWS)/model/smap_func.sdc \
+                     flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
+	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
+
+check-views: $(VIEW_FILES) flow/check_views.tcl
+	@CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log)
