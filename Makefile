@@ -20,6 +20,7 @@ help:
 	@echo "make trunk-report final-trunk-report   trunk figures at SS and FF"
 	@echo "make scan-sim    scan shift simulation through every chain"
 	@echo "make equiv       equivalence of the final netlist with the RTL"
+	@echo "make views check-views   hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC) and their check"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make check-floorplan   floorplan and scan targets"
 	@echo "make model       protocol model checks"
@@ -33,7 +34,7 @@ include tools/sim.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci signoff
 bench:
@@ -41,11 +42,12 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench xcheck synth floorplan place early check-floorplan check-slvt \
-            scan cts route check-route final trunk-report final-trunk-report scan-sim equiv
+            scan cts route check-route final trunk-report final-trunk-report scan-sim equiv \
+            views check-views
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := xcheck final check-route check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv full-signoff
+                 scan-sim equiv views check-views full-signoff
 
 full-signoff: final
 	signoff run signoff/smap.toml --out $(BUILD)/signoff/smap

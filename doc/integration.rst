@@ -66,21 +66,21 @@ their clock.
 4. Power pins and bump sites
 ============================
 
-VDD and VSS leave the block as vertical M9 straps 1.6 um wide. VDD straps lie at
-x = 3.0 + 10.8 k um (k = 0 to 20) and VSS straps at x = 8.4 + 10.8 k um
-(k = 0 to 19), over the full height. They are stitched to the horizontal M8
+VDD and VSS leave the block as vertical M9 straps 1.6 um wide over the full
+height. In die coordinates, VSS straps lie at x = 3.08 + 10.8 k um and VDD straps
+at x = 8.48 + 10.8 k um (k = 0 to 19). They are stitched to the horizontal M8
 straps below at the same 10.8 um pitch. M8 and M9 carry no signals.
 
 The chip grid should feed the M9 straps in a regular array of bump sites with a
 pitch of 43.2 um in both directions, which is every fourth strap pair. Each site
 is a VDD point with its VSS point 5.4 um to the east on the neighbouring strap.
-The array gives 20 sites per net, and no site falls in the keep-out.
+The array gives 20 sites per net, and no site falls over the keep-out.
 
 ============  =============================================================
-Net           Sites (x, y) in um, i = 0 to 4, j = 0 to 3
+Net           Sites (x, y) in um, die coordinates, i = 0 to 4, j = 0 to 3
 ============  =============================================================
-VDD           (24.6 + 43.2 i, 9.4 + 43.2 j)
-VSS           (30.0 + 43.2 i, 9.4 + 43.2 j)
+VDD           (19.28 + 43.2 i, 10.0 + 43.2 j)
+VSS           (24.68 + 43.2 i, 10.0 + 43.2 j)
 ============  =============================================================
 
 These sites are the sources of the block's static drop analysis. No cell is more

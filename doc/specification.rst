@@ -707,6 +707,8 @@ Cells                                     156,000 or fewer                      
 13. Status
 ==========
 
-RTL freeze has not been declared yet. The instance counts, the latency of the
-trunk and the gated share above are planning values until the run records give
-measured ones.
+RTL freeze is declared after run r03, whose layout met every sign-off check
+that reads the design (slack, clocks, equivalence, gate-level runs, coverage
+and mutants) with no RTL change called for. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.

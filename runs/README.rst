@@ -9,19 +9,27 @@ Run records
 
 Each run below decided something. Its record gives the reports' lines, the
 cause, the fix that followed and the figures before and after. Timing is at the
-SS corner in the functional mode. Placement figures use ideal clocks and
-estimated wires, and all timing rests on the typical-only SRAM views, so every
-slack here is an estimate.
+SS corner in the functional mode for setup and at the FF corner for hold.
+Placement figures use ideal clocks and estimated wires. All timing rests on the
+typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size.
+The table lists every run of the flow at full size. The sign-off figures of r03
+are recorded in ``signoff.csv``, and ``excerpts/`` holds the verdict lines of
+its sign-off and the routed trunk reports.
 
-=====  ==========  ============  ========  ========  =========  ========  =====  ===============  =================================
-Run    Commit      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)       Record
-=====  ==========  ============  ========  ========  =========  ========  =====  ===============  =================================
-r01    b233de0     placement     +33.9     0         -7 [#]_    n/a       n/a    20,689 [#]_      ``r01_trial_placement.rst``
-=====  ==========  ============  ========  ========  =========  ========  =====  ===============  =================================
+=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
+Run    Commit    Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
+r01    b233de0   placement       +33.9     0         -7 [#]_    n/a       n/a    20,689      ``r01_trial_placement.rst``
+r02    205e5e2   sign-off        +7.7 [#]_ 0         +6.1       none      0      21,241      ``r02_first_route_signoff.rst``
+r03    72eefc0   sign-off        +14.6     0         +5.4       none      0      21,241      ``r03_rebuild_signoff.rst``
+r04    see rec.  partial check   n/a       n/a       n/a        n/a       n/a    n/a         ``r04_crossings_drop.rst``
+=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
    hold is repaired after the tree.
-.. [#] Standard cells and macros in a core of 213.354 x 142.290 um (69.2%
-   utilization after placement).
+.. [#] The router's own extracted timing; eight sign-off checks could not read
+   the netlist in this run.
+
+Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
+the die 215.514 x 144.450 um in every run.
