@@ -71,20 +71,26 @@ height. In die coordinates, VSS straps lie at x = 3.08 + 10.8 k um and VDD strap
 at x = 8.48 + 10.8 k um (k = 0 to 19). They are stitched to the horizontal M8
 straps below at the same 10.8 um pitch. M8 and M9 carry no signals.
 
-The chip grid should feed the M9 straps in a regular array of bump sites with a
-pitch of 43.2 um in both directions, which is every fourth strap pair. Each site
-is a VDD point with its VSS point 5.4 um to the east on the neighbouring strap.
-The array gives 20 sites per net, and no site falls over the keep-out.
+The chip grid should feed the M9 straps through 16 um pads in a regular array
+with a pitch of 32.4 um in both directions, which is every third strap pair.
+Each VDD pad has its VSS pad 5.4 um to the east on the neighbouring strap. Pads
+that would lie over the keep-out are left out, which gives 34 sites per net.
 
-============  =============================================================
-Net           Sites (x, y) in um, die coordinates, i = 0 to 4, j = 0 to 3
-============  =============================================================
-VDD           (19.28 + 43.2 i, 10.0 + 43.2 j)
-VSS           (24.68 + 43.2 i, 10.0 + 43.2 j)
-============  =============================================================
+============  ==================================================================
+Net           Sites (x, y) in um, die coordinates, i = 0 to 6, j = 0 to 4
+============  ==================================================================
+VDD           (8.48 + 32.4 i, 8.0 + 32.4 j), without (105.68, 72.8)
+VSS           (13.88 + 32.4 i, 8.0 + 32.4 j), without (111.08, 72.8)
+============  ==================================================================
+
+The drop analysis takes each pad as three points 5 um apart along its strap.
+A first analysis with point sources at a 43.2 um pitch read 3.9% on VDD and
+7.0% on VSS, worst at the layer buffers of the west column, so the pitch of
+the pads is part of the block's power plan.
 
 These sites are the sources of the block's static drop analysis. No cell is more
-than about 31 um from a site. The block holds its own drop to 3% of the supply on
+than about 31 um from a site of the gap left over the keep-out, and most lie
+within 23 um. The block holds its own drop to 3% of the supply on
 each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
 each 128x64 macro. The drop of the chip grid up to the sites adds to it, so the
 chip must budget its own share separately.

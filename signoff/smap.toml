@@ -163,7 +163,8 @@ reason = "precoder FIFO words, read only below the synchronized Gray write point
 
 # ---------------------------------------------------------------- power
 # The chip grid feeds the M9 straps at the bump array of the integration
-# notes: 43.2 um pitch, 20 sites per net, VSS 5.4 um east of each VDD site.
+# notes: 32.4 um pitch, a VSS bump 5.4 um east of each VDD bump, none over the
+# keep-out. Each 16 um pad is taken as three points 5 um apart along its strap.
 [power]
-sources.VDD = [["M9", 19.28, 10.00], ["M9", 19.28, 53.20], ["M9", 19.28, 96.40], ["M9", 19.28, 139.60], ["M9", 62.48, 10.00], ["M9", 62.48, 53.20], ["M9", 62.48, 96.40], ["M9", 62.48, 139.60], ["M9", 105.68, 10.00], ["M9", 105.68, 53.20], ["M9", 105.68, 96.40], ["M9", 105.68, 139.60], ["M9", 148.88, 10.00], ["M9", 148.88, 53.20], ["M9", 148.88, 96.40], ["M9", 148.88, 139.60], ["M9", 192.08, 10.00], ["M9", 192.08, 53.20], ["M9", 192.08, 96.40], ["M9", 192.08, 139.60]]
-sources.VSS = [["M9", 24.68, 10.00], ["M9", 24.68, 53.20], ["M9", 24.68, 96.40], ["M9", 24.68, 139.60], ["M9", 67.88, 10.00], ["M9", 67.88, 53.20], ["M9", 67.88, 96.40], ["M9", 67.88, 139.60], ["M9", 111.08, 10.00], ["M9", 111.08, 53.20], ["M9", 111.08, 96.40], ["M9", 111.08, 139.60], ["M9", 154.28, 10.00], ["M9", 154.28, 53.20], ["M9", 154.28, 96.40], ["M9", 154.28, 139.60], ["M9", 197.48, 10.00], ["M9", 197.48, 53.20], ["M9", 197.48, 96.40], ["M9", 197.48, 139.60]]
+sources.VDD = [["M9", 8.48, 3.00], ["M9", 8.48, 8.00], ["M9", 8.48, 13.00], ["M9", 8.48, 35.40], ["M9", 8.48, 40.40], ["M9", 8.48, 45.40], ["M9", 8.48, 67.80], ["M9", 8.48, 72.80], ["M9", 8.48, 77.80], ["M9", 8.48, 100.20], ["M9", 8.48, 105.20], ["M9", 8.48, 110.20], ["M9", 8.48, 132.60], ["M9", 8.48, 137.60], ["M9", 8.48, 142.60], ["M9", 40.88, 3.00], ["M9", 40.88, 8.00], ["M9", 40.88, 13.00], ["M9", 40.88, 35.40], ["M9", 40.88, 40.40], ["M9", 40.88, 45.40], ["M9", 40.88, 67.80], ["M9", 40.88, 72.80], ["M9", 40.88, 77.80], ["M9", 40.88, 100.20], ["M9", 40.88, 105.20], ["M9", 40.88, 110.20], ["M9", 40.88, 132.60], ["M9", 40.88, 137.60], ["M9", 40.88, 142.60], ["M9", 73.28, 3.00], ["M9", 73.28, 8.00], ["M9", 73.28, 13.00], ["M9", 73.28, 35.40], ["M9", 73.28, 40.40], ["M9", 73.28, 45.40], ["M9", 73.28, 67.80], ["M9", 73.28, 72.80], ["M9", 73.28, 77.80], ["M9", 73.28, 100.20], ["M9", 73.28, 105.20], ["M9", 73.28, 110.20], ["M9", 73.28, 132.60], ["M9", 73.28, 137.60], ["M9", 73.28, 142.60], ["M9", 105.68, 3.00], ["M9", 105.68, 8.00], ["M9", 105.68, 13.00], ["M9", 105.68, 35.40], ["M9", 105.68, 40.40], ["M9", 105.68, 45.40], ["M9", 105.68, 100.20], ["M9", 105.68, 105.20], ["M9", 105.68, 110.20], ["M9", 105.68, 132.60], ["M9", 105.68, 137.60], ["M9", 105.68, 142.60], ["M9", 138.08, 3.00], ["M9", 138.08, 8.00], ["M9", 138.08, 13.00], ["M9", 138.08, 35.40], ["M9", 138.08, 40.40], ["M9", 138.08, 45.40], ["M9", 138.08, 67.80], ["M9", 138.08, 72.80], ["M9", 138.08, 77.80], ["M9", 138.08, 100.20], ["M9", 138.08, 105.20], ["M9", 138.08, 110.20], ["M9", 138.08, 132.60], ["M9", 138.08, 137.60], ["M9", 138.08, 142.60], ["M9", 170.48, 3.00], ["M9", 170.48, 8.00], ["M9", 170.48, 13.00], ["M9", 170.48, 35.40], ["M9", 170.48, 40.40], ["M9", 170.48, 45.40], ["M9", 170.48, 67.80], ["M9", 170.48, 72.80], ["M9", 170.48, 77.80], ["M9", 170.48, 100.20], ["M9", 170.48, 105.20], ["M9", 170.48, 110.20], ["M9", 170.48, 132.60], ["M9", 170.48, 137.60], ["M9", 170.48, 142.60], ["M9", 202.88, 3.00], ["M9", 202.88, 8.00], ["M9", 202.88, 13.00], ["M9", 202.88, 35.40], ["M9", 202.88, 40.40], ["M9", 202.88, 45.40], ["M9", 202.88, 67.80], ["M9", 202.88, 72.80], ["M9", 202.88, 77.80], ["M9", 202.88, 100.20], ["M9", 202.88, 105.20], ["M9", 202.88, 110.20], ["M9", 202.88, 132.60], ["M9", 202.88, 137.60], ["M9", 202.88, 142.60]]
+sources.VSS = [["M9", 13.88, 3.00], ["M9", 13.88, 8.00], ["M9", 13.88, 13.00], ["M9", 13.88, 35.40], ["M9", 13.88, 40.40], ["M9", 13.88, 45.40], ["M9", 13.88, 67.80], ["M9", 13.88, 72.80], ["M9", 13.88, 77.80], ["M9", 13.88, 100.20], ["M9", 13.88, 105.20], ["M9", 13.88, 110.20], ["M9", 13.88, 132.60], ["M9", 13.88, 137.60], ["M9", 13.88, 142.60], ["M9", 46.28, 3.00], ["M9", 46.28, 8.00], ["M9", 46.28, 13.00], ["M9", 46.28, 35.40], ["M9", 46.28, 40.40], ["M9", 46.28, 45.40], ["M9", 46.28, 67.80], ["M9", 46.28, 72.80], ["M9", 46.28, 77.80], ["M9", 46.28, 100.20], ["M9", 46.28, 105.20], ["M9", 46.28, 110.20], ["M9", 46.28, 132.60], ["M9", 46.28, 137.60], ["M9", 46.28, 142.60], ["M9", 78.68, 3.00], ["M9", 78.68, 8.00], ["M9", 78.68, 13.00], ["M9", 78.68, 35.40], ["M9", 78.68, 40.40], ["M9", 78.68, 45.40], ["M9", 78.68, 67.80], ["M9", 78.68, 72.80], ["M9", 78.68, 77.80], ["M9", 78.68, 100.20], ["M9", 78.68, 105.20], ["M9", 78.68, 110.20], ["M9", 78.68, 132.60], ["M9", 78.68, 137.60], ["M9", 78.68, 142.60], ["M9", 111.08, 3.00], ["M9", 111.08, 8.00], ["M9", 111.08, 13.00], ["M9", 111.08, 35.40], ["M9", 111.08, 40.40], ["M9", 111.08, 45.40], ["M9", 111.08, 100.20], ["M9", 111.08, 105.20], ["M9", 111.08, 110.20], ["M9", 111.08, 132.60], ["M9", 111.08, 137.60], ["M9", 111.08, 142.60], ["M9", 143.48, 3.00], ["M9", 143.48, 8.00], ["M9", 143.48, 13.00], ["M9", 143.48, 35.40], ["M9", 143.48, 40.40], ["M9", 143.48, 45.40], ["M9", 143.48, 67.80], ["M9", 143.48, 72.80], ["M9", 143.48, 77.80], ["M9", 143.48, 100.20], ["M9", 143.48, 105.20], ["M9", 143.48, 110.20], ["M9", 143.48, 132.60], ["M9", 143.48, 137.60], ["M9", 143.48, 142.60], ["M9", 175.88, 3.00], ["M9", 175.88, 8.00], ["M9", 175.88, 13.00], ["M9", 175.88, 35.40], ["M9", 175.88, 40.40], ["M9", 175.88, 45.40], ["M9", 175.88, 67.80], ["M9", 175.88, 72.80], ["M9", 175.88, 77.80], ["M9", 175.88, 100.20], ["M9", 175.88, 105.20], ["M9", 175.88, 110.20], ["M9", 175.88, 132.60], ["M9", 175.88, 137.60], ["M9", 175.88, 142.60], ["M9", 208.28, 3.00], ["M9", 208.28, 8.00], ["M9", 208.28, 13.00], ["M9", 208.28, 35.40], ["M9", 208.28, 40.40], ["M9", 208.28, 45.40], ["M9", 208.28, 67.80], ["M9", 208.28, 72.80], ["M9", 208.28, 77.80], ["M9", 208.28, 100.20], ["M9", 208.28, 105.20], ["M9", 208.28, 110.20], ["M9", 208.28, 132.60], ["M9", 208.28, 137.60], ["M9", 208.28, 142.60]]
