@@ -88,10 +88,10 @@ A first analysis with point sources at a 43.2 um pitch read 3.9% on VDD and
 7.0% on VSS, worst at the layer buffers of the west column, so the pitch of
 the pads is part of the block's power plan.
 
-These sites are the sources of the block's static drop analysis. No cell is more
-than about 31 um from a site of the gap left over the keep-out, and most lie
-within 23 um. The block holds its own drop to 3% of the supply on
-each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
+These sites are the sources of the block's static drop analysis. Most cells lie
+within 23 um of a site, and none is more than about 31 um from one, beside the
+keep-out where a site is left out. The block holds its own drop to 3% of the
+supply on each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
 each 128x64 macro. The drop of the chip grid up to the sites adds to it, so the
 chip must budget its own share separately.
 
