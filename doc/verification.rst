@@ -109,11 +109,19 @@ RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with b
                        loader and sequencer invariants
 =====================  ==========================================  ==========================================
 
-4. Not yet run
-==============
+4. Layout checks
+================
 
-The scan shift simulation through every chain, the trunk report, gate-level
-simulation, equivalence, crossings, and every layout and timing check of the
-full sign-off need the routed design and have not run on it yet. The bench
-does not exercise ``scan_en`` or ``test_mode`` beyond the reset bypass, and
-no test measures when a clock region opens or closes.
+On the routed layout of run r03, the scan shift simulation passed all 16
+chains, the trunk report passed its 16 checks at SS and at FF, the final
+netlist was proved equal to the RTL, and the whole sign-off of run r05 gave
+SIGNOFF PASS, with all twelve bench runs passing on the synthesized and the
+final netlist from three random starts and from all ones. The scan shift
+simulation was seen to fail on netlists with swapped, cut and wrongly inverted
+chains, the trunk report on the placed design without a tree, and the routed
+slack check on ``tests/cases/route_timing_negative.rpt``.
+
+The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
+beyond the reset bypass, and no test measures when a clock region opens or
+closes. The scan shift simulation checks each chain's length, parity and
+continuity, not the order of its flops.

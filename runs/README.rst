@@ -13,18 +13,19 @@ SS corner in the functional mode for setup and at the FF corner for hold.
 Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size. The sign-off figures of r03
-are recorded in ``signoff.csv``, and ``excerpts/`` holds the verdict lines of
-its sign-off and the routed trunk reports.
+The table lists every run of the flow at full size. Run r05 gave SIGNOFF PASS.
+Its figures are recorded in ``signoff.csv``, and ``excerpts/`` holds the verdict
+lines of the sign-off runs r03 and r05 and the routed trunk reports of r03.
 
-=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
-Run    Commit    Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
-=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
-r01    b233de0   placement       +33.9     0         -7 [#]_    n/a       n/a    20,689      ``r01_trial_placement.rst``
-r02    205e5e2   sign-off        +7.7 [#]_ 0         +6.1       none      0      21,241      ``r02_first_route_signoff.rst``
-r03    72eefc0   sign-off        +14.6     0         +5.4       none      0      21,241      ``r03_rebuild_signoff.rst``
-r04    see rec.  partial check   n/a       n/a       n/a        n/a       n/a    n/a         ``r04_crossings_drop.rst``
-=====  ========  ==============  ========  ========  =========  ========  =====  ==========  ===============================
+===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
+Run  Commit   Stage          WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
+r01  b233de0  placement      +33.9      0         -7 [#]_    n/a       n/a  20,689      ``r01_trial_placement.rst``
+r02  205e5e2  sign-off       +7.7 [#]_  0         +6.1       none      0    21,241      ``r02_first_route_signoff.rst``
+r03  72eefc0  sign-off       +14.6      0         +5.4       none      0    21,241      ``r03_rebuild_signoff.rst``
+r04  37031fd  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r04_crossings_drop.rst``
+r05  cdb9713  sign-off       +14.6      0         +5.4       none      0    21,241      ``r05_signoff_pass.rst``
+===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
    hold is repaired after the tree.
