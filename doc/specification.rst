@@ -84,7 +84,8 @@ repair buffers gave 76,251 instances, against the 78,000 of the plan. ``LANES``
 stays at 8, which comes nearest. The ingress unpack is twice its estimate
 because its 18 staging slots hold 4,400 bits in flip-flops, each with a hold
 multiplexer, and the lanes are a third smaller than estimated. The sign-off
-limits allow 156,000 cells.
+limits set a ceiling of 156,000 cells, twice the estimate, because synthesis
+settings alone move the count by half. The planned size is this table.
 
 1.4 Memories
 ------------
@@ -528,9 +529,16 @@ The core is a 1.5:1 rectangle sized for 63% starting utilization of the
 synthesized cells and macros over the core less the keep-out. With the cell and
 macro area ``A`` of the first synthesis (18,644.5 um2, of which the 20 macros
 take 8,988.7 um2) and a keep-out of a tenth of the width square,
-W x H - (W / 10)^2 = A / 0.63 and W = 1.5 H. The floorplan script computes this
-from the netlist and rounds to the site grid, which gave a core of
-213.354 x 142.290 um in run r01.
+W x H - (W / 10)^2 = A / 0.63 and W = 1.5 H. Rounded to the site grid, this
+gave a core of 213.354 x 142.290 um in run r01.
+
+The outline is fixed at RTL freeze as a contract with the chip floorplan:
+the core is 213.354 x 142.290 um and the die 215.514 x 144.450 um
+(31,131 um2), with the 1.08 um margin on each side. The floorplan settings
+hold these figures, so a later netlist change moves no macro, pin or bump
+site. The floorplan check reports the starting utilization of the current
+netlist on the frozen core (62.98% for the netlist of run r03) and fails
+where it moves more than half a point from 63%.
 
 8.2 Keep-out
 ------------
@@ -697,7 +705,8 @@ Coefficient read to output FIFO write     9 cycles, fixed (10 at most)          
 Sustained throughput                      710 subcarriers per us or more        workload run
 SLVT share                                25% of instances or less              project script
 Static IR drop                            3% per rail                           sign-off command
-Starting utilization                      63%                                   floorplan check
+Starting utilization                      63%, within half a point              floorplan check
+Die area                                  31,135 um2 or less (frozen outline)   sign-off command
 Keep-out, pin sides, macro orientation    section 8                             floorplan check
 Routing layers                            signal M2 to M7, power M8 and M9      floorplan check
 Scan chains                               16, each in one domain                scan shift simulation

@@ -51,6 +51,10 @@ set core_height [microns [$core dy]]
 set tolerance   0.5
 
 # ---------------------------------------------------------------- outline
+# The core is frozen, so it must equal the floorplan settings to the nanometre.
+judge core_frozen [expr {abs($core_width - $floorplan(core_width)) < 0.001 && abs($core_height - $floorplan(core_height)) < 0.001}] \
+  [format "core %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $floorplan(core_width) $floorplan(core_height)]
+
 set aspect [expr {$core_width / $core_height}]
 judge core_aspect [expr {abs($aspect - $floorplan(aspect)) < 0.01}] \
   [format "%.3f (core %.3f x %.3f um, target %.2f)" $aspect $core_width $core_height $floorplan(aspect)]
@@ -130,8 +134,39 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used_core / ([box_area $core] - [box_area $keepout_box])}]
 judge core_utilization [expr {$utilization >= $floorplan(utilization) && $utilization <= 0.80}] \
-  [format "%.1f%% (synthesized cells sized the core at %.0f%%, at most 80%% placed)" \
+  [format "%.1f%% placed (at least the starting %.0f%%, at most 80%%)" \
     [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
+
+# The starting utilization counts the synthesized cells and macros of the
+# floorplan database, taps left out, over the frozen core less the keep-out.
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/floorplan/$design.def"}]
+set stream [open $floorplan_def]
+set inside 0
+set synthesized_area 0.0
+set synthesized_cells 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set inside 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    set inside 0
+  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    if {$master_name eq $tap(master)} continue
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "check_floorplan: master $master_name of $floorplan_def is not in the LEF files"
+    }
+    set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr synthesized_cells
+  }
+}
+close $stream
+if {!$synthesized_cells} {
+  error "check_floorplan: no components read from $floorplan_def"
+}
+set starting [expr {$synthesized_area / ([box_area $core] - [box_area $keepout_box])}]
+judge starting_utilization [expr {abs($starting - $floorplan(utilization)) <= 0.005}] \
+  [format "%.2f%% of the frozen core (%d cells and macros, %.1f um2), target %.0f%% within half a point" \
+    [expr {100 * $starting}] $synthesized_cells $synthesized_area [expr {100 * $floorplan(utilization)}]]
 
 set group_width {}
 set group_use {}

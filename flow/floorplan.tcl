@@ -25,8 +25,9 @@ proc to_dbu {value} {
 }
 
 # ---------------------------------------------------------------- core size
-# Utilization counts cells and macros over the core less the keep-out:
-#   W * H - (keepout_side * W)^2 = area / utilization, with H = W / aspect
+# The frozen core is checked against the macro columns and the starting
+# utilization reported, which counts cells and macros over the core less the
+# keep-out.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,24 +39,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set needed [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set free_share [expr {1.0 / $floorplan(aspect) - $keepout(side) * $keepout(side)}]
-set core_width_raw [expr {sqrt($needed / $free_share)}]
-
+set core_width  $floorplan(core_width)
+set core_height $floorplan(core_height)
 
 # The columns of four layer buffers and four output FIFOs must fit the
 # height, with a gap of one halo row pair between macros.
 set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
 set column_height  [expr {4 * $regfile_height + 5 * 2 * $macro(halo_y)}]
-if {$core_width_raw / $floorplan(aspect) < $column_height} {
-  puts [format "floorplan: height %.1f um raised to the macro columns' %.1f um" \
-    [expr {$core_width_raw / $floorplan(aspect)}] $column_height]
-  set core_width_raw [expr {$column_height * $floorplan(aspect)}]
+if {$core_height < $column_height} {
+  error [format "floorplan: core height %.3f um is below the macro columns' %.1f um" $core_height $column_height]
 }
-set core_width  [snap $core_width_raw $floorplan(site_width)]
-set core_height [snap [expr {$core_width_raw / $floorplan(aspect)}] $floorplan(row_height)]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+
+set free_area [expr {$core_width * $core_height * (1.0 - $keepout(side) * $keepout(side) * $floorplan(aspect))}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $free_area}]]
 
 set margin $floorplan(core_margin)
 set die_width  [expr {$core_width + 2 * $margin}]

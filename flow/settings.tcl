@@ -9,10 +9,14 @@ set design      smap
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
 # ---------------------------------------------------------------- floorplan
-# Core sized from the synthesized area of cells and macros, over the core
-# less the keep-out. Widths and heights in um, core coordinates.
+# The outline is fixed at RTL freeze. It was derived from the synthesized
+# area of cells and macros at 63% of the core less the keep-out, and the
+# floorplan now only reports the starting utilization on it. Widths and
+# heights in um, core coordinates.
 set floorplan(utilization)   0.63
 set floorplan(aspect)        1.5
+set floorplan(core_width)    213.354
+set floorplan(core_height)   142.290
 set floorplan(core_margin)   1.08
 set floorplan(site_width)    0.054
 set floorplan(row_height)    0.270

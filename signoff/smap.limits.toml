@@ -89,3 +89,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_msc_per_s"
 min = 710
+
+# outline at the 63% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 31135
