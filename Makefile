@@ -22,6 +22,7 @@ help:
 	@echo "make equiv       equivalence of the final netlist with the RTL"
 	@echo "make views check-views   hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC) and their check"
 	@echo "make early       early sign-off on the placed DEF"
+	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
 	@echo "make check-floorplan   floorplan and scan targets"
 	@echo "make model       protocol model checks"
 	@echo "make ci          what CI runs"
@@ -47,7 +48,7 @@ CI_STEPS := bench xcheck synth floorplan place early check-floorplan check-slvt 
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := xcheck final check-route check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv views check-views full-signoff
+                 scan-sim equiv views check-views worst-paths full-signoff
 
 full-signoff: final
 	signoff run signoff/smap.toml --out $(BUILD)/signoff/smap

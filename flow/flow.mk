@@ -128,6 +128,22 @@ early: $(SMAP_BUILD)/place/smap.odb
 check-slvt: $(SMAP_BUILD)/place/smap.odb
 	@$(call run_check,flow/check_slvt.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_slvt.log)
 
+# Ten worst setup paths at SS and hold paths at FF of each mode, on the
+# final layout with its extracted parasitics
+PATH_REPORTS := func_SS_max func_FF_min shift_SS_max shift_FF_min
+
+.PHONY: worst-paths
+worst-paths: $(SMAP_BUILD)/final/smap.def flow/worst_paths.tcl
+	@mkdir -p $(SMAP_BUILD)/paths
+	@status=0; for report in $(PATH_REPORTS); do \
+	  set -- $$(echo $$report | tr _ ' '); \
+	  MODE=$$1 CORNER=$$2 DELAY=$$3 SPEF=$(SMAP_BUILD)/final/smap.spef OUT=$(SMAP_BUILD)/paths/$$report.txt \
+	    $(call run_check,flow/worst_paths.tcl,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/paths/$$report.log) > /dev/null & \
+	done; \
+	for report in $(PATH_REPORTS); do wait -n || status=1; done; \
+	for report in $(PATH_REPORTS); do cat $(SMAP_BUILD)/paths/$$report.txt || status=1; echo; done; \
+	exit $$status
+
 check-route: $(SMAP_BUILD)/route/smap.odb
 	tclsh flow/check_route.tcl $(SMAP_BUILD)/route/timing.rpt signoff/pending
 
