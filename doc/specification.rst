@@ -621,10 +621,10 @@ M9       vertical    1.6         10.8        straps and supply pins, VSS 5.4 um 
 Each layer is stitched to the next one, with a cut pitch of 0.078 um between
 M6 and M7 and 0.114 um between M8 and M9 to keep the via spacing rules. The M9 straps are the block's supply pins. The chip grid feeds them at the bump
 sites given in the integration notes, which are the sources of the static drop
-analysis. Each 256x64 macro counts 4 mW and each 128x64 macro 3 mW, 68 mW for
-the 20 macros. Static drop is held to 3% of the supply on each rail (19 mV at
-0.63 V). SLVT cells are limited to 25% of the instances, and LVT is the main
-threshold.
+analysis. That analysis counts each macro at its Liberty power plus 4 mW for a
+256x64 macro and 3 mW for a 128x64 macro, 68 mW in all for the 20 macros.
+Static drop is held to 3% of the supply on each rail (19 mV at 0.63 V). SLVT
+cells are limited to 25% of the instances, and LVT is the main threshold.
 
 10. Test
 ========
