@@ -631,7 +631,8 @@ M6 and M7 and 0.114 um between M8 and M9 to keep the via spacing rules. The M9 s
 sites given in the integration notes, which are the sources of the static drop
 analysis. That analysis counts each macro at its Liberty power plus 4 mW for a
 256x64 macro and 3 mW for a 128x64 macro, 68 mW in all for the 20 macros.
-Static drop is held to 3% of the supply on each rail (19 mV at 0.63 V). SLVT
+Static drop is held to 3% of the supply on each rail. The power and drop
+analysis runs at the typical corner's 0.7 V, where 3% is 21 mV. SLVT
 cells are limited to 25% of the instances, and LVT is the main threshold.
 
 10. Test
