@@ -254,6 +254,20 @@ window, or of subcarrier 0 of the new symbol when the window is empty. The first
 sample of that slot leaves in S+16, so the strobe leads it by 3 cycles. The
 interface allows 2 to 8.
 
+3.4 Pair gap counter
+--------------------
+
+The gap counter of each egress starts a read only when at least 4 cycles have
+passed since the previous one, and no legal input makes it hold back a read.
+Slots start at least 4 cycles apart, and each FIFO write follows its slot by a
+fixed pipeline in R4, so writes come at least 4 cycles apart. The sequencer
+keeps R4 awake from S to S+14 of every slot, and with the hold R4 stays open to
+S+30 at least. The counter is 3 after reset. A word written in cycle W = S+12 is
+read in W+1 with the counter at 3, the counter is back at 3 in W+5 while R4 is
+still open, and the next word is present in W+5 at the earliest. Every read
+therefore finds the counter at 3. The counter is kept as a guard of the pair
+spacing at the east port, and a fault in it cannot be seen at the ports.
+
 4. Ingress and layer buffers
 ============================
 
@@ -474,7 +488,11 @@ R5      layer reader, read side of the layer buffers,       ``seq_wake[5]``, ``l
 ======  ==================================================  ================================================
 
 ``region_open[i]`` is the enable register of region i. It is set while its wake
-term is high and for 15 cycles after it falls, and it resets to 1. The terms
+term is high and for 15 cycles after it falls, and it resets to 1. Because the
+register follows its wake term by one cycle, a region opens in the cycle after a
+wake term rises, stays open up to the 16th cycle after the last cycle in which the
+term is high, and for R5 closes at most 28 core_clk cycles after the fh side last
+holds data. The terms
 added for R4 keep it open while an egress holds a word in its FIFO or output
 stage or a stage 8 word, and while the tracker has a descriptor in its pipeline,
 a pending strobe or a running window. The terms added for R5 keep it open while
