@@ -13,6 +13,7 @@ all: place
 help:
 	@echo "make sim         quick testbench runs in the simulator"
 	@echo "make bench       sign-off lock, design and bench checks"
+	@echo "make regions     region enable checks on the RTL"
 	@echo "make synth       synthesis"
 	@echo "make floorplan   floorplan, macros, pins and power grid"
 	@echo "make place       placement with scan flops"
@@ -40,13 +41,51 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 bench:
 	$(SIGNOFF) --only $(CI_FUNCTION) --out $(BUILD)/signoff/function
 
+# ---------------------------------------------------------------- region checks
+# The region bench probes the RTL by its names, and the sign-off command runs
+# its mutants on a netlist without them, so this bench runs here on the RTL.
+REGION_BUILD := $(BUILD)/regions
+REGION_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+REGION_BENCH  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+                tb/smap_region_checker.sv tb/smap_region_tb.sv
+REGION_RUNS   = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: regions
+regions:
+	@mkdir -p $(REGION_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --top-module smap_region_tb -Itb -Imodel -Irtl --Mdir $(REGION_BUILD)/obj -o bench \
+	  sim/*.sv $(REGION_RTL) $(REGION_BENCH) > $(REGION_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(REGION_BUILD)/build.log; exit 1; }
+	@failed=0; for run in $(REGION_RUNS); do \
+	  log=$(REGION_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
+	  if $(REGION_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	     && grep -q "region checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
+# Every bad input of tests/cases must make the region bench fail, each in its
+# own scratch copy of the tree.
+REGION_FAULTS := $(wildcard tests/cases/region_*.patch)
+
+.PHONY: regions-faults
+regions-faults:
+	@caught=0; missed=0; for patch in $(REGION_FAULTS); do \
+	  copy=$(REGION_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  else echo "CAUGHT $$patch: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')"; caught=$$((caught + 1)); fi; \
+	done; echo "regions-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := bench xcheck synth floorplan place early check-floorplan check-slvt \
+CI_STEPS := bench regions xcheck synth floorplan place early check-floorplan check-slvt \
             scan cts route check-route final trunk-report final-trunk-report scan-sim equiv \
             views check-views
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
-SIGNOFF_STEPS := xcheck final check-route check-floorplan check-slvt trunk-report final-trunk-report \
+SIGNOFF_STEPS := regions xcheck final check-route check-floorplan check-slvt trunk-report final-trunk-report \
                  scan-sim equiv views check-views full-signoff
 
 full-signoff: final

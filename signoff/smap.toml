@@ -96,35 +96,6 @@ module = "mac_lane"
 text   = ["default:"]
 reason = "the write state register resets to idle and every transition names a state, so the three unused codes never occur after reset"
 
-# ---------------------------------------------------------------- region bench
-# The region enable checks probe the RTL by its names, so they run in a bench
-# of their own that the netlist runs never take. It repeats every run of the
-# design's bench.
-[[extra_bench]]
-top      = "smap_region_tb"
-files    = ["model/smap_model_pkg.sv",
-            "tb/smap_tb_pkg.sv",
-            "tb/smap_sender.sv",
-            "tb/smap_ingress_monitor.sv",
-            "tb/smap_egress_checker.sv",
-            "tb/smap_ring_master.sv",
-            "tb/smap_tb.sv",
-            "tb/smap_region_checker.sv",
-            "tb/smap_region_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+test=workload +seed=1",
-            "+test=lead +seed=2",
-            "+test=credit_loop +seed=3",
-            "+test=config +seed=4",
-            "+test=beams +seed=5",
-            "+test=bursts +seed=6",
-            "+test=late +seed=7",
-            "+test=core_reset +seed=8 +restart_field=0",
-            "+test=fh_reset +seed=9",
-            "+test=ring_reset +seed=10",
-            "+test=reset_sweep +seed=11",
-            "+test=random_start +seed=12 +verilator+rand+reset+2"]
-
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"

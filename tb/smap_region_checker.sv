@@ -53,6 +53,9 @@ module smap_region_checker
   localparam int EGRESS_SLOT  = 14;
   localparam int READER_SLOT  = 5;
   localparam int FAILS_EACH   = 4;
+  localparam int CHECKS       = 5;
+
+  typedef enum int {ENABLE, WORKING, WAITING, IDLE, FH_SIDE} check_t;
 
   // The fh side is seen empty two fh_clk edges before fh_pending falls, and
   // the synchronizer adds two core_clk edges: 8 + 2 + 16 cycles, with two
@@ -112,7 +115,7 @@ module smap_region_checker
   int              direct_for   [REGIONS];
   int              fh_idle_for;
   int              fh_held_for;
-  int              fails        [REGIONS];
+  int              fails        [REGIONS][CHECKS];
   bit              armed;
   longint          cycles;
   longint          closed_cycles [REGIONS];
@@ -121,10 +124,10 @@ module smap_region_checker
     return $sformatf("R%0d", i);
   endfunction
 
-  function automatic void report(int i, string message);
-    if (fails[i] < FAILS_EACH)
+  function automatic void report(int i, check_t check, string message);
+    if (fails[i][check] < FAILS_EACH)
       fail($sformatf("region %s: %s", region_name(i), message));
-    fails[i]++;
+    fails[i][check]++;
   endfunction
 
   always @(negedge clk) begin
@@ -187,16 +190,16 @@ module smap_region_checker
     for (int i = 0; i < REGIONS; i++) begin
       // Enable timing: set while the wake term is high and for the hold after it
       if (region_open[i] !== |wake_history[i])
-        report(i, $sformatf("enable is %b, but its wake term was %s in the last %0d cycles",
+        report(i, ENABLE, $sformatf("enable is %b, but its wake term was %s in the last %0d cycles",
                             region_open[i], |wake_history[i] ? "high" : "low", HOLD));
 
       // Work under way in a closed region
       if (!region_open[i] && in_flight[i])
-        report(i, "closed in a cycle in which its logic has work");
+        report(i, WORKING, "closed in a cycle in which its logic has work");
 
       // Pending requests open the region and keep it open
       if (!region_open[i] && (request_for[i] > 2 || direct_for[i] > 1))
-        report(i, $sformatf("closed while a request waits (for %0d cycles)",
+        report(i, WAITING, $sformatf("closed while a request waits (for %0d cycles)",
                             request_for[i] > direct_for[i] ? request_for[i] : direct_for[i]));
     end
 
@@ -204,22 +207,22 @@ module smap_region_checker
     for (int g = 0; g < 4; g++) begin
       if (region_open[g] && idle_for[g] > CLOSE) begin
         if (!head_enables[g/2])
-          report(g, $sformatf("open for carrier %0d, which is disabled, %0d cycles after its last first slot, prefetch or record write",
+          report(g, IDLE, $sformatf("open for carrier %0d, which is disabled, %0d cycles after its last first slot, prefetch or record write",
                               g / 2, idle_for[g]));
         else
-          report(g, $sformatf("open %0d cycles after its last work", idle_for[g]));
+          report(g, IDLE, $sformatf("open %0d cycles after its last work", idle_for[g]));
       end
     end
 
     if (region_open[EGRESS] && idle_for[EGRESS] > CLOSE)
-      report(EGRESS, $sformatf("open %0d cycles after its last slot, word or strobe", idle_for[EGRESS]));
+      report(EGRESS, IDLE, $sformatf("open %0d cycles after its last slot, word or strobe", idle_for[EGRESS]));
 
     if (region_open[READER] && idle_for[READER] > CLOSE && fh_idle_for > FH_CLOSE)
-      report(READER, $sformatf("open %0d cycles after its last slot or beat and %0d cycles after the fh side held data",
+      report(READER, IDLE, $sformatf("open %0d cycles after its last slot or beat and %0d cycles after the fh side held data",
                                idle_for[READER], fh_idle_for));
 
     if (!region_open[READER] && fh_held_for > FH_OPEN)
-      report(READER, $sformatf("closed while the fh side has held data for %0d cycles", fh_held_for));
+      report(READER, FH_SIDE, $sformatf("closed while the fh side has held data for %0d cycles", fh_held_for));
   endtask
 
 endmodule
