@@ -19,16 +19,19 @@ xcheck:
 	  > $(SIM_BUILD)/xcheck.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck.log; exit 1; }
 	@grep -q "XCHECK PASS" $(SIM_BUILD)/xcheck.log && echo "xcheck: PASS"
 
-# Every bench run in the simulator, four-state, one log per run.
+# Every bench run in the simulator, four-state, one log per run, on the
+# design's bench and on the region bench.
+SIM_REGION   := tb/smap_region_checker.sv tb/smap_region_tb.sv
+
 sim:
 	@mkdir -p $(SIM_BUILD)
-	@failed=0; for run in $(SIM_RUNS); do \
+	@failed=0; for top in smap_tb smap_region_tb; do for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' ' | sed 's/+verilator[^ ]*//'); \
-	  log=$(SIM_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
-	  if $(SIMULATOR) sim -Itb $(SIM_RTL) sim/*.sv $(SIM_BENCH) --top smap_tb $$args +period_ns=0.67817 > $$log 2>&1 \
-	     && tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$run"; \
-	  else echo "FAIL $$run ($$log)"; failed=$$((failed + 1)); fi; \
-	done; test $$failed -eq 0
+	  log=$(SIM_BUILD)/$$top$$(echo $$run | tr '+=,' '___').log; \
+	  if $(SIMULATOR) sim -Itb $(SIM_RTL) sim/*.sv $(SIM_BENCH) $(SIM_REGION) --top $$top $$args +period_ns=0.67817 > $$log 2>&1 \
+	     && tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$top $$run"; \
+	  else echo "FAIL $$top $$run ($$log)"; failed=$$((failed + 1)); fi; \
+	done; done; test $$failed -eq 0
 
 # ---------------------------------------------------------------- scan shift
 # The chains are flushed in the routed netlist once routing has written one,
