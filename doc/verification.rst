@@ -53,36 +53,117 @@ Run                 What it covers
                     then again in mid-traffic
 ==================  ==============================================================
 
-All twelve runs pass in the sign-off bench check (Verilator, 4.8 s of
-simulation in total) and in the simulator, and repeat exactly per seed. The
-workload run gives ``msc_per_s`` 737.31 against 710.
+The results below are those of the bench run of the closure work (sign-off
+lock, design, bench, coverage and mutant checks, 5 min 11 s on 4 cores), with
+the region bench of section 1.1 run by ``make regions`` and both benches run in
+the simulator by ``make sim`` on the same sources. Every run repeats exactly per
+seed. The workload run gives ``msc_per_s`` 737.31 against 710, and the sign-off
+bench simulated 5.2 s in all.
+
+==================  =================  ========================  ========================
+Run                 Sign-off bench     Region bench, Verilator   Both benches, simulator
+==================  =================  ========================  ========================
+``workload``        pass               pass                      pass
+``lead``            pass               pass                      pass
+``credit_loop``     pass               pass                      pass
+``config``          pass               pass                      pass
+``beams``           pass               pass                      pass
+``bursts``          pass               pass                      pass
+``late``            pass               pass                      pass
+``core_reset``      pass               pass                      pass
+``fh_reset``        pass               pass                      pass
+``ring_reset``      pass               pass                      pass
+``reset_sweep``     pass               pass                      pass
+``random_start``    pass               pass                      pass
+==================  =================  ========================  ========================
+
+1.1 Region bench
+----------------
+
+The region bench ``smap_region_tb`` holds the testbench as ``u_bench`` and checks
+the six regional clock enables, ``enable_r0_q`` to ``enable_r5_q`` of
+``u_clock_regions``, against the wake terms and the work of their units, which it
+reads by their RTL names. It repeats the twelve runs, so a run fails when the
+egress checker or a region check fails. The netlists carry none of these names,
+so the region bench runs on the RTL only, in Verilator (``make regions``) and in
+the simulator (``make sim``), and not in the sign-off bench, gate-level or mutant
+checks. It samples every core_clk cycle from the first reset on and starts
+again at each core flush.
+
+The table gives each check, the rule of the specification that it enforces
+(clock regions and gated-region rule, sections 7.2 and 7.3) and its cycle figure.
+
+=====================  ==============================================================  ================
+Check                  Rule                                                            Cycles
+=====================  ==============================================================  ================
+Enable timing          an enable is 1 exactly when the wake term of its region was     16
+                       high in one of the 16 cycles before
+Work in a closed       a region is open while its logic has work: a slot from S to     0
+region                 S+12 in each lane group that it needs, S to S+14 in R4 and S
+                       to S+5 in R5, a lane's record write or prefetch, an egress
+                       word, a tracker descriptor, strobe or window, a reader phase
+                       and a loader beat
+Waiting request        a waiting request opens its region and keeps it open: a         1 or 2
+                       record write (``rec_valid``) and a busy loader after 1 cycle,
+                       a slot or prefetch that the sequencer wants after 2
+Disabled carrier       the lane groups of a disabled carrier are open only up to 17    17
+                       cycles after a first slot of a subband, a prefetch or a record
+                       write of their lanes
+Idle region            every other region closes at most 17 cycles after its last      17
+                       work, which is the wake register and the hold
+fh side                R5 closes at most 28 cycles after the staging slots, layer      28, 12
+                       buffers and precoder FIFO are last seen holding data from
+                       fh_clk, and is open after they have held data for 12 cycles
+=====================  ==============================================================  ================
+
+The fh side is judged from the staging flags and the FIFO pointers, not from the
+precoder FIFO's non-empty flag, so a fault in that flag shows. In the runs a
+region stayed open at most 17 cycles after its last work, and R5 at most 25
+cycles after the fh side was seen empty.
 
 2. Coverage and mutants
 =======================
 
-The runs together cover 838 of 840 RTL lines (99.8%) and 327 of 328 branches
-(99.7%), measured by the sign-off coverage check before the exclusion below.
-The one branch not reached is the ``default`` of the lane's write state
-machine, whose three unused codes cannot occur after reset, and it is excluded
-with that reason.
+The table gives the figures of the sign-off coverage and mutant checks in the
+bench run of the closure work. Both use the design's bench alone, which is what
+binds at a release.
 
-The sign-off mutant check caught 27 of 30 mutants over all modules (90%, bar
-85%) and 18 of 20 in control logic (90%, bar 70%). The five survivors of the
-two draws are listed below with the reason no test at the ports can reach them.
-Each one is a weakness of the bench that stays open.
+==================================  ======================  ========  ===========
+Measure                             Figure                  Bar       Result
+==================================  ======================  ========  ===========
+RTL lines                           841 of 841, 100%        90%       pass
+RTL branches                        328 of 328, 100%        90%       pass
+Mutants over all modules            27 of 30, 90%           85%       pass
+Mutants in control logic            18 of 20, 90%           70%       pass
+==================================  ======================  ========  ===========
+
+The coverage figures count after the exclusion of the ``default`` of the lane's
+write state machine, whose three unused codes cannot occur after reset. Of the
+all-module draw, one more mutant was proved equivalent and one set aside by rule
+(a clock gate's test pin), and both were drawn again.
+
+The five survivors are the same as in the earlier draws and are listed below
+with the reason no port test shows them. The mutant check simulates a netlist
+without internal names, so the region bench cannot run there. The first two
+only cost power, and the region bench catches both on the RTL, as
+``region_lanes_always_woken.patch`` and ``region_fifo_flag_stuck.patch`` in
+``tests/cases`` (section 3). The other three stay open.
 
 ==========================================  ======================================================
 Survivor                                    Why no port test shows it
 ==========================================  ======================================================
 ``slot_sequencer`` lanes of carrier 1       a disabled carrier's lanes are woken for every slot,
-always woken                                which costs power only, since their results are zeroed
+always woken                                which costs power only, since their results are zeroed;
+                                            the disabled carrier check fails on it
 ``precoder_fifo`` non-empty flag stuck      it feeds only the R5 wake term, so R5 stays open, and
-at 1                                        no latency from ingress to egress is specified
+at 1                                        no latency from ingress to egress is specified; the
+                                            fh side check fails on it
 chain 1 output FIFO read clock inverted     with at most two words and one word every four cycles a
                                             falling-edge read returns the same word in time; it is
                                             a timing fault that zero-delay simulation cannot see
-chain 3 pair gap counter reset inverted     words arrive at least four cycles apart, so the gap
-                                            counter never holds back a read
+chain 3 pair gap counter reset inverted     the counter is 3 at every read for any legal input, as
+                                            the specification shows (section 3.4), so the mutant
+                                            changes no read
 chain 1 stage-8 valid reset lost            it follows ``m_valid``, which clears on the first reset
                                             cycle; only a reset shorter than the minimum shows it
 ==========================================  ======================================================
@@ -103,6 +184,9 @@ Check                  What it holds                               Seen to fail 
                        orientation and bands, routing layers,      into the keep-out, and an unreadable DEF
                        supply pins, scan flops
 ``check-slvt``         SLVT share of the placed instances          an unreadable DEF
+``make regions``       region enable timing, open while work or a  six RTL faults, ``region_*.patch`` in
+                       request is pending, closed after its work,  ``tests/cases``, each caught by
+                       disabled carriers, the fh side of R5        ``make regions-faults``
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)
@@ -122,6 +206,6 @@ chains, the trunk report on the placed design without a tree, and the routed
 slack check on ``tests/cases/route_timing_negative.rpt``.
 
 The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
-beyond the reset bypass, and no test measures when a clock region opens or
-closes. The scan shift simulation checks each chain's length, parity and
+beyond the reset bypass. When a clock region opens and closes is checked on the
+RTL only, by the region bench, and not on any netlist. The scan shift simulation checks each chain's length, parity and
 continuity, not the order of its flops.

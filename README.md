@@ -61,11 +61,12 @@ and rumur (Debian package, for `make model`) are used as installed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through routing and GDS, the early sign-off, the floorplan, SLVT, routed slack and trunk checks, the scan shift simulation, equivalence and the hand-off views |
+| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region checks, the four-state reset check, the flow through routing and GDS, the early sign-off, the floorplan, SLVT, routed slack and trunk checks, the scan shift simulation, equivalence and the hand-off views |
 | `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild |
 | `make synth floorplan place scan cts route final` | the flow by stage; a stage reruns when its inputs' content changes |
 | `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC under `build/smap/views/` |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
+| `make regions`, `make regions-faults` | the clock region enable checks on the RTL, and their bad inputs in `tests/cases/` (about four minutes) |
 | `make trunk-report final-trunk-report` | trunk figures at SS and FF after the tree and after routing |
 | `make model` | the protocol model checks (outside CI, about four minutes) |
 
@@ -79,7 +80,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `rtl/` | the SystemVerilog RTL, one module per file, with the macro, clock-gate and synchronizer wrappers |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | the bit-exact reference model |
-| `tb/` | the self-checking testbench, the four-state reset check and the scan shift simulation |
+| `tb/` | the self-checking testbench, the region enable checks, the four-state reset check and the scan shift simulation |
 | `formal/` | Murphi models of the precoder set protocol |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | floorplan, power grid, placement, scan, clock trunk, routing, views and check scripts |
