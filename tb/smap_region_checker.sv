@@ -117,8 +117,6 @@ module smap_region_checker
   int              fh_held_for;
   int              fails        [REGIONS][CHECKS];
   bit              armed;
-  longint          cycles;
-  longint          closed_cycles [REGIONS];
 
   function automatic string region_name(int i);
     return $sformatf("R%0d", i);
@@ -147,8 +145,6 @@ module smap_region_checker
       egress_slot_left = 0;
       reader_slot_left = 0;
     end else if (armed) begin
-      cycles++;
-
       // Slots in flight, from their start cycle S
       for (int k = 0; k < 2; k++)
         if (lane_slot_left[k] > 0)
@@ -175,11 +171,8 @@ module smap_region_checker
 
       check_regions();
 
-      for (int i = 0; i < REGIONS; i++) begin
+      for (int i = 0; i < REGIONS; i++)
         wake_history[i] = {wake_history[i][HOLD-2:0], wake_term[i]};
-        if (!region_open[i])
-          closed_cycles[i]++;
-      end
     end
   end
 
