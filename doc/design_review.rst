@@ -271,3 +271,15 @@ against the window. The faults below remain.
      - ``beam_command`` resets to 0 on a flush, and sections 3.1 and 5.3 of the
        interface specification state it.
      - ``make xcheck``, bench runs ``core_reset`` and ``fh_reset``
+   * - C9
+     - The egress pair gap counter of each chain holds a read until 4 cycles
+       have passed since the previous one. FIFO writes already come at least
+       4 cycles apart, so every read finds the counter at 3, and a mutant with
+       its reset inverted survives every test.
+     - low
+     - No function is lost. The proof stands in section 3.4 of the
+       specification. The counter stays in the frozen RTL as a guard of the
+       pair spacing at the east port, because removing it would change the
+       netlist of the signed-off layout for no gain at the ports.
+     - proof in section 3.4 of the specification; mutant listed in the
+       verification report
