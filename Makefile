@@ -16,7 +16,10 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make floorplan   floorplan, macros, pins and power grid"
 	@echo "make place       placement with scan flops"
-	@echo "make scan cts route final   scan chains, clock trunk and trees, routing, GDS"
+	@echo "make scan cts route   scan chains, clock trunk and trees, routing"
+	@echo "make eco         repair and incremental routing of the routed layout, final DEF, netlist and SPEF"
+	@echo "make final       GDS and picture of the final layout"
+	@echo "make check-route check-route-cases   routed slack, limits and router violations, and the check's bad cases"
 	@echo "make trunk-report final-trunk-report   trunk figures at SS and FF"
 	@echo "make scan-sim    scan shift simulation through every chain"
 	@echo "make equiv       equivalence of the final netlist with the RTL"
@@ -42,11 +45,11 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench xcheck synth floorplan place early check-floorplan check-slvt \
-            scan cts route check-route final trunk-report final-trunk-report scan-sim equiv \
-            views check-views
+            scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
+            scan-sim equiv views check-views
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
-SIGNOFF_STEPS := xcheck final check-route check-floorplan check-slvt trunk-report final-trunk-report \
+SIGNOFF_STEPS := xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
                  scan-sim equiv views check-views full-signoff
 
 full-signoff: final

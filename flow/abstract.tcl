@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 file mkdir $build_dir/views
 
 # Every layer that the block uses is closed over the whole die, apart from

@@ -1,10 +1,12 @@
 # ============================================================================
 # check_route.tcl
-# Routed worst slack per scene against the pending list
+# Routed slack, limits and router violations against the pending list
 # ============================================================================
 # Usage: tclsh flow/check_route.tcl TIMING_REPORT PENDING_LIST
 # A negative worst slack passes only where the pending list has a row
-# route_slack_SCENE_DELAY; a scene that is missing or unparsed fails.
+# route_slack_SCENE_DELAY, and a count of broken limits or router violations
+# above 0 only where it has route_slew, route_capacitance, route_fanout or
+# route_drc. A figure that is missing or unparsed fails.
 
 lassign $argv report_file pending_file
 set scenes {ss ff shift_ss shift_ff}
@@ -45,6 +47,21 @@ foreach scene $scenes {
       puts [format "FAIL  %-26s %.1f ps" $key $slack]
       incr failed
     }
+  }
+}
+
+foreach {kind key} {slew route_slew capacitance route_capacitance fanout route_fanout router route_drc} {
+  if {![regexp -line "^$kind +violations +(\\S+)\\s*$" $text -> count]
+      || ![string is integer -strict $count]} {
+    puts "FAIL  $key  no figure in $report_file"
+    incr failed
+  } elseif {$count == 0} {
+    puts [format "PASS  %-26s 0" $key]
+  } elseif {$key in $pending} {
+    puts [format "OPEN  %-26s %d, listed in %s" $key $count $pending_file]
+  } else {
+    puts [format "FAIL  %-26s %d" $key $count]
+    incr failed
   }
 }
 

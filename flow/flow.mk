@@ -11,7 +11,7 @@ export SMAP_BUILD := $(BUILD)/smap
 SMAP_SOURCES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SMAP_SDC     := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan check-slvt early stamp-always
+.PHONY: synth floorplan place picture check-floorplan check-slvt check-route check-route-cases early stamp-always
 .DELETE_ON_ERROR:
 
 # $(call content_stamp,stamp,settings text,files)
@@ -81,7 +81,7 @@ trunk-report: $(SMAP_BUILD)/cts/smap.odb
 	cat $(SMAP_BUILD)/cts/trunk_report_ss.txt $(SMAP_BUILD)/cts/trunk_report_ff.txt > $(SMAP_BUILD)/cts/trunk_report.txt; \
 	test $$ss -eq 0 -a $$ff -eq 0
 
-# ---------------------------------------------------------------- routing and final views
+# ---------------------------------------------------------------- routing
 ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/route.tcl
 
 route: $(SMAP_BUILD)/route/smap.odb
@@ -92,17 +92,30 @@ $(SMAP_BUILD)/route/inputs.sha256: $(SMAP_BUILD)/cts/smap.odb stamp-always
 $(SMAP_BUILD)/route/smap.odb: $(SMAP_BUILD)/route/inputs.sha256
 	$(call run_layout,flow/route.tcl,$(SMAP_BUILD)/route/route.log)
 
+# ---------------------------------------------------------------- ECO
+ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/eco_edits.tcl flow/check_route.tcl
+
+.PHONY: eco
+eco: $(SMAP_BUILD)/eco/smap.odb
+
+$(SMAP_BUILD)/eco/inputs.sha256: $(SMAP_BUILD)/route/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/route/smap.def $(ECO_SCRIPTS) $(SMAP_SDC))
+
+$(SMAP_BUILD)/eco/smap.odb: $(SMAP_BUILD)/eco/inputs.sha256
+	$(call run_layout,flow/eco.tcl,$(SMAP_BUILD)/eco/eco.log)
+
+# ---------------------------------------------------------------- final views
 final: $(SMAP_BUILD)/final/smap.gds final-picture
 
-# The routing stage writes the final DEF and netlist.
-$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v: $(SMAP_BUILD)/route/smap.odb
+# The ECO stage writes the final DEF, netlist and parasitics.
+$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v $(SMAP_BUILD)/final/smap.spef: $(SMAP_BUILD)/eco/smap.odb
 	@test -f $@
 
-$(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/route/smap.odb flow/gds_merge.py
+$(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/final/smap.def flow/gds_merge.py
 	$(call run_gds,flow/gds_merge.py,$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/gds.log)
 
 # The same figures on the routed layout with its extracted parasitics
-final-trunk-report: $(SMAP_BUILD)/route/smap.odb
+final-trunk-report: $(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.spef
 	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ss.txt,$(SMAP_BUILD)/final/smap.spef); ss=$$?; \
 	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ff.txt,$(SMAP_BUILD)/final/smap.spef); ff=$$?; \
 	cat $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt > $(SMAP_BUILD)/final/trunk_report.txt; \
@@ -110,7 +123,7 @@ final-trunk-report: $(SMAP_BUILD)/route/smap.odb
 
 final-picture: $(SMAP_BUILD)/final/smap_final.png
 
-$(SMAP_BUILD)/final/smap_final.png: $(SMAP_BUILD)/route/smap.odb flow/picture.tcl
+$(SMAP_BUILD)/final/smap_final.png: $(SMAP_BUILD)/final/smap.def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,final,$(SMAP_BUILD)/final/picture.log)
 
 # ---------------------------------------------------------------- picture and checks
@@ -128,8 +141,16 @@ early: $(SMAP_BUILD)/place/smap.odb
 check-slvt: $(SMAP_BUILD)/place/smap.odb
 	@$(call run_check,flow/check_slvt.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_slvt.log)
 
-check-route: $(SMAP_BUILD)/route/smap.odb
-	tclsh flow/check_route.tcl $(SMAP_BUILD)/route/timing.rpt signoff/pending
+check-route: $(SMAP_BUILD)/eco/smap.odb
+	tclsh flow/check_route.tcl $(SMAP_BUILD)/eco/timing.rpt signoff/pending
+
+# Every bad report written for the routed check must fail it.
+check-route-cases: flow/check_route.tcl
+	@failed=0; for report in tests/cases/route_*.rpt; do \
+	  if tclsh flow/check_route.tcl $$report signoff/pending > /dev/null; then \
+	    echo "FAIL  $$report passes the routed check"; failed=$$((failed + 1)); \
+	  else echo "PASS  $$report fails the routed check"; fi; \
+	done; test $$failed -eq 0
 
 # ---------------------------------------------------------------- hand-off views
 # A LEF abstract, a timing model at each corner, the final netlist,
@@ -142,7 +163,7 @@ VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sma
 .PHONY: views check-views
 views: $(VIEW_FILES)
 
-$(VIEWS)/smap.lef: $(SMAP_BUILD)/route/smap.odb flow/settings.tcl flow/abstract.tcl
+$(VIEWS)/smap.lef: $(SMAP_BUILD)/eco/smap.odb flow/settings.tcl flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
@@ -162,7 +183,7 @@ $(VIEWS)/model/smap_func.sdc: $(VIEWS)/smap_func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/smap_%.lib: $(SMAP_BUILD)/route/smap.odb $(SMAP_BUILD)/final/smap.spef $(VIEWS)/model/smap_func.sdc \
+$(VIEWS)/smap_%.lib: $(SMAP_BUILD)/eco/smap.odb $(SMAP_BUILD)/final/smap.spef $(VIEWS)/model/smap_func.sdc \
                      flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
 	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 

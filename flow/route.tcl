@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Global and detailed routing, fill and final views of smap
+# Global and detailed routing and fill of smap
 # ============================================================================
 
 source flow/setup.tcl
@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_modes
 
 set block [ord::get_db_block]
-file mkdir $build_dir/route $build_dir/final
+file mkdir $build_dir/route
 
 # ---------------------------------------------------------------- register file pin access
 # The register files' M4 pins lie 24 nm from the ends of their supply
@@ -82,35 +82,12 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- save
-# Before extraction, which drops the router's patches
 write_db  $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
-write_def $build_dir/final/$design.def
-write_verilog $build_dir/final/$design.v
-
-# ---------------------------------------------------------------- routed timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final/$design.spef
-
-set report [open $build_dir/route/timing.rpt w]
-foreach scene {ss ff shift_ss shift_ff} {
-  foreach delay {max min} {
-    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
-    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    puts $report [format "%-9s %-4s worst slack %s" $scene $delay $slack]
-    puts [format "route: routed %-9s %-4s worst slack %s" $scene $delay $slack]
-  }
-}
-close $report
-report_tns -digits 1 >> $build_dir/route/timing.rpt
-report_tns -min -digits 1 >> $build_dir/route/timing.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format end -digits 1 >> $build_dir/route/timing.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 5 -format end -digits 1 >> $build_dir/route/timing.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $build_dir/route/timing.rpt
 
 # ---------------------------------------------------------------- router violations
-# The stage fails on any violation that the router leaves, after the views
-# and reports are written.
+# The stage fails on any violation that the router leaves, after the
+# database and reports are written.
 set drc_report [open $build_dir/route/drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc_report]]
 close $drc_report

@@ -15,7 +15,7 @@ set name   ${design}_[string tolower $corner]
 foreach lib [corner_libraries $corner] {
   read_liberty $lib
 }
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 
 # The SDC copy has no set_driving_cell, which would add the clock port's
 # driver to every arc of the model.
