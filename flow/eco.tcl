@@ -19,9 +19,10 @@ set scenes(func)  {ss ff}
 set scenes(shift) {shift_ss shift_ff}
 set eco(rounds)   3
 
-# Hold is repaired to 1 ps past zero, because the routed wires of new hold
-# buffers came out up to 0.4 ps faster than their estimates (run r06).
-set eco(hold_margin) 1.0
+# Hold is repaired to 4 ps past zero. On paths through new hold buffers the
+# routed wires came out up to 0.4 ps faster than their estimates, and the
+# sign-off timing gave up to 2.8 ps less slack than the router's (run r06).
+set eco(hold_margin) 4.0
 
 # ---------------------------------------------------------------- procs
 # Placed cells by name, fillers left out
