@@ -103,6 +103,11 @@ Check                  What it holds                               Seen to fail 
                        orientation and bands, routing layers,      into the keep-out, and an unreadable DEF
                        supply pins, scan flops
 ``check-slvt``         SLVT share of the placed instances          an unreadable DEF
+``check-route``        worst setup and hold slack of both modes    ``tests/cases/route_timing_negative.rpt``
+                       at SS and FF after the ECO stage, broken    (a negative and a missing scene) and
+                       slew, capacitance and fanout limits,        ``route_drc_negative.rpt`` (router
+                       router violations, against the pending      violations left), both run by
+                       list                                        ``make check-route-cases``
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)
@@ -119,7 +124,9 @@ SIGNOFF PASS, with all twelve bench runs passing on the synthesized and the
 final netlist from three random starts and from all ones. The scan shift
 simulation was seen to fail on netlists with swapped, cut and wrongly inverted
 chains, the trunk report on the placed design without a tree, and the routed
-slack check on ``tests/cases/route_timing_negative.rpt``.
+check on both bad reports in ``tests/cases/``. The ECO stage changed no cell
+of the met route and met 30 ps of planted hold uncertainty in one round of
+repair and incremental routing (run r06).
 
 The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
 beyond the reset bypass, and no test measures when a clock region opens or

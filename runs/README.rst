@@ -25,12 +25,16 @@ r02  205e5e2  sign-off       +7.7 [#]_  0         +6.1       none      0    21,2
 r03  72eefc0  sign-off       +14.6      0         +5.4       none      0    21,241      ``r03_rebuild_signoff.rst``
 r04  37031fd  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r04_crossings_drop.rst``
 r05  cdb9713  sign-off       +14.6      0         +5.4       none      0    21,241      ``r05_signoff_pass.rst``
+r06  22f94f4  ECO            +8.2 [#]_  0         +5.5       n/a       0    21,241      ``r06_eco_stage.rst``
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
    hold is repaired after the tree.
 .. [#] The router's own extracted timing; eight sign-off checks could not read
    the netlist in this run.
+.. [#] The layout tool's own timing on its extraction of the met route, where
+   the ECO stage changed no cell. The record also shows the stage on planted
+   hold misses.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in every run.

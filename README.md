@@ -61,9 +61,9 @@ and rumur (Debian package, for `make model`) are used as installed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through routing and GDS, the early sign-off, the floorplan, SLVT, routed slack and trunk checks, the scan shift simulation, equivalence and the hand-off views |
+| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through routing, the ECO stage and GDS, the early sign-off, the floorplan, SLVT, routed and trunk checks, the scan shift simulation, equivalence and the hand-off views |
 | `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild |
-| `make synth floorplan place scan cts route final` | the flow by stage; a stage reruns when its inputs' content changes |
+| `make synth floorplan place scan cts route eco final` | the flow by stage; a stage reruns when its inputs' content changes |
 | `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC under `build/smap/views/` |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
 | `make trunk-report final-trunk-report` | trunk figures at SS and FF after the tree and after routing |
@@ -82,7 +82,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `tb/` | the self-checking testbench, the four-state reset check and the scan shift simulation |
 | `formal/` | Murphi models of the precoder set protocol |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | floorplan, power grid, placement, scan, clock trunk, routing, views and check scripts |
+| `flow/` | floorplan, power grid, placement, scan, clock trunk, routing, ECO, views and check scripts |
 | `tools/` | tool-specific scripts and make rules |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, report excerpts and layout pictures |
