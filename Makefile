@@ -92,8 +92,12 @@ CI_STEPS := bench regions xcheck synth floorplan place early check-floorplan che
 SIGNOFF_STEPS := regions xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
                  scan-sim equiv views check-views worst-paths full-signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
+
 full-signoff: final
-	signoff run signoff/smap.toml --out $(BUILD)/signoff/smap
+	signoff run signoff/smap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/smap
 
 signoff:
 	@passed=0; failed=0; \
