@@ -9,6 +9,7 @@
 SYNTH_TOOL     := gatesyn
 LAYOUT_TOOL    := laypnr
 OPENROAD       := openroad
+STA            := sta
 KLAYOUT        := klayout
 SYNTH_THREADS  := 8
 LAYOUT_THREADS := 8
@@ -28,6 +29,18 @@ endef
 define run_layout
 $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
+endef
+
+# $(call run_session,script,log): an OpenROAD session with its log
+define run_session
+$(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+endef
+
+# $(call run_timing,script,log,environment): an OpenSTA session, its verdict lines shown
+define run_timing
+( $(3) $(STA) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO|check)' $(2); exit $$status )
 endef
 
 # $(call run_picture,script,stage,log)
