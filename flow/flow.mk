@@ -94,6 +94,8 @@ $(SMAP_BUILD)/route/smap.odb: $(SMAP_BUILD)/route/inputs.sha256
 
 final: $(SMAP_BUILD)/final/smap.gds final-picture
 
+FINAL_FILES := $(addprefix $(SMAP_BUILD)/final/smap.,def v spef)
+
 # The routing stage writes the final DEF and netlist.
 $(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v: $(SMAP_BUILD)/route/smap.odb
 	@test -f $@
@@ -136,8 +138,10 @@ check-route: $(SMAP_BUILD)/route/smap.odb
 # parasitics, GDS and both modes' constraints of the routed block.
 VIEWS         := $(SMAP_BUILD)/views
 VIEW_CORNERS  := ss ff tt
+VIEW_MODES    := func shift
 VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smap_$(corner).lib) \
-                 $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds smap_func.sdc smap_shift.sdc)
+                 $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/smap_$(mode).sdc)
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
@@ -150,11 +154,13 @@ $(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds: $(VIEWS)/%: $(SMAP_BUILD)/
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-# Each mode's constraints with the files that they source written in place,
-# so that the copy stands alone.
-$(VIEWS)/smap_%.sdc: constraints/smap_%.sdc constraints/smap_clocks.sdc constraints/smap_ports.sdc
+# Each mode's constraints stand alone, with the files that they source
+# written in place and every port budget's reference pin named. The same
+# session records the routed block's worst slack in that mode.
+$(VIEWS)/smap_%.sdc $(VIEWS)/routed_timing_%.rpt: constraints/smap_%.sdc $(SMAP_SDC) $(FINAL_FILES) \
+                                                 flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
-	awk '/^source constraints\//{ while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+	MODE=$* $(call run_session,flow/handoff_sdc.tcl,$(VIEWS)/handoff_sdc_$*.log)
 
 # The models are timed without the input drivers, which would count the
 # clock port's driver into every arc.
@@ -166,5 +172,20 @@ $(VIEWS)/smap_%.lib: $(SMAP_BUILD)/route/smap.odb $(SMAP_BUILD)/final/smap.spef 
                      flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
 	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
+# Every part runs even when an earlier one fails: the LEF and Liberty ports,
+# and each mode's constraints in a fresh session.
 check-views: $(VIEW_FILES) flow/check_views.tcl
-	@CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log)
+	@status=0; \
+	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) || status=1; \
+	for mode in $(VIEW_MODES); do $(MAKE) --no-print-directory check-sdc MODE=$$mode || status=1; done; \
+	echo "check-views: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
+	exit $$status
+
+# One mode's constraints, from the views or from HANDOFF_SDC
+MODE        ?= func
+HANDOFF_SDC ?= $(VIEWS)/smap_$(MODE).sdc
+
+.PHONY: check-sdc
+check-sdc: $(HANDOFF_SDC) $(VIEWS)/routed_timing_$(MODE).rpt flow/check_sdc.tcl
+	@$(call run_timing,flow/check_sdc.tcl,$(VIEWS)/check_sdc_$(basename $(notdir $(HANDOFF_SDC))).log, \
+	  MODE=$(MODE) SDC=$(HANDOFF_SDC) ROUTED=$(VIEWS)/routed_timing_$(MODE).rpt FINAL=$(SMAP_BUILD)/final)
