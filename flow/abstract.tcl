@@ -3,9 +3,12 @@
 # LEF abstract of the routed smap block
 # ============================================================================
 
-source flow/settings.tcl
+source flow/setup.tcl
 
-read_db $build_dir/route/$design.odb
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_def $build_dir/final/$design.def
 file mkdir $build_dir/views
 
 # Every layer that the block uses is closed over the whole die, apart from

@@ -139,6 +139,7 @@ check-route: $(SMAP_BUILD)/route/smap.odb
 VIEWS         := $(SMAP_BUILD)/views
 VIEW_CORNERS  := ss ff tt
 VIEW_MODES    := func shift
+MODEL_CORNERS := ss ff
 VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smap_$(corner).lib) \
                  $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS)/smap_$(mode).sdc)
@@ -146,7 +147,7 @@ VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sma
 .PHONY: views check-views
 views: $(VIEW_FILES)
 
-$(VIEWS)/smap.lef: $(SMAP_BUILD)/route/smap.odb flow/settings.tcl flow/abstract.tcl
+$(VIEWS)/smap.lef: $(SMAP_BUILD)/final/smap.def flow/settings.tcl flow/setup.tcl flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
@@ -168,16 +169,18 @@ $(VIEWS)/model/smap_func.sdc: $(VIEWS)/smap_func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/smap_%.lib: $(SMAP_BUILD)/route/smap.odb $(SMAP_BUILD)/final/smap.spef $(VIEWS)/model/smap_func.sdc \
+$(VIEWS)/smap_%.lib: $(FINAL_FILES) $(VIEWS)/model/smap_func.sdc \
                      flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
 	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
 # Every part runs even when an earlier one fails: the LEF and Liberty ports,
-# and each mode's constraints in a fresh session.
+# each mode's constraints in a fresh session, and each model's values
+# against the routed block.
 check-views: $(VIEW_FILES) flow/check_views.tcl
 	@status=0; \
 	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) || status=1; \
 	for mode in $(VIEW_MODES); do $(MAKE) --no-print-directory check-sdc MODE=$$mode || status=1; done; \
+	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner || status=1; done; \
 	echo "check-views: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
 	exit $$status
 
@@ -185,7 +188,23 @@ check-views: $(VIEW_FILES) flow/check_views.tcl
 MODE        ?= func
 HANDOFF_SDC ?= $(VIEWS)/smap_$(MODE).sdc
 
-.PHONY: check-sdc
+.PHONY: check-sdc check-model
 check-sdc: $(HANDOFF_SDC) $(VIEWS)/routed_timing_$(MODE).rpt flow/check_sdc.tcl
 	@$(call run_timing,flow/check_sdc.tcl,$(VIEWS)/check_sdc_$(basename $(notdir $(HANDOFF_SDC))).log, \
 	  MODE=$(MODE) SDC=$(HANDOFF_SDC) ROUTED=$(VIEWS)/routed_timing_$(MODE).rpt FINAL=$(SMAP_BUILD)/final)
+
+# One corner's model against the block's figures, measured afresh unless
+# PORT_TABLE gives them. MODEL_DRIVER times both with that cell at every
+# input in place of the model's own ideal input edges.
+CORNER       ?= ss
+PORT_TABLE   ?=
+MODEL_DRIVER ?=
+MODEL_ENV     = CORNER=$(CORNER) VIEWS=$(VIEWS) FINAL=$(SMAP_BUILD)/final $(if $(MODEL_DRIVER),DRIVER=$(MODEL_DRIVER))
+MODEL_CASE    = $(if $(PORT_TABLE),_$(basename $(notdir $(PORT_TABLE))))$(if $(MODEL_DRIVER),_$(MODEL_DRIVER))
+BLOCK_TABLE   = $(VIEWS)/model/port_timing_$(CORNER)$(if $(MODEL_DRIVER),_$(MODEL_DRIVER)).txt
+
+check-model: $(VIEWS)/smap_$(CORNER).lib $(FINAL_FILES) flow/check_model.tcl
+	@$(if $(PORT_TABLE),,$(call run_timing,flow/check_model.tcl,$(basename $(BLOCK_TABLE)).log, \
+	  ROLE=block $(MODEL_ENV) TABLE=$(BLOCK_TABLE)) &&) \
+	$(call run_timing,flow/check_model.tcl,$(VIEWS)/check_model_$(CORNER)$(MODEL_CASE).log, \
+	  ROLE=model $(MODEL_ENV) TABLE=$(or $(PORT_TABLE),$(BLOCK_TABLE)) REPORT=$(VIEWS)/model_vs_routed_$(CORNER)$(MODEL_CASE).rpt)
