@@ -103,12 +103,16 @@ $(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v: $(SMAP_BUILD)/route/sma
 $(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/route/smap.odb flow/gds_merge.py
 	$(call run_gds,flow/gds_merge.py,$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/gds.log)
 
-# The same figures on the routed layout with its extracted parasitics
-final-trunk-report: $(SMAP_BUILD)/route/smap.odb
-	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ss.txt,$(SMAP_BUILD)/final/smap.spef); ss=$$?; \
-	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ff.txt,$(SMAP_BUILD)/final/smap.spef); ff=$$?; \
-	cat $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt > $(SMAP_BUILD)/final/trunk_report.txt; \
-	test $$ss -eq 0 -a $$ff -eq 0
+# The same figures on the routed layout with its extracted parasitics. A
+# report that fails is removed, so that no view is made from it.
+FINAL_TRUNK_REPORTS := $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt
+TRUNK_SCRIPTS       := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trunk_report.tcl $(SMAP_SDC)
+
+final-trunk-report: $(FINAL_TRUNK_REPORTS)
+	@cat $^ > $(SMAP_BUILD)/final/trunk_report.txt
+
+$(SMAP_BUILD)/final/trunk_report_%.txt: $(FINAL_FILES) $(TRUNK_SCRIPTS)
+	@$(call run_report,flow/trunk_report.tcl,$(if $(filter ss,$*),SS,FF),$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/smap.spef)
 
 final-picture: $(SMAP_BUILD)/final/smap_final.png
 
@@ -135,14 +139,15 @@ check-route: $(SMAP_BUILD)/route/smap.odb
 
 # ---------------------------------------------------------------- hand-off views
 # A LEF abstract, a timing model at each corner, the final netlist,
-# parasitics, GDS and both modes' constraints of the routed block.
+# parasitics and GDS, both modes' constraints and the routed trunk reports.
 VIEWS         := $(SMAP_BUILD)/views
 VIEW_CORNERS  := ss ff tt
 VIEW_MODES    := func shift
 MODEL_CORNERS := ss ff
 VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smap_$(corner).lib) \
                  $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds) \
-                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/smap_$(mode).sdc)
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/smap_$(mode).sdc) \
+                 $(VIEWS)/trunk_report_ss.txt $(VIEWS)/trunk_report_ff.txt
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
@@ -151,7 +156,7 @@ $(VIEWS)/smap.lef: $(SMAP_BUILD)/final/smap.def flow/settings.tcl flow/setup.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
-$(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds: $(VIEWS)/%: $(SMAP_BUILD)/final/%
+$(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds $(VIEWS)/trunk_report_ss.txt $(VIEWS)/trunk_report_ff.txt: $(VIEWS)/%: $(SMAP_BUILD)/final/%
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
