@@ -16,7 +16,8 @@ specification, and its structure in the delphos-smap specification. The block
 leaves a 22 um square keep-out at x = 111 to 133 um and y = 56 to 78 um (block
 coordinates, origin at the south-west corner of the core) for the radio unit's
 process monitor and thermal sensor. The build hands off the GDS, a LEF abstract,
-Liberty timing models, the netlist, SPEF and the SDC of both modes.
+Liberty timing models, the netlist, SPEF, the SDC of both modes and the routed
+trunk reports, which section 9 lists.
 
 2. Ports by edge
 ================
@@ -48,8 +49,7 @@ Every input is budgeted for a ``BUFx2_ASAP7_75t_L`` driver and every output for 
 The port budgets of the interface specification count from the mean arrival of
 the port's clock at the block's registers. The chip should therefore launch and
 capture the neighbouring registers at the block's mean latency. The table gives
-the targets. The measured values at SS and FF will come from the clock tree
-report of the final layout.
+the targets, and the measured values follow it.
 
 =============  =================================  ===========================  ================
 Clock          Source                             Mean latency target (SS)     Limit
@@ -62,6 +62,36 @@ Clock          Source                             Mean latency target (SS)     L
 The three clocks are asynchronous to each other and need no phase relation at the
 boundary. The block's port registers sit within 30 ps of the mean latency of
 their clock.
+
+The routed core_clk trunk gave the figures below in run r05, from the trunk
+reports of the final layout at SS and FF. Latency, skew and insertion delay are
+read without the derates, as the tree was built, and the enable slacks with them.
+The insertion delay is the latest arrival at a register or memory clock pin, and
+the skew is taken over all 9,783 core_clk registers.
+
+=================================  =====================  ==============  ==============
+Figure                             Target                 SS              FF
+=================================  =====================  ==============  ==============
+Mean latency, R0                   300 ps planned at SS   264.8 ps        153.1 ps
+Mean latency, R1                                          250.7 ps        146.8 ps
+Mean latency, R2                                          266.5 ps        156.0 ps
+Mean latency, R3                                          260.8 ps        153.7 ps
+Mean latency, R4                                          260.0 ps        154.0 ps
+Mean latency, R5                                          259.6 ps        156.0 ps
+Mean latency, ungated                                     250.5 ps        150.9 ps
+Insertion delay                    380 ps or less         280.1 ps        163.3 ps
+Skew, all regions                  60 ps or less          21.8 ps         17.6 ps
+Flops behind the six gates         85% or more            95.2%           95.2%
+Enable setup slack, worst region   0 or more              +258.4 ps (R3)  +443.7 ps (R5)
+Enable hold slack, worst region    0 or more              +254.1 ps (R4)  +131.0 ps (R4)
+=================================  =====================  ==============  ==============
+
+For the chip's clock balancing, core_clk reaches the block's registers 247 to
+269 ps after its pin at SS and 145 to 162 ps at FF, and its memory clock pins
+by 280.1 and 163.3 ps at the latest. The timing models give the latency of each
+clock inside the block as clock tree arcs, which for a sharp clock edge span 209
+to 255 ps for core_clk, 173 to 197 ps for fh_clk and 117 to 125 ps for ring_clk
+at SS.
 
 4. Power pins and bump sites
 ============================
@@ -155,3 +185,172 @@ While ``ring_rst_n`` is low the node drives ``ring_out`` to 0 and ignores
 ``ring_in``, so the ring is broken downstream of the block. The ring should
 therefore be reset as a whole. A core reset alone needs no action from the ring
 master, because the node sends every register to the core side again after it.
+
+8. Port timing at the boundary
+==============================
+
+Every port budget counts from a reference pin, the clock pin of the register
+whose arrival lies nearest the mean arrival of its clock at SS and FF on the
+routed layout. The hand-off SDC names these pins, which were the following in
+run r05.
+
+========  ====================================================================
+Clock     Reference pin
+========  ====================================================================
+core_clk  ``g_lane[6].u_lane.active_q[3]$_DFFE_PP_/CLK``
+fh_clk    ``u_ingress_unpack.g_stream[1].u_slots.slot_q[1][52]$_DFFE_PP_/CLK``
+ring_clk  ``u_ring_node.carriers_q[0]$_SDFFE_PP1P_/CLK``
+========  ====================================================================
+
+The functional budgets and the worst slack of each port group in run r05 are
+given below, as OpenSTA times the hand-off SDC with the final netlist and SPEF.
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loads 4 fF.
+Each reset is bounded to one period of its own clock and has no hold check.
+
+========================================  ========  =============  ===============  ============
+Ports                                     Clock     Budget, max /  Setup slack,     Hold slack,
+                                                    min (ps)       SS / FF (ps)     SS / FF (ps)
+========================================  ========  =============  ===============  ============
+``ingress_data``, ``ingress_valid`` (in)  fh_clk    1150 / 0       1138.5 / 1228.2  25.9 / 12.6
+``ingress_credit`` (out)                  fh_clk    1150 / 0       1194.9 / 1264.3  96.5 / 46.9
+``egress_*`` (out)                        core_clk  270 / 0        254.0 / 319.5    89.3 / 41.9
+``beam_*`` (out)                          core_clk  340 / 0        185.3 / 250.3    80.2 / 40.8
+``ring_in`` (in)                          ring_clk  5000 / 0       4485.1 / 4574.9  18.9 / 9.2
+``ring_out`` (out)                        ring_clk  5000 / 0       4564.2 / 4623.1  86.0 / 46.2
+``*_rst_n`` (in)                          own       one period     34.4 / 276.4     none
+``scan_*``, ``test_mode``                 none      false path or  none             none
+                                                    constant
+========================================  ========  =============  ===============  ============
+
+In scan shift all three clocks run at 100 MHz, ``test_mode`` is high and
+``scan_en`` is timed against every clock. The table gives that mode's budgets
+and slack in the same run.
+
+========================================  =========  =============  ===============  ============
+Ports                                     Clock      Budget, max /  Setup slack,     Hold slack,
+                                                     min (ps)       SS / FF (ps)     SS / FF (ps)
+========================================  =========  =============  ===============  ============
+``ingress_data``, ``ingress_valid`` (in)  fh_clk     1150 / 0       8578.5 / 8668.2  25.9 / 12.6
+``ingress_credit`` (out)                  fh_clk     1150 / 0       8634.9 / 8704.3  96.5 / 46.9
+``egress_*`` (out)                        core_clk   270 / 0        9575.8 / 9641.3  89.3 / 41.9
+``beam_*`` (out)                          core_clk   340 / 0        9507.1 / 9572.2  80.2 / 40.8
+``ring_in`` (in)                          ring_clk   5000 / 0       4485.1 / 4574.9  18.9 / 9.2
+``ring_out`` (out)                        ring_clk   5000 / 0       4564.2 / 4623.1  86.0 / 46.2
+``scan_in`` (in)                          own chain  2000 / 0       7561.1 / 7622.9  44.7 / 21.1
+``scan_out`` (out)                        own chain  2000 / 0       7536.2 / 7614.6  119.2 / 56.6
+``scan_en`` (in)                          all three  2000 / 0       6971.4 / 7276.4  42.3 / 19.7
+``*_rst_n`` (in)                          own        one period     8755.8 / 9298.6  none
+========================================  =========  =============  ===============  ============
+
+Timers differ in the arrival that they take at a reference pin. OpenSTA, which
+the sign-off command also runs, gives the figures above. The layout tool takes
+the early arrival and credits the common part of the tree, and reads the beam
+command outputs 30.5 ps tighter at SS and 16.5 ps at FF. A chip timer of that
+kind sees correspondingly less slack on the port paths.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views below to ``build/smap/views/`` from the final
+layout, and ``make check-views`` reads them back. The table gives each view with
+the target that builds it and the check that reads it.
+
+=======================  ========================  ================  ===========================  ========================
+File                     Content                   Mode, corner      Built by                     Read back by
+=======================  ========================  ================  ===========================  ========================
+``smap.gds``             layout, cells and         both, all         ``make final``               the sign-off command
+                         macros merged                                                            (DRC, LVS)
+``smap.lef``             abstract, pins and        both, all         ``make views``               ``check-views``, against
+                         closed layers M1 to M9                                                   the final DEF
+``smap_ss.lib``          timing model              func, SS          ``make views``               ``check-views``, ports,
+                                                                                                  arcs and values
+``smap_ff.lib``          timing model              func, FF          ``make views``               ``check-views``, ports,
+                                                                                                  arcs and values
+``smap_tt.lib``          timing model              func, TT          ``make views``               ``check-views``, ports
+                                                                                                  and arcs
+``smap.v``               final netlist, with fill  both, all         ``make route``               ``make equiv``,
+                         and tap cells                                                            ``check-views``
+``smap.spef``            parasitics, one           both, all         ``make route``               ``check-views``
+                         extraction
+``smap_func.sdc``        constraints               func, SS and FF   ``make views``               ``check-views``, fresh
+                                                                                                  session
+``smap_shift.sdc``       constraints               shift, SS and FF  ``make views``               ``check-views``, fresh
+                                                                                                  session
+``trunk_report_ss.txt``  core_clk trunk figures    func, SS          ``make final-trunk-report``  its own 16 checks
+``trunk_report_ff.txt``  core_clk trunk figures    func, FF          ``make final-trunk-report``  its own 16 checks
+=======================  ========================  ================  ===========================  ========================
+
+9.1 Constraints
+---------------
+
+The SDC of each mode sources no file. It sets the propagated clocks, the
+uncertainties and derates, the mode's case analysis, the drivers and loads, the
+budgets against their reference pins and every exception with its reason. The
+SPEF should be read after the SDC, because OpenSTA times a load that is set
+after the SPEF wrongly until the SPEF is read again.
+
+In a fresh OpenSTA session with only the Liberty of the cells and macros, the
+final netlist and its SPEF, both SDCs gave exactly the routed block's worst
+slack in run r05, as the table shows.
+
+=====  ======  =============  ==========
+Mode   Corner  Setup slack    Hold slack
+=====  ======  =============  ==========
+func   SS      +8.541 ps      +17.285 ps
+func   FF      +250.334 ps    +5.515 ps
+shift  SS      +4,485.067 ps  +17.285 ps
+shift  FF      +4,574.864 ps  +5.515 ps
+=====  ======  =============  ==========
+
+In the functional mode the first flop of each of the 16 scan chains is left
+unconstrained, because only ``scan_in``, which is a false path there, reaches
+its scan input.
+
+9.2 Timing models
+-----------------
+
+The models cover the functional mode at SS, TT and FF, each written in a
+session of its own from the functional SDC without its drivers. They carry the
+block's derates, so the chip must not derate the ``smap`` instance again. The
+layout tool writes the input checks with these derates but the clock-to-output
+arcs without them, so those arcs are scaled by the late derate of 1.05, and
+their early times by 0.95, when the model is written. Scan shift has no model,
+and is timed from the netlist and the shift SDC.
+
+Every figure of the models rests on the typical-only views of the SRAM
+macros, derated by 10%, and is an estimate.
+
+At SS and FF each model was timed in a wrapper and compared with the routed
+block under the same conditions (zero budgets, ideal input edges, 4 fF loads).
+A figure passes within 2 ps or 2% of the block's, whichever is larger. The table
+gives the largest difference of each port group in run r05. The 14 inputs
+``ingress_data[233:220]`` drive nothing and have no arcs in either.
+
+============================  ========================  =====  ===================
+Ports                         Figure                    Ports  Largest difference,
+                                                        timed  SS / FF (ps)
+============================  ========================  =====  ===================
+West inputs                   setup                     243    -0.10 / -0.09
+                              hold                      243    -0.07 / +0.11
+South inputs (``ring_in``)    setup                     8      +0.10 / +0.10
+                              hold                      8      +0.56 / +0.08
+East outputs                  latest clock-to-output    180    +0.11 / +0.26
+                              earliest clock-to-output  180    -0.22 / +0.04
+South outputs (``ring_out``)  latest clock-to-output    8      +0.42 / +0.14
+                              earliest clock-to-output  8      -0.04 / -0.09
+============================  ========================  =====  ===================
+
+With a ``BUFx2_ASAP7_75t_L`` at every input, as the budgets assume
+(``make check-model MODEL_DRIVER=BUFx2_ASAP7_75t_L``), the model's hold at the
+west inputs reads up to 2.4 ps below the block's at SS and 2.1 ps at FF, where
+two ports exceed the limit. The chip should therefore keep 3 ps of hold margin
+on those inputs. Every other figure stays within 1.1 ps in that case.
+
+9.3 Parasitics
+--------------
+
+``smap.spef`` is one extraction with the only rule set of the ASAP7 platform
+(``rcx_patterns.rules``), which has a single corner. The sign-off command takes
+maximum RC at SS and minimum RC at FF where a kit gives both, and for ASAP7 it
+uses this one set at every corner, so the one SPEF stands for SS, TT and FF. A
+kit with rules by corner would give one SPEF each.

@@ -121,6 +121,16 @@ simulation was seen to fail on netlists with swapped, cut and wrongly inverted
 chains, the trunk report on the placed design without a tree, and the routed
 slack check on ``tests/cases/route_timing_negative.rpt``.
 
+The view check of run r05 passed, with both hand-off SDCs giving the routed
+block's worst slack in a fresh OpenSTA session and every model figure within
+0.6 ps of the block's. Its constraint part failed four of its checks on
+``tests/cases/smap_func_unmatched.sdc``
+(``make check-sdc MODE=func HANDOFF_SDC=tests/cases/smap_func_unmatched.sdc``),
+and its model part four groups on ``tests/cases/port_timing_ss_shifted.txt``
+(``make check-model CORNER=ss PORT_TABLE=tests/cases/port_timing_ss_shifted.txt``)
+and every output group on the models as the layout tool writes them, whose
+clock-to-output arcs lack the derates.
+
 The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
 beyond the reset bypass, and no test measures when a clock region opens or
 closes. The scan shift simulation checks each chain's length, parity and

@@ -64,7 +64,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `make ci` | sign-off lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through routing and GDS, the early sign-off, the floorplan, SLVT, routed slack and trunk checks, the scan shift simulation, equivalence and the hand-off views |
 | `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild |
 | `make synth floorplan place scan cts route final` | the flow by stage; a stage reruns when its inputs' content changes |
-| `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC under `build/smap/views/` |
+| `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC of both modes and the routed trunk reports under `build/smap/views/`, read back in fresh timing sessions |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
 | `make trunk-report final-trunk-report` | trunk figures at SS and FF after the tree and after routing |
 | `make model` | the protocol model checks (outside CI, about four minutes) |
