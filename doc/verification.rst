@@ -212,6 +212,16 @@ check on both bad reports in ``tests/cases/``. The ECO stage changed no cell
 of the met route and met 30 ps of planted hold uncertainty in one round of
 repair and incremental routing (run r06).
 
+The view check of run r05 passed, with both hand-off SDCs giving the routed
+block's worst slack in a fresh OpenSTA session and every model figure within
+0.6 ps of the block's. Its constraint part failed four of its checks on
+``tests/cases/smap_func_unmatched.sdc``
+(``make check-sdc MODE=func HANDOFF_SDC=tests/cases/smap_func_unmatched.sdc``),
+and its model part four groups on ``tests/cases/port_timing_ss_shifted.txt``
+(``make check-model CORNER=ss PORT_TABLE=tests/cases/port_timing_ss_shifted.txt``)
+and every output group on the models as the layout tool writes them, whose
+clock-to-output arcs lack the derates.
+
 The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
 beyond the reset bypass. When a clock region opens and closes is checked on the
 RTL only, by the region bench, and not on any netlist. The scan shift simulation checks each chain's length, parity and

@@ -107,19 +107,25 @@ $(SMAP_BUILD)/eco/smap.odb: $(SMAP_BUILD)/eco/inputs.sha256
 # ---------------------------------------------------------------- final views
 final: $(SMAP_BUILD)/final/smap.gds final-picture
 
+FINAL_FILES := $(addprefix $(SMAP_BUILD)/final/smap.,def v spef)
+
 # The ECO stage writes the final DEF, netlist and parasitics.
-$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.v $(SMAP_BUILD)/final/smap.spef: $(SMAP_BUILD)/eco/smap.odb
+$(FINAL_FILES): $(SMAP_BUILD)/eco/smap.odb
 	@test -f $@
 
 $(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/final/smap.def flow/gds_merge.py
 	$(call run_gds,flow/gds_merge.py,$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/gds.log)
 
-# The same figures on the routed layout with its extracted parasitics
-final-trunk-report: $(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.spef
-	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ss.txt,$(SMAP_BUILD)/final/smap.spef); ss=$$?; \
-	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/final/smap.def,$(SMAP_BUILD)/final/trunk_report_ff.txt,$(SMAP_BUILD)/final/smap.spef); ff=$$?; \
-	cat $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt > $(SMAP_BUILD)/final/trunk_report.txt; \
-	test $$ss -eq 0 -a $$ff -eq 0
+# The same figures on the routed layout with its extracted parasitics. A
+# report that fails is removed, so that no view is made from it.
+FINAL_TRUNK_REPORTS := $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt
+TRUNK_SCRIPTS       := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trunk_report.tcl $(SMAP_SDC)
+
+final-trunk-report: $(FINAL_TRUNK_REPORTS)
+	@cat $^ > $(SMAP_BUILD)/final/trunk_report.txt
+
+$(SMAP_BUILD)/final/trunk_report_%.txt: $(FINAL_FILES) $(TRUNK_SCRIPTS)
+	@$(call run_report,flow/trunk_report.tcl,$(if $(filter ss,$*),SS,FF),$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/smap.spef)
 
 final-picture: $(SMAP_BUILD)/final/smap_final.png
 
@@ -170,28 +176,34 @@ check-route-cases: flow/check_route.tcl
 
 # ---------------------------------------------------------------- hand-off views
 # A LEF abstract, a timing model at each corner, the final netlist,
-# parasitics, GDS and both modes' constraints of the routed block.
+# parasitics and GDS, both modes' constraints and the routed trunk reports.
 VIEWS         := $(SMAP_BUILD)/views
 VIEW_CORNERS  := ss ff tt
+VIEW_MODES    := func shift
+MODEL_CORNERS := ss ff
 VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smap_$(corner).lib) \
-                 $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds smap_func.sdc smap_shift.sdc)
+                 $(addprefix $(VIEWS)/,smap.v smap.spef smap.gds) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/smap_$(mode).sdc) \
+                 $(VIEWS)/trunk_report_ss.txt $(VIEWS)/trunk_report_ff.txt
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
 
-$(VIEWS)/smap.lef: $(SMAP_BUILD)/eco/smap.odb flow/settings.tcl flow/abstract.tcl
+$(VIEWS)/smap.lef: $(SMAP_BUILD)/final/smap.def flow/settings.tcl flow/setup.tcl flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
-$(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds: $(VIEWS)/%: $(SMAP_BUILD)/final/%
+$(VIEWS)/smap.v $(VIEWS)/smap.spef $(VIEWS)/smap.gds $(VIEWS)/trunk_report_ss.txt $(VIEWS)/trunk_report_ff.txt: $(VIEWS)/%: $(SMAP_BUILD)/final/%
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-# Each mode's constraints with the files that they source written in place,
-# so that the copy stands alone.
-$(VIEWS)/smap_%.sdc: constraints/smap_%.sdc constraints/smap_clocks.sdc constraints/smap_ports.sdc
+# Each mode's constraints stand alone, with the files that they source
+# written in place and every port budget's reference pin named. The same
+# session records the routed block's worst slack in that mode.
+$(VIEWS)/smap_%.sdc $(VIEWS)/routed_timing_%.rpt: constraints/smap_%.sdc $(SMAP_SDC) $(FINAL_FILES) \
+                                                 flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
-	awk '/^source constraints\//{ while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+	MODE=$* $(call run_session,flow/handoff_sdc.tcl,$(VIEWS)/handoff_sdc_$*.log)
 
 # The models are timed without the input drivers, which would count the
 # clock port's driver into every arc.
@@ -199,9 +211,42 @@ $(VIEWS)/model/smap_func.sdc: $(VIEWS)/smap_func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/smap_%.lib: $(SMAP_BUILD)/eco/smap.odb $(SMAP_BUILD)/final/smap.spef $(VIEWS)/model/smap_func.sdc \
+$(VIEWS)/smap_%.lib: $(FINAL_FILES) $(VIEWS)/model/smap_func.sdc \
                      flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
 	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
+# Every part runs even when an earlier one fails: the LEF and Liberty ports,
+# each mode's constraints in a fresh session, and each model's values
+# against the routed block.
 check-views: $(VIEW_FILES) flow/check_views.tcl
-	@CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log)
+	@status=0; \
+	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) || status=1; \
+	for mode in $(VIEW_MODES); do $(MAKE) --no-print-directory check-sdc MODE=$$mode || status=1; done; \
+	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner || status=1; done; \
+	echo "check-views: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
+	exit $$status
+
+# One mode's constraints, from the views or from HANDOFF_SDC
+MODE        ?= func
+HANDOFF_SDC ?= $(VIEWS)/smap_$(MODE).sdc
+
+.PHONY: check-sdc check-model
+check-sdc: $(HANDOFF_SDC) $(VIEWS)/routed_timing_$(MODE).rpt flow/check_sdc.tcl
+	@$(call run_timing,flow/check_sdc.tcl,$(VIEWS)/check_sdc_$(basename $(notdir $(HANDOFF_SDC))).log, \
+	  MODE=$(MODE) SDC=$(HANDOFF_SDC) ROUTED=$(VIEWS)/routed_timing_$(MODE).rpt FINAL=$(SMAP_BUILD)/final)
+
+# One corner's model against the block's figures, measured afresh unless
+# PORT_TABLE gives them. MODEL_DRIVER times both with that cell at every
+# input in place of the model's own ideal input edges.
+CORNER       ?= ss
+PORT_TABLE   ?=
+MODEL_DRIVER ?=
+MODEL_ENV     = CORNER=$(CORNER) VIEWS=$(VIEWS) FINAL=$(SMAP_BUILD)/final $(if $(MODEL_DRIVER),DRIVER=$(MODEL_DRIVER))
+MODEL_CASE    = $(if $(PORT_TABLE),_$(basename $(notdir $(PORT_TABLE))))$(if $(MODEL_DRIVER),_$(MODEL_DRIVER))
+BLOCK_TABLE   = $(VIEWS)/model/port_timing_$(CORNER)$(if $(MODEL_DRIVER),_$(MODEL_DRIVER)).txt
+
+check-model: $(VIEWS)/smap_$(CORNER).lib $(FINAL_FILES) flow/check_model.tcl
+	@$(if $(PORT_TABLE),,$(call run_timing,flow/check_model.tcl,$(basename $(BLOCK_TABLE)).log, \
+	  ROLE=block $(MODEL_ENV) TABLE=$(BLOCK_TABLE)) &&) \
+	$(call run_timing,flow/check_model.tcl,$(VIEWS)/check_model_$(CORNER)$(MODEL_CASE).log, \
+	  ROLE=model $(MODEL_ENV) TABLE=$(or $(PORT_TABLE),$(BLOCK_TABLE)) REPORT=$(VIEWS)/model_vs_routed_$(CORNER)$(MODEL_CASE).rpt)
