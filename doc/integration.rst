@@ -10,12 +10,15 @@ delphos-smap integration notes
 1. Block
 ========
 
-``smap`` is one flat hard block with a core of 222 x 148 um in ASAP7. Its
-ports, beats and registers are given in the delphos-smap interface
-specification, and its structure in the delphos-smap specification. The block
-leaves a 22 um square keep-out at x = 111 to 133 um and y = 56 to 78 um (block
-coordinates, origin at the south-west corner of the core) for the radio unit's
-process monitor and thermal sensor. The build hands off the GDS, a LEF abstract,
+``smap`` is one flat hard block in ASAP7 with a die of 215.514 x 144.450 um
+(31,131 um2) and a core of 213.354 x 142.290 um, 1.08 um inside the die on
+every side. The outline is frozen. Its ports, beats and registers are given in
+the delphos-smap interface specification, and its structure in the
+delphos-smap specification. The block leaves a 21.33 um square keep-out at
+x = 107.784 to 129.114 um and y = 54.540 to 75.870 um (die coordinates, origin
+at the south-west corner of the die) for the radio unit's process monitor and
+thermal sensor. It is blocked for placement and for M1 to M7, and the M8 and
+M9 straps cross it. The build hands off the GDS, a LEF abstract,
 Liberty timing models, the netlist, SPEF, the SDC of both modes and the routed
 trunk reports, which section 9 lists.
 
@@ -269,9 +272,9 @@ File                     Content                   Mode, corner      Built by   
                                                                                                   arcs and values
 ``smap_tt.lib``          timing model              func, TT          ``make views``               ``check-views``, ports
                                                                                                   and arcs
-``smap.v``               final netlist, with fill  both, all         ``make route``               ``make equiv``,
+``smap.v``               final netlist, with fill  both, all         ``make eco``                 ``make equiv``,
                          and tap cells                                                            ``check-views``
-``smap.spef``            parasitics, one           both, all         ``make route``               ``check-views``
+``smap.spef``            parasitics, one           both, all         ``make eco``                 ``check-views``
                          extraction
 ``smap_func.sdc``        constraints               func, SS and FF   ``make views``               ``check-views``, fresh
                                                                                                   session
@@ -355,3 +358,23 @@ on those inputs. Every other figure stays within 1.1 ps in that case.
 maximum RC at SS and minimum RC at FF where a kit gives both, and for ASAP7 it
 uses this one set at every corner, so the one SPEF stands for SS, TT and FF. A
 kit with rules by corner would give one SPEF each.
+
+10. Known limitations
+=====================
+
+The hand-off carries the limitations below.
+
+#. The kit gives the SRAM macros a typical view only. Every slack, latency,
+   model arc and the drop rest on that view, with the macros' cell delays
+   derated by 10% early and late at SS and FF, and are estimates. The rest of
+   the block carries a 5% derate on cell and net delay.
+#. The drop of 3% or less per rail holds only with the 32.4 um pad array of
+   section 4. Single points at a 43.2 um pitch read 3.9% on VDD and 3.8% on VSS.
+#. One SPEF stands for every corner (section 9.3).
+#. Scan capture mode has no constraints and no timing, and region open and
+   close timing is checked on the RTL by the region bench, not on the netlist.
+#. Five mutants survive the design's bench (verification report, section 2).
+   Two of them cost power only and are caught by the region bench on the RTL,
+   and one is in logic that no legal input reaches (specification, section 3.4).
+#. Two reset crossings of scheme "other" are accepted by the sign-off command on
+   their written reason and are not verified structurally.
