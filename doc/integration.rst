@@ -120,7 +120,7 @@ The drop analysis takes each pad as three points 5 um apart along its strap,
 and at least one of them stands on an M8 strap of the pad's net. With one point
 a bump at a 43.2 um pitch, the drop read 3.9% on VDD and 3.8% on VSS once the
 VSS points stood as close to their M8 straps as the VDD points did (runs r04
-and r06b), so the pitch of the pads is part of the block's power plan.
+and r07), so the pitch of the pads is part of the block's power plan.
 
 These sites are the sources of the block's static drop analysis. Most cells lie
 within 23 um of a site, and none is more than about 31 um from one, beside the

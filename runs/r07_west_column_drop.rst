@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r06b_west_column_drop.rst
+.. r07_west_column_drop.rst
 .. Cause of the VSS drop at the west column
 .. ============================================================================
 
 ==============================================
-r06b: the VSS drop at the west macro column
+r07: the VSS drop at the west macro column
 ==============================================
 
 1. Run
@@ -92,7 +92,7 @@ layout is that of r03 in every column.
 
 =====  ==========  ==============  =========================  ==============
 Rail   Target      43.2 um points  43.2 um points, VSS        32.4 um pads
-                   (r04)           5.4 um south (r06b)        (r05)
+                   (r04)           5.4 um south (r07)         (r05)
 =====  ==========  ==============  =========================  ==============
 VDD    3% or less  3.90%           3.90%                      2.64%
 VSS    3% or less  7.03%           3.83%                      2.58%
