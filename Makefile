@@ -93,8 +93,9 @@ CI_STEPS := bench regions xcheck synth floorplan place early check-floorplan che
 SIGNOFF_STEPS := regions xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
                  scan-sim equiv views check-views worst-paths full-signoff
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
-# release bars.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
+# (SIGNOFF_FLAGS=--release) compares its figures with that record, so the
+# two flags go to separate runs.
 SIGNOFF_FLAGS ?=
 
 full-signoff: final
