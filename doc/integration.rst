@@ -66,7 +66,7 @@ The three clocks are asynchronous to each other and need no phase relation at th
 boundary. The block's port registers sit within 30 ps of the mean latency of
 their clock.
 
-The routed core_clk trunk gave the figures below in run r05, from the trunk
+The routed core_clk trunk gave the figures below in run r08, from the trunk
 reports of the final layout at SS and FF. Latency, skew and insertion delay are
 read without the derates, as the tree was built, and the enable slacks with them.
 The insertion delay is the latest arrival at a register or memory clock pin, and
@@ -75,26 +75,26 @@ the skew is taken over all 9,783 core_clk registers.
 =================================  =====================  ==============  ==============
 Figure                             Target                 SS              FF
 =================================  =====================  ==============  ==============
-Mean latency, R0                   300 ps planned at SS   264.8 ps        153.1 ps
-Mean latency, R1                                          250.7 ps        146.8 ps
-Mean latency, R2                                          266.5 ps        156.0 ps
-Mean latency, R3                                          260.8 ps        153.7 ps
-Mean latency, R4                                          260.0 ps        154.0 ps
-Mean latency, R5                                          259.6 ps        156.0 ps
-Mean latency, ungated                                     250.5 ps        150.9 ps
-Insertion delay                    380 ps or less         280.1 ps        163.3 ps
-Skew, all regions                  60 ps or less          21.8 ps         17.6 ps
+Mean latency, R0                   300 ps planned at SS   263.8 ps        152.8 ps
+Mean latency, R1                                          248.4 ps        146.9 ps
+Mean latency, R2                                          259.3 ps        152.5 ps
+Mean latency, R3                                          263.3 ps        153.2 ps
+Mean latency, R4                                          260.1 ps        154.5 ps
+Mean latency, R5                                          259.0 ps        154.5 ps
+Mean latency, ungated                                     248.7 ps        149.7 ps
+Insertion delay                    380 ps or less         280.0 ps        163.6 ps
+Skew, all regions                  60 ps or less          25.7 ps         18.6 ps
 Flops behind the six gates         85% or more            95.2%           95.2%
-Enable setup slack, worst region   0 or more              +258.4 ps (R3)  +443.7 ps (R5)
-Enable hold slack, worst region    0 or more              +254.1 ps (R4)  +131.0 ps (R4)
+Enable setup slack, worst region   0 or more              +248.6 ps (R1)  +439.2 ps (R5)
+Enable hold slack, worst region    0 or more              +246.9 ps (R4)  +128.3 ps (R4)
 =================================  =====================  ==============  ==============
 
-For the chip's clock balancing, core_clk reaches the block's registers 247 to
-269 ps after its pin at SS and 145 to 162 ps at FF, and its memory clock pins
-by 280.1 and 163.3 ps at the latest. The timing models give the latency of each
-clock inside the block as clock tree arcs, which for a sharp clock edge span 209
-to 255 ps for core_clk, 173 to 197 ps for fh_clk and 117 to 125 ps for ring_clk
-at SS.
+For the chip's clock balancing, core_clk reaches the block's registers 244 to
+270 ps after its pin at SS and 143 to 162 ps at FF, and its memory clock pins
+by 280.0 and 163.6 ps at the latest (run r08). The timing models give the
+latency of each clock inside the block as clock tree arcs, which for a sharp
+clock edge span 206 to 257 ps for core_clk, 169 to 189 ps for fh_clk and 70 to
+96 ps for ring_clk at SS.
 
 4. Power pins and bump sites
 ============================
@@ -126,7 +126,9 @@ These sites are the sources of the block's static drop analysis. Most cells lie
 within 23 um of a site, and none is more than about 31 um from one, beside the
 keep-out where a site is left out. The block holds its own drop to 3% of the
 supply on each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
-each 128x64 macro. The drop of the chip grid up to the sites adds to it, so the
+each 128x64 macro added to its Liberty power. Run r08 read 2.64% (18.5 mV) on
+VDD and 2.58% (18.1 mV) on VSS at the typical corner's 0.7 V, on a workload
+power of 226.4 mW. The drop of the chip grid up to the sites adds to it, so the
 chip must budget its own share separately.
 
 5. Reset sequencing
@@ -196,17 +198,17 @@ master, because the node sends every register to the core side again after it.
 Every port budget counts from a reference pin, the clock pin of the register
 whose arrival lies nearest the mean arrival of its clock at SS and FF on the
 routed layout. The hand-off SDC names these pins, which were the following in
-run r05.
+run r08.
 
 ========  ====================================================================
 Clock     Reference pin
 ========  ====================================================================
-core_clk  ``g_lane[6].u_lane.active_q[3]$_DFFE_PP_/CLK``
-fh_clk    ``u_ingress_unpack.g_stream[1].u_slots.slot_q[1][52]$_DFFE_PP_/CLK``
-ring_clk  ``u_ring_node.carriers_q[0]$_SDFFE_PP1P_/CLK``
+core_clk  ``g_lane[5].u_lane.u_product.iq_high_q[11]$_DFF_P_/CLK``
+fh_clk    ``u_precoder_loader.u_fifo.entry_q[2][17]$_DFFE_PP_/CLK``
+ring_clk  ``u_ring_node.ring_out_q[3]$_SDFF_PP0_/CLK``
 ========  ====================================================================
 
-The functional budgets and the worst slack of each port group in run r05 are
+The functional budgets and the worst slack of each port group in run r08 are
 given below, as OpenSTA times the hand-off SDC with the final netlist and SPEF.
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loads 4 fF.
 Each reset is bounded to one period of its own clock and has no hold check.
@@ -215,13 +217,13 @@ Each reset is bounded to one period of its own clock and has no hold check.
 Ports                                     Clock     Budget, max /  Setup slack,     Hold slack,
                                                     min (ps)       SS / FF (ps)     SS / FF (ps)
 ========================================  ========  =============  ===============  ============
-``ingress_data``, ``ingress_valid`` (in)  fh_clk    1150 / 0       1138.5 / 1228.2  25.9 / 12.6
-``ingress_credit`` (out)                  fh_clk    1150 / 0       1194.9 / 1264.3  96.5 / 46.9
-``egress_*`` (out)                        core_clk  270 / 0        254.0 / 319.5    89.3 / 41.9
-``beam_*`` (out)                          core_clk  340 / 0        185.3 / 250.3    80.2 / 40.8
-``ring_in`` (in)                          ring_clk  5000 / 0       4485.1 / 4574.9  18.9 / 9.2
-``ring_out`` (out)                        ring_clk  5000 / 0       4564.2 / 4623.1  86.0 / 46.2
-``*_rst_n`` (in)                          own       one period     34.4 / 276.4     none
+``ingress_data``, ``ingress_valid`` (in)  fh_clk    1150 / 0       1140.2 / 1235.0  36.1 / 12.1
+``ingress_credit`` (out)                  fh_clk    1150 / 0       1185.1 / 1261.5  106.7 / 50.8
+``egress_*`` (out)                        core_clk  270 / 0        255.5 / 320.3    88.6 / 43.1
+``beam_*`` (out)                          core_clk  340 / 0        189.7 / 251.0    91.7 / 45.2
+``ring_in`` (in)                          ring_clk  5000 / 0       4502.8 / 4582.5  28.4 / 14.3
+``ring_out`` (out)                        ring_clk  5000 / 0       4586.0 / 4632.0  77.7 / 42.5
+``*_rst_n`` (in)                          own       one period     31.9 / 278.5     none
 ``scan_*``, ``test_mode``                 none      false path or  none             none
                                                     constant
 ========================================  ========  =============  ===============  ============
@@ -234,16 +236,16 @@ and slack in the same run.
 Ports                                     Clock      Budget, max /  Setup slack,     Hold slack,
                                                      min (ps)       SS / FF (ps)     SS / FF (ps)
 ========================================  =========  =============  ===============  ============
-``ingress_data``, ``ingress_valid`` (in)  fh_clk     1150 / 0       8578.5 / 8668.2  25.9 / 12.6
-``ingress_credit`` (out)                  fh_clk     1150 / 0       8634.9 / 8704.3  96.5 / 46.9
-``egress_*`` (out)                        core_clk   270 / 0        9575.8 / 9641.3  89.3 / 41.9
-``beam_*`` (out)                          core_clk   340 / 0        9507.1 / 9572.2  80.2 / 40.8
-``ring_in`` (in)                          ring_clk   5000 / 0       4485.1 / 4574.9  18.9 / 9.2
-``ring_out`` (out)                        ring_clk   5000 / 0       4564.2 / 4623.1  86.0 / 46.2
-``scan_in`` (in)                          own chain  2000 / 0       7561.1 / 7622.9  44.7 / 21.1
-``scan_out`` (out)                        own chain  2000 / 0       7536.2 / 7614.6  119.2 / 56.6
-``scan_en`` (in)                          all three  2000 / 0       6971.4 / 7276.4  42.3 / 19.7
-``*_rst_n`` (in)                          own        one period     8755.8 / 9298.6  none
+``ingress_data``, ``ingress_valid`` (in)  fh_clk     1150 / 0       8580.2 / 8675.0  36.1 / 12.1
+``ingress_credit`` (out)                  fh_clk     1150 / 0       8625.1 / 8701.5  106.7 / 50.8
+``egress_*`` (out)                        core_clk   270 / 0        9577.4 / 9642.1  88.6 / 43.1
+``beam_*`` (out)                          core_clk   340 / 0        9511.6 / 9572.8  91.7 / 45.2
+``ring_in`` (in)                          ring_clk   5000 / 0       4502.8 / 4582.5  28.4 / 14.3
+``ring_out`` (out)                        ring_clk   5000 / 0       4586.0 / 4632.0  77.7 / 42.5
+``scan_in`` (in)                          own chain  2000 / 0       7579.0 / 7634.8  37.6 / 16.7
+``scan_out`` (out)                        own chain  2000 / 0       7531.0 / 7610.5  119.0 / 56.3
+``scan_en`` (in)                          all three  2000 / 0       7127.7 / 7391.6  112.5 / 52.6
+``*_rst_n`` (in)                          own        one period     8662.3 / 9245.4  none
 ========================================  =========  =============  ===============  ============
 
 Timers differ in the arrival that they take at a reference pin. OpenSTA, which
@@ -295,15 +297,15 @@ after the SPEF wrongly until the SPEF is read again.
 
 In a fresh OpenSTA session with only the Liberty of the cells and macros, the
 final netlist and its SPEF, both SDCs gave exactly the routed block's worst
-slack in run r05, as the table shows.
+slack in run r08, as the table shows.
 
 =====  ======  =============  ==========
 Mode   Corner  Setup slack    Hold slack
 =====  ======  =============  ==========
-func   SS      +8.541 ps      +17.285 ps
-func   FF      +250.334 ps    +5.515 ps
-shift  SS      +4,485.067 ps  +17.285 ps
-shift  FF      +4,574.864 ps  +5.515 ps
+func   SS      +8.994 ps      +17.618 ps
+func   FF      +251.008 ps    +6.191 ps
+shift  SS      +4,502.822 ps  +17.618 ps
+shift  FF      +4,582.482 ps  +6.191 ps
 =====  ======  =============  ==========
 
 In the functional mode the first flop of each of the 16 scan chains is left
@@ -327,25 +329,26 @@ macros, derated by 10%, and is an estimate.
 At SS and FF each model was timed in a wrapper and compared with the routed
 block under the same conditions (zero budgets, ideal input edges, 4 fF loads).
 A figure passes within 2 ps or 2% of the block's, whichever is larger. The table
-gives the largest difference of each port group in run r05. The 14 inputs
+gives the largest difference of each port group in run r08. The 14 inputs
 ``ingress_data[233:220]`` drive nothing and have no arcs in either.
 
 ============================  ========================  =====  ===================
 Ports                         Figure                    Ports  Largest difference,
                                                         timed  SS / FF (ps)
 ============================  ========================  =====  ===================
-West inputs                   setup                     243    -0.10 / -0.09
-                              hold                      243    -0.07 / +0.11
-South inputs (``ring_in``)    setup                     8      +0.10 / +0.10
-                              hold                      8      +0.56 / +0.08
-East outputs                  latest clock-to-output    180    +0.11 / +0.26
-                              earliest clock-to-output  180    -0.22 / +0.04
-South outputs (``ring_out``)  latest clock-to-output    8      +0.42 / +0.14
-                              earliest clock-to-output  8      -0.04 / -0.09
+West inputs                   setup                     243    -0.16 / +0.11
+                              hold                      243    +0.07 / -0.09
+South inputs (``ring_in``)    setup                     8      +1.68 / +0.19
+                              hold                      8      +0.48 / +0.11
+East outputs                  latest clock-to-output    180    +0.13 / +0.23
+                              earliest clock-to-output  180    -0.15 / -0.08
+South outputs (``ring_out``)  latest clock-to-output    8      +0.08 / +0.07
+                              earliest clock-to-output  8      +0.08 / -0.08
 ============================  ========================  =====  ===================
 
 With a ``BUFx2_ASAP7_75t_L`` at every input, as the budgets assume
-(``make check-model MODEL_DRIVER=BUFx2_ASAP7_75t_L``), the model's hold at the
+(``make check-model MODEL_DRIVER=BUFx2_ASAP7_75t_L``, run once on the layout of
+run r05 and not part of ``check-views``), the model's hold at the
 west inputs reads up to 2.4 ps below the block's at SS and 2.1 ps at FF, where
 two ports exceed the limit. The chip should therefore keep 3 ps of hold margin
 on those inputs. Every other figure stays within 1.1 ps in that case.

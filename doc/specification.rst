@@ -740,3 +740,8 @@ that reads the design (slack, clocks, equivalence, gate-level runs, coverage
 and mutants) with no RTL change called for. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
+
+The outline was frozen with the RTL (section 8.1). Run r08, one ``make
+signoff`` from a fresh clone of commit cbae337, gave SIGNOFF PASS with every
+own script passing, and its layout is release 1.0. The release is described
+in the delphos-smap release document.

@@ -54,7 +54,8 @@ Run                 What it covers
 ==================  ==============================================================
 
 The results below are those of the bench run of the closure work (sign-off
-lock, design, bench, coverage and mutant checks, 5 min 11 s on 4 cores), with
+lock, design, bench, coverage and mutant checks, 5 min 11 s on 4 cores), which
+run r08 repeated with the same figures, with
 the region bench of section 1.1 run by ``make regions`` and both benches run in
 the simulator by ``make sim`` on the same sources. Every run repeats exactly per
 seed. The workload run gives ``msc_per_s`` 737.31 against 710, and the sign-off
@@ -201,20 +202,22 @@ RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with b
 4. Layout checks
 ================
 
-On the routed layout of run r03, the scan shift simulation passed all 16
-chains, the trunk report passed its 16 checks at SS and at FF, the final
-netlist was proved equal to the RTL, and the whole sign-off of run r05 gave
-SIGNOFF PASS, with all twelve bench runs passing on the synthesized and the
-final netlist from three random starts and from all ones. The scan shift
+In run r08, one ``make signoff`` from a fresh clone, the scan shift simulation
+passed all 16 chains, the trunk report passed its 16 checks at SS and at FF
+after the tree and after routing, the final netlist was proved equal to the
+RTL, and the whole sign-off gave SIGNOFF PASS, with all twelve bench runs
+passing on the synthesized and the final netlist from three random starts and
+from all ones. The same checks had passed on the layout of run r03 (runs r03
+and r05). The scan shift
 simulation was seen to fail on netlists with swapped, cut and wrongly inverted
 chains, the trunk report on the placed design without a tree, and the routed
 check on both bad reports in ``tests/cases/``. The ECO stage changed no cell
 of the met route and met 30 ps of planted hold uncertainty in one round of
 repair and incremental routing (run r06).
 
-The view check of run r05 passed, with both hand-off SDCs giving the routed
+The view check of run r08 passed, with both hand-off SDCs giving the routed
 block's worst slack in a fresh OpenSTA session and every model figure within
-0.6 ps of the block's. Its constraint part failed four of its checks on
+1.7 ps of the block's (0.6 ps on the layout of run r05). Its constraint part failed four of its checks on
 ``tests/cases/smap_func_unmatched.sdc``
 (``make check-sdc MODE=func HANDOFF_SDC=tests/cases/smap_func_unmatched.sdc``),
 and its model part four groups on ``tests/cases/port_timing_ss_shifted.txt``

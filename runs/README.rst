@@ -13,9 +13,13 @@ SS corner in the functional mode for setup and at the FF corner for hold.
 Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size. Run r05 gave SIGNOFF PASS.
-Its figures are recorded in ``signoff.csv``, and ``excerpts/`` holds the verdict
-lines of the sign-off runs r03 and r05 and the routed trunk reports of r03.
+The table lists every run of the flow at full size. Runs r05 and r08 gave
+SIGNOFF PASS, r08 from a fresh clone in one ``make signoff``. The figures of r08
+are recorded in ``signoff.csv``. ``excerpts/`` holds the verdict lines of the
+sign-off runs r03, r05, r08 and r09, the routed trunk reports of r03 and r08
+and the ten worst paths of each mode in r08. ``smap_final.png`` is the picture
+of ``make final-picture`` in r08, scaled to 800 pixels wide with ImageMagick,
+and ``smap_place.png`` that of ``make picture`` in r01.
 
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 Run  Commit   Stage          WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -26,6 +30,9 @@ r03  72eefc0  sign-off       +14.6      0         +5.4       none      0    21,2
 r04  37031fd  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r04_crossings_drop.rst``
 r05  cdb9713  sign-off       +14.6      0         +5.4       none      0    21,241      ``r05_signoff_pass.rst``
 r06  22f94f4  ECO            +8.2 [#]_  0         +5.5       n/a       0    21,241      ``r06_eco_stage.rst``
+r07  7a93f7b  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r07_west_column_drop.rst``
+r08  cbae337  sign-off       +15.6      0         +6.3       none      0    21,267      ``r08_clean_signoff.rst``
+r09  cbae337  release        +15.6      0         +6.3       none      0    21,267      ``r09_release.rst``
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and

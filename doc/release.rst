@@ -1,0 +1,125 @@
+.. ============================================================================
+.. release.rst
+.. Release 1.0 of smap for chip integration
+.. ============================================================================
+
+========================
+delphos-smap release 1.0
+========================
+
+1. Block
+========
+
+``smap`` is the downlink hybrid-beamforming stream mapper of the radio unit.
+It maps the four layers of two 400 MHz carriers onto four RF chains in eight
+MAC lanes, with beam commands and blanked switch windows. It is one flat hard
+block in ASAP7, signed off at 1474.56 MHz at the SS corner, with 20 SRAM
+macros and a core_clk trunk that feeds six regional clock gates. The die is
+215.514 x 144.450 um and the outline is frozen.
+
+Release 1.0 is the layout that the flow builds from commit cbae337. Every
+figure below comes from run r08, one ``make signoff`` from a fresh clone
+of that commit with an empty build folder, or from run r09, the release
+run of the sign-off command on the same build, as the tables state.
+
+2. Hand-off contents
+====================
+
+``make views`` builds the hand-off views under ``build/smap/views/``, and
+``make check-views`` reads them back. The integration notes, section 9, give
+each view with its mode, corner and check. The list is the following.
+
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``smap.gds``               routed layout with the cells and macros merged
+``smap.lef``               abstract with pins and obstructions on M1 to M9
+``smap_ss.lib``            timing model, functional mode, SS
+``smap_tt.lib``            timing model, functional mode, TT
+``smap_ff.lib``            timing model, functional mode, FF
+``smap.v``                 final netlist with fill and tap cells
+``smap.spef``              parasitics of the final layout, one extraction
+``smap_func.sdc``          functional constraints, standing alone
+``smap_shift.sdc``         scan shift constraints, standing alone
+``trunk_report_ss.txt``    core_clk trunk figures of the final layout at SS
+``trunk_report_ff.txt``    core_clk trunk figures of the final layout at FF
+=========================  ==========================================================
+
+The views are built files and are not committed. The interface specification,
+the specification and the integration notes complete the hand-off.
+
+3. Figures
+==========
+
+The table gives each target of the specification with the measured figure, the
+run that measured it and the check that judged it. All runs are on the layout
+of commit cbae337.
+
+========================================  ==============================  =======================  =====  =========================
+Target                                    Specification                   Measured                 Run    Judged by
+========================================  ==============================  =======================  =====  =========================
+Every sign-off check                      SIGNOFF PASS                    SIGNOFF PASS             r08    sign-off command
+Release bars                              SIGNOFF PASS with the release   SIGNOFF PASS, 29 passed  r09    sign-off command
+Setup slack, every mode and corner        0 or more                       +15.6 ps (func SS)       r08    sign-off command
+Hold slack, every mode and corner         0 or more                       +6.3 ps (func FF)        r08    sign-off command
+Setup uncertainty, core / fh / ring       20 / 75 / 300 ps                as specified             r08    sign-off command (sdc)
+Hold uncertainty                          8 ps                            as specified             r08    sign-off command (sdc)
+core_clk insertion delay, SS / FF         380 ps or less                  280.0 / 163.6 ps         r08    trunk report
+core_clk skew, all regions, SS / FF       60 ps or less                   25.7 / 18.6 ps           r08    trunk report
+Regional gates on the trunk               six                             six                      r08    trunk report
+core_clk flops behind the gates           85% or more                     95.2%                    r08    trunk report
+Gate enable slack, SS / FF                0 or more                       +246.9 / +128.3 ps       r08    trunk report
+Coefficient read to output FIFO write     10 cycles or less, fixed        9 cycles                 r08    RTL assertions, bench
+Sustained throughput                      710 subcarriers per us          737.31                   r08    sign-off command (bench)
+SLVT share                                25% or less                     11.9%                    r08    SLVT check
+Static IR drop, VDD / VSS                 3% per rail                     2.64% / 2.58%            r08    sign-off command
+Die area                                  31,135 um2 or less              31,131 um2               r08    sign-off command (goals)
+Starting utilization                      63%, within half a point        62.98%                   r08    floorplan check
+Cells after synthesis                     156,000 or fewer                65,898                   r08    sign-off command (size)
+Router and DRC violations                 none                            0 and 0                  r08    sign-off command
+Coverage, lines / branches                90%                             100% / 100%              r08    sign-off command
+Mutants, all / control                    85% / 70%                       90% / 90%                r08    sign-off command
+Scan chains                               16, each in one domain          16 pass                  r08    scan shift simulation
+Equivalence of the final netlist          proved                          proved                   r08    equivalence check
+Hand-off views                            read back                       all checks pass          r08    view check
+========================================  ==============================  =======================  =====  =========================
+
+4. Closed and open
+==================
+
+The block is signed off: run r08 gave SIGNOFF PASS from a fresh clone with
+every own script passing, and ``signoff/pending`` is empty. The release run r09 of the sign-off
+command (``--release``) on the same build then gave SIGNOFF PASS with 29
+checks passed, the record check among them, so release 1.0 is signed off.
+
+Closed in this release are the frozen outline and its die area goal, the ECO
+stage after routing, the stand-alone constraints of both modes with their read
+back, the comparison of the timing models with the routed block, the routed
+trunk reports among the views, and the region enable checks on the RTL.
+
+Open, and listed in the verification report and the integration notes, are
+the five surviving mutants, the two reset crossings taken on their reason, the
+untimed scan capture mode and the estimates that rest on the typical-only
+SRAM views.
+
+5. Limitations
+==============
+
+The release carries the limitations below, which the integration notes,
+section 10, also give.
+
+#. The SRAM macros have a typical view only. Every slack, latency, model arc and
+   the drop rest on that view, with the macros' cell delays derated by 10%, and
+   are estimates.
+#. The drop of 3% or less per rail holds only with the 32.4 um pad array of the
+   integration notes, section 4.
+#. One SPEF stands for every corner, because the kit has one set of extraction
+   rules.
+#. Scan capture mode is not constrained or timed. The regional enables are
+   checked on the RTL by the region bench, not on the netlist.
+#. Five mutants survive the design's bench. Two cost power only and are caught by
+   the region bench on the RTL, and one lies in logic that no legal input
+   reaches (specification, section 3.4). The verification report, section 2,
+   gives each with its reason.
+#. Two reset crossings of scheme "other" are accepted on their written reason
+   and are not verified structurally.

@@ -8,45 +8,54 @@ with beam commands and blanked switch windows. The block is one flat level, `sma
 in ASAP7 at 1474.56 MHz (SS, 0.63 V, 100 C), with 20 SRAM macros and a core_clk
 trunk that feeds six regional clock gates.
 
-![Routed design, run r03](runs/smap_final.png)
+![Routed design, run r08](runs/smap_final.png)
 
-The picture shows the routed design of run r03: the layer buffers in two columns on
+The picture shows the routed design of run r08: the layer buffers in two columns on
 the west edge, the eight lane SRAMs at the north and south edges of the two lane
 groups, the keep-out square, and the output FIFOs on the east edge.
 
 ## Status
 
-The block is signed off: run r05 of the `signoff` command gave SIGNOFF PASS, and
-the project's own checks passed on the same layout. RTL freeze is declared (after
-run r03). The die is 215.514 x 144.450 um
-(31,131 um2) with a core of 213.354 x 142.290 um. The figures below come from the
-layout of commit 72eefc0 (runs r03 to r05); the sign-off configuration of run r05
-is that of commit cdb9713. All timing and the drop rest on the kit's typical-only
-SRAM views and are estimates. `runs/README.rst` lists every run and its record.
+Release 1.0 is the layout that the flow builds from commit cbae337 (RTL frozen
+after run r03, outline frozen at 215.514 x 144.450 um). Run r08, one `make signoff`
+from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS
+(28 checks passed, 6 not applicable), and every own script in it passed (15 of 15
+steps). The release run r09 of the sign-off command (`--release`) on the same build also gave SIGNOFF PASS (29 passed), so release 1.0 is signed off. `signoff/pending` is empty. All timing, the models and
+the drop rest on the kit's typical-only SRAM views and are estimates.
+`runs/README.rst` lists every run, and `doc/release.rst` gives the release.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | r05 |
-| Instances | about 78,000 | 78,355 placed (65,898 cells after synthesis) | r03 |
-| Throughput, `msc_per_s` | 710 or more | 737.31 | r05, bench `test=workload` |
-| Setup slack, func SS / shift SS | not negative | +14.6 ps / +4,486 ps | r03 |
-| Hold slack, func FF | not negative | +5.4 ps | r03 |
-| Setup uncertainty, core / fh / ring | 20 / 75 / 300 ps | as specified in the SDC | r03 |
-| core_clk insertion delay, SS / FF | 380 ps or less | 280.1 / 163.3 ps | r03, trunk report |
-| core_clk skew, all regions, SS / FF | 60 ps or less | 21.8 / 17.6 ps | r03, trunk report |
-| Regional gates on the trunk | six, 85% of flops behind them | six, 95.2% | r03, trunk report |
-| Gate enable slack, SS / FF | not negative | +254.1 / +131.0 ps | r03, trunk report |
-| Coefficient read to FIFO write | 10 cycles or less | 9 (RTL assertion) | bench |
-| SLVT share | 25% or less | 11.3% | r03 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.64% / 2.58% | r04 |
-| Router and DRC violations | none | 0 and 0 | r03 |
-| Coverage, lines / branches | 90% | 100% / 100% (one excluded branch) | r05 |
-| Mutants, all / control | 85% / 70% | 90% / 90% | r05 |
-| Scan chains | 16, one domain each | 16 pass the shift simulation | r03 |
-| Equivalence, final netlist and RTL | proved | proved | r03 |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable | r08 |
+| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed, 5 not applicable | r09 |
+| Own scripts of `make signoff` | all pass | 15 of 15 | r08 |
+| Cells after synthesis | 65,884 planned (the specification's unit table) | 65,898 | r08 |
+| Lane cells | 52,000 first estimate | 34,224 (8 x 4,278 in the first synthesis) | r01 |
+| Placed cells | about 78,000 instances | 78,582: 65,298 synthesized cells kept, 6,583 hold and 5,944 other repair buffers, 757 clock tree cells; besides them 5,353 taps and 20 macros | r08 |
+| Die area | 31,135 um2 or less | 31,131 um2 | r08 |
+| Throughput, `msc_per_s` | 710 or more | 737.31 | r08, bench `test=workload` |
+| Setup slack, func SS / shift SS | not negative | +15.6 ps / +4,504 ps | r08 |
+| Hold slack, func FF | not negative | +6.3 ps | r08 |
+| Setup uncertainty, core / fh / ring | 20 / 75 / 300 ps | as specified in the SDC | r08 |
+| core_clk insertion delay, SS / FF | 380 ps or less | 280.0 / 163.6 ps | r08, trunk report |
+| core_clk skew, all regions, SS / FF | 60 ps or less | 25.7 / 18.6 ps | r08, trunk report |
+| Regional gates on the trunk | six, 85% of flops behind them | six, 95.2% | r08, trunk report |
+| Gate enable slack, SS / FF | not negative | +246.9 / +128.3 ps | r08, trunk report |
+| Coefficient read to FIFO write | 10 cycles or less | 9 (RTL assertion) | r08, bench |
+| SLVT share | 25% or less | 11.9% | r08 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.64% / 2.58% | r08 |
+| Router and DRC violations | none | 0 and 0 | r08 |
+| Coverage, lines / branches | 90% | 100% / 100% (one excluded branch) | r08 |
+| Mutants, all / control | 85% / 70% | 90% / 90% | r08 |
+| Region enable checks on the RTL | all runs pass | 12 of 12, six planted faults caught | r08 |
+| Scan chains | 16, one domain each | 16 pass the shift simulation | r08 |
+| Equivalence, final netlist and RTL | proved | proved | r08 |
+| Hand-off views read back | all pass | 13 view checks, both SDCs, both models | r08 |
 
-Open items and their figures stand in `signoff/pending`. The weaknesses that no check
-shows are listed in `doc/verification.rst`.
+Five mutants survive the design's bench, two of which the region bench catches on
+the RTL, and two reset crossings are taken on their written reason. These and the
+other limitations are listed in `doc/verification.rst` and in the integration
+notes.
 
 ## Tools
 
