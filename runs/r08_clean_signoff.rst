@@ -121,7 +121,34 @@ into ``ring_node`` through 3 to 7 cells, against the 5 ns input budget in a
 Scan shift hold at FF is the same set of scan stitch paths as in the
 functional mode, with the same figures.
 
-5. What was not run or not checked
+5. Timing models against the routed block
+=========================================
+
+``check-views`` timed each model at SS and FF in a wrapper and compared it with
+the routed block under the same conditions (zero budgets, ideal input edges,
+4 fF loads), with a limit of 2 ps or 2%, whichever is larger. Every port passed.
+The table gives the largest difference of each group in ps, from
+``views/check_model_ss.log`` and ``check_model_ff.log``.
+
+============================  ========================  =====  ==============  ==============
+Ports                         Figure                    Ports  SS              FF
+============================  ========================  =====  ==============  ==============
+West inputs                   setup                     243    -0.16           +0.11
+West inputs                   hold                      243    +0.07           -0.09
+``ring_in``                   setup                     8      +1.68           +0.19
+``ring_in``                   hold                      8      +0.48           +0.11
+East outputs                  latest clock-to-output    180    +0.13           +0.23
+East outputs                  earliest clock-to-output  180    -0.15           -0.08
+``ring_out``                  latest clock-to-output    8      +0.08           +0.07
+``ring_out``                  earliest clock-to-output  8      +0.08           -0.08
+============================  ========================  =====  ==============  ==============
+
+The two hand-off SDCs, read alone in fresh OpenSTA sessions with the final
+netlist and SPEF, gave the routed block's worst slack to the picosecond in
+both modes at SS and FF (func +8.994 and +17.618 ps at SS, +251.008 and
++6.191 ps at FF).
+
+6. What was not run or not checked
 ==================================
 
 The sign-off command's notes state what its checks leave out. Its DRC deck ran

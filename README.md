@@ -71,12 +71,14 @@ and rumur (Debian package, for `make model`) are used as installed.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region checks, the four-state reset check, the flow through routing, the ECO stage and GDS, the early sign-off, the floorplan, SLVT, routed and trunk checks, the scan shift simulation, equivalence and the hand-off views |
-| `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild |
+| `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild (45 minutes in run r08); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own |
 | `make synth floorplan place scan cts route eco final` | the flow by stage; a stage reruns when its inputs' content changes |
 | `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC of both modes and the routed trunk reports under `build/smap/views/`, read back in fresh timing sessions |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
 | `make regions`, `make regions-faults` | the clock region enable checks on the RTL, and their bad inputs in `tests/cases/` (about four minutes) |
 | `make trunk-report final-trunk-report` | trunk figures at SS and FF after the tree and after routing |
+| `make worst-paths` | the ten worst setup paths at SS and hold paths at FF of each mode on the final layout |
+| `make check-route-cases`, `make check-sdc`, `make check-model` | the routed check on its bad reports, and the SDC and model parts of `check-views`, which take a bad input by `HANDOFF_SDC` or `PORT_TABLE` |
 | `make model` | the protocol model checks (outside CI, about four minutes) |
 
 `build/` holds every result and is rebuilt from the committed files.
@@ -85,7 +87,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, protocol models, verification |
+| `doc/` | specification, interface, integration notes, design review, protocol models, verification, release |
 | `rtl/` | the SystemVerilog RTL, one module per file, with the macro, clock-gate and synchronizer wrappers |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | the bit-exact reference model |
