@@ -91,6 +91,9 @@ The block is signed off: run r08 gave SIGNOFF PASS from a fresh clone with
 every own script passing, and ``signoff/pending`` is empty. The release run r09 of the sign-off
 command (``--release``) on the same build then gave SIGNOFF PASS with 29
 checks passed, the record check among them, so release 1.0 is signed off.
+CI passed all 22 steps of ``make ci`` in a fresh clone of commit b9e589f in
+25.5 minutes. The commits after cbae337 change documents and run records only,
+and every stage's input stamp is that of run r08.
 
 Closed in this release are the frozen outline and its die area goal, the ECO
 stage after routing, the stand-alone constraints of both modes with their read

@@ -47,7 +47,15 @@ eco         6fe34ecdee13abdb
 
 The clone of run r08 was then moved to the release commit, and make eco on its build printed no changed input and ran no stage.
 
-3. What was not run
+3. CI on the release commit
+===========================
+
+``bash .ci/run`` in a fresh clone of commit b9e589f, with an empty build
+folder and an empty HOME, ran every step of ``make ci`` from synthesis to the
+view checks and ended with ``ci: 22 passed, 0 failed`` after 25 minutes
+30 seconds, package installation included, against the aim of 30 minutes.
+
+4. What was not run
 ===================
 
 The release bars of this configuration add nothing that r08 did not run: no
