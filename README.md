@@ -16,13 +16,16 @@ groups, the keep-out square, and the output FIFOs on the east edge.
 
 ## Status
 
-Release 1.0 is the layout that the flow builds from commit cbae337 (RTL frozen
-after run r03, outline frozen at 215.514 x 144.450 um). Run r08, one `make signoff`
-from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS
-(28 checks passed, 6 not applicable), and every own script in it passed (15 of 15
-steps). The release run r09 of the sign-off command (`--release`) on the same build also gave SIGNOFF PASS (29 passed), so release 1.0 is signed off. `signoff/pending` is empty. CI (`bash .ci/run`) passed all 22 steps of `make ci` in a fresh clone of commit b9e589f in 25.5 minutes. All timing, the models and
-the drop rest on the kit's typical-only SRAM views and are estimates.
-`runs/README.rst` lists every run, and `doc/release.rst` gives the release.
+Release 1.0 is the layout that the flow builds from commit cbae337 (RTL frozen after
+run r03, outline frozen at 215.514 x 144.450 um). Run r08, one `make signoff` from a
+fresh clone of that commit with an empty build folder, gave SIGNOFF PASS (28 checks
+passed, 6 not applicable), and every own script in it passed (15 of 15 steps). The
+release run r09 of the sign-off command (`--release`) on the same build also gave
+SIGNOFF PASS (29 passed), so release 1.0 is signed off. `signoff/pending` is empty.
+CI (`bash .ci/run`) passed all 22 steps of `make ci` in a fresh clone of commit
+b9e589f in 25.5 minutes. All timing, the models and the drop rest on the kit's
+typical-only SRAM views and are estimates. `runs/README.rst` lists every run, and
+`doc/release.rst` gives the release.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
