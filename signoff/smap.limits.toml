@@ -94,3 +94,8 @@ min = 710
 [[goal]]
 figure = "die_area_um2"
 max = 31135
+
+# release 1.1: workload power at the typical corner, 226.4 mW at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 160
