@@ -10,6 +10,7 @@ module chain_egress
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        y_valid,
   input  logic [31:0] y0,
   input  logic [31:0] y1,
@@ -86,15 +87,20 @@ module chain_egress
     end
   end
 
+  logic                read_open_q;
+
   dual_clock_ram u_fifo_ram (
-    .wr_clk    (clk),
-    .wr_enable (s8_valid),
-    .wr_addr   (7'(wr_ptr_q[DEPTH_BITS-1:0])),
-    .wr_data   (s8_word),
-    .rd_clk    (clk),
-    .rd_enable (read),
-    .rd_addr   (7'(rd_ptr_q[DEPTH_BITS-1:0])),
-    .rd_data   (rd_data)
+    .test_mode       (test_mode),
+    .wr_clk          (clk),
+    .wr_clock_enable (s8_valid),
+    .wr_enable       (s8_valid),
+    .wr_addr         (7'(wr_ptr_q[DEPTH_BITS-1:0])),
+    .wr_data         (s8_word),
+    .rd_clk          (clk),
+    .rd_clock_enable (read_open_q),
+    .rd_enable       (read),
+    .rd_addr         (7'(rd_ptr_q[DEPTH_BITS-1:0])),
+    .rd_data         (rd_data)
   );
 
   // --------------------------------------------------------------------------
@@ -117,6 +123,21 @@ module chain_egress
       gap_q    <= 2'd0;
     end else if (gap_q != PAIR_GAP) begin
       gap_q    <= gap_q + 2'd1;
+    end
+  end
+
+  // Read clock enable, one cycle ahead
+  // A read restarts the gap, so the next read needs no read now, the gap at
+  // 2 or 3, and a word left once this cycle's write is counted.
+  logic [DEPTH_BITS:0] wr_ptr_next;
+
+  assign wr_ptr_next = wr_ptr_q + (DEPTH_BITS+1)'(s8_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_open_q <= 1'b0;
+    end else begin
+      read_open_q <= !read && gap_q >= PAIR_GAP - 2'd1 && wr_ptr_next != rd_ptr_q;
     end
   end
 
@@ -201,6 +222,9 @@ module chain_egress
 
   // A lane of a disabled carrier may release a stale result when its region
   // reopens, so only the word strobe and enabled lanes are checked.
+  read_clock : assert property (@(posedge clk) disable iff (rst)
+    read_open_q == read);
+
   write_latency : assert property (@(posedge clk) disable iff (rst)
     m_valid |=> s8_valid);
 

@@ -5,6 +5,8 @@
 
 module coef_ram (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -12,8 +14,19 @@ module coef_ram (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro's views charge energy on every clock edge, so the clock pin
+  // is passed only in cycles that access the port.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -4,23 +4,47 @@
 // ============================================================================
 
 module dual_clock_ram (
+  input  logic        test_mode,
+
   input  logic        wr_clk,
+  input  logic        wr_clock_enable,
   input  logic        wr_enable,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
+
   input  logic        rd_clk,
+  input  logic        rd_clock_enable,
   input  logic        rd_enable,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data
 );
 
+  logic macro_wr_clk;
+  logic macro_rd_clk;
+
+  // The macro's views charge energy on every clock edge, so each clock pin
+  // is passed only in cycles that access its port.
+  clock_gate u_wr_clock_gate (
+    .clk         (wr_clk),
+    .enable      (wr_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (macro_wr_clk)
+  );
+
+  clock_gate u_rd_clock_gate (
+    .clk         (rd_clk),
+    .enable      (rd_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (macro_rd_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (wr_clk),
+    .wclk      (macro_wr_clk),
     .wen_in    (wr_enable),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rd_clk),
+    .rclk      (macro_rd_clk),
     .ren_in    (rd_enable),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data)

@@ -6,6 +6,8 @@
 module layer_buffer
   import smap_pkg::*;
 (
+  input  logic        test_mode,
+
   input  logic        wr_clk,
   input  logic        wr_rst,
   input  logic        wr_valid,
@@ -114,15 +116,20 @@ module layer_buffer
   // ----------------------------------------------------------------------------
   // Storage
   // ----------------------------------------------------------------------------
+  // wr_valid and rd_en are register outputs of the unpack and the reader, so
+  // they open the macro's clock gates directly.
   dual_clock_ram u_ram (
-    .wr_clk    (wr_clk),
-    .wr_enable (write),
-    .wr_addr   (wr_binary_q[ADDR_BITS-1:0]),
-    .wr_data   (wr_data),
-    .rd_clk    (rd_clk),
-    .rd_enable (read),
-    .rd_addr   (rd_binary_q[ADDR_BITS-1:0]),
-    .rd_data   (rd_data)
+    .test_mode       (test_mode),
+    .wr_clk          (wr_clk),
+    .wr_clock_enable (wr_valid),
+    .wr_enable       (write),
+    .wr_addr         (wr_binary_q[ADDR_BITS-1:0]),
+    .wr_data         (wr_data),
+    .rd_clk          (rd_clk),
+    .rd_clock_enable (rd_en),
+    .rd_enable       (read),
+    .rd_addr         (rd_binary_q[ADDR_BITS-1:0]),
+    .rd_data         (rd_data)
   );
 
   // ----------------------------------------------------------------------------

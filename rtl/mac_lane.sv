@@ -8,6 +8,7 @@ module mac_lane
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
 
   input  logic                   rec_valid,
   input  logic [7:0]             rec_base,
@@ -58,14 +59,17 @@ module mac_lane
   logic [WORD_W-1:0] ram_wdata;
   logic [WORD_W-1:0] ram_rdata;
   logic [WORD_W-1:0] read_q;
+  logic              ram_open_q;
 
   coef_ram u_coef_ram (
-    .clk    (clk),
-    .enable (ram_enable),
-    .write  (ram_write),
-    .addr   (ram_addr),
-    .wdata  (ram_wdata),
-    .rdata  (ram_rdata)
+    .clk          (clk),
+    .clock_enable (ram_open_q),
+    .test_mode    (test_mode),
+    .enable       (ram_enable),
+    .write        (ram_write),
+    .addr         (ram_addr),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata)
   );
 
   // Read data is registered before any logic because of the macro's slow output
@@ -226,6 +230,24 @@ module mac_lane
     end
   end
 
+  // Port clock enable, one cycle ahead
+  // The port is used next cycle by the first two prefetch steps, and by the
+  // full, read and merge steps of a record write. A read step that yields
+  // to a prefetch stays a read step, and a merge that yields becomes one.
+  logic ram_open_next;
+
+  assign ram_open_next = pf_valid || fetch_step_q[0] || accept ||
+                         write_state_q == WRITE_FULL || write_state_q == WRITE_WAIT ||
+                         (fetch_read && (write_state_q == WRITE_READ || write_state_q == WRITE_MERGE));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_open_q <= 1'b0;
+    end else begin
+      ram_open_q <= ram_open_next;
+    end
+  end
+
   assign rec_ready = write_state_q == WRITE_IDLE;
   assign rec_done  = done_q;
 
@@ -383,6 +405,9 @@ module mac_lane
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  a_port_clock: assert property (@(posedge clk) disable iff (rst)
+    ram_open_q == ram_enable);
+
   a_fixed_latency: assert property (@(posedge clk) disable iff (rst)
     y_valid_q == $past(lead_q[0], 8));
 

@@ -188,6 +188,7 @@ module smap
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     layer_buffer u_layer_buffer (
+      .test_mode    (test_mode),
       .wr_clk       (fh_clk),
       .wr_rst       (fh_clear),
       .wr_valid     (lb_wr_valid[s]),
@@ -365,6 +366,7 @@ module smap
     mac_lane u_lane (
       .clk            (gclk[(i / 4) * 2 + (i % 4) / 2]),
       .rst            (core_flush),
+      .test_mode      (test_mode),
       .rec_valid      (rec_valid[i]),
       .rec_base       (rec_base),
       .rec_index      (rec_index),
@@ -428,6 +430,7 @@ module smap
     chain_egress #(.CARRIERS(CARRIERS)) u_egress (
       .clk                 (gclk[4]),
       .rst                 (core_flush),
+      .test_mode           (test_mode),
       .y_valid             (y_valid[c]),
       .y0                  (y_data[32*c +: 32]),
       .y1                  (carrier1_data),
