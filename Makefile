@@ -28,6 +28,7 @@ help:
 	@echo "make check-sdc MODE=func, make check-model CORNER=ss   one mode or corner of the view check"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
+	@echo "make power-table power-table-cases   workload power of the sign-off run by unit and class, and the check's bad case"
 	@echo "make check-floorplan   floorplan and scan targets"
 	@echo "make model       protocol model checks"
 	@echo "make ci          what CI runs"
@@ -84,14 +85,31 @@ regions-faults:
 	  else echo "CAUGHT $$patch: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')"; caught=$$((caught + 1)); fi; \
 	done; echo "regions-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 
+# ---------------------------------------------------------------- power table
+# Workload power of a sign-off run by unit and class. The bad case is a run
+# whose instance powers disagree with its class figures, which must fail.
+POWER_RUN ?= $(BUILD)/signoff/smap
+
+.PHONY: power-table power-table-cases
+power-table:
+	tclsh flow/power_table.tcl $(POWER_RUN) > $(BUILD)/signoff/power_table.txt || { cat $(BUILD)/signoff/power_table.txt; exit 1; }
+	@cat $(BUILD)/signoff/power_table.txt
+
+power-table-cases:
+	@if tclsh flow/power_table.tcl tests/cases/power_run_mismatch > /dev/null 2> $(BUILD)/power_table_case.log; then \
+	  echo "MISSED tests/cases/power_run_mismatch"; exit 1; \
+	elif grep -q "power_table: FAIL" $(BUILD)/power_table_case.log; then \
+	  echo "CAUGHT tests/cases/power_run_mismatch: $$(cat $(BUILD)/power_table_case.log)"; \
+	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
+
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench regions xcheck synth floorplan place early check-floorplan check-slvt \
             scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
-            scan-sim equiv views check-views
+            scan-sim equiv views check-views power-table-cases
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := regions xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv views check-views worst-paths full-signoff
+                 scan-sim equiv views check-views worst-paths full-signoff power-table
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the
