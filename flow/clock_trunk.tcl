@@ -142,21 +142,29 @@ proc centre {inst} {
 }
 
 # ---------------------------------------------------------------- region sinks
-# The memories' clock pins come off their nets during tree building and are
-# hung on the nearest leaf net afterwards, because the tree builder would
-# give them a macro tree of their own, clocked well ahead of the flops.
+# Every memory clock pin sits behind a gate of its own. Those gates come off
+# the tree nets during tree building and are hung near the leaves
+# afterwards, because the tree builder would give the memories a tree of
+# their own, clocked well ahead of the flops.
 set region_nets {}
 foreach gate $gates {
   lappend region_nets [[$gate findITerm GCLK] getNet]
 }
-set macro_pins {}
-proc detach_macro_pins {net} {
-  global macro_pins
+set memory_gates {}
+proc detach_memory_gates {net} {
+  global memory_gates gates
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macro_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} continue
+    set macro_pin ""
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_pin $load
+      }
     }
+    if {$macro_pin eq ""} continue
+    lappend memory_gates [list $iterm [$net getName] $macro_pin]
+    $iterm disconnect
   }
 }
 
@@ -295,19 +303,22 @@ set fh_net   [[$block findBTerm fh_clk] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set tree_nets [list {*}$region_nets $ungated_net $fh_net $ring_net]
 foreach net $tree_nets {
-  detach_macro_pins $net
+  detach_memory_gates $net
 }
-puts "clock_trunk: [llength $macro_pins] memory clock pins held back from the trees"
+puts "clock_trunk: [llength $memory_gates] memory clock gates held back from the trees"
 
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25
 
-# ---------------------------------------------------------------- memory clock pins
-# Each pin gets a leaf buffer of its own beside it, driven from the net
-# above the leaf buffer that stands nearest, so that it sees leaf latency
-# without loading a leaf net of the registers.
+# ---------------------------------------------------------------- memory clock gates
+# Each gate stands beside its memory clock pin, driven from the net above the
+# leaf buffer that stands nearest, so that the pin sees about leaf latency
+# without loading a leaf net of the registers. A memory clock pin takes
+# 25 fF, on which the smallest gate adds about 150 ps at SS, so every memory
+# gate takes the strongest one (about 40 ps).
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 proc leaf_nets {net} {
   set leaves {}
   set frontier [list $net]
@@ -333,10 +344,11 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set memory_buffers 0
-foreach entry $macro_pins {
-  lassign $entry iterm net_name
-  set pin [$iterm getBBox]
+set hung 0
+set hung_gates {}
+foreach entry $memory_gates {
+  lassign $entry iterm net_name macro_pin
+  set pin [$macro_pin getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
@@ -353,20 +365,69 @@ foreach entry $macro_pins {
   set leaf_buffer [lindex $nearest 1]
   set parent_net [[$leaf_buffer findITerm A] getNet]
   if {$parent_net eq "NULL" || ![regexp {^(BUF)} [[$leaf_buffer getMaster] getName]]} {
-    $iterm connect [[$leaf_buffer findITerm Y] getNet]
-    continue
+    set parent_net [[$leaf_buffer findITerm Y] getNet]
   }
-  set buffer [new_cell [[$leaf_buffer getMaster] getName] memory_clock_buffer_$memory_buffers]
-  set net [new_net memory_clock_$memory_buffers]
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  incr memory_buffers
+  set gate [$iterm getInst]
+  $gate swapMaster $memory_gate_master
+  $iterm connect $parent_net
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
+  $gate setPlacementStatus PLACED
+  lappend hung_gates [list $gate $leaf_buffer $macro_pin]
+  incr hung
 }
-puts "clock_trunk: $memory_buffers memory clock pins on leaf buffers of their own"
+puts "clock_trunk: $hung memory clock gates hung beside their pins"
 detailed_placement
+
+# Even the strongest gate is slower than a leaf buffer. A gate whose pin comes
+# more than 10 ps after the registers of its leaf buffer moves one level up
+# the tree, where the buffer stage that it skips makes up the difference.
+proc register_mean {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+proc memory_offsets {} {
+  global hung_gates
+  set offsets {}
+  foreach entry $hung_gates {
+    lassign $entry gate leaf_buffer macro_pin
+    set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    set leaf_mean [register_mean [[$leaf_buffer findITerm Y] getNet]]
+    set pin_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    lappend offsets [expr {$leaf_mean eq "" ? 0.0 : $pin_arrival - $leaf_mean}]
+  }
+  return $offsets
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set moved 0
+foreach entry $hung_gates offset [memory_offsets] {
+  lassign $entry gate leaf_buffer macro_pin
+  set clock_pin [$gate findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$offset <= 10.0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set above [[$driver findITerm A] getNet]
+  if {$above eq "NULL"} continue
+  $clock_pin disconnect
+  $clock_pin connect $above
+  incr moved
+}
+estimate_parasitics -placement
+set offsets [memory_offsets]
+puts [format "clock_trunk: %d memory clock gates moved one level up, memory pins %.1f to %.1f ps from their leaf registers" \
+  $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # ---------------------------------------------------------------- branch latencies
 # Mean arrival at the register clock pins of each gate's tree and of the

@@ -76,12 +76,11 @@ while {[llength $frontier]} {
       set inst   [$iterm getInst]
       set master [$inst getMaster]
       set name   [$master getName]
-      if {[string match ICG* $name]} {
-        if {![regexp {u_gate_r(\d)\.u_icg$} [$inst getName] -> index]} {
-          error "clock gate [$inst getName] is no regional gate"
-        }
+      if {[string match ICG* $name] && [regexp {u_gate_r(\d)\.u_icg$} [$inst getName] -> index]} {
         lappend gates_seen R$index
         lappend next [list [[$inst findITerm GCLK] getNet] R$index]
+      } elseif {[string match ICG* $name]} {
+        lappend next [list [[$inst findITerm GCLK] getNet] $region]
       } elseif {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB)} $name]} {
         lappend next [list [[$inst findITerm Y] getNet] $region]
       } else {
@@ -116,6 +115,61 @@ foreach region {R0 R1 R2 R3 R4 R5} {
   }
 }
 
+# ---------------------------------------------------------------- memory clock gates
+# Every memory clock pin has a gate of its own, opened one cycle ahead by a
+# register. Each kind of port is judged on all its gates, at this corner.
+set memory_kinds {
+  coefficient_port  {u_coef_ram\.u_clock_gate\.u_icg$}
+  layer_write       {u_layer_buffer\.u_ram\.u_wr_clock_gate\.u_icg$}
+  layer_read        {u_layer_buffer\.u_ram\.u_rd_clock_gate\.u_icg$}
+  fifo_write        {u_fifo_ram\.u_wr_clock_gate\.u_icg$}
+  fifo_read         {u_fifo_ram\.u_rd_clock_gate\.u_icg$}
+}
+set memory_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp {u_gate_r\d\.u_icg$} [$inst getName]]} continue
+  set kind ""
+  foreach {name pattern} $memory_kinds {
+    if {[regexp $pattern [$inst getName]]} {
+      set kind $name
+    }
+  }
+  if {$kind eq ""} {
+    error "clock gate [$inst getName] is of no known kind"
+  }
+  dict lappend memory_gates $kind [$inst getName]
+}
+foreach {kind pattern} $memory_kinds {
+  if {![dict exists $memory_gates $kind]} {
+    error "no $kind clock gates found"
+  }
+  set names [dict get $memory_gates $kind]
+  foreach delay {max min} {
+    set worst ""
+    set sources 1
+    foreach name $names {
+      set paths [find_timing_paths -to [get_pins $name/ENA] -path_delay $delay -group_path_count 1]
+      if {![llength $paths]} {
+        error "no timed path into $name/ENA"
+      }
+      set path  [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_property $path startpoint]
+      set start_cell [get_property [get_cells -of_objects $start] ref_name]
+      if {![regexp {^(SDF|DFF)} $start_cell]} {
+        set sources 0
+        puts "INFO  $name/ENA starts at [get_full_name $start] ($start_cell), not at a register"
+      }
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $start]]
+      }
+    }
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    judge "memory_${kind}_${check}_$corner" [expr {$sources && [lindex $worst 0] >= 0}] \
+      [format "%.1f ps worst of %d gates, from %s" [lindex $worst 0] [llength $names] [string map {\\ ""} [lindex $worst 1]]]
+  }
+}
+
 # ---------------------------------------------------------------- latency
 # Latency and skew are read without the derates, as the tree was built.
 unset_timing_derate
@@ -145,26 +199,64 @@ foreach region {R0 R1 R2 R3 R4 R5 ungated} {
     $region [llength $latencies] $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 
+# Each memory clock pin against the registers that drive its inputs and take
+# its read data
+proc register_clock_pins {pins} {
+  set clocks {}
+  foreach pin $pins {
+    # Input ports among the startpoints have no cell.
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} continue
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    lappend clocks [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
+  }
+  return [lsort -unique $clocks]
+}
+
 set macro_latencies {}
+set worst_offset 0.0
 foreach sink $sinks {
   lassign $sink pin region is_macro
   if {!$is_macro} continue
   set latency [arrival $pin]
   lappend macro_latencies $latency
-  puts [format "INFO  memory  %-7s %-58s %6.1f ps" $region [string map {\\ ""} $pin] $latency]
+  set memory_cell [get_cells -of_objects [get_pins $pin]]
+  # The two ports of a register file each count only their own pins.
+  set port_prefix [dict get {clk "" rclk r wclk w} [lindex [split $pin /] end]]
+  set inputs  [get_pins -of_objects $memory_cell -filter "direction == input && name =~ ${port_prefix}*"]
+  set outputs [expr {$port_prefix eq "w" ? {} : [get_pins -of_objects $memory_cell -filter "direction == output"]}]
+  set talking [register_clock_pins [concat \
+    [get_fanin -to $inputs -startpoints_only -flat] \
+    [expr {[llength $outputs] ? [get_fanout -from $outputs -endpoints_only -flat] : {}}]]]
+  set talking_latencies {}
+  foreach clock_pin $talking {
+    lappend talking_latencies [arrival [get_full_name $clock_pin]]
+  }
+  if {![llength $talking_latencies]} {
+    error "no registers found on the ports of [get_full_name $memory_cell]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$talking_latencies] / [llength $talking_latencies]}]
+  set spread [list [tcl::mathfunc::min {*}$talking_latencies] [tcl::mathfunc::max {*}$talking_latencies]]
+  set offset [expr {max(abs($latency - [lindex $spread 0]), abs($latency - [lindex $spread 1]))}]
+  set worst_offset [expr {max($worst_offset, $offset)}]
+  puts [format "INFO  memory  %-7s %-54s %6.1f ps, %4d registers on its ports %6.1f to %6.1f ps" \
+    $region [string map {\\ ""} $pin] $latency [llength $talking_latencies] {*}$spread]
 }
 if {![llength $macro_latencies]} {
   error "no memory clock pins found on core_clk"
 }
+judge "memory_skew_$corner" [expr {$worst_offset <= $target(skew_ps)}] \
+  [format "%.1f ps, worst memory clock pin against a register on its ports (target %.0f)" $worst_offset $target(skew_ps)]
 
 set insertion [tcl::mathfunc::max {*}$all_latencies {*}$macro_latencies]
 judge "insertion_delay_$corner" [expr {$insertion <= $target(insertion_ps)}] \
   [format "%.1f ps, latest register or memory clock pin (target %.0f)" $insertion $target(insertion_ps)]
 
-set skew [expr {[tcl::mathfunc::max {*}$all_latencies] - [tcl::mathfunc::min {*}$all_latencies]}]
+set everything [concat $all_latencies $macro_latencies]
+set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
 judge "skew_$corner" [expr {$skew <= $target(skew_ps)}] \
-  [format "%.1f ps over %d core_clk registers in all regions (target %.0f)" \
-    $skew [llength $all_latencies] $target(skew_ps)]
+  [format "%.1f ps over %d core_clk registers and %d memory clock pins in all regions (target %.0f)" \
+    $skew [llength $all_latencies] [llength $macro_latencies] $target(skew_ps)]
 
 # ---------------------------------------------------------------- gated share
 set gated 0
