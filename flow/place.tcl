@@ -49,6 +49,34 @@ source flow/pins.tcl
 constrain_pins
 place_pins -hor_layers $routing(pin_horizontal) -ver_layers $routing(pin_vertical) -corner_avoidance 2
 
+# Core reset entry
+# The reset pin's path through the test bypass into the reset tree is held
+# to one clock period from the pin, so the synchronizer and the cells on the
+# pin's net are kept in a small region just inside the pin instead of where
+# the placer would pull them, at the east band's registers.
+set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+set reset_top [[$block getCoreArea] yMax]
+set reset_region [odb::dbRegion_create $block core_reset_entry]
+odb::dbBox_create $reset_region [expr {$reset_x - round(4.0 * $dbu)}] [expr {$reset_top - round(8 * $floorplan(row_height) * $dbu)}] \
+  [expr {$reset_x + round(4.0 * $dbu)}] $reset_top
+$reset_region setRegionType INCLUSIVE
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+foreach iterm [[[$block findBTerm core_rst_n] getNet] getITerms] {
+  if {[$iterm getInst] ni $reset_cells} {
+    lappend reset_cells [$iterm getInst]
+  }
+}
+foreach inst $reset_cells {
+  $reset_region addInst $inst
+}
+puts "place: [llength $reset_cells] core reset cells held beside the core_rst_n pin"
+
 global_placement -timing_driven -routability_driven -density $density \
   -pad_left $place(pad_left) -pad_right $place(pad_right)
 
