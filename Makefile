@@ -14,6 +14,7 @@ help:
 	@echo "make sim         quick testbench runs in the simulator"
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make regions     region enable checks on the RTL"
+	@echo "make gates       memory clock gate checks on the RTL"
 	@echo "make synth       synthesis"
 	@echo "make floorplan   floorplan, macros, pins and power grid"
 	@echo "make place       placement with scan flops"
@@ -84,6 +85,42 @@ regions-faults:
 	  elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
 	  else echo "CAUGHT $$patch: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')"; caught=$$((caught + 1)); fi; \
 	done; echo "regions-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+# ---------------------------------------------------------------- memory gate checks
+# Like the region bench, the memory gate bench probes the RTL by its names.
+GATE_BUILD := $(BUILD)/gates
+GATE_BENCH  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+              tb/smap_memory_gate_checker.sv tb/smap_memory_gate_tb.sv
+
+.PHONY: gates
+gates:
+	@mkdir -p $(GATE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --top-module smap_memory_gate_tb -Itb -Imodel -Irtl --Mdir $(GATE_BUILD)/obj -o bench \
+	  sim/*.sv $(REGION_RTL) $(GATE_BENCH) > $(GATE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
+	@failed=0; for run in $(REGION_RUNS); do \
+	  log=$(GATE_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
+	  if $(GATE_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	     && grep -q "memory gate checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
+# Every memory gate fault of tests/cases must make the memory gate bench
+# fail, each in its own scratch copy of the tree.
+GATE_FAULTS := $(wildcard tests/cases/gate_*.patch)
+
+.PHONY: gates-faults
+gates-faults:
+	@caught=0; missed=0; for patch in $(GATE_FAULTS); do \
+	  copy=$(GATE_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy gates > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  else echo "CAUGHT $$patch: $$(grep -h -m 1 -E '^ERROR|Assertion failed' $$copy/build/gates/*.log | head -1 \
+	    | sed -e 's/.*\]: //' -e 's/.*Assertion failed in [^ ]*\.\([^.]*\): .*/RTL assertion \1/')"; caught=$$((caught + 1)); fi; \
+	done; echo "gates-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 
 # ---------------------------------------------------------------- power table
 # Workload power of a sign-off run by unit and class. The bad case is a run
