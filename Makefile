@@ -14,6 +14,7 @@ help:
 	@echo "make sim         quick testbench runs in the simulator"
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make regions     region enable checks on the RTL"
+	@echo "make gates gates-faults   memory gate checks on the RTL, and their planted faults"
 	@echo "make gates       memory clock gate checks on the RTL"
 	@echo "make synth       synthesis"
 	@echo "make floorplan   floorplan, macros, pins and power grid"
@@ -140,12 +141,12 @@ power-table-cases:
 	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := bench regions xcheck synth floorplan place early check-floorplan check-slvt \
+CI_STEPS := bench regions gates xcheck synth floorplan place early check-floorplan check-slvt \
             scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
             scan-sim equiv views check-views power-table-cases
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
-SIGNOFF_STEPS := regions xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
+SIGNOFF_STEPS := regions gates xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
                  scan-sim equiv views check-views worst-paths full-signoff power-table
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
