@@ -9,7 +9,6 @@ module mac_lane
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   test_mode,
-  input  logic                   scan_en,
 
   input  logic                   rec_valid,
   input  logic [7:0]             rec_base,
@@ -73,28 +72,8 @@ module mac_lane
     .rdata        (ram_rdata)
   );
 
-  // Read data is registered before any logic because of the macro's slow
-  // output. The macro's data changes only on an access edge, so the register
-  // is clocked only in the cycle after one.
-  logic read_take_q;
-  logic read_clk;
-
+  // Read data is registered before any logic because of the macro's slow output
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_take_q <= 1'b0;
-    end else begin
-      read_take_q <= ram_open_q;
-    end
-  end
-
-  clock_gate u_read_clock_gate (
-    .clk         (clk),
-    .enable      (read_take_q),
-    .test_enable (scan_en),
-    .gclk        (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
     read_q <= ram_rdata;
   end
 
@@ -130,19 +109,7 @@ module mac_lane
     end
   end
 
-  logic shadow_load;
-  logic shadow_clk;
-
-  assign shadow_load = fetch_step_q[2] | fetch_step_q[3];
-
-  clock_gate u_shadow_clock_gate (
-    .clk         (clk),
-    .enable      (shadow_load),
-    .test_enable (scan_en),
-    .gclk        (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
+  always_ff @(posedge clk) begin
     if (fetch_step_q[2]) begin
       if (fetch_odd_q) begin
         shadow_q[HALF_REC-1:0] <= read_q[WORD_W-1:HALF_REC];
@@ -199,16 +166,7 @@ module mac_lane
   assign accept      = rec_valid && write_state_q == WRITE_IDLE;
   assign record_addr = record_address(rec_base, rec_index);
 
-  logic record_clk;
-
-  clock_gate u_record_clock_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gclk        (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
+  always_ff @(posedge clk) begin
     if (accept) begin
       record_q     <= rec_data;
       record_odd_q <= rec_index[0];
@@ -344,22 +302,10 @@ module mac_lane
     end
   end
 
-  logic active_clk;
-
-  clock_gate u_active_clock_gate (
-    .clk         (clk),
-    .enable      (take_shadow),
-    .test_enable (scan_en),
-    .gclk        (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
+  always_ff @(posedge clk) begin
     if (take_shadow) begin
       active_q <= shadow_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
     coef_q   <= coef_next;
     sample_q <= x_sample;
   end

@@ -367,7 +367,6 @@ module smap
       .clk            (gclk[(i / 4) * 2 + (i % 4) / 2]),
       .rst            (core_flush),
       .test_mode      (test_mode),
-      .scan_en        (scan_en),
       .rec_valid      (rec_valid[i]),
       .rec_base       (rec_base),
       .rec_index      (rec_index),
