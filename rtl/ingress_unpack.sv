@@ -10,6 +10,7 @@ module ingress_unpack
   parameter int CLASSES = STREAMS + 1
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst,
   input  logic                  core_down,
 
@@ -169,6 +170,7 @@ module ingress_unpack
 
     staging_pair #(.WIDTH(LAYER_W)) u_slots (
       .clk        (clk),
+      .scan_en    (scan_en),
       .rst        (rst),
       .flush      (core_down),
       .push       (push[s]),
@@ -248,6 +250,7 @@ module ingress_unpack
 
   staging_pair #(.WIDTH(PBEAT_W)) u_control_slots (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst),
     .flush      (core_down),
     .push       (push[CONTROL]),

@@ -163,6 +163,7 @@ module smap
 
   ingress_unpack #(.STREAMS(STREAMS), .CLASSES(CLASSES)) u_ingress_unpack (
     .clk            (fh_clk),
+    .scan_en        (scan_en),
     .rst            (fh_rst),
     .core_down      (fh_core_down),
     .ingress_data   (ingress_data),

@@ -7,6 +7,7 @@ module staging_pair #(
   parameter int WIDTH = 220
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             flush,
   input  logic             push,
@@ -50,9 +51,24 @@ module staging_pair #(
   end
 
   // ---------------------------------------------------------------- slot data
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_q[write_select_q] <= push_data;
+  // Each slot loads once per beat, so its clock is gated by its own push.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic load;
+    logic slot_clk;
+
+    assign load = push && write_select_q == 1'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
+        slot_q[slot] <= push_data;
+      end
     end
   end
 
