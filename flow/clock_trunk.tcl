@@ -142,17 +142,20 @@ proc centre {inst} {
 }
 
 # ---------------------------------------------------------------- region sinks
-# Every memory clock pin sits behind a gate of its own. Those gates come off
-# the tree nets during tree building and are hung near the leaves
-# afterwards, because the tree builder would give the memories a tree of
-# their own, clocked well ahead of the flops.
+# Every memory clock pin, and each staging slot of the ingress on fh_clk,
+# sits behind a gate of its own below the regional gates and the fh tree.
+# Those gates come off the tree nets during tree building and are hung near
+# the leaves afterwards, because the tree builder would treat each gate as a
+# leaf and clock the registers behind it a gate and a tree later than their
+# neighbours. The slots' gated nets get trees of their own.
 set region_nets {}
 foreach gate $gates {
   lappend region_nets [[$gate findITerm GCLK] getNet]
 }
 set memory_gates {}
-proc detach_memory_gates {net} {
-  global memory_gates gates
+set bank_gates {}
+proc detach_gates {net} {
+  global memory_gates bank_gates gates
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} continue
@@ -162,8 +165,11 @@ proc detach_memory_gates {net} {
         set macro_pin $load
       }
     }
-    if {$macro_pin eq ""} continue
-    lappend memory_gates [list $iterm [$net getName] $macro_pin]
+    if {$macro_pin eq ""} {
+      lappend bank_gates [list $iterm [$net getName]]
+    } else {
+      lappend memory_gates [list $iterm [$net getName] $macro_pin]
+    }
     $iterm disconnect
   }
 }
@@ -303,21 +309,32 @@ set fh_net   [[$block findBTerm fh_clk] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set tree_nets [list {*}$region_nets $ungated_net $fh_net $ring_net]
 foreach net $tree_nets {
-  detach_memory_gates $net
+  detach_gates $net
 }
-puts "clock_trunk: [llength $memory_gates] memory clock gates held back from the trees"
+set bank_nets {}
+foreach entry $bank_gates {
+  lappend bank_nets [[[[lindex $entry 0] getInst] findITerm GCLK] getNet]
+}
+puts "clock_trunk: [llength $memory_gates] memory and [llength $bank_gates] bank clock gates held back from the trees"
 
+# The bank trees are built in a second call, since the tree builder gives
+# all the nets of one call a common latency target, and a bank tree starts a
+# gate below its region's tree.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25
+clock_tree_synthesis -clk_nets [lmap net $bank_nets {$net getName}] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25
 
-# ---------------------------------------------------------------- memory clock gates
-# Each gate stands beside its memory clock pin, driven from the net above the
-# leaf buffer that stands nearest, so that the pin sees about leaf latency
-# without loading a leaf net of the registers. A memory clock pin takes
-# 25 fF, on which the smallest gate adds about 150 ps at SS, so every memory
-# gate takes the strongest one (about 40 ps).
+# ---------------------------------------------------------------- gates below the regions
+# Each gate is driven from the net above the leaf buffer of its own clock
+# that stands nearest, so that it sees about leaf latency without loading a
+# leaf net of the registers. A memory gate stands beside its macro's clock pin.
+# That pin takes 25 fF, on which the smallest gate adds about 150 ps at SS,
+# so every memory gate takes the strongest one (about 40 ps). A bank gate
+# stays where the placer put it, among its registers.
 set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 proc leaf_nets {net} {
   set leaves {}
@@ -344,90 +361,153 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set hung 0
+proc nearest_leaf_buffer {net_name x y} {
+  global block
+  set nearest ""
+  foreach leaf [leaf_nets [$block findNet $net_name]] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [$driver getInst]]
+      }
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+proc hang_gate {iterm leaf_buffer} {
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  if {$parent_net eq "NULL" || ![regexp {^(BUF)} [[$leaf_buffer getMaster] getName]]} {
+    set parent_net [[$leaf_buffer findITerm Y] getNet]
+  }
+  $iterm connect $parent_net
+}
+
+# Register clock pins behind a gate, through its tree
+proc gate_sinks {gate} {
+  set pins {}
+  foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
 set hung_gates {}
 foreach entry $memory_gates {
   lassign $entry iterm net_name macro_pin
   set pin [$macro_pin getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set box [[$driver getInst] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance [$driver getInst]]
-      }
-    }
-  }
-  set leaf_buffer [lindex $nearest 1]
-  set parent_net [[$leaf_buffer findITerm A] getNet]
-  if {$parent_net eq "NULL" || ![regexp {^(BUF)} [[$leaf_buffer getMaster] getName]]} {
-    set parent_net [[$leaf_buffer findITerm Y] getNet]
-  }
+  set leaf_buffer [nearest_leaf_buffer $net_name $pin_x $pin_y]
   set gate [$iterm getInst]
   $gate swapMaster $memory_gate_master
-  $iterm connect $parent_net
+  hang_gate $iterm $leaf_buffer
   $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
   $gate setPlacementStatus PLACED
-  lappend hung_gates [list $gate $leaf_buffer $macro_pin]
-  incr hung
+  lappend hung_gates [list $gate $leaf_buffer]
 }
-puts "clock_trunk: $hung memory clock gates hung beside their pins"
+foreach entry $bank_gates {
+  lassign $entry iterm net_name
+  set gate [$iterm getInst]
+  lassign [centre $gate] gate_x gate_y
+  set leaf_buffer [nearest_leaf_buffer $net_name [to_dbu $gate_x] [to_dbu $gate_y]]
+  hang_gate $iterm $leaf_buffer
+  lappend hung_gates [list $gate $leaf_buffer]
+}
+puts "clock_trunk: [llength $memory_gates] memory gates hung beside their pins, [llength $bank_gates] bank gates among their registers"
 detailed_placement
 
-# Even the strongest gate is slower than a leaf buffer. A gate whose pin comes
-# more than 10 ps after the registers of its leaf buffer moves one level up
-# the tree, where the buffer stage that it skips makes up the difference.
-proc register_mean {net} {
+# A gate is slower than a leaf buffer, and a bank gate has a tree of its
+# own, so each gate moves up the tree from where it hangs, to the net whose
+# arrival plus the gate's own delay to its sinks comes nearest the registers
+# of its leaf buffer.
+proc mean_arrival {pins} {
   set total 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
-    incr count
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
   }
-  return [expr {$count ? $total / $count : ""}]
+  return [expr {[llength $pins] ? $total / [llength $pins] : ""}]
 }
 
-proc memory_offsets {} {
+proc leaf_registers {leaf_buffer} {
+  set pins {}
+  foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc gate_offsets {} {
   global hung_gates
   set offsets {}
   foreach entry $hung_gates {
-    lassign $entry gate leaf_buffer macro_pin
-    set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
-    set leaf_mean [register_mean [[$leaf_buffer findITerm Y] getNet]]
-    set pin_arrival [get_property [get_pins $pin_name] arrival_max_rise]
-    lappend offsets [expr {$leaf_mean eq "" ? 0.0 : $pin_arrival - $leaf_mean}]
+    lassign $entry gate leaf_buffer
+    lappend offsets [expr {[mean_arrival [gate_sinks $gate]] - [mean_arrival [leaf_registers $leaf_buffer]]}]
   }
   return $offsets
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set moved 0
-foreach entry $hung_gates offset [memory_offsets] {
-  lassign $entry gate leaf_buffer macro_pin
+set offsets [gate_offsets]
+puts [format "clock_trunk: hung gates' sinks %.1f to %.1f ps from their leaf registers" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+set moves {}
+foreach entry $hung_gates {
+  lassign $entry gate leaf_buffer
   set clock_pin [$gate findITerm CLK]
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set behind [expr {[mean_arrival [gate_sinks $gate]] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+  set target [expr {[mean_arrival [leaf_registers $leaf_buffer]] - $behind}]
+  set net [$clock_pin getNet]
+  set best [list [expr {abs([get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $target)}] $net]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [net_driver $net]
+    # The regional gate's own net stays as the tree builder left it, and a
+    # driver more than 30 um away would leave a slow edge at the gate (up to
+    # 390 ps against the 320 ps limit in one run).
+    if {$net eq "NULL" || $upstream eq "" || ![regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} break
+    lassign [centre [$upstream getInst]] driver_x driver_y
+    lassign [centre $gate] gate_x gate_y
+    if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 30.0} break
+    set arrival [get_property [get_pins "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"] arrival_max_rise]
+    if {abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $net]
     }
   }
-  if {$offset <= 10.0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  set above [[$driver findITerm A] getNet]
-  if {$above eq "NULL"} continue
+  if {[lindex $best 1] ne [$clock_pin getNet]} {
+    lappend moves [list $clock_pin [lindex $best 1]]
+  }
+}
+foreach move $moves {
+  lassign $move clock_pin net
   $clock_pin disconnect
-  $clock_pin connect $above
-  incr moved
+  $clock_pin connect $net
 }
 estimate_parasitics -placement
-set offsets [memory_offsets]
-puts [format "clock_trunk: %d memory clock gates moved one level up, memory pins %.1f to %.1f ps from their leaf registers" \
-  $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+set offsets [gate_offsets]
+puts [format "clock_trunk: %d gates moved up the tree, sinks %.1f to %.1f ps from their leaf registers" \
+  [llength $moves] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # ---------------------------------------------------------------- branch latencies
 # Mean arrival at the register clock pins of each gate's tree and of the

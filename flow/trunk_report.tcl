@@ -115,15 +115,17 @@ foreach region {R0 R1 R2 R3 R4 R5} {
   }
 }
 
-# ---------------------------------------------------------------- memory clock gates
+# ---------------------------------------------------------------- gates below the regions
 # Every memory clock pin has a gate of its own, opened one cycle ahead by a
-# register. Each kind of port is judged on all its gates, at this corner.
+# register, and each staging slot of the ingress (fh_clk) has a gate opened
+# by its push. Each kind is judged on all its gates, at this corner.
 set memory_kinds {
   coefficient_port  {u_coef_ram\.u_clock_gate\.u_icg$}
   layer_write       {u_layer_buffer\.u_ram\.u_wr_clock_gate\.u_icg$}
   layer_read        {u_layer_buffer\.u_ram\.u_rd_clock_gate\.u_icg$}
   fifo_write        {u_fifo_ram\.u_wr_clock_gate\.u_icg$}
   fifo_read         {u_fifo_ram\.u_rd_clock_gate\.u_icg$}
+  staging_slot      {u_(control_)?slots\.g_slot\\?\[[01]\\?\]\.u_clock_gate\.u_icg$}
 }
 set memory_gates [dict create]
 foreach inst [$block getInsts] {
@@ -165,7 +167,7 @@ foreach {kind pattern} $memory_kinds {
       }
     }
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
-    judge "memory_${kind}_${check}_$corner" [expr {$sources && [lindex $worst 0] >= 0}] \
+    judge "gate_${kind}_${check}_$corner" [expr {$sources && [lindex $worst 0] >= 0}] \
       [format "%.1f ps worst of %d gates, from %s" [lindex $worst 0] [llength $names] [string map {\\ ""} [lindex $worst 1]]]
   }
 }
