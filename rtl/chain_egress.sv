@@ -10,7 +10,7 @@ module chain_egress
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        y_valid,
   input  logic [31:0] y0,
   input  logic [31:0] y1,
@@ -90,7 +90,7 @@ module chain_egress
   logic                read_open_q;
 
   dual_clock_ram u_fifo_ram (
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .wr_clk          (clk),
     .wr_clock_enable (s8_valid),
     .wr_enable       (s8_valid),

@@ -6,7 +6,7 @@
 module coef_ram (
   input  logic        clk,
   input  logic        clock_enable,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -21,7 +21,7 @@ module coef_ram (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (macro_clk)
   );
 

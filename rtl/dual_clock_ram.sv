@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dual_clock_ram (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        wr_clk,
   input  logic        wr_clock_enable,
@@ -27,14 +27,14 @@ module dual_clock_ram (
   clock_gate u_wr_clock_gate (
     .clk         (wr_clk),
     .enable      (wr_clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (macro_wr_clk)
   );
 
   clock_gate u_rd_clock_gate (
     .clk         (rd_clk),
     .enable      (rd_clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (macro_rd_clk)
   );
 

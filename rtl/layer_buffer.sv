@@ -6,7 +6,7 @@
 module layer_buffer
   import smap_pkg::*;
 (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        wr_clk,
   input  logic        wr_rst,
@@ -119,7 +119,7 @@ module layer_buffer
   // wr_valid and rd_en are register outputs of the unpack and the reader, so
   // they open the macro's clock gates directly.
   dual_clock_ram u_ram (
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .wr_clk          (wr_clk),
     .wr_clock_enable (wr_valid),
     .wr_enable       (write),

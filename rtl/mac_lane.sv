@@ -8,7 +8,7 @@ module mac_lane
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic                   rec_valid,
   input  logic [7:0]             rec_base,
@@ -64,7 +64,7 @@ module mac_lane
   coef_ram u_coef_ram (
     .clk          (clk),
     .clock_enable (ram_open_q),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .enable       (ram_enable),
     .write        (ram_write),
     .addr         (ram_addr),

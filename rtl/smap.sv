@@ -189,7 +189,7 @@ module smap
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     layer_buffer u_layer_buffer (
-      .test_mode    (test_mode),
+      .scan_en      (scan_en),
       .wr_clk       (fh_clk),
       .wr_rst       (fh_clear),
       .wr_valid     (lb_wr_valid[s]),
@@ -367,7 +367,7 @@ module smap
     mac_lane u_lane (
       .clk            (gclk[(i / 4) * 2 + (i % 4) / 2]),
       .rst            (core_flush),
-      .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .rec_valid      (rec_valid[i]),
       .rec_base       (rec_base),
       .rec_index      (rec_index),
@@ -431,7 +431,7 @@ module smap
     chain_egress #(.CARRIERS(CARRIERS)) u_egress (
       .clk                 (gclk[4]),
       .rst                 (core_flush),
-      .test_mode           (test_mode),
+      .scan_en             (scan_en),
       .y_valid             (y_valid[c]),
       .y0                  (y_data[32*c +: 32]),
       .y1                  (carrier1_data),
