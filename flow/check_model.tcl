@@ -9,8 +9,9 @@
 set failed  0
 set checked 0
 
-# Figures within the larger of these pass
-set limit(ps)    2.0
+# Figures within the larger of these pass. LIMIT_PS widens the first for
+# the driven case, whose bound the integration notes give the chip.
+set limit(ps)    [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 2.0}]
 set limit(share) 0.02
 
 # Ports compared, with the clock of their interface

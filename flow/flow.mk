@@ -223,6 +223,8 @@ check-views: $(VIEW_FILES) flow/check_views.tcl
 	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) || status=1; \
 	for mode in $(VIEW_MODES); do $(MAKE) --no-print-directory check-sdc MODE=$$mode || status=1; done; \
 	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner || status=1; done; \
+	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner \
+	  MODEL_DRIVER=$(BUDGET_DRIVER) MODEL_LIMIT_PS=$(BUDGET_MARGIN_PS) || status=1; done; \
 	echo "check-views: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
 	exit $$status
 
@@ -241,7 +243,15 @@ check-sdc: $(HANDOFF_SDC) $(VIEWS)/routed_timing_$(MODE).rpt flow/check_sdc.tcl
 CORNER       ?= ss
 PORT_TABLE   ?=
 MODEL_DRIVER ?=
-MODEL_ENV     = CORNER=$(CORNER) VIEWS=$(VIEWS) FINAL=$(SMAP_BUILD)/final $(if $(MODEL_DRIVER),DRIVER=$(MODEL_DRIVER))
+MODEL_LIMIT_PS ?= 2.0
+MODEL_ENV     = CORNER=$(CORNER) VIEWS=$(VIEWS) FINAL=$(SMAP_BUILD)/final LIMIT_PS=$(MODEL_LIMIT_PS) $(if $(MODEL_DRIVER),DRIVER=$(MODEL_DRIVER))
+
+# The budgets' input driver. With it at every input the model's input hold
+# reads up to 3.7 ps below the block's (ring_in, run r12), so check-views
+# holds that case to the 4 ps hold margin that the integration notes ask of
+# the chip at the west and south inputs.
+BUDGET_DRIVER    := BUFx2_ASAP7_75t_L
+BUDGET_MARGIN_PS := 4.0
 MODEL_CASE    = $(if $(PORT_TABLE),_$(basename $(notdir $(PORT_TABLE))))$(if $(MODEL_DRIVER),_$(MODEL_DRIVER))
 BLOCK_TABLE   = $(VIEWS)/model/port_timing_$(CORNER)$(if $(MODEL_DRIVER),_$(MODEL_DRIVER)).txt
 
