@@ -30,6 +30,7 @@ help:
 	@echo "make check-sdc MODE=func, make check-model CORNER=ss   one mode or corner of the view check"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
+	@echo "make leakage    standard cell and macro leakage of the final layout at SS and TT"
 	@echo "make power-table power-table-cases   workload power of the sign-off run by unit and class, and the check's bad case"
 	@echo "make check-floorplan   floorplan and scan targets"
 	@echo "make model       protocol model checks"
@@ -147,7 +148,7 @@ CI_STEPS := bench regions gates xcheck synth floorplan place early check-floorpl
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := regions gates xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv views check-views worst-paths full-signoff power-table
+                 scan-sim equiv views check-views worst-paths leakage full-signoff power-table
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the

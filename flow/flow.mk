@@ -127,6 +127,20 @@ final-trunk-report: $(FINAL_TRUNK_REPORTS)
 $(SMAP_BUILD)/final/trunk_report_%.txt: $(FINAL_FILES) $(TRUNK_SCRIPTS)
 	@$(call run_report,flow/trunk_report.tcl,$(if $(filter ss,$*),SS,FF),$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/smap.spef)
 
+# Leakage of the final layout at SS and at the typical corner of the power
+# figures, by class
+LEAKAGE_REPORTS := $(SMAP_BUILD)/final/leakage_ss.txt $(SMAP_BUILD)/final/leakage_tt.txt
+
+.PHONY: leakage
+leakage: $(LEAKAGE_REPORTS)
+	@cat $^ > $(SMAP_BUILD)/final/leakage.txt
+	@cat $(SMAP_BUILD)/final/leakage.txt
+
+$(SMAP_BUILD)/final/leakage_%.txt: $(FINAL_FILES) flow/leakage.tcl flow/corners.tcl flow/setup.tcl
+	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(SMAP_BUILD)/final/smap.def \
+	  $(call run_session,flow/leakage.tcl,$(basename $@).log)
+	@grep "^leakage" $(basename $@).log > $@
+
 final-picture: $(SMAP_BUILD)/final/smap_final.png
 
 $(SMAP_BUILD)/final/smap_final.png: $(SMAP_BUILD)/final/smap.def flow/picture.tcl
