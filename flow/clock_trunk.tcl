@@ -552,6 +552,43 @@ proc report_branches {label} {
 detailed_placement
 set latencies [report_branches "tree"]
 
+# ---------------------------------------------------------------- branch balance
+# The tree builder holds the skew bound within each tree but not between
+# them, and the west band's deep R5 tree has come out up to 40 ps after the
+# others. A tree whose mean latency lies more than 12 ps before the latest
+# one gets a buffer in front of its gate, or in front of the ungated tree's
+# last stage, up to three rounds.
+set balance_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set added 0
+  foreach latency $latencies index {0 1 2 3 4 5 6} {
+    if {$latency >= $latest - 12.0} continue
+    set load [expr {$index < 6 ? [[lindex $gates $index] findITerm CLK] : [$ungated_stage findITerm A]}]
+    lassign [centre [$load getInst]] x y
+    set buffer [place_fixed [new_cell $branch_buffer core_clk_balance_${balance_buffers}_buf] [expr {$x - 3.0}] $y]
+    set net [new_net core_clk_balance_$balance_buffers]
+    set branch [$load getNet]
+    set cell [$load getInst]
+    unset_dont_touch [$branch getName]
+    unset_dont_touch [$cell getName]
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $load disconnect
+    $load connect $net
+    set_dont_touch [$branch getName]
+    set_dont_touch [$cell getName]
+    set_dont_touch [$buffer getName]
+    set_dont_touch [$net getName]
+    incr balance_buffers
+    incr added
+  }
+  if {!$added} break
+  detailed_placement
+  set latencies [report_branches "balanced, round $round,"]
+}
+puts "clock_trunk: $balance_buffers balance buffers"
+
 # ---------------------------------------------------------------- post-tree repair
 # Port budgets refer to the mean clock arrival, which the constraints give
 # as a reference pin once the tree is built, so they are read again. Shift
