@@ -14,7 +14,7 @@ module smap_memory_gate_checker
   input  logic               fh_clk,
   input  logic               core_flush,
   input  logic               fh_clear,
-  input  logic               test_mode,
+  input  logic               test_enable,
   input  logic [5:0]         region_clk,
 
   input  logic [LANES-1:0]   set_clk,
@@ -249,7 +249,7 @@ module smap_memory_gate_checker
       region_edge[r] = region_count[r] != region_seen[r];
       region_seen[r] = region_count[r];
     end
-    tested = core_test_q || test_mode !== 1'b0;
+    tested = core_test_q || test_enable !== 1'b0;
 
     for (int p = 0; p < CORE_PORTS; p++) begin
       pin_edges = core_pin_count[p] - core_pin_seen[p];
@@ -282,7 +282,7 @@ module smap_memory_gate_checker
       core_cycles++;
     core_reset_q = core_flush === 1'b1;
     core_since_q = core_since_reset;
-    core_test_q  = test_mode !== 1'b0;
+    core_test_q  = test_enable !== 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -304,7 +304,7 @@ module smap_memory_gate_checker
     int unsigned pin_edges;
     bit          tested;
 
-    tested = fh_test_q || test_mode !== 1'b0;
+    tested = fh_test_q || test_enable !== 1'b0;
 
     for (int s = 0; s < STREAMS; s++) begin
       pin_edges = write_pin_count[s] - write_pin_seen[s];
@@ -333,7 +333,7 @@ module smap_memory_gate_checker
       fh_cycles++;
     fh_reset_q = fh_clear === 1'b1;
     fh_since_q = fh_since_reset;
-    fh_test_q  = test_mode !== 1'b0;
+    fh_test_q  = test_enable !== 1'b0;
   end
 
   // --------------------------------------------------------------------------

@@ -57,7 +57,7 @@ module smap_memory_gate_tb;
     .fh_clk             (u_bench.dut.fh_clk),
     .core_flush         (u_bench.dut.core_flush),
     .fh_clear           (u_bench.dut.fh_clear),
-    .test_mode          (u_bench.dut.test_mode),
+    .test_enable        (u_bench.dut.scan_en),
     .region_clk         (region_clk),
     .set_clk            (set_clk),
     .set_access         (set_access),
