@@ -53,8 +53,9 @@ module staging_pair #(
   // ---------------------------------------------------------------- slot data
   // Each slot loads once per beat, so its clock is gated by its own push.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic load;
-    logic slot_clk;
+    logic             load;
+    logic             slot_clk;
+    logic [WIDTH-1:0] data_q;
 
     assign load = push && write_select_q == 1'(slot);
 
@@ -67,9 +68,11 @@ module staging_pair #(
 
     always_ff @(posedge slot_clk) begin
       if (load) begin
-        slot_q[slot] <= push_data;
+        data_q <= push_data;
       end
     end
+
+    assign slot_q[slot] = data_q;
   end
 
   // ---------------------------------------------------------------- checks
