@@ -15,7 +15,8 @@ working concrete cases through it and recomputing its budgets. A second pass
 added six cases. The interface specification and the unit contracts were then
 reviewed in the same way. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Section numbers refer
-to the specification unless the interface specification is named.
+to the specification unless the interface specification is named. The power
+plan of release 1.1 had a review of its own (section 5).
 
 2. Architecture
 ===============
@@ -283,3 +284,104 @@ against the window. The faults below remain.
        netlist of the signed-off layout for no gain at the ports.
      - proof in section 3.4 of the specification; mutant listed in the
        verification report
+
+5. Power plan
+=============
+
+The power plan of release 1.1 (sections 7.6, 7.7 and 9.1 of the
+specification) adds clock gates below the regional gates and was reviewed in
+the same way, from the requirements and the specification alone. Three faults
+were reported. Two were accepted and changed the plan, and one was rejected.
+The text faults were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Enable timing of each new gate kind at SS and FF, with the enable
+       register at leaf latency and the gate up to one stage earlier.
+     - none
+     - No fault. About 593 ps remain at SS less the enable logic, and the
+       earlier gate clock helps hold at FF. Section 7.6 now uses the 40 ps ICG
+       setup of section 7.4.
+     - trunk report, ``gate_<kind>_setup`` and ``_hold`` at SS and FF
+   * - P2
+     - A region reopens after a closed stretch in which the loader's count
+       changed. The reviewer took ``ram_open_q`` to be stale, so that the
+       first prefetch read after the reopening loses its clock edge.
+     - high, rejected
+     - The port enable is formed from the lane's own registers only
+       (``fetch_step_q``, ``write_state_q``), and ``ram_open_q`` loads their
+       next value on the same edges. A closed region holds both, so they stay
+       equal. A request from outside counts only in an open cycle (7.3).
+     - assertion ``a_port_clock`` in every bench run, and the lost-access
+       check of ``make gates`` in all twelve runs
+   * - P3
+     - The plan said no port is accessed during a reset. ``wr_valid`` and
+       ``rd_en`` can be 1 in the first cycle of a reset, and an access on the
+       reset edge can write a stale word.
+     - low
+     - Accepted. Section 7.6 states both cases, and that the stale word is
+       never read before it is written again. No legal input gives a memory
+       access in the first two cycles after a reset ends, so that case is
+       counted but never met.
+     - ``make gates`` (reset-cycle edges allowed at the layer buffer ports
+       only, first-cycle accesses counted), bench runs ``core_reset``,
+       ``fh_reset`` and ``reset_sweep``
+   * - P4
+     - ``test_mode`` keeps the memory gates open in scan capture, so a fault
+       on a memory gate's enable pin cannot be seen by scan.
+     - low
+     - Accepted. The memory gates take ``scan_en``, as the other gates do,
+       which also gives them a timed edge in the shift constraints (7.6).
+     - ``make scan-sim``, ``make check-views`` (shift constraints), the
+       faults of ``make gates-faults``
+   * - P5
+     - Hold at the macro inputs when the memory clock pin comes after the
+       registers that drive it.
+     - none
+     - No fault. The pin lands within about 10 ps of its leaf registers, and
+       hold is repaired against the routed clock.
+     - sign-off hold at FF, trunk report ``memory_skew``
+   * - P6
+     - Insertion delay and skew with one more gate level at the macros.
+     - none
+     - No fault. The memory pins are counted into both figures.
+     - trunk report ``insertion_delay`` and ``skew`` at SS and FF
+   * - P7
+     - A lane bank gate and its tree take about 120 ps. Hung as a leaf, the
+       bank's registers arrive about 95 ps after the earliest registers of
+       the region, against the 60 ps skew target.
+     - medium
+     - Accepted. Run r11 confirmed it for every place in the region's tree
+       (78.2 ps at best), so the lane banks are not gated. The staging slots
+       on fh_clk, which has no skew target, are gated instead (7.7).
+     - run r11, trunk report ``skew`` at SS and FF
+   * - P8
+     - The two ports of a layer buffer are on fh_clk and R5, each with its
+       own gate.
+     - none
+     - No fault. Each gate's enable is in its own port's domain, and no new
+       crossing is added.
+     - sign-off crossings check, ``make gates``
+   * - P9
+     - The expected saving, recomputed from the rates and 1.345 pJ per edge,
+       and the 100.9 mW given as a full-load figure.
+     - low
+     - The result stands (about 138 mW). Section 7.6 now gives 103.6 mW for
+       pins that see every edge and 100.9 mW as the measured figure.
+     - sign-off power figure of runs r10 and r14
+   * - P10
+     - The leaf buffer nearest to a FIFO pin can belong to the lanes of
+       carrier 1, whose region closes when carrier 1 is disabled.
+     - low
+     - No fault in the flow. The nearest leaf buffer is taken from the port's
+       own clock net only.
+     - trunk report (memory pins by region), ``make gates`` (a pin edge while
+       its region is closed is an error)

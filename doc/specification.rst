@@ -101,6 +101,9 @@ Layer buffers         8      ``fakeregfile_128x64``    fh_clk and R5      8.36 x
 Chain output FIFOs    4      ``fakeregfile_128x64``    R4 on both ports   8.36 x 33.6
 ====================  =====  ========================  =================  ==============
 
+Each macro clock pin is passed through a clock gate of its own inside the
+wrapper, which opens only in cycles that access that port (section 7.6).
+
 The macros have typical-only timing views. Their timing is derated by 10% at
 sign-off, and every figure below that rests on them (the SRAM access time of
 about 240 ps and the paths through it) is an estimate. The pins of each macro lie
@@ -537,6 +540,84 @@ core side configuration registers and the synchronizers. At least 85% of the
 core_clk flops are behind the six gates. The measured share is recorded in the
 run records.
 
+7.6 Memory clock gates
+----------------------
+
+The kit's macro views charge 1.345 pJ on every rising and every falling edge
+of a macro clock pin, whatever its enables do. A pin that sees every edge
+takes 3.97 mW on core_clk and 1.05 mW on fh_clk, 103.6 mW for the 32 pins. The
+regional gates held that to 100.9 mW in the workload run of release 1.0.
+Each memory clock pin therefore stands behind its own ``clock_gate`` inside
+the memory wrapper, below the regional gate of its region. The gate is opened
+by a register that is loaded one cycle ahead with the port's enable for the
+next cycle. ``scan_en`` opens every memory gate, as it opens the regional and
+staging slot gates, so the macros see every clock edge in shift. In capture
+the memory gates follow their enable registers. ``test_mode`` is not used
+there, because the shift constraints hold it at 1 by case analysis and the
+timer passes no edge through a gate whose test enable is constant, which left
+1,024 endpoints behind the macros unclocked in shift.
+
+The table lists the enable register of each port kind.
+
+==================  ===========  ==========================================  =================================
+Port                Clock        Enable register                             Open in a cycle with
+==================  ===========  ==========================================  =================================
+Precoder set RAM    R0 to R3     ``ram_open_q`` in ``mac_lane``              a prefetch read, or the full
+                                                                             write, read or merge step of a
+                                                                             record write
+Layer buffer write  fh_clk       ``write_valid_q`` of ``ingress_unpack``     a word written
+                                 (``wr_valid``)
+Layer buffer read   R5           ``read_q`` of ``layer_reader`` (``rd_en``)  a word read
+FIFO write          R4           ``s8_valid`` in ``chain_egress``            a word written
+FIFO read           R4           ``read_open_q`` in ``chain_egress``         a word read
+==================  ===========  ==========================================  =================================
+
+``ram_open_q`` and ``read_open_q`` are loaded from the same registers that
+form the port enable, and they live in the same region, so both load on the
+same edges. A closed region therefore holds the register and the enable
+together, and an assertion in each unit requires them to be equal in every
+cycle out of reset. The other three ports are enabled by a register output
+already, which opens the gate directly. The layer buffer gates follow
+``wr_valid`` and ``rd_en``, which can be 1 in the first cycle of their
+domain's reset while the port enable is already masked, so such a cycle gives
+the macro an edge without an access. An access on the edge that takes a reset
+can write a stale word, which no later read returns before it is written
+again. Before the first reset edge of a gated region the enable registers
+hold no defined value.
+
+Because the gated clock stops between accesses, the read data of a macro holds
+from one read to the next, as it does with its enables low. The logic behind
+the macros reads the data only in the cycle after a read, so no cycle table of
+section 3 changes.
+
+A memory clock pin takes 25 fF, on which the smallest ICG adds about 150 ps at
+SS. The memory gates are the kit's strongest ICG (about 40 ps), placed beside
+the macro's clock pin and driven from the net above the nearest leaf buffer
+of the port's own clock. The buffer stage that this skips makes up most of
+the gate's delay. A gate moves further up the tree where that brings its pin
+nearer the registers of its leaf, but never to a driver more than 30 um away.
+The enable register sits at leaf latency and the gate about one stage
+earlier, so the enable path keeps about 678 - 25 - 20 - 40 = 593 ps at SS,
+less its logic, with 40 ps for the ICG setup as in section 7.4. Hold at the
+macro inputs is at most about 10 ps worse than with the pin at leaf latency.
+
+7.7 Staging slot gates
+----------------------
+
+The 18 staging slots of ``ingress_unpack`` hold 3,968 bits in flip-flops on fh_clk,
+each slot loaded once per beat of its class. Each slot stands behind a
+``clock_gate`` whose enable is its own push, formed in the same cycle from
+register outputs. ``scan_en`` opens these gates, so that the chains shift
+through the slots. Each slot gate drives a small tree of its own and hangs
+below the fh tree like a memory gate. fh_clk has no skew target, and its
+2.56 ns period leaves the slots' later clock to hold repair.
+
+The four rarely loaded register banks of each lane (``record_q``,
+``shadow_q``, ``active_q`` and ``read_q``, 2,816 flip-flops in all) are not
+gated. A bank gate and its tree take about 120 ps, nearly the 130 ps of a
+region's tree, and no place in the region's tree let the bank registers
+arrive within the core_clk skew target. Run r11 gives the figures.
+
 8. Floorplan
 ============
 
@@ -653,6 +734,62 @@ Static drop is held to 3% of the supply on each rail. The power and drop
 analysis runs at the typical corner's 0.7 V, where 3% is 21 mV. SLVT
 cells are limited to 25% of the instances, and LVT is the main threshold.
 
+9.1 Workload power
+------------------
+
+Power is judged on the sign-off command's workload run (``test=workload``)
+at the typical corner, with the activity of the final netlist, and must be
+160 mW or less. Release 1.0 measured 226.4 mW. The table below gives that
+power by unit and class, in mW, as ``make power-table`` sums the command's
+``power/instances.tsv``. It is from a sign-off run of the release 1.0 layout in
+its own build, 226.2 mW (run r08 read 226.4 mW on the same layout). The macro
+column holds each macro's Liberty power plus the 4 or 3 mW of this section.
+
+================  =========  =====  ==========  =====  =============  =====  =======
+Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
+================  =========  =====  ==========  =====  =============  =====  =======
+Lanes             33,893     63.81  15.81       0.00   13.13          92.75  1.110
+Layer buffers     2,544      64.58  0.56        0.00   0.07           65.21  1.035
+Chain egress      2,549      43.15  1.62        0.00   0.37           45.15  0.520
+Ingress unpack    17,789     0.00   2.39        0.00   0.43           2.82   0.020
+Layer reader      2,207      0.00   2.46        0.00   0.47           2.94   0.005
+Precoder loader   5,020      0.00   1.42        0.00   0.03           1.45   0.015
+Other units       2,081      0.00   1.00        0.02   0.05           1.09   0.006
+Top level         269,830    0.00   0.00        10.61  4.17           14.78  0.045
+All               335,913    171.54 25.28       10.63  18.73          226.18 2.756
+================  =========  =====  ==========  =====  =============  =====  =======
+
+The top level holds the clock tree, the trunk, and the hold, repair and port
+buffers, and the fill and tap cells counted among its instances. Of the
+103.5 mW that the macro views give, 100.9 mW is clock pin energy (section 7.6).
+
+The measures below are ordered by their expected saving.
+
+#. Memory clock gates (section 7.6). The interface's rates give the pins'
+   duty. An output FIFO writes and reads one word every 4 core_clk cycles
+   (section 3.3), a layer buffer is read once every 8 cycles and its write
+   port is 45% busy (section 4.1), and a precoder set RAM is accessed about 5
+   times per subband for its prefetch and record writes, 2% of the cycles at
+   the smallest subband. The expected saving is 23 mW at the FIFOs, 32 mW at
+   the layer buffers and 30 mW at the set RAMs, 85 mW in all, less about
+   0.5 mW for the 32 gates.
+#. Register bank gates. The lanes' four rarely loaded banks hold 2,816
+   flip-flops whose clock pins take 4.7 mW, but they could not be gated within
+   the skew target (section 7.7). The ingress staging slots (2.4 mW of
+   sequential power) are gated instead, for an expected 1.5 to 2 mW.
+#. Threshold recovery. Standard cells leak 0.22 mW at the typical corner and
+   1.65 mW at SS (``make leakage``), so a swap of SLVT cells with setup slack
+   to LVT can save at most about 0.1 mW of the workload figure. It was not
+   done.
+
+Measured, the memory gates saved 85.1 mW of macro power (run r10, 140.6 mW),
+and with the staging slot gates the workload power is 138.5 mW (run r13),
+against 160 mW. The memory duty measured by ``make gates`` in the workload
+run is 1.7% at the set RAMs, 45.2% at the layer buffer writes, 12.0% at their
+reads and 24.0% at each FIFO port. Most of the saving is clock pin energy of
+the kit's macro views, which charge every edge. A compiled SRAM whose clock
+energy follows its enables would save less from the memory gates.
+
 10. Test
 ========
 
@@ -663,9 +800,10 @@ No chain ends on the first stage of a synchronizer. The chains are stitched by
 location in the layout, and ``scan_out`` is driven low in the RTL.
 
 With ``test_mode`` high the reset synchronizers pass the reset pins directly, so
-every flop can be reset from the pin. The regional gates take ``scan_en`` on their
-test enable, so every gate passes the clock during shift. In capture the gates
-follow their functional enables.
+every flop can be reset from the pin. The regional gates, the memory gates and
+the staging slot gates take ``scan_en`` on their test enable, so every gate
+passes the clock during shift. In capture the gates follow their functional
+enables.
 
 11. Crossings
 =============
