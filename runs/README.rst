@@ -33,12 +33,17 @@ r06  22f94f4  ECO            +8.2 [#]_  0         +5.5       n/a       0    21,2
 r07  7a93f7b  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r07_west_column_drop.rst``
 r08  cbae337  sign-off       +15.6      0         +6.3       none      0    21,267      ``r08_clean_signoff.rst``
 r09  cbae337  release        +15.6      0         +6.3       none      0    21,267      ``r09_release.rst``
+r10  743d8ca  partial check  +5.2       0         +6.5       none      0    n/a         ``r10_memory_gates.rst``
+r11  d83ab73  clock tree     -74.5      -14,389   n/a        n/a       n/a  n/a         ``r11_lane_bank_gates.rst``
+r12  ae3e9a4  own checks     +8.6 [#]_  0         +5.0       none      0    n/a         ``r12_slot_gates.rst``
+r13  e5d2000  sign-off       fail       n/a       n/a        none      0    n/a         ``r13_clean_rebuild.rst``
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
    hold is repaired after the tree.
 .. [#] The router's own extracted timing; eight sign-off checks could not read
    the netlist in this run.
+.. [#] The router's own timing on its extraction.
 .. [#] The layout tool's own timing on its extraction of the met route, where
    the ECO stage changed no cell. The record also shows the stage on planted
    hold misses.
