@@ -42,6 +42,7 @@ Every other check passed, the record check not applicable. The goals read
 power figures, in mW: macro 86.49, sequential 23.61, combinational 19.01,
 clock 9.34, leakage 2.76. Release 1.0 read 171.54, 25.28, 18.73, 10.63 and
 2.76. The routed trunk report read skew 46.7 / 48.6 ps and insertion 292.2 /
-210.9 ps at SS / FF. ``check-views`` passed, the input hold of the model with
+210.9 ps at SS / FF, setup +8.5 ps at SS, hold +6.4 ps at FF and the drop
+1.39% (9.7 mV). ``check-views`` passed, the input hold of the model with
 the budgets' driver within 2.75 ps. All figures rest on the typical-only SRAM
 views and are estimates.
