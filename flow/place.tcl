@@ -95,25 +95,6 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# Port buffers
-# A later repair may take out the one buffer between a port and its logic,
-# as the tree stage's repair once did at ingress_data[166], and every signal
-# port must keep one. Each buffer that a signal port drives or is driven by
-# is therefore kept as it stands from here on.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "place: $port_buffers port buffers kept"
-
 # The regions have placed the lanes. They go now, because the placer keeps
 # every other cell out of a region, clock tree buffers and later repair
 # cells included.

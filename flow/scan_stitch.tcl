@@ -263,6 +263,25 @@ while {[llength $frontier]} {
 }
 puts "scan_stitch: scan_en tree of $stages buffer stage(s), largest fanout $fanout_max"
 
+# ---------------------------------------------------------------- port buffers
+# A later repair may take out the one buffer between a port and its logic,
+# as the tree stage's repair once did at ingress_data[166], and every signal
+# port must keep one. Each buffer that a signal port drives or is driven by
+# is therefore kept as it stands from here on.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "scan_stitch: $port_buffers port buffers kept"
+
 # ---------------------------------------------------------------- save
 write_db  $build_dir/scan/$design.odb
 write_def $build_dir/scan/$design.def
