@@ -4,8 +4,31 @@
 .. ============================================================================
 
 ========================
-delphos-smap release 1.0
+delphos-smap releases
 ========================
+
+Release 1.1
+===========
+
+Release 1.1 lowers the workload power at the typical corner from 226.4 mW to
+138.45 mW, against a goal of 160 mW, with every target of release 1.0 held. A
+clock gate stands in front of each of the 32 SRAM clock pins and of each of
+the 18 ingress staging slots (specification, sections 7.6, 7.7 and 9.1). The
+ports, the interface and the cycle tables are unchanged.
+
+Of the 88 mW saved, 85.1 mW is clock pin energy of the kit's macro views,
+which charge every clock edge whatever the enables do. A compiled SRAM whose
+clock energy follows its enables would save less.
+
+Run r13, the first clean rebuild of this work, passed every sign-off check
+but rtl and electrical, and every own step but the trunk report after the
+tree. Each has a fix in the commits that followed (run record r13). Release
+1.1 is signed off only when one ``make signoff`` from a fresh clone of those
+commits gives SIGNOFF PASS with every own step, and a ``--release`` run on it
+passes. Until then release 1.0 below remains the signed-off release.
+
+Release 1.0
+===========
 
 1. Block
 ========

@@ -16,44 +16,56 @@ groups, the keep-out square, and the output FIFOs on the east edge.
 
 ## Status
 
-Release 1.0 is the layout that the flow builds from commit cbae337 (RTL frozen after
-run r03, outline frozen at 215.514 x 144.450 um). Run r08, one `make signoff` from a
-fresh clone of that commit with an empty build folder, gave SIGNOFF PASS (28 checks
-passed, 6 not applicable), and every own script in it passed (15 of 15 steps). The
-release run r09 of the sign-off command (`--release`) on the same build also gave
-SIGNOFF PASS (29 passed), so release 1.0 is signed off. `signoff/pending` is empty.
-CI (`bash .ci/run`) passed all 22 steps of `make ci` in a fresh clone of commit
-b9e589f in 25.5 minutes. All timing, the models and the drop rest on the kit's
-typical-only SRAM views and are estimates. `runs/README.rst` lists every run, and
-`doc/release.rst` gives the release.
+Release 1.0 is the layout that the flow builds from commit cbae337, signed off
+in run r08 (SIGNOFF PASS from a fresh clone, 15 of 15 own steps) and run r09
+(`--release`, SIGNOFF PASS). `doc/release.rst` gives it, and it remains the
+signed-off release.
 
-| Item | Target | Measured | Run |
+Release 1.1 brings the workload power from 226.4 mW to 138.45 mW against the
+new goal of 160 mW, by a clock gate in front of every SRAM clock pin and one in
+front of each ingress staging slot (specification, sections 7.6, 7.7 and 9.1).
+Of the 88 mW saved, 85.1 mW is clock pin energy of the kit's macro views, which
+charge every edge of a macro clock pin whatever its enables do, so a compiled
+SRAM would save less. The first clean rebuild of this work, run r13 (commit
+e5d2000), gave 138.45 mW and passed every sign-off check but two, rtl and
+electrical, and every own step but the trunk report after the tree (skew
+60.9 ps at SS). Each of the three has a fix in the commits after it (record
+r13). The clean rebuild of the fixed commits, with `--record`, had not
+finished when this status was written, so release 1.1 is not yet signed off
+and the 1.1 figures below are those of run r13. `signoff/pending` is empty.
+
+| Item | Target | 1.0 measured (r08) | 1.1 measured (r13) |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable | r08 |
-| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed, 5 not applicable | r09 |
-| Own scripts of `make signoff` | all pass | 15 of 15 | r08 |
-| Cells after synthesis | 65,884 planned (the specification's unit table) | 65,898 | r08 |
-| Lane cells | 52,000 first estimate | 34,224 (8 x 4,278 in the first synthesis) | r01 |
-| Placed cells | about 78,000 instances | 78,582: 65,298 synthesized cells kept, 6,583 hold and 5,944 other repair buffers, 757 clock tree cells; besides them 5,353 taps and 20 macros | r08 |
-| Die area | 31,135 um2 or less | 31,131 um2 | r08 |
-| Throughput, `msc_per_s` | 710 or more | 737.31 | r08, bench `test=workload` |
-| Setup slack, func SS / shift SS | not negative | +15.6 ps / +4,504 ps | r08 |
-| Hold slack, func FF | not negative | +6.3 ps | r08 |
-| Setup uncertainty, core / fh / ring | 20 / 75 / 300 ps | as specified in the SDC | r08 |
-| core_clk insertion delay, SS / FF | 380 ps or less | 280.0 / 163.6 ps | r08, trunk report |
-| core_clk skew, all regions, SS / FF | 60 ps or less | 25.7 / 18.6 ps | r08, trunk report |
-| Regional gates on the trunk | six, 85% of flops behind them | six, 95.2% | r08, trunk report |
-| Gate enable slack, SS / FF | not negative | +246.9 / +128.3 ps | r08, trunk report |
-| Coefficient read to FIFO write | 10 cycles or less | 9 (RTL assertion) | r08, bench |
-| SLVT share | 25% or less | 11.9% | r08 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.64% / 2.58% | r08 |
-| Router and DRC violations | none | 0 and 0 | r08 |
-| Coverage, lines / branches | 90% | 100% / 100% (one excluded branch) | r08 |
-| Mutants, all / control | 85% / 70% | 90% / 90% | r08 |
-| Region enable checks on the RTL | all runs pass | 12 of 12, six planted faults caught | r08 |
-| Scan chains | 16, one domain each | 16 pass the shift simulation | r08 |
-| Equivalence, final netlist and RTL | proved | proved | r08 |
-| Hand-off views read back | all pass | 13 view checks, both SDCs, both models | r08 |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; rtl and electrical fixed after it |
+| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r09) | not run |
+| Own scripts of `make signoff` | all pass | 15 of 15 | 15 of 17; trunk report after the tree fixed after it |
+| Workload power, typical corner | 160 mW or less | 226.4 mW | 138.45 mW |
+| Power by class: macro / sequential / combinational / clock | | 171.5 / 25.3 / 18.7 / 10.6 mW | 86.5 / 23.6 / 19.0 / 9.3 mW |
+| Standard cell leakage, TT / SS | reported | 0.18 mW at TT | 0.22 / 1.65 mW (`make leakage`, r12 layout) |
+| Cells after synthesis | 65,884 planned | 65,898 | 66,540 |
+| Placed cells | about 78,000 instances | 78,582 | 82,426 with taps and macros |
+| Die area | 31,135 um2 or less | 31,131 um2 | 31,131 um2 |
+| Throughput, `msc_per_s` | 710 or more | 737.31 | 737.31 |
+| Setup slack, func SS | not negative | +15.6 ps | +8.5 ps |
+| Hold slack, func FF | not negative | +6.3 ps | +6.4 ps |
+| core_clk insertion delay, SS / FF, memory pins included | 380 ps or less | 280.0 / 163.6 ps | 292.2 / 210.9 ps |
+| core_clk skew, SS / FF, memory pins included | 60 ps or less | 25.7 / 18.6 ps (registers only) | 46.7 / 48.6 ps |
+| Regional gates, flops behind them | six, 85% | six, 95.2% | six, 95.2% |
+| Gate enable slack, SS / FF | not negative | +246.9 / +128.3 ps | all regional, memory and slot gates pass |
+| Coefficient read to FIFO write | 10 cycles or less | 9 | 9 |
+| SLVT share | 25% or less | 11.9% | 10.1% |
+| Static IR drop, worst rail | 3% per rail | 2.64% | 1.39% |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 |
+| Coverage, mutants | the command's bars | pass | pass |
+| Region and memory gate checks on the RTL | all runs pass | 12 of 12 (regions) | 12 of 12 each, 6 planted gate faults caught |
+| Equivalence, final netlist and RTL | proved | proved | see below |
+| Hand-off views read back | all pass | pass | pass, with the budgets' input driver |
+
+Equivalence has two parts. The project's own check (`make equiv`) proves the
+final netlist equal to the RTL, and its checker accepted the proof's
+certificate. The sign-off command's RTL check proves 48,374 of 49,861 compare
+points and rests the other 1,487, registers of the lanes' complex products, on
+64 random runs of 20,000 cycles without a difference, as its note says.
 
 Five mutants survive the design's bench, two of which the region bench catches on
 the RTL, and two reset crossings are taken on their written reason. These and the
@@ -79,6 +91,8 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC of both modes and the routed trunk reports under `build/smap/views/`, read back in fresh timing sessions |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
 | `make regions`, `make regions-faults` | the clock region enable checks on the RTL, and their bad inputs in `tests/cases/` (about four minutes) |
+| `make gates`, `make gates-faults` | the memory clock gate checks on the RTL, with the measured duty of each port kind, and their planted faults |
+| `make power-table`, `make leakage` | workload power of a sign-off run by unit and class, and leakage of the final layout at SS and TT |
 | `make trunk-report final-trunk-report` | trunk figures at SS and FF after the tree and after routing |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF of each mode on the final layout |
 | `make check-route-cases`, `make check-sdc`, `make check-model` | the routed check on its bad reports, and the SDC and model parts of `check-views`, which take a bad input by `HANDOFF_SDC` or `PORT_TABLE` |
