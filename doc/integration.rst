@@ -96,6 +96,13 @@ latency of each clock inside the block as clock tree arcs, which for a sharp
 clock edge span 206 to 257 ps for core_clk, 169 to 189 ps for fh_clk and 70 to
 96 ps for ring_clk at SS.
 
+From release 1.1 every memory clock pin stands behind a clock gate of its own,
+hung in the tree so that the pin arrives with the registers that talk to it.
+In run r13 the core_clk registers and memory pins lay within 46.7 ps of each
+other at SS and 48.6 ps at FF, with the latest at 292.2 and 210.9 ps after the
+pin, and the memory pins within 42.5 and 44.1 ps of the registers on their
+ports. The table above is that of release 1.0.
+
 4. Power pins and bump sites
 ============================
 
@@ -128,8 +135,9 @@ keep-out where a site is left out. The block holds its own drop to 3% of the
 supply on each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
 each 128x64 macro added to its Liberty power. Run r08 read 2.64% (18.5 mV) on
 VDD and 2.58% (18.1 mV) on VSS at the typical corner's 0.7 V, on a workload
-power of 226.4 mW. The drop of the chip grid up to the sites adds to it, so the
-chip must budget its own share separately.
+power of 226.4 mW. Release 1.1 draws 138.45 mW in the same workload, and run
+r13 read 1.39% (9.7 mV) on the worse rail. The drop of the chip grid up to the
+sites adds to it, so the chip must budget its own share separately.
 
 5. Reset sequencing
 ===================
@@ -350,8 +358,10 @@ With a ``BUFx2_ASAP7_75t_L`` at every input, as the budgets assume
 (``make check-model MODEL_DRIVER=BUFx2_ASAP7_75t_L``, run once on the layout of
 run r05 and not part of ``check-views``), the model's hold at the
 west inputs reads up to 2.4 ps below the block's at SS and 2.1 ps at FF, where
-two ports exceed the limit. The chip should therefore keep 3 ps of hold margin
-on those inputs. Every other figure stays within 1.1 ps in that case.
+two ports exceed the limit. The chip should therefore keep 4 ps of hold margin
+on the west and south inputs. From release 1.1 ``check-views`` runs this case at
+SS and FF on every layout and fails beyond 4 ps. In run r13 the model's input
+hold read at most 2.75 ps below the block's in this case.
 
 9.3 Parasitics
 --------------
@@ -381,3 +391,8 @@ The hand-off carries the limitations below.
    and one is in logic that no legal input reaches (specification, section 3.4).
 #. Two reset crossings of scheme "other" are accepted by the sign-off command on
    their written reason and are not verified structurally.
+#. The power figures rest on the kit's macro views, which charge every edge of
+   a macro clock pin. Most of the saving of release 1.1 is that clock pin
+   energy, which a compiled SRAM would not spend in the same way.
+#. The lanes' rarely loaded register banks are not clock gated, because their
+   gates could not be balanced within the skew target (specification, 7.7).
