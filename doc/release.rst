@@ -22,10 +22,13 @@ clock energy follows its enables would save less.
 
 Run r13, the first clean rebuild of this work, passed every sign-off check
 but rtl and electrical, and every own step but the trunk report after the
-tree. Each has a fix in the commits that followed (run record r13). Release
-1.1 is signed off only when one ``make signoff`` from a fresh clone of those
-commits gives SIGNOFF PASS with every own step, and a ``--release`` run on it
-passes. Until then release 1.0 below remains the signed-off release.
+tree. Each has a fix in the commits that followed (run record r13). Run r14,
+the clean rebuild of those fixes (commit 4cc1f30), missed setup after routing
+by 22.7 ps on the core_rst_n path into the precoder loader (run record r14),
+which ``signoff/pending`` lists. Release 1.1 is signed off only when one
+``make signoff`` from a fresh clone gives SIGNOFF PASS with every own step,
+and a ``--release`` run on it passes. Until then release 1.0 below remains
+the signed-off release.
 
 Release 1.0
 ===========

@@ -37,6 +37,7 @@ r10  743d8ca  partial check  +5.2       0         +6.5       none      0    n/a 
 r11  d83ab73  clock tree     -74.5      -14,389   n/a        n/a       n/a  n/a         ``r11_lane_bank_gates.rst``
 r12  ae3e9a4  own checks     +8.6 [#]_  0         +5.0       none      0    n/a         ``r12_slot_gates.rst``
 r13  e5d2000  sign-off       +8.5       0         +6.4       none      0    21,558      ``r13_clean_rebuild.rst``
+r14  4cc1f30  ECO            -22.7 [#]_ n/a       +5.4       none      0    n/a         ``r14_clean_rebuild.rst``
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -47,6 +48,7 @@ r13  e5d2000  sign-off       +8.5       0         +6.4       none      0    21,5
    the ECO stage changed no cell. The record also shows the stage on planted
    hold misses.
 .. [#] The router's own timing on its extraction.
+.. [#] The router's own timing on its extraction; the stage failed its check.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in every run.

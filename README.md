@@ -30,9 +30,11 @@ SRAM would save less. The first clean rebuild of this work, run r13 (commit
 e5d2000), gave 138.45 mW and passed every sign-off check but two, rtl and
 electrical, and every own step but the trunk report after the tree (skew
 60.9 ps at SS). Each of the three has a fix in the commits after it (record
-r13). The clean rebuild of the fixed commits, with `--record`, had not
-finished when this status was written, so release 1.1 is not yet signed off
-and the 1.1 figures below are those of run r13. `signoff/pending` is empty.
+r13). The second clean rebuild, run r14 (commit 4cc1f30), then missed setup
+after routing by 22.7 ps on the core_rst_n path into the precoder loader, and
+stopped at the ECO stage (record r14). That miss is listed in
+`signoff/pending`. Release 1.1 is therefore not signed off, release 1.0
+remains the release, and the 1.1 figures below are those of run r13.
 
 | Item | Target | 1.0 measured (r08) | 1.1 measured (r13) |
 |---|---|---|---|
