@@ -50,3 +50,54 @@ equiv: $(EQUIV_NETLIST)
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+
+# ---------------------------------------------------------------- reset bypass
+# With test_mode and scan_en low, each reset pin reaches the logic only
+# through the asynchronous clear of its synchronizer. The proof compares the
+# final netlist, register by register and pin by pin, with a copy in which
+# every other load of the reset pins is tied high. It is the proof behind
+# the functional mode's false paths from the reset pins to the registers'
+# data pins. The case file names a register whose data pin the bad input
+# ANDs with a reset pin, which the proof must find.
+BYPASS_DIR   = $(realpath $(BUILD))/smap/reset_bypass
+BYPASS_CASE  = tests/cases/reset_bypass_leak.txt
+
+# $(call bypass_job,folder,golden,candidate)
+define bypass_job
+{ echo "input_paths:"; \
+  echo "  - ['in/$(2)']"; \
+  echo "  - ['in/$(3)']"; \
+  echo "verilog_design1_top: 'smap'"; \
+  echo "verilog_design2_top: 'smap'"; \
+  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) $(EQUIV_MACROS) | sed 's/, $$//')]"; \
+  echo "registers: paired"; \
+  echo "mode: strict"; \
+  echo "clock: ['core_clk', 'fh_clk', 'ring_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(LAYOUT_THREADS)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+endef
+
+.PHONY: reset-bypass reset-bypass-cases
+reset-bypass: $(EQUIV_NETLIST) tools/reset_cut.py tools/eqcheck_netlist.py
+	@rm -rf $(BYPASS_DIR)/proof && mkdir -p $(BYPASS_DIR)/proof/in
+	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(BYPASS_DIR)/proof/in/net.v
+	python3 tools/reset_cut.py $(BYPASS_DIR)/proof/in/net.v $(BYPASS_DIR)/proof/in/cut.v
+	@$(call bypass_job,$(BYPASS_DIR)/proof,net.v,cut.v)
+	@cd $(BYPASS_DIR)/proof && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	echo "reset-bypass: $$( [ $$status -eq 0 ] && echo "PASS, no register pin depends on a reset pin in functional mode" || echo "FAIL (exit $$status)")"; \
+	exit $$status
+
+# The bad input must end as not equivalent (exit 1); no answer is no catch.
+reset-bypass-cases: $(EQUIV_NETLIST) tools/reset_cut.py tools/eqcheck_netlist.py $(BYPASS_CASE)
+	@rm -rf $(BYPASS_DIR)/leak && mkdir -p $(BYPASS_DIR)/leak/in
+	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(BYPASS_DIR)/leak/in/net.v
+	python3 tools/reset_cut.py --leak $$(grep -v '^#' $(BYPASS_CASE)) $(BYPASS_DIR)/leak/in/net.v $(BYPASS_DIR)/leak/in/bad.v
+	python3 tools/reset_cut.py $(BYPASS_DIR)/leak/in/bad.v $(BYPASS_DIR)/leak/in/cut.v
+	@$(call bypass_job,$(BYPASS_DIR)/leak,bad.v,cut.v)
+	@cd $(BYPASS_DIR)/leak && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	if [ $$status -eq 1 ]; then echo "CAUGHT $(BYPASS_CASE): the leaked reset pin is found"; \
+	else echo "MISSED $(BYPASS_CASE): exit $$status, not 1"; exit 1; fi
