@@ -26,6 +26,7 @@ help:
 	@echo "make trunk-report final-trunk-report   trunk figures at SS and FF"
 	@echo "make scan-sim    scan shift simulation through every chain"
 	@echo "make equiv       equivalence of the final netlist with the RTL"
+	@echo "make reset-bypass reset-bypass-cases   proof that the reset pins reach only their synchronizers in functional mode, and its bad case"
 	@echo "make views check-views   hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC, trunk reports) and their check"
 	@echo "make check-sdc MODE=func, make check-model CORNER=ss   one mode or corner of the view check"
 	@echo "make early       early sign-off on the placed DEF"
@@ -144,11 +145,11 @@ power-table-cases:
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench regions gates xcheck synth floorplan place early check-floorplan check-slvt \
             scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
-            scan-sim equiv views check-views power-table-cases
+            scan-sim equiv reset-bypass reset-bypass-cases views check-views power-table-cases
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := regions gates xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv views check-views worst-paths leakage full-signoff power-table
+                 scan-sim equiv reset-bypass views check-views worst-paths leakage full-signoff power-table
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the
