@@ -43,6 +43,13 @@ define run_timing
   grep -E '^(PASS|FAIL|INFO|check)' $(2); exit $$status )
 endef
 
+# $(call run_layout_timing,script,log,environment): the same in the layout
+# tool's timer, which writes the timing models
+define run_layout_timing
+( $(3) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO|check)' $(2); exit $$status )
+endef
+
 # $(call run_picture,script,stage,log)
 define run_picture
 QT_QPA_PLATFORM=offscreen STAGE=$(2) $(OPENROAD) -no_init -exit $(1) > $(3) 2>&1 \
