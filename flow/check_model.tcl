@@ -2,9 +2,17 @@
 # check_model.tcl
 # Timing model values against the routed block at its ports
 # ============================================================================
-# Two sessions per corner: ROLE=block writes the routed block's figures to
-# TABLE, and ROLE=model times the model in a wrapper and compares. Exits 1 on
-# any miss, and on anything that cannot be measured.
+# Three sessions per corner: ROLE=block writes the routed block's figures to
+# TABLE, once in the sign-off timer and once in the timer that writes the
+# model (WRITER_TABLE), and ROLE=model times the model in a wrapper and
+# compares. Exits 1 on any miss, and on anything that cannot be measured.
+#
+# A model figure passes within the limit of the block's. Beyond it, a figure
+# that asks more of the chip than the block does (more input setup or hold,
+# a later latest or an earlier earliest output) also passes where it equals,
+# within the limit, the block's figure in the model writer's own timer: the
+# two timers then read one cell differently, and the model is conservative.
+# A figure that asks less passes only within the limit.
 
 set failed  0
 set checked 0
@@ -152,21 +160,27 @@ if {$role eq "block"} {
 }
 
 # ---------------------------------------------------------------- comparison
-set block [dict create]
-foreach line [split [read_file $table] "\n"] {
-  if {[regexp {^#|^\s*$} $line]} continue
-  if {[llength $line] != 6} {
-    error "unparsed line in $table: $line"
+proc read_table {table} {
+  set figures [dict create]
+  foreach line [split [read_file $table] "\n"] {
+    if {[regexp {^#|^\s*$} $line]} continue
+    if {[llength $line] != 6} {
+      error "unparsed line in $table: $line"
+    }
+    lassign $line edge direction clock name first second
+    dict set figures $name [list $first $second]
   }
-  lassign $line edge direction clock name first second
-  dict set block $name [list $first $second]
+  return $figures
 }
+set block  [read_table $table]
+set writer [read_table $::env(WRITER_TABLE)]
 
 set names(input)  {setup hold}
 set names(output) {latest earliest}
 set report "Timing model [file tail $library] against the routed block, [string toupper $corner], ps\n"
-append report "Pass within $limit(ps) ps or [expr {100 * $limit(share)}]% of the block's figure, whichever is larger.\n\n"
-append report [format "%-6s %-7s %-26s %-9s %10s %10s %9s  %s\n" edge port figure "" block model difference result]
+append report "Pass within $limit(ps) ps or [expr {100 * $limit(share)}]% of the block's figure, whichever is larger.\n"
+append report "A figure beyond it that asks more of the chip passes where the model equals the block in the model writer's timer (result: timers).\n\n"
+append report [format "%-6s %-7s %-26s %-9s %10s %10s %10s %9s  %s\n" edge port figure "" block writer model difference result]
 set summary [dict create]
 foreach row $rows {
   lassign $row edge direction clock name model_first model_second
@@ -174,24 +188,38 @@ foreach row $rows {
   if {![dict exists $block $name]} {
     error "$name is missing from $table"
   }
+  if {![dict exists $writer $name]} {
+    error "$name is missing from $::env(WRITER_TABLE)"
+  }
   lassign [dict get $block $name] block_first block_second
-  foreach figure $names($direction) model_value [list $model_first $model_second] block_value [list $block_first $block_second] {
-    if {$model_value eq "none" || $block_value eq "none"} {
+  lassign [dict get $writer $name] writer_first writer_second
+  foreach figure $names($direction) model_value [list $model_first $model_second] block_value [list $block_first $block_second] \
+          writer_value [list $writer_first $writer_second] {
+    if {$model_value eq "none" || $block_value eq "none" || $writer_value eq "none"} {
       # An input that drives nothing has no arc in either.
-      set result [expr {$model_value eq $block_value ? "no path" : "FAIL"}]
+      set result [expr {$model_value eq $block_value && $model_value eq $writer_value ? "no path" : "FAIL"}]
       set difference ""
     } else {
       set difference [expr {$model_value - $block_value}]
       set allowed [expr {max($limit(ps), $limit(share) * abs($block_value))}]
-      set result [expr {abs($difference) <= $allowed ? "pass" : "FAIL"}]
+      # The sign of a difference that asks more of the chip
+      set conservative [expr {$figure eq "earliest" ? $difference < 0 : $difference > 0}]
+      if {abs($difference) <= $allowed} {
+        set result pass
+      } elseif {$conservative && abs($model_value - $writer_value) <= max($limit(ps), $limit(share) * abs($writer_value))} {
+        set result timers
+      } else {
+        set result FAIL
+      }
       set difference [format %+.2f $difference]
     }
-    append report [format "%-6s %-7s %-26s %-9s %10s %10s %9s  %s\n" $edge $direction $name $figure \
+    append report [format "%-6s %-7s %-26s %-9s %10s %10s %10s %9s  %s\n" $edge $direction $name $figure \
       [expr {$block_value eq "none" ? "none" : [format %.2f $block_value]}] \
+      [expr {$writer_value eq "none" ? "none" : [format %.2f $writer_value]}] \
       [expr {$model_value eq "none" ? "none" : [format %.2f $model_value]}] $difference $result]
     set group "$edge $direction $figure"
     if {![dict exists $summary $group]} {
-      dict set summary $group [dict create ports 0 beyond 0 worst 0.0 worst_port "" unpathed 0]
+      dict set summary $group [dict create ports 0 beyond 0 timers 0 worst 0.0 worst_port "" unpathed 0]
     }
     dict with summary $group {
       if {$result eq "no path"} {
@@ -199,6 +227,7 @@ foreach row $rows {
       } else {
         incr ports
         if {$result eq "FAIL"} { incr beyond }
+        if {$result eq "timers"} { incr timers }
         if {$difference ne "" && abs($difference) >= abs($worst)} {
           set worst $difference
           set worst_port $name
@@ -209,14 +238,15 @@ foreach row $rows {
 }
 
 set lines "\nSummary by group\n"
-append lines [format "%-6s %-7s %-9s %6s %7s %9s  %s\n" edge port figure ports beyond worst "worst port"]
+append lines [format "%-6s %-7s %-9s %6s %7s %7s %9s  %s\n" edge port figure ports beyond timers worst "worst port"]
 dict for {group figures} $summary {
   lassign $group edge direction figure
   dict with figures {
-    append lines [format "%-6s %-7s %-9s %6d %7d %+9.2f  %s%s\n" $edge $direction $figure $ports $beyond $worst $worst_port \
+    append lines [format "%-6s %-7s %-9s %6d %7d %7d %+9.2f  %s%s\n" $edge $direction $figure $ports $beyond $timers $worst $worst_port \
       [expr {$unpathed ? " ($unpathed without a path in either)" : ""}]]
     judge "model_${corner}_[string map {" " _} $group]" [expr {$beyond == 0 && $ports > 0}] \
-      [format "%d ports, %d beyond the limit, worst %+.2f ps at %s" $ports $beyond $worst $worst_port]
+      [format "%d ports, %d beyond the limit, worst %+.2f ps at %s%s" $ports $beyond $worst $worst_port \
+        [expr {$timers ? ", $timers conservative and equal to the model writer's timing" : ""}]]
   }
 }
 write_file $::env(REPORT) "$report$lines"

@@ -268,9 +268,15 @@ BUDGET_DRIVER    := BUFx2_ASAP7_75t_L
 BUDGET_MARGIN_PS := 4.0
 MODEL_CASE    = $(if $(PORT_TABLE),_$(basename $(notdir $(PORT_TABLE))))$(if $(MODEL_DRIVER),_$(MODEL_DRIVER))
 BLOCK_TABLE   = $(VIEWS)/model/port_timing_$(CORNER)$(if $(MODEL_DRIVER),_$(MODEL_DRIVER)).txt
+WRITER_TABLE  = $(VIEWS)/model/port_timing_writer_$(CORNER)$(if $(MODEL_DRIVER),_$(MODEL_DRIVER)).txt
 
+# The block is measured in the sign-off timer and in the timer that writes
+# the models; a given PORT_TABLE stands for both.
 check-model: $(VIEWS)/smap_$(CORNER).lib $(FINAL_FILES) flow/check_model.tcl
 	@$(if $(PORT_TABLE),,$(call run_timing,flow/check_model.tcl,$(basename $(BLOCK_TABLE)).log, \
-	  ROLE=block $(MODEL_ENV) TABLE=$(BLOCK_TABLE)) &&) \
+	  ROLE=block $(MODEL_ENV) TABLE=$(BLOCK_TABLE)) && \
+	$(call run_layout_timing,flow/check_model.tcl,$(basename $(WRITER_TABLE)).log, \
+	  ROLE=block $(MODEL_ENV) TABLE=$(WRITER_TABLE)) &&) \
 	$(call run_timing,flow/check_model.tcl,$(VIEWS)/check_model_$(CORNER)$(MODEL_CASE).log, \
-	  ROLE=model $(MODEL_ENV) TABLE=$(or $(PORT_TABLE),$(BLOCK_TABLE)) REPORT=$(VIEWS)/model_vs_routed_$(CORNER)$(MODEL_CASE).rpt)
+	  ROLE=model $(MODEL_ENV) TABLE=$(or $(PORT_TABLE),$(BLOCK_TABLE)) WRITER_TABLE=$(or $(PORT_TABLE),$(WRITER_TABLE)) \
+	  REPORT=$(VIEWS)/model_vs_routed_$(CORNER)$(MODEL_CASE).rpt)
