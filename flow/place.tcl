@@ -50,10 +50,10 @@ constrain_pins
 place_pins -hor_layers $routing(pin_horizontal) -ver_layers $routing(pin_vertical) -corner_avoidance 2
 
 # Core reset entry
-# The reset pin's path through the test bypass into the reset tree is held
-# to one clock period from the pin, so the synchronizer and the cells on the
-# pin's net are kept in a small region just inside the pin instead of where
-# the placer would pull them, at the east band's registers.
+# The reset pin's release into its synchronizer is held to one clock period
+# from the pin, so the synchronizer and the cells on the pin's net are kept
+# in a small region just inside the pin instead of where the placer would
+# pull them, at the east band's registers.
 set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
 set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
 set reset_top [[$block getCoreArea] yMax]
@@ -84,6 +84,68 @@ global_placement -timing_driven -routability_driven -density $density \
 # Every switching port gets its own buffer beside the pin, so that no port
 # meets logic directly (ingress_valid fed an AND gate without one).
 buffer_ports -inputs -outputs
+
+# The timing-driven placement buffers some input nets itself, and
+# buffer_ports leaves a port that already drives one buffer alone. Such a
+# buffer sat up to 108 um from its pin (ring_in[1] to [7], ingress_data[197]),
+# which gave the pin up to 20 fF of wire and moved the timing model's input
+# hold, with the budgets' driver, 6 to 10 ps off the block's. Each input's
+# one buffer is therefore moved beside its pin, and legalized below.
+set core [$block getCoreArea]
+set near [expr {round($place(port_buffer_reach) * $dbu)}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set moved 0
+set unread 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  if {[string match scan_* [$bterm getName]] || [$bterm getName] in [concat test_mode $clock_ports]} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    incr unread
+    continue
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "place: input [$bterm getName] drives [llength $loads] cells, not one buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $near} continue
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "place: $moved input buffers moved beside their pins, $unread inputs unread"
+
+# Each port buffer is kept where it stands from here on, before any repair,
+# which may otherwise take it out (the tree stage's repair once did at
+# ingress_data[166]). The scan ports' buffers stay free, because the scan
+# stage rewires them; it keeps them once its chains and scan_en tree stand.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[string match scan_* [$bterm getName]] || [$bterm getName] eq "test_mode"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept"
 
 # scan_en is held by case analysis in this mode, but it needs its buffer
 # tree all the same.

@@ -69,3 +69,5 @@ set routing(supply_pins)     M9
 set place(density_margin)    0.10
 set place(pad_left)          1
 set place(pad_right)         1
+# An input's buffer farther than this from its pin is moved beside it (um)
+set place(port_buffer_reach) 5.0
