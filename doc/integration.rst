@@ -220,6 +220,13 @@ The functional budgets and the worst slack of each port group in run r08 are
 given below, as OpenSTA times the hand-off SDC with the final netlist and SPEF.
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loads 4 fF.
 Each reset is bounded to one period of its own clock and has no hold check.
+In the functional mode a reset pin reaches the logic only through the
+asynchronous clear of its synchronizer, since ``test_mode`` low closes the test
+bypass. The bypass is built glitch-free, with a consensus term that case
+analysis cannot close, so the functional SDC gives the paths from the reset
+pins to the registers' data pins a false path, and ``make reset-bypass`` proves
+on the final netlist that no register pin depends on a reset pin in that mode.
+The slack in the reset row below is from run r08, before that exception.
 
 ========================================  ========  =============  ===============  ============
 Ports                                     Clock     Budget, max /  Setup slack,     Hold slack,

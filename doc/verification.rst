@@ -193,6 +193,12 @@ Check                  What it holds                               Seen to fail 
                        slew, capacitance and fanout limits,        ``route_drc_negative.rpt`` (router
                        router violations, against the pending      violations left), both run by
                        list                                        ``make check-route-cases``
+``make reset-bypass``  with ``test_mode`` and ``scan_en`` low, no   ``tests/cases/reset_bypass_leak.txt``: a
+                       register pin and no output of the final     register's data pin ANDed with
+                       netlist depends on a reset pin but through  ``core_rst_n``, caught as not equivalent
+                       its synchronizer's clear: the proof behind  by ``make reset-bypass-cases``
+                       the functional mode's false paths from the
+                       reset pins
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)
@@ -224,6 +230,15 @@ and its model part four groups on ``tests/cases/port_timing_ss_shifted.txt``
 (``make check-model CORNER=ss PORT_TABLE=tests/cases/port_timing_ss_shifted.txt``)
 and every output group on the models as the layout tool writes them, whose
 clock-to-output arcs lack the derates.
+
+From release 1.1 the model check also measures the block in the timer that
+writes the models, and a model figure that asks more of the chip than the
+sign-off timer's figure passes beyond the limit only where it equals the
+writer's figure (the Tools document, section 6, gives
+the cell on which the two timers differ). On the layout of commit aa79018 in a
+working build, a table with ``ring_in[3]``'s hold lowered by 5 ps, standing
+for both timers, failed that rule at ``ring_in[3]`` (and at ``ring_in[0]`` and
+``ring_in[1]``, whose figures the writer's timer alone explains).
 
 The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
 beyond the reset bypass. When a clock region opens and closes is checked on the
