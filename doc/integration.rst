@@ -98,10 +98,12 @@ clock edge span 206 to 257 ps for core_clk, 169 to 189 ps for fh_clk and 70 to
 
 From release 1.1 every memory clock pin stands behind a clock gate of its own,
 hung in the tree so that the pin arrives with the registers that talk to it.
-In run r13 the core_clk registers and memory pins lay within 46.7 ps of each
-other at SS and 48.6 ps at FF, with the latest at 292.2 and 210.9 ps after the
-pin, and the memory pins within 42.5 and 44.1 ps of the registers on their
-ports. The table above is that of release 1.0.
+In run r15, the release 1.1 layout, the core_clk registers and memory pins lay
+within 42.2 ps of each other at SS and 24.6 ps at FF, with the latest at 298.9
+and 174.3 ps after the pin, and the memory pins within 21.3 and 12.1 ps of the
+registers on their ports. The regions' mean register latency was 268.9 to
+287.7 ps at SS and 159.6 to 167.8 ps at FF. The table above is that of
+release 1.0.
 
 4. Power pins and bump sites
 ============================
@@ -135,8 +137,8 @@ keep-out where a site is left out. The block holds its own drop to 3% of the
 supply on each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
 each 128x64 macro added to its Liberty power. Run r08 read 2.64% (18.5 mV) on
 VDD and 2.58% (18.1 mV) on VSS at the typical corner's 0.7 V, on a workload
-power of 226.4 mW. Release 1.1 draws 138.45 mW in the same workload, and run
-r13 read 1.39% (9.7 mV) on the worse rail. The drop of the chip grid up to the
+power of 226.4 mW. Release 1.1 draws 140.05 mW in the same workload, and run
+r15 read 1.39% (9.75 mV) on the worse rail. The drop of the chip grid up to the
 sites adds to it, so the chip must budget its own share separately.
 
 5. Reset sequencing
@@ -368,7 +370,19 @@ west inputs reads up to 2.4 ps below the block's at SS and 2.1 ps at FF, where
 two ports exceed the limit. The chip should therefore keep 4 ps of hold margin
 on the west and south inputs. From release 1.1 ``check-views`` runs this case at
 SS and FF on every layout and fails beyond 4 ps. In run r13 the model's input
-hold read at most 2.75 ps below the block's in this case.
+hold read at most 2.75 ps below the block's in this case. In the CI build of
+commit a4e160a it read 6.04 ps below at ``ring_in[2]``. In a working build of
+the same flow the placement had buffered seven ``ring_in`` nets 72 to 78 um
+from their pins, which gave the pins up to 20 fF of wire, and the same check
+missed by 6.32 ps. From commit aa79018 each input's buffer stands
+beside its pin, and in run r15 every model figure but the two below lay
+within 1.06 ps of the block's with the driver (0.43 ps without it).
+
+The model writer's timer and OpenSTA differ on one cell on the paths of
+``ring_in[0]`` and ``ring_in[1]``, so the models ask up to 8.50 ps (SS) and
+5.79 ps (FF) more hold at those two ports than OpenSTA's timing of the block
+in run r15. The difference is conservative, and ``check-views`` passes such a
+figure only where it equals the writer's own timing of the block.
 
 9.3 Parasitics
 --------------

@@ -790,6 +790,26 @@ reads and 24.0% at each FIFO port. Most of the saving is clock pin energy of
 the kit's macro views, which charge every edge. A compiled SRAM whose clock
 energy follows its enables would save less from the memory gates.
 
+Release 1.1 is the layout of run r15 (a fresh clone of commit 3591df0, SIGNOFF
+PASS), which reads 140.05 mW. Its table, made the same way, follows. Against
+release 1.0 the macros save 85.06 mW and the ingress staging slots 1.69 mW of
+sequential power; the lanes' sequential and combinational power rose by
+2.05 mW, with 882 more cells.
+
+================  =========  =====  ==========  =====  =============  =====  =======
+Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
+================  =========  =====  ==========  =====  =============  =====  =======
+Lanes             34,775     33.57  16.90       0.01   14.09          64.57  1.155
+Layer buffers     2,627      32.70  0.58        0.06   0.07           33.42  1.035
+Chain egress      2,574      20.21  1.64        0.06   0.37           22.28  0.518
+Ingress unpack    17,784     0.00   0.70        0.00   0.43           1.14   0.022
+Layer reader      2,195      0.00   2.46        0.00   0.39           2.86   0.005
+Precoder loader   5,008      0.00   1.41        0.00   0.02           1.43   0.010
+Other units       2,102      0.00   1.01        0.02   0.06           1.09   0.004
+Top level         259,732    0.00   0.00        9.30   3.96           13.26  0.037
+All               326,797    86.48  24.71       9.46   19.39          140.05 2.785
+================  =========  =====  ==========  =====  =============  =====  =======
+
 10. Test
 ========
 
