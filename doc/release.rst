@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 of smap for chip integration
+.. Releases 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
@@ -10,25 +10,57 @@ delphos-smap releases
 Release 1.1
 ===========
 
-Release 1.1 lowers the workload power at the typical corner from 226.4 mW to
-138.45 mW, against a goal of 160 mW, with every target of release 1.0 held. A
-clock gate stands in front of each of the 32 SRAM clock pins and of each of
-the 18 ingress staging slots (specification, sections 7.6, 7.7 and 9.1). The
-ports, the interface and the cycle tables are unchanged.
+Release 1.1 is the layout that the flow builds from commit 3591df0. It lowers
+the workload power at the typical corner from 226.4 mW to 140.05 mW, against a
+goal of 160 mW, with every target of release 1.0 held. A clock gate stands in
+front of each of the 32 SRAM clock pins and of each of the 18 ingress staging
+slots (specification, sections 7.6, 7.7 and 9.1). The ports, the interface and
+the cycle tables are unchanged; the hand-off views are those of release 1.0's
+section 2, built the same way.
 
-Of the 88 mW saved, 85.1 mW is clock pin energy of the kit's macro views,
+Of the 86.3 mW saved, 85.1 mW is clock pin energy of the kit's macro views,
 which charge every clock edge whatever the enables do. A compiled SRAM whose
 clock energy follows its enables would save less.
 
-Run r13, the first clean rebuild of this work, passed every sign-off check
-but rtl and electrical, and every own step but the trunk report after the
-tree. Each has a fix in the commits that followed (run record r13). Run r14,
-the clean rebuild of those fixes (commit 4cc1f30), missed setup after routing
-by 22.7 ps on the core_rst_n path into the precoder loader (run record r14),
-which ``signoff/pending`` lists. Release 1.1 is signed off only when one
-``make signoff`` from a fresh clone gives SIGNOFF PASS with every own step,
-and a ``--release`` run on it passes. Until then release 1.0 below remains
-the signed-off release.
+Run r15, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
+that commit with an empty build folder, gave SIGNOFF PASS with 28 checks
+passed and 19 of 19 own steps, and wrote ``runs/signoff.csv``. Run r16, the
+release run of the sign-off command on the same build, gave SIGNOFF PASS with
+29 checks passed and every figure equal to the record. ``signoff/pending`` is
+empty. All timing and power rest on the typical-only SRAM views and are
+estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 1.1 (r15, r16)
+===============================================  =================  ==========================
+Workload power, typical corner                   160 mW or less     140.05 mW
+Setup slack, both modes, SS and FF               not negative       +34.6 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +5.9 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     298.9 / 174.3 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      42.2 / 24.6 ps
+Flops behind the six regional gates              85% or more        95.2%
+Gate enable slack, every gate, SS and FF         not negative       pass
+Coefficient read to FIFO write                   10 cycles or less  9
+SLVT share                                       25% or less        11.3%
+Static drop, worse rail                          3%                 1.39%
+Throughput                                       710 Msc/s or more  737.31 Msc/s
+Die area                                         31,135 um2         31,131 um2
+Router and DRC violations                        none               0 and 0
+Coverage and mutants                             the command's      pass
+===============================================  =================  ==========================
+
+Changes from release 1.0 that a chip team sees:
+
+- Each memory clock pin is clocked through its own gate, hung near the pin;
+  the integration notes (section 3) give the pins' latency.
+- The functional SDC gives the paths from the three reset pins to the
+  registers' data pins a false path, since with ``test_mode`` low they reach
+  the logic only through their synchronizers; ``make reset-bypass`` proves it
+  on the final netlist.
+- The timing models ask up to 8.5 ps more hold at ``ring_in[0]`` and
+  ``ring_in[1]`` than OpenSTA's timing of the block (integration notes,
+  section 9.2). The chip keeps 4 ps of hold margin on the west and south
+  inputs as before.
 
 Release 1.0
 ===========
