@@ -221,6 +221,12 @@ check on both bad reports in ``tests/cases/``. The ECO stage changed no cell
 of the met route and met 30 ps of planted hold uncertainty in one round of
 repair and incremental routing (run r06).
 
+In run r15, the clean rebuild of release 1.1, the same checks passed: the scan
+shift simulation of all 16 chains, the trunk reports after the tree and after
+routing, the equivalence proof, the reset bypass proof, the view check and the
+whole sign-off (SIGNOFF PASS), and ``make ci`` passed 26 of 26 steps on the same
+flow in another fresh clone.
+
 The view check of run r08 passed, with both hand-off SDCs giving the routed
 block's worst slack in a fresh OpenSTA session and every model figure within
 1.7 ps of the block's (0.6 ps on the layout of run r05). Its constraint part failed four of its checks on
