@@ -16,7 +16,8 @@ added six cases. The interface specification and the unit contracts were then
 reviewed in the same way. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Section numbers refer
 to the specification unless the interface specification is named. The power
-plan of release 1.1 had a review of its own (section 5).
+plan of release 1.1 had a review of its own (section 5), and so did the
+spare-cell plan of release 1.2 (section 6).
 
 2. Architecture
 ===============
@@ -385,3 +386,81 @@ The text faults were corrected.
        own clock net only.
      - trunk report (memory pins by region), ``make gates`` (a pin edge while
        its region is closed is an error)
+
+6. Spare-cell plan
+==================
+
+The spare-cell plan of release 1.2 (section 14 of the specification) was
+reviewed in the same way, by working its cases through the plan and through
+trial builds of the flow before the release's run. Eight faults were found;
+seven changed the plan and one was rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Spare flops tied off, clock pin included, leave 176 register clock pins
+       unclocked in a trial build, so the timer's setup check is not clean.
+     - high
+     - Each spare flop is clocked from the leaf net of its area and stitched
+       into a chain of that clock (14.6).
+     - ``check-spares`` (``spare_state``); sign-off ``constrained``
+   * - S2
+     - A spare flop kept from placement on stops the tree builder, which
+       cannot connect a kept cell's clock pin.
+     - high
+     - Spare flops are kept from the tree stage on, the other spares from
+       placement (14.5).
+     - ``check-spares`` (``spare_kept``, from the final flags file)
+   * - S3
+     - Centres from the k-means alone leave a register 29.2 um from its nearest
+       group in a trial build, so a change there needs long wires.
+     - medium
+     - Groups are added at the farthest register while any lies beyond 28 um;
+       the bound is 30 um (14.3, 14.4).
+     - ``check-spares`` (``spare_distance``)
+   * - S4
+     - The ring_clk registers lie among core_clk registers, so no group's flops
+       are voted onto ring_clk and a ring change finds no flop of its domain.
+     - medium
+     - A domain that clocks fewer than three groups' flops gets groups at its
+       registers' centroid (14.3, 14.6).
+     - ``check-spares`` (``domain_flops``)
+   * - S5
+     - The ID value is a constant of the RTL. Synthesis folds it into the read
+       logic, also across a kept module border, so no cell carries the
+       revision and metal cannot change it.
+     - high
+     - Each revision bit is an instance of the kit's tie cell, which synthesis
+       keeps (14.8).
+     - ``check-spares`` (``revision_ties``); the netlist holds the eight cells
+   * - S6
+     - Setting a revision bit by swapping its tie cell for one of the other
+       value changes the base layers.
+     - high
+     - Each bit's tie cell has a spare of the other value beside it, and the
+       change moves the net in metal (14.8).
+     - ``check-spares`` (``revision_ties``)
+   * - S7
+     - A stage that only changes a kept or fixed flag leaves the DEF as it was,
+       so the next stage's stamp does not change and the stage is not run
+       again (record r14).
+     - medium
+     - Each stage writes a flags file beside its DEF, which the next stage's
+       stamp hashes.
+     - ``make stamp-flag-case``
+   * - S8
+     - A metal-only change on the routed database lets the router move wires of
+       nets that the edit did not touch.
+     - rejected
+     - Other nets' wires are not part of the base layers, and the frozen check
+       holds ports, pins, outline, placement and base layers. The stage reports
+       the nets that it routes again, and the frozen check its own figures.
+     - metal-only ECO trial, run record of release 1.2
+

@@ -903,3 +903,159 @@ The outline was frozen with the RTL (section 8.1). Run r08, one ``make
 signoff`` from a fresh clone of commit cbae337, gave SIGNOFF PASS with every
 own script passing, and its layout is release 1.0. The release is described
 in the delphos-smap release document.
+
+14. Spare cells and metal-only changes
+======================================
+
+From release 1.2 the base layers carry spare cells, so that a fix found after
+they are made needs new metal masks only. This section is the plan; the
+checks named below hold the layout to it.
+
+14.1 ECO class
+--------------
+
+The spares are sized for a change of up to about 40 gates and 12 flops in any
+one unit, in any of the three clock domains, whose new paths meet core_clk at
+SS. A unit has the gates and flops of every group whose centre lies within the
+reach of 30 um (Manhattan) of its cells' bounds. With 17 gates and 4 flops a
+group, three groups hold the class, and every unit must have at least three
+within its reach. Each domain must also clock at least 12 of the spare flops
+itself (14.6).
+
+A new connection that spans the whole reach adds about 30 um of wire: 5.2 fF
+and 2.6 ps of its own RC by the platform's signal wire values. The driver's
+delay grows with that load: a BUFx2 at SS takes 23 ps into 0.6 fF and 36 ps
+into 5.8 fF by the kit's Liberty tables, so such a connection costs about
+15 ps. This is an estimate; the trial of 14.10 measures its own paths. Against the 678 ps
+period, an ECO path of the depth of the unit's own paths plus two such
+connections fits where the unit's paths have 30 ps or more to spare.
+
+14.2 Group contents
+-------------------
+
+Every group holds the same LVT cells of the kit's library:
+
+==================  =====  ===============================================
+Cell                Count  Use
+==================  =====  ===============================================
+INVx2               2      inverter, or an inverter pair as a buffer
+BUFx2               2      buffer
+NAND2x1, NOR2x1     2, 2   simple gates
+AND2x2, OR2x2       1, 1   simple gates
+XOR2x1              1      parity and compare
+NAND3x1             1      simple gate
+AOI21x1, OAI21x1    1, 1   complex gates
+AOI22x1, OAI22x1    1, 1   complex gates, a two-way choice
+HB1xp67             1      hold-fix delay cell
+SDFHx1              4      scan flops
+TIELOx1             2      ties: one holds the flops' data pins, one the
+                           gates' inputs
+TIEHIx1             1      open, a source of 1 for an ECO
+==================  =====  ===============================================
+
+That is 24 cells, 17 gates and 4 flops, in 3.3 um2 a group.
+
+14.3 Placement
+--------------
+
+The placement stage inserts the groups after the timing-driven placement and
+its repair, before legalization, as fixed cells. Their centres come from a
+weighted k-means over the placed cell area (30 centres in 5 um tiles), so that
+they are denser where logic is denser, over the lane bands and the ingress
+above all. Groups are then added:
+
+- at the registers' centroid of any regional gate's area, fh_clk area or
+  ring_clk area that holds no centre;
+- at the farthest register, while any register lies more than 28 um (the reach
+  less 2 um for legalization and the trees) from every centre;
+- at the registers' centroid of a clock domain that clocks fewer than three
+  groups' flops (14.6).
+
+Each group is laid in two abutting rows at the free place nearest its centre,
+with one free site between its cells. The run records give the count of each
+build; the release's groups are listed by location in the delphos-smap spare
+cell groups document, and the integration notes refer to it.
+
+14.4 Distance
+-------------
+
+No register may lie more than 30 um (Manhattan) from the centre of its nearest
+group. At that distance the wire of 14.1 adds about 2.6 ps of its own RC, and
+about 15 ps with the driver's delay into it, at SS (estimates, 14.1).
+
+14.5 Base state of a spare
+--------------------------
+
+Every input of a spare gate is tied to its group's gate tie cell, and its
+output is open. A spare flop's data pin is tied to its group's flop tie cell.
+All spares are fixed from placement on and kept (dont_touch) through scan, the
+trees, repair, routing, the post-route ECO stage and fill; the flops are kept
+from the tree stage on, since the tree builder cannot connect a kept cell. Their
+tie nets are kept too.
+
+14.6 Spare flops
+----------------
+
+Each spare flop is clocked and tested like any register. Its clock pin is on
+the leaf net of the area around its group: the output of the regional gate, or
+the ungated core_clk, fh_clk or ring_clk net, whichever clocks most of the 16
+registers nearest the group's centre, or the area that the group was added
+for. Its scan enable is on scan_en, and the scan stage stitches it into a
+chain of its own clock by location, like the other flops. The tree stage
+balances it as a sink of its area's tree. The functional flops keep full scan;
+the spare flops add 164 flops to the chains (release 1.2).
+
+14.7 ECO clocking
+-----------------
+
+A spare flop that an ECO brings into use keeps its clock if the new logic
+belongs to the flop's own area. Otherwise the ECO, in metal alone:
+
+1. moves the flop's clock pin to the leaf net of the right regional gate or
+   domain nearest it (the output net of a tree buffer behind that gate);
+2. takes the flop out of its chain, by connecting the next flop's scan input to
+   this flop's scan input net, and this flop's scan input to its group's flop
+   tie net;
+3. then times hold on the new leaf at FF, mended if needed with the group's
+   delay cell or buffers.
+
+The data pin is lifted off its tie and onto the new logic; the flop's output
+then feeds the new logic.
+
+14.8 Revision field
+-------------------
+
+The ``ID`` register (interface specification, section 7.2) reads 0x5301:
+bits 15:8 are the block code, 0x53, and bits 7:0 are the revision field,
+0x01 in release 1.2. Each bit of the revision field comes from its own tie cell
+of the kit, instanced in the RTL (``u_ring_node.g_revision[i].u_bit``) so that
+synthesis keeps it and does not fold the constant into the read logic. The
+placement stage fixes each of these eight cells and places beside it a spare
+tie cell of the other value (``spare_revision_<i>_hi`` or ``_lo``). A
+metal-only change sets bit i by moving the loads of its net to the other
+cell's output and leaving the old cell open, so that any value of the field can
+be set in metal.
+
+14.9 Cost
+---------
+
+About 1% of the standard-cell area. Release 1.2 has 41 groups: 984 cells in
+135.4 um2, 1.07% of the 12,602 um2 of standard cells (taps and fill aside),
+with the 16 revision tie cells 992 spare cells in all. Their leakage and their
+share of the workload power, clock pins of the spare flops included, are given
+in the run records of release 1.2 (typical-only SRAM views: estimates).
+
+14.10 Metal-only changes
+------------------------
+
+A metal-only change is a list of edits on the final routed database of a named
+release, made by the metal-only ECO stage: new nets, spare pins connected,
+tied inputs lifted, pins left open. Only the nets whose pins change are routed
+again; the stage adds, moves and resizes no cell and leaves the fill alone.
+It runs no repair of its own: a path that misses fails the stage, and its mend
+is a further edit on spare cells. The sign-off command's frozen check, with
+ports, pins, pin order, outline, placement and base layers held against the
+release's final layout, judges the result. The procedure is given in the
+integration notes. The stage's neutral trial (one spare buffer or inverter
+pair taken into one net in each domain, never released) and its bad case (a
+cell moved) are recorded in the run records.
