@@ -20,6 +20,7 @@
     "rtl/mac_lane.sv",
     "rtl/beam_tracker.sv",
     "rtl/chain_egress.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/clock_regions.sv",
     "rtl/smap.sv"

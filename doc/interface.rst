@@ -402,7 +402,9 @@ The registers are 16 bits wide. Unused bits read 0.
 =======  ============  ======  ========  ==========================================
 Address  Name          Access  Reset     Meaning
 =======  ============  ======  ========  ==========================================
-0x00     ``ID``        R       0x5301    block identifier
+0x00     ``ID``        R       0x5301    block identifier: bits 15:8, block
+                                         code 0x53; bits 7:0, ``REVISION``,
+                                         0x01, settable by a metal-only change
 0x01     ``CARRIERS``  RW      0x0003    bits 1:0, carrier enable mask
 0x02     ``SUBBAND``   RW      0x0006    bits 8:0, subband size when the header
                                          field is 0

@@ -40,13 +40,14 @@ module ring_node
 
   function automatic logic [15:0] register_value(
     input logic [7:0] address,
+    input logic [7:0] revision,
     input logic [1:0] carriers,
     input logic [8:0] subband,
     input logic [7:0] pre,
     input logic [9:0] post
   );
     case (address)
-      REG_ID:       return ID_VALUE;
+      REG_ID:       return {ID_VALUE[15:8], revision};
       REG_CARRIERS: return {14'd0, carriers};
       REG_SUBBAND:  return {7'd0, subband};
       REG_PRE:      return {8'd0, pre};
@@ -137,10 +138,19 @@ module ring_node
   // ----------------------------------------------------------------------------
   logic        read_reply;
   logic [15:0] read_value;
+
+  // The ID register's low byte is its revision field. Each bit comes from a
+  // tie cell of its own, which a metal-only change can replace by the spare
+  // tie cell of the other value beside it.
+  logic [7:0]  revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_tie #(.VALUE(ID_VALUE[bit_index])) u_bit (.value(revision[bit_index]));
+  end
   logic [7:0]  ring_out_q;
 
   assign read_reply = frame_mine_q && !frame_write_q && !frame_drop_q;
-  assign read_value = register_value(address_q, carriers_q, subband_q, pre_q, post_q);
+  assign read_value = register_value(address_q, revision, carriers_q, subband_q, pre_q, post_q);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
