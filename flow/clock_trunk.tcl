@@ -633,3 +633,4 @@ report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 >> $t
 # ---------------------------------------------------------------- save
 write_db  $build_dir/cts/$design.odb
 write_def $build_dir/cts/$design.def
+write_flags $build_dir/cts/$design.flags

@@ -147,6 +147,7 @@ if {!$hand_edits && ![misses $figures_before $limits_before]} {
   file copy -force $build_dir/route/$design.odb $build_dir/eco/$design.odb
   file mtime $build_dir/eco/$design.odb [clock seconds]
   write_def     $build_dir/final/$design.def
+  write_flags   $build_dir/final/$design.flags
   write_verilog $build_dir/final/$design.v
   write_spef    $build_dir/final/$design.spef
   set rounds 0
@@ -270,6 +271,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # -------------------------------------------------------------- save
   write_db      $build_dir/eco/$design.odb
   write_def     $build_dir/final/$design.def
+  write_flags   $build_dir/final/$design.flags
   write_verilog $build_dir/final/$design.v
 
   # -------------------------------------------------------------- routed timing

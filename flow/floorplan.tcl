@@ -213,3 +213,4 @@ source flow/pdn.tcl
 file mkdir $build_dir/floorplan
 write_db  $build_dir/floorplan/$design.odb
 write_def $build_dir/floorplan/$design.def
+write_flags $build_dir/floorplan/$design.flags

@@ -5,7 +5,9 @@
 # A stage runs again when the content of its inputs changes. Each stage
 # keeps a stamp of its inputs' sha256 sums, which is rewritten only when a
 # sum differs, and its outputs depend on that stamp rather than on the
-# inputs' dates.
+# inputs' dates. A stage's inputs are the previous stage's DEF and its flags
+# file (kept cells and nets, placement status), which holds what the DEF
+# leaves out.
 
 export SMAP_BUILD := $(BUILD)/smap
 SMAP_SOURCES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -47,10 +49,32 @@ PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_swap.
 place: $(SMAP_BUILD)/place/smap.odb
 
 $(SMAP_BUILD)/place/inputs.sha256: $(SMAP_BUILD)/floorplan/smap.odb stamp-always
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/floorplan/smap.def $(PLACE_SCRIPTS) $(SMAP_SDC))
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/floorplan/smap.def $(SMAP_BUILD)/floorplan/smap.flags $(PLACE_SCRIPTS) $(SMAP_SDC))
 
 $(SMAP_BUILD)/place/smap.odb: $(SMAP_BUILD)/place/inputs.sha256
 	$(call run_layout,flow/place.tcl,$(SMAP_BUILD)/place/place.log)
+
+# A change of a flag alone must make the next stage run again. In a copy of
+# the placement, the sums in the scan stage's stamp must first stay as they
+# are, and then change once one port buffer is no longer kept, while the DEF
+# stays the same.
+FLAG_CASE := $(BUILD)/flag_case
+
+.PHONY: stamp-flag-case
+stamp-flag-case: $(SMAP_BUILD)/scan/smap.odb flow/flag_case.tcl
+	@rm -rf $(FLAG_CASE) && mkdir -p $(FLAG_CASE)/smap/place $(FLAG_CASE)/smap/scan
+	@cp $(SMAP_BUILD)/place/smap.odb $(SMAP_BUILD)/place/smap.def $(SMAP_BUILD)/place/smap.flags $(FLAG_CASE)/smap/place/
+	@cp $(SMAP_BUILD)/scan/inputs.sha256 $(FLAG_CASE)/smap/scan/
+	@$(MAKE) --no-print-directory BUILD=$(FLAG_CASE) -o $(FLAG_CASE)/smap/place/smap.odb $(FLAG_CASE)/smap/scan/inputs.sha256 > $(FLAG_CASE)/same.log
+	@cmp -s <(cut -c1-64 $(SMAP_BUILD)/scan/inputs.sha256) <(cut -c1-64 $(FLAG_CASE)/smap/scan/inputs.sha256) \
+	  || { echo "stamp-flag-case: BROKEN, the stamp of an unchanged copy differs"; exit 1; }
+	@SMAP_BUILD=$(realpath $(FLAG_CASE))/smap $(call run_layout,flow/flag_case.tcl,$(FLAG_CASE)/flag_case.log)
+	@cmp -s $(SMAP_BUILD)/place/smap.def $(FLAG_CASE)/smap/place/smap.def \
+	  || { echo "stamp-flag-case: BROKEN, the DEF changed with the flag"; exit 1; }
+	@$(MAKE) --no-print-directory BUILD=$(FLAG_CASE) -o $(FLAG_CASE)/smap/place/smap.odb $(FLAG_CASE)/smap/scan/inputs.sha256 > $(FLAG_CASE)/flag.log
+	@if cmp -s <(cut -c1-64 $(SMAP_BUILD)/scan/inputs.sha256) <(cut -c1-64 $(FLAG_CASE)/smap/scan/inputs.sha256); then \
+	  echo "MISSED stamp-flag-case: one kept flag changed and the scan stage's stamp did not"; exit 1; \
+	else echo "CAUGHT stamp-flag-case: $$(grep -h '^flag_case:' $(FLAG_CASE)/flag_case.log | sed 's/^flag_case: //'), the DEF is the same and the scan stage's stamp changed"; fi
 
 # ---------------------------------------------------------------- scan chains
 SCAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl
@@ -58,7 +82,7 @@ SCAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl
 scan: $(SMAP_BUILD)/scan/smap.odb
 
 $(SMAP_BUILD)/scan/inputs.sha256: $(SMAP_BUILD)/place/smap.odb stamp-always
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/place/smap.def $(SCAN_SCRIPTS))
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/place/smap.def $(SMAP_BUILD)/place/smap.flags $(SCAN_SCRIPTS))
 
 $(SMAP_BUILD)/scan/smap.odb: $(SMAP_BUILD)/scan/inputs.sha256
 	$(call run_layout,flow/scan_stitch.tcl,$(SMAP_BUILD)/scan/scan.log)
@@ -69,7 +93,7 @@ CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/clock_trun
 cts: $(SMAP_BUILD)/cts/smap.odb
 
 $(SMAP_BUILD)/cts/inputs.sha256: $(SMAP_BUILD)/scan/smap.odb stamp-always
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/scan/smap.def $(CTS_SCRIPTS) $(SMAP_SDC))
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/scan/smap.def $(SMAP_BUILD)/scan/smap.flags $(CTS_SCRIPTS) $(SMAP_SDC))
 
 $(SMAP_BUILD)/cts/smap.odb: $(SMAP_BUILD)/cts/inputs.sha256
 	$(call run_layout,flow/clock_trunk.tcl,$(SMAP_BUILD)/cts/cts.log)
@@ -87,7 +111,7 @@ ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/route.tc
 route: $(SMAP_BUILD)/route/smap.odb
 
 $(SMAP_BUILD)/route/inputs.sha256: $(SMAP_BUILD)/cts/smap.odb stamp-always
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/cts/smap.def $(ROUTE_SCRIPTS) $(SMAP_SDC))
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/cts/smap.def $(SMAP_BUILD)/cts/smap.flags $(ROUTE_SCRIPTS) $(SMAP_SDC))
 
 $(SMAP_BUILD)/route/smap.odb: $(SMAP_BUILD)/route/inputs.sha256
 	$(call run_layout,flow/route.tcl,$(SMAP_BUILD)/route/route.log)
@@ -99,7 +123,7 @@ ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/eco.tcl fl
 eco: $(SMAP_BUILD)/eco/smap.odb
 
 $(SMAP_BUILD)/eco/inputs.sha256: $(SMAP_BUILD)/route/smap.odb stamp-always
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/route/smap.def $(ECO_SCRIPTS) $(SMAP_SDC))
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/route/smap.def $(SMAP_BUILD)/route/smap.flags $(ECO_SCRIPTS) $(SMAP_SDC))
 
 $(SMAP_BUILD)/eco/smap.odb: $(SMAP_BUILD)/eco/inputs.sha256
 	$(call run_layout,flow/eco.tcl,$(SMAP_BUILD)/eco/eco.log)

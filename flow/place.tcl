@@ -189,3 +189,4 @@ report_design_area > $build_dir/place/area.rpt
 # ---------------------------------------------------------------- save
 write_db  $build_dir/place/$design.odb
 write_def $build_dir/place/$design.def
+write_flags $build_dir/place/$design.flags

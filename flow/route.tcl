@@ -84,6 +84,7 @@ check_placement -verbose
 # ---------------------------------------------------------------- save
 write_db  $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
+write_flags $build_dir/route/$design.flags
 
 # ---------------------------------------------------------------- router violations
 # The stage fails on any violation that the router leaves, after the

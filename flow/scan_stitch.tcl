@@ -285,3 +285,4 @@ puts "scan_stitch: $port_buffers port buffers kept"
 # ---------------------------------------------------------------- save
 write_db  $build_dir/scan/$design.odb
 write_def $build_dir/scan/$design.def
+write_flags $build_dir/scan/$design.flags

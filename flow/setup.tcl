@@ -50,3 +50,27 @@ proc read_timing_views {mode} {
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
 }
+
+# ---------------------------------------------------------------- stage flags
+# What a stage hands on beyond its DEF: the kept (dont_touch) cells and nets
+# and every placement status, which the DEF writes only as FIXED or PLACED.
+# The next stage's input stamp hashes this file beside the DEF, so that a
+# change of a flag alone makes it run again.
+proc write_flags {path} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    set kept [$inst isDoNotTouch]
+    if {$status eq "PLACED" && !$kept} continue
+    lappend lines "cell [$inst getName] $status[expr {$kept ? " kept" : ""}]"
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend lines "net [$net getName] kept"
+    }
+  }
+  set file [open $path w]
+  puts $file [join [lsort $lines] "\n"]
+  close $file
+}
