@@ -589,6 +589,19 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "clock_trunk: $balance_buffers balance buffers"
 
+# ---------------------------------------------------------------- spare flops
+# The spare flops are sinks of the trees just built. They are kept from here
+# on, like the other spares, so that no repair resizes, removes or reuses
+# them.
+set kept_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $spare(prefix)* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_flops
+  }
+}
+puts "clock_trunk: $kept_flops spare flops kept"
+
 # ---------------------------------------------------------------- post-tree repair
 # Port budgets refer to the mean clock arrival, which the constraints give
 # as a reference pin once the tree is built, so they are read again. Shift

@@ -30,6 +30,8 @@ read_sdc constraints/smap_func.sdc
 set classes [dict create macro 0.0 sequential 0.0 clock 0.0 combinational 0.0]
 set counts  [dict create macro 0 sequential 0 clock 0 combinational 0]
 set slvt 0.0
+set spare_leak 0.0
+set spare_count 0
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   set name [get_full_name $inst]
@@ -51,6 +53,10 @@ foreach inst [get_cells *] {
   }
   dict set classes $class [expr {[dict get $classes $class] + $leak}]
   dict incr counts $class
+  if {[string match spare_* $name]} {
+    set spare_leak [expr {$spare_leak + $leak}]
+    incr spare_count
+  }
   if {[string match *_ASAP7_75t_SL $cell]} {
     set slvt [expr {$slvt + $leak}]
   }
@@ -65,6 +71,7 @@ foreach class {sequential clock combinational macro} {
   }
 }
 puts [format "leakage %-2s standard cells  %9.3f mW, of which SLVT %.3f mW" $corner [expr {1e3 * $cells}] [expr {1e3 * $slvt}]]
+puts [format "leakage %-2s spare cells    %6d cells %9.4f mW, within the classes above" $corner $spare_count [expr {1e3 * $spare_leak}]]
 
 } message]} {
   puts "leakage: FAIL could not measure: $message"

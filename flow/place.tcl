@@ -153,6 +153,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 
+# ---------------------------------------------------------------- spares
+# The spare groups and the revision tie pairs go in as fixed cells before
+# legalization, which then moves the other cells off them.
+source flow/spares.tcl
+
 # ---------------------------------------------------------------- legalize
 detailed_placement
 check_placement -verbose

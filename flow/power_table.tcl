@@ -57,6 +57,7 @@ set units {
   ring_node       {^u_ring_node\.}
   clock_regions   {^u_clock_regions\.}
   resets          {^u_(core|fh|ring)_(reset|down_[a-z]+)\.}
+  spares          {^spare_}
   top_level       {^[^.]+$}
 }
 set classes {macro sequential clock combinational}

@@ -71,3 +71,36 @@ set place(pad_left)          1
 set place(pad_right)         1
 # An input's buffer farther than this from its pin is moved beside it (um)
 set place(port_buffer_reach) 5.0
+
+# ---------------------------------------------------------------- spare cells
+# The specification's spare-cell plan: groups of gates, a hold-fix delay
+# cell, scan flops and tie cells, all of the LVT library, fixed from
+# placement on and kept (the flops once their trees stand). Counts are cells
+# of each kind in one group. The first tie-low cell holds the flops' data
+# pins, the second the gates' inputs; the tie-high cell is open, a source of
+# 1 for an ECO.
+set spare(prefix)        spare_
+set spare(suffix)        _ASAP7_75t_L
+set spare(cells) {
+  INVx2   2  BUFx2   2  NAND2x1 2  NOR2x1  2
+  AND2x2  1  OR2x2   1  XOR2x1  1  NAND3x1 1
+  AOI21x1 1  OAI21x1 1  AOI22x1 1  OAI22x1 1
+  HB1xp67 1  SDFHx1  4  TIEHIx1 1  TIELOx1 2
+}
+set spare(groups)        30
+set spare(lloyd_steps)   20
+# The ECO class that the groups within reach of any unit must hold, and
+# that reach (um) around the unit's cells
+set spare(class_gates)   40
+set spare(class_flops)   12
+set spare(reach)         30.0
+# Groups are added at registers farther than the reach less this margin
+# (um) from every group, up to far_groups of them
+set spare(reach_margin)  2.0
+set spare(far_groups)    24
+# A group's flops join the clock area of most of its this many nearest
+# registers, unless the group was added for an area
+set spare(area_vote)     16
+# Each bit of the ID register's revision field, and how many there are
+set spare(revision_ties) {^u_ring_node\.g_revision\[(\d+)\]\.u_bit\.g_(?:high|low)\.u_tie$}
+set spare(revision_bits) 8
