@@ -68,7 +68,7 @@ stamp-flag-case: $(SMAP_BUILD)/scan/smap.odb flow/flag_case.tcl
 	@$(MAKE) --no-print-directory BUILD=$(FLAG_CASE) -o $(FLAG_CASE)/smap/place/smap.odb $(FLAG_CASE)/smap/scan/inputs.sha256 > $(FLAG_CASE)/same.log
 	@cmp -s <(cut -c1-64 $(SMAP_BUILD)/scan/inputs.sha256) <(cut -c1-64 $(FLAG_CASE)/smap/scan/inputs.sha256) \
 	  || { echo "stamp-flag-case: BROKEN, the stamp of an unchanged copy differs"; exit 1; }
-	@SMAP_BUILD=$(realpath $(FLAG_CASE))/smap $(call run_layout,flow/flag_case.tcl,$(FLAG_CASE)/flag_case.log)
+	@SMAP_BUILD=$(abspath $(FLAG_CASE))/smap $(call run_layout,flow/flag_case.tcl,$(FLAG_CASE)/flag_case.log)
 	@cmp -s $(SMAP_BUILD)/place/smap.def $(FLAG_CASE)/smap/place/smap.def \
 	  || { echo "stamp-flag-case: BROKEN, the DEF changed with the flag"; exit 1; }
 	@$(MAKE) --no-print-directory BUILD=$(FLAG_CASE) -o $(FLAG_CASE)/smap/place/smap.odb $(FLAG_CASE)/smap/scan/inputs.sha256 > $(FLAG_CASE)/flag.log
