@@ -128,6 +128,47 @@ $(SMAP_BUILD)/eco/inputs.sha256: $(SMAP_BUILD)/route/smap.odb stamp-always
 $(SMAP_BUILD)/eco/smap.odb: $(SMAP_BUILD)/eco/inputs.sha256
 	$(call run_layout,flow/eco.tcl,$(SMAP_BUILD)/eco/eco.log)
 
+# ---------------------------------------------------------------- metal-only ECO
+# Edits on spare cells and wires alone, from the final routed database of a
+# release (METAL_BASE, the build folder of that release's sign-off run).
+# The trial is a neutral change, named as such and never released. The bad
+# case moves one cell: the stage must refuse it, and so must the sign-off
+# command's frozen check on its result.
+METAL_BASE   ?= $(SMAP_BUILD)
+METAL_EDITS  ?= flow/metal_edits/trial.txt
+METAL_NAME    = $(basename $(notdir $(METAL_EDITS)))
+METAL_OUT     = $(SMAP_BUILD)/metal/$(METAL_NAME)
+METAL_CASE   := tests/cases/metal_edits_moved_cell.txt
+METAL_SIGNOFF = signoff run signoff/smap_trial.toml -D layout=$(METAL_OUT) -D start=$(METAL_BASE)/final/smap.def
+
+.PHONY: metal-eco metal-gds metal-signoff metal-eco-cases
+metal-eco: $(METAL_BASE)/eco/smap.odb $(METAL_BASE)/final/smap.spef $(METAL_EDITS) flow/metal_eco.tcl
+	@rm -rf $(METAL_OUT) && mkdir -p $(METAL_OUT)
+	METAL_START=$(METAL_BASE)/eco/smap.odb METAL_SPEF=$(METAL_BASE)/final/smap.spef METAL_EDITS=$(METAL_EDITS) \
+	  METAL_OUT=$(METAL_OUT) $(call run_layout,flow/metal_eco.tcl,$(METAL_OUT)/metal.log)
+	@grep -h "^metal_eco: PASS" $(METAL_OUT)/metal.log
+
+metal-gds: metal-eco flow/gds_merge.py
+	$(call run_gds,flow/gds_merge.py,$(METAL_OUT)/smap.def,$(METAL_OUT)/smap.gds,$(METAL_OUT)/gds.log)
+
+# The whole sign-off on the trial's layout, its frozen check against the
+# release's final layout
+metal-signoff: metal-gds
+	$(METAL_SIGNOFF) --out $(BUILD)/signoff/metal_$(METAL_NAME)
+
+metal-eco-cases: $(METAL_BASE)/eco/smap.odb $(METAL_BASE)/final/smap.spef $(METAL_CASE) flow/metal_eco.tcl
+	@if $(MAKE) --no-print-directory metal-eco METAL_EDITS=$(METAL_CASE) > $(BUILD)/metal_case.log 2>&1; then \
+	  echo "MISSED $(METAL_CASE): the stage took a moved cell"; exit 1; \
+	elif ! grep -q "metal_eco: refused: the base layers changed" $(SMAP_BUILD)/metal/$(basename $(notdir $(METAL_CASE)))/metal.log; then \
+	  echo "BROKEN $(METAL_CASE): the stage failed for another reason"; tail -5 $(BUILD)/metal_case.log; exit 1; \
+	else echo "CAUGHT $(METAL_CASE): $$(grep -h -o 'the base layers changed[^;]*' $(SMAP_BUILD)/metal/$(basename $(notdir $(METAL_CASE)))/metal.log | head -1)"; fi
+	@out=$(BUILD)/signoff/metal_case; \
+	signoff run signoff/smap_trial.toml -D layout=$(SMAP_BUILD)/metal/$(basename $(notdir $(METAL_CASE))) \
+	  -D start=$(METAL_BASE)/final/smap.def --only frozen --out $$out > $(BUILD)/metal_case_signoff.log 2>&1; \
+	if grep -q "^FAIL  frozen" $(BUILD)/metal_case_signoff.log; then \
+	  echo "CAUGHT $(METAL_CASE) by the frozen check: $$(grep -h -A3 '^FAIL  frozen' $(BUILD)/metal_case_signoff.log | tr -s ' ' | head -4 | tr '\n' ' ')"; \
+	else echo "MISSED $(METAL_CASE): the frozen check did not fail"; tail -5 $(BUILD)/metal_case_signoff.log; exit 1; fi
+
 # ---------------------------------------------------------------- final views
 final: $(SMAP_BUILD)/final/smap.gds final-picture
 

@@ -7,10 +7,15 @@ include = "signoff/smap.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The final layout; a metal-only ECO's trial gives its own folder
+# (-D layout=...).
+[vars]
+layout = "build/smap/final"
+
 [files]
 synth = "build/smap/synth/smap.v"
-def   = "build/smap/final/smap.def"
-gds   = "build/smap/final/smap.gds"
+def   = "$layout/smap.def"
+gds   = "$layout/smap.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
