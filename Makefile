@@ -29,6 +29,11 @@ help:
 	@echo "make reset-bypass reset-bypass-cases   proof that the reset pins reach only their synchronizers in functional mode, and its bad case"
 	@echo "make views check-views   hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC, trunk reports) and their check"
 	@echo "make check-sdc MODE=func, make check-model CORNER=ss   one mode or corner of the view check"
+	@echo "make check-spares check-spares-cases   spare groups and revision ties against the plan, and the bad case"
+	@echo "make spare-table SPARE_RUN=rNN   the spare group table of the integration notes"
+	@echo "make stamp-flag-case   a change of a kept flag alone must rerun the next stage"
+	@echo "make metal-eco [METAL_EDITS=...] [METAL_BASE=...]   metal-only ECO on a release's routed database (default: the trial)"
+	@echo "make metal-signoff metal-eco-cases   sign-off of the trial's result, and the moved-cell case that must fail"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
 	@echo "make leakage    standard cell and macro leakage of the final layout at SS and TT"
@@ -144,12 +149,14 @@ power-table-cases:
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench regions gates xcheck synth floorplan place early check-floorplan check-slvt \
-            scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
-            scan-sim equiv reset-bypass reset-bypass-cases views check-views power-table-cases
+            stamp-flag-case scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
+            check-spares check-spares-cases scan-sim equiv reset-bypass reset-bypass-cases views check-views \
+            power-table-cases metal-eco metal-eco-cases
 
 # The whole sign-off and every check that it does not make, on a full rebuild.
 SIGNOFF_STEPS := regions gates xcheck eco check-route final check-floorplan check-slvt trunk-report final-trunk-report \
-                 scan-sim equiv reset-bypass views check-views worst-paths leakage full-signoff power-table
+                 check-spares scan-sim equiv reset-bypass views check-views worst-paths leakage full-signoff power-table \
+                 metal-signoff metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the

@@ -393,7 +393,61 @@ maximum RC at SS and minimum RC at FF where a kit gives both, and for ASAP7 it
 uses this one set at every corner, so the one SPEF stands for SS, TT and FF. A
 kit with rules by corner would give one SPEF each.
 
-10. Known limitations
+10. Spare cells and metal-only changes
+======================================
+
+From release 1.2 the block carries spare-cell groups and a metal-settable
+revision field in its base layers (specification, section 14). They are in
+the hand-off netlist (``smap.v``) as fixed instances named ``spare_gNN_*``
+and ``spare_revision_<i>_hi`` or ``_lo``, with their tie nets. The LEF
+abstract covers them, as it covers all cells, under its closed layers M1 to
+M9. The groups are listed by location in the delphos-smap spare cell groups
+document, generated from the release's final layout. The chip's own flow must
+keep them: they are fixed and kept (dont_touch), and a flow that reads the
+netlist flat should not remove cells with open outputs.
+
+10.1 Procedure
+--------------
+
+A metal-only change to a released block is made in this repository, as
+follows.
+
+#. **Start database.** The final routed database of the release
+   (``build/smap/eco/smap.odb``) and its parasitics
+   (``build/smap/final/smap.spef``) from that release's sign-off run, rebuilt
+   if need be with ``make eco`` at the release's commit; ``METAL_BASE`` names
+   its build folder.
+#. **Edits.** A committed list of edits (``flow/metal_edits/NAME.txt``):
+   ``net NAME`` makes a net; ``connect INST/PIN NET`` takes a pin off its net
+   and onto another (a spare's tied input is lifted so, and a load is moved
+   so); ``disconnect INST/PIN`` leaves a pin open. The new logic is drawn from
+   the nearest groups; the ECO clocking of a spare flop is section 14.7 of the
+   specification, and a revision change section 14.8.
+#. **Stage.** ``make metal-eco METAL_EDITS=flow/metal_edits/NAME.txt
+   METAL_BASE=...`` applies the edits, routes again only the nets whose pins
+   changed and writes database, DEF, netlist, parasitics and ``metal.rpt``
+   (cells added, removed, resized and moved, nets routed again, slack through
+   each touched pin before and after, run time) to
+   ``build/smap/metal/NAME/``. It refuses a result that adds, removes, resizes
+   or moves a cell, that leaves a router violation or that misses timing; it
+   runs no repair, so a miss is mended by a further edit on spare cells.
+#. **Frozen configuration.** ``signoff/smap_trial.toml`` takes the block's
+   configuration with ``layout`` set to the stage's folder and a ``[frozen]``
+   section that starts from the release's final DEF and keeps ports, pins, pin
+   order, outline, placement and base layers.
+#. **Checks.** ``make metal-signoff METAL_EDITS=...`` writes the GDS and runs
+   the whole sign-off on the result in its own folder; only SIGNOFF PASS,
+   equivalence with the synthesised netlist and the frozen check included,
+   signs the change off. For a change of function, the RTL and the
+   synthesised netlist change with it (``files.synth``), and the RTL check
+   then compares the new RTL.
+
+The neutral trial (``flow/metal_edits/trial.txt``) takes a spare buffer or
+inverter pair into one net of each domain, and is never released. Its record,
+and the bad case in which a moved cell must be refused by the stage and by the
+frozen check, are in the run records of release 1.2.
+
+11. Known limitations
 =====================
 
 The hand-off carries the limitations below.

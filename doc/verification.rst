@@ -199,6 +199,20 @@ Check                  What it holds                               Seen to fail 
                        its synchronizer's clear: the proof behind  by ``make reset-bypass-cases``
                        the functional mode's false paths from the
                        reset pins
+``check-spares``       spare groups against the specification's    ``tests/cases/spares_removed.txt``: 20
+                       plan: contents, base state, kept flags,     groups taken out of the final layout,
+                       area, revision tie pairs, groups in every   caught by ``make check-spares-cases``
+                       clock area, spare flops by domain, the ECO  (groups, flops by domain, distance)
+                       class of every unit, distance to a register
+``make                 a change of a kept flag alone changes the   a scratch copy of the flow whose scan
+stamp-flag-case``      next stage's stamp while the DEF stays the  stamp leaves the flags file out: one
+                       same (one port buffer's kept flag taken     port buffer's flag changed and the
+                       off in a copy of the placement)             stamp did not (MISSED)
+``make metal-eco``     the metal-only ECO stage adds, removes,     ``tests/cases/metal_edits_moved_cell.txt``:
+                       resizes and moves no cell, leaves no router a spare gate moved by four sites, refused
+                       violation and meets timing                  by the stage and by the sign-off
+                                                                   command's frozen check
+                                                                   (``make metal-eco-cases``)
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)
