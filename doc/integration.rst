@@ -105,6 +105,13 @@ registers on their ports. The regions' mean register latency was 268.9 to
 287.7 ps at SS and 159.6 to 167.8 ps at FF. The table above is that of
 release 1.0.
 
+In run r17, the release 1.2 layout with the spare flops among the sinks, the
+core_clk registers and memory pins lay within 36.0 ps of each other at SS and
+21.9 ps at FF, with the latest at 303.8 and 181.8 ps after the pin, and the
+memory pins within 19.1 and 14.4 ps of the registers on their ports. The
+regions' mean register latency was 279.9 to 291.7 ps at SS and 163.4 to
+170.7 ps at FF.
+
 4. Power pins and bump sites
 ============================
 
@@ -325,6 +332,11 @@ shift  SS      +4,502.822 ps  +17.618 ps
 shift  FF      +4,582.482 ps  +6.191 ps
 =====  ======  =============  ==========
 
+In run r17 (release 1.2) the same sessions gave +10.304 and +244.785 ps of
+setup and +17.032 and +6.326 ps of hold in the functional mode at SS and FF,
+and +4,463.953 and +4,565.792 ps of setup and +14.650 and +6.326 ps of hold in
+scan shift, each equal to the routed block's.
+
 In the functional mode the first flop of each of the 16 scan chains is left
 unconstrained, because only ``scan_in``, which is a false path there, reaches
 its scan input.
@@ -382,7 +394,9 @@ The model writer's timer and OpenSTA differ on one cell on the paths of
 ``ring_in[0]`` and ``ring_in[1]``, so the models ask up to 8.50 ps (SS) and
 5.79 ps (FF) more hold at those two ports than OpenSTA's timing of the block
 in run r15. The difference is conservative, and ``check-views`` passes such a
-figure only where it equals the writer's own timing of the block.
+figure only where it equals the writer's own timing of the block. In run r17 (release
+1.2) every model figure lay within 0.53 ps of the block's (1.07 ps with the
+budgets' driver), and no port needed that rule.
 
 9.3 Parasitics
 --------------
@@ -471,3 +485,13 @@ The hand-off carries the limitations below.
    energy, which a compiled SRAM would not spend in the same way.
 #. The lanes' rarely loaded register banks are not clock gated, because their
    gates could not be balanced within the skew target (specification, 7.7).
+#. The metal-only ECO stage has been run on a neutral trial and on its
+   moved-cell case only, not on a change of function. A functional change also
+   needs its new RTL synthesised for the equivalence check (section 10.1).
+#. The spare flops sit in the scan chains (164 flops) and their clock pins load
+   the trees; an ECO that moves a spare flop to another region or domain
+   changes that chain and must time hold on the new leaf (specification,
+   14.7).
+#. The ECO class and the 15 ps of wire and load of a full-reach connection are
+   estimates from the plan's distances and the kit's tables; the trial measured
+   only its own short connections (run r17).

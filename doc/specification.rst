@@ -810,6 +810,26 @@ Top level         259,732    0.00   0.00        9.30   3.96           13.26  0.0
 All               326,797    86.48  24.71       9.46   19.39          140.05 2.785
 ================  =========  =====  ==========  =====  =============  =====  =======
 
+Release 1.2 is the layout of run r17 (a fresh clone of commit ce883ac, SIGNOFF
+PASS), which reads 139.33 mW with the spare cells of section 14. Its table,
+made the same way, follows. The spares take 0.21 mW, the clock pins of the
+164 spare flops, and 0.001 mW of leakage.
+
+================  =========  =====  ==========  =====  =============  =====  =======
+Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
+================  =========  =====  ==========  =====  =============  =====  =======
+Lanes             34,506     33.57  16.14       0.01   13.19          62.91  1.113
+Layer buffers     2,566      32.71  0.63        0.07   0.07           33.48  1.037
+Chain egress      2,590      20.21  1.63        0.06   0.37           22.28  0.518
+Ingress unpack    17,817     0.00   0.70        0.01   0.42           1.12   0.022
+Layer reader      2,215      0.00   2.49        0.00   0.47           2.96   0.005
+Precoder loader   4,860      0.00   1.41        0.00   0.02           1.43   0.008
+Other units       2,133      0.00   1.02        0.02   0.05           1.09   0.004
+Spare cells       992        0.00   0.21        0.00   0.00           0.21   0.001
+Top level         255,903    0.00   0.00        9.49   4.36           13.85  0.039
+All               323,582    86.49  24.23       9.66   18.95          139.33 2.746
+================  =========  =====  ==========  =====  =============  =====  =======
+
 10. Test
 ========
 
@@ -902,7 +922,11 @@ commit.
 The outline was frozen with the RTL (section 8.1). Run r08, one ``make
 signoff`` from a fresh clone of commit cbae337, gave SIGNOFF PASS with every
 own script passing, and its layout is release 1.0. The release is described
-in the delphos-smap release document.
+in the delphos-smap release document. Release 1.2 adds the spare cells, the
+metal-settable revision field and the metal-only ECO stage of section 14 to the
+same function; run r17, one ``make signoff`` from a fresh clone of commit
+ce883ac, gave SIGNOFF PASS. Its RTL change, the revision field's tie cells, has
+its reason in the design review (section 6, case S5).
 
 14. Spare cells and metal-only changes
 ======================================

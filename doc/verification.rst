@@ -241,6 +241,16 @@ routing, the equivalence proof, the reset bypass proof, the view check and the
 whole sign-off (SIGNOFF PASS), and ``make ci`` passed 26 of 26 steps on the same
 flow in another fresh clone.
 
+In run r17, the clean rebuild of release 1.2, the same checks passed with the
+spare cells in: the scan shift simulation of all 16 chains (the 164 spare flops
+among them), the trunk reports, the equivalence proof, the reset bypass proof,
+the view check, the spare check and the whole sign-off (SIGNOFF PASS), and the
+metal-only trial's result gave SIGNOFF PASS with its frozen check, while the
+moved-cell case failed in the stage and in the frozen check. ``make ci`` passed
+31 of 31 steps on the same commit in another fresh clone. The stage stamps
+record their input files by path, so a make run that names a build folder by
+another path finds every stamp changed and rebuilds the layout (run r17).
+
 The view check of run r08 passed, with both hand-off SDCs giving the routed
 block's worst slack in a fresh OpenSTA session and every model figure within
 1.7 ps of the block's (0.6 ps on the layout of run r05). Its constraint part failed four of its checks on
