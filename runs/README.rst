@@ -13,15 +13,18 @@ SS corner in the functional mode for setup and at the FF corner for hold.
 Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size. Runs r05, r08 and r15
-gave SIGNOFF PASS, r08 and r15 from a fresh clone in one ``make signoff``, and
-r09 and r16 are the release runs on the builds of r08 and r15. The figures of
-r15 are recorded in ``signoff.csv``; those of r08 are in its history at
-commit cbae337. ``excerpts/`` holds the verdict lines of the sign-off runs
-r03, r05, r08, r09, r15 and r16, the routed trunk reports of r03, r08 and r15
-and the ten worst paths of each mode in r08 and r15. ``smap_final.png`` is the
-picture of ``make final-picture`` in r15, scaled to 800 pixels wide with
-ImageMagick, and ``smap_place.png`` that of ``make picture`` in r01.
+The table lists every run of the flow at full size. Runs r05, r08, r15 and
+r17 gave SIGNOFF PASS, r08, r15 and r17 from a fresh clone in one ``make
+signoff``, and r09, r16 and r18 are the release runs on the builds of r08, r15
+and r17. The figures of r17 are recorded in ``signoff.csv``; those of r08 and
+r15 are in its history at commits cbae337 and 3591df0. ``excerpts/`` holds the
+verdict lines of the sign-off runs r03, r05, r08, r09, r15, r16, r17 (with the
+metal-only trial) and r18, the routed trunk reports of r03, r08, r15 and r17,
+the ten worst paths of each mode in r08, r15 and r17, and the metal-only
+trial's stage report of r17. ``smap_final.png`` is the picture of ``make
+final-picture`` in r17, and ``smap_spares.png`` the same layout with the spare
+groups marked, both scaled to 800 pixels wide with ImageMagick;
+``smap_place.png`` is that of ``make picture`` in r01.
 
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 Run  Commit   Stage          WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -42,6 +45,8 @@ r13  e5d2000  sign-off       +8.5       0         +6.4       none      0    21,5
 r14  4cc1f30  ECO            -22.7 [#]_ n/a       +5.4       none      0    n/a         ``r14_clean_rebuild.rst``
 r15  3591df0  sign-off       +34.6      0         +5.9       none      0    21,654      ``r15_clean_rebuild.rst``
 r16  3591df0  release        +34.6      0         +5.9       none      0    21,654      ``r16_release.rst``
+r17  ce883ac  sign-off       +13.6      0         +6.3       none      0    21,763      ``r17_clean_rebuild.rst``
+r18  ce883ac  release        +13.6      0         +6.3       none      0    21,763      ``r18_release.rst``
 ===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
