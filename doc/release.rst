@@ -1,11 +1,76 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.1 and 1.0 of smap for chip integration
+.. Releases 1.2, 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 1.2
+===========
+
+Release 1.2 is the layout that the flow builds from commit ce883ac. It makes
+the block ready for a metal-only change, with the function and every target of
+release 1.1 held (specification, section 14):
+
+- 41 spare-cell groups in the base layers, each of 17 gates (a hold-fix delay
+  cell among them), 4 scan flops and 3 tie cells, fixed and kept from placement
+  on, denser where the logic is denser, in every regional gate's area and in
+  the fh_clk and ring_clk areas, no register more than 28.0 um from a group;
+  984 cells in 135.4 um2, 1.07% of the standard-cell area. The spare flops are
+  clocked from a leaf of their area and stitched into its chains; the gates'
+  inputs and the flops' data pins are tied and the gates' outputs open.
+- The ID register's low byte is the revision field ``REVISION``, each bit
+  driven by its own fixed tie cell beside a spare tie cell of the other value,
+  so that metal alone can set any value. The register still reads 0x5301.
+- A metal-only ECO stage (``make metal-eco``) that starts from a release's
+  final routed database and a committed list of edits, shown on a neutral
+  trial that is never released, and judged by the sign-off command's frozen
+  check (integration notes, section 10).
+- The stage stamps hash each stage's kept and fixed flags as well as its DEF.
+
+Run r17, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
+that commit with an empty build folder, gave SIGNOFF PASS with 28 checks
+passed and 22 of 22 own steps, the neutral trial's sign-off among them, and wrote
+``runs/signoff.csv``. Run r18, the release run of the sign-off command on the
+same build, gave SIGNOFF PASS with 29 checks passed. ``signoff/pending``
+is empty. All timing and power rest on the typical-only SRAM views and are
+estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 1.2 (r17, r18)
+===============================================  =================  ==========================
+Workload power, typical corner                   160 mW or less     139.33 mW
+Setup slack, both modes, SS and FF               not negative       +13.6 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +6.3 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     303.8 / 181.8 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      36.0 / 21.9 ps
+Flops behind the six regional gates              85% or more        95.2%
+Gate enable slack, every gate, SS and FF         not negative       +61.7 ps worst (memory,
+                                                                    hold at FF)
+Coefficient read to FIFO write                   10 cycles or less  9
+SLVT share                                       25% or less        11.7%
+Static drop, worse rail                          3%                 1.39%
+Throughput                                       710 Msc/s or more  737.31 Msc/s
+Die area                                         31,135 um2         31,131 um2
+Router and DRC violations                        none               0 and 0
+Coverage and mutants                             the command's      pass
+Spare cells, share of standard-cell area         about 1%           1.07%
+Largest distance, register to nearest group      30 um or less      28.0 um
+Metal-only trial, frozen check                   base layers kept   0 / 0 / 0 / 0, 10 nets
+                                                                    routed again
+===============================================  =================  ==========================
+
+Changes from release 1.1 that a chip team sees:
+
+- The netlist carries 992 spare cells (``spare_*``) and their tie nets, and
+  the eight revision tie cells; the chip's flow must keep them (integration
+  notes, section 10).
+- A metal-only fix to this release is made by the procedure of the
+  integration notes, section 10.1, from this release's database.
+- The ID register's low byte is named ``REVISION`` (interface specification,
+  section 7.2); its value is unchanged.
 
 Release 1.1
 ===========
@@ -167,7 +232,7 @@ SRAM views.
 ==============
 
 The release carries the limitations below, which the integration notes,
-section 10, also give.
+section 11, also give.
 
 #. The SRAM macros have a typical view only. Every slack, latency, model arc and
    the drop rest on that view, with the macros' cell delays derated by 10%, and
