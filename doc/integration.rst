@@ -486,7 +486,9 @@ The hand-off carries the limitations below.
 #. The lanes' rarely loaded register banks are not clock gated, because their
    gates could not be balanced within the skew target (specification, 7.7).
 #. The metal-only ECO stage has been run on a neutral trial and on its
-   moved-cell case only, not on a change of function. A functional change also
+   moved-cell case only, not on a change of function, and not on a change of
+   the revision field, which the specification (14.8) plans but no run has
+   made. A functional change also
    needs its new RTL synthesised for the equivalence check (section 10.1).
 #. The spare flops sit in the scan chains (164 flops) and their clock pins load
    the trees; an ECO that moves a spare flop to another region or domain
