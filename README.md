@@ -13,8 +13,8 @@ trunk that feeds six regional clock gates.
 The picture shows the routed design of run r17 with its 41 spare-cell groups in
 red and the eight revision tie pairs in blue: the layer buffers in two columns on
 the west edge, the eight lane SRAMs at the north and south edges of the two lane
-groups, the keep-out square and the output FIFOs on the east edge (SRAMs are drawn
-by their outlines only). `runs/smap_final.png` is the plain picture of the same
+groups, the keep-out square and the output FIFOs on the east edge (the SRAMs, which
+have no layout in the kit, are left blank with their names). `runs/smap_final.png` is the plain picture of the same
 layout.
 
 ## Status
