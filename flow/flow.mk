@@ -16,10 +16,13 @@ SMAP_SDC     := $(wildcard constraints/*.sdc)
 .PHONY: synth floorplan place picture check-floorplan check-slvt check-route check-route-cases early stamp-always
 .DELETE_ON_ERROR:
 
+# A file under the build folder is recorded by its path inside that folder,
+# so that the same build named by another path (absolute, or through the
+# link) reruns nothing.
 # $(call content_stamp,stamp,settings text,files)
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ echo "$(2)"; sha256sum $(3); } > $(1).new
+@{ echo "$(2)"; sha256sum $(3) | sed 's|  $(BUILD)/|  build/|'; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
@@ -145,7 +148,7 @@ METAL_SIGNOFF = signoff run signoff/smap_trial.toml -D layout=$(METAL_OUT) -D st
 metal-eco: $(METAL_BASE)/eco/smap.odb $(METAL_BASE)/final/smap.spef $(METAL_EDITS) flow/metal_eco.tcl
 	@rm -rf $(METAL_OUT) && mkdir -p $(METAL_OUT)
 	METAL_START=$(METAL_BASE)/eco/smap.odb METAL_SPEF=$(METAL_BASE)/final/smap.spef METAL_EDITS=$(METAL_EDITS) \
-	  METAL_OUT=$(METAL_OUT) $(call run_layout,flow/metal_eco.tcl,$(METAL_OUT)/metal.log)
+	  METAL_CHAINS=$(METAL_BASE)/scan/chains.txt METAL_OUT=$(METAL_OUT) $(call run_layout,flow/metal_eco.tcl,$(METAL_OUT)/metal.log)
 	@grep -h "^metal_eco: PASS" $(METAL_OUT)/metal.log
 
 metal-gds: metal-eco flow/gds_merge.py
