@@ -8,6 +8,8 @@
 #   METAL_EDITS   the committed list of edits
 #   METAL_OUT     the folder that receives the database, DEF, netlist,
 #                 parasitics and reports
+#   METAL_CHAINS  optional: the start's scan chain list, written again
+#                 without the flops that the edits take out
 #
 # Edits, one a line, '#' to the end of a line is a comment:
 #   net NAME               make a new net
@@ -136,16 +138,24 @@ set nets_before   [net_terminals $block]
 global_route -start_incremental
 
 # A kept cell or net takes no new connection, so the flag is lifted for the
-# edit and given back after it.
-proc with_kept_lifted {iterm body} {
+# edit and given back after it: on the cell, on the net that the pin leaves
+# and on the net that it joins (a spare's tie net, when a flop leaves its
+# chain).
+proc with_kept_lifted {iterm body {target NULL}} {
   set inst [$iterm getInst]
-  set net  [$iterm getNet]
   set kept_inst [$inst isDoNotTouch]
-  set kept_net  [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  set lifted {}
+  foreach net [list [$iterm getNet] $target] {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend lifted $net
+    }
+  }
   $inst setDoNotTouch 0
-  if {$kept_net} { $net setDoNotTouch 0 }
   uplevel 1 $body
-  if {$kept_net} { $net setDoNotTouch 1 }
+  foreach net $lifted {
+    $net setDoNotTouch 1
+  }
   $inst setDoNotTouch $kept_inst
 }
 
@@ -167,7 +177,7 @@ foreach edit $edits {
       with_kept_lifted $iterm {
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net
-      }
+      } $net
     }
     disconnect {
       set iterm [find_iterm $first]
@@ -232,6 +242,58 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef    $out/$design.spef
 read_spef     $out/$design.spef
 
+# ---------------------------------------------------------------- scan chains
+# A flop whose scan input now hangs on a tie cell has left its chain. The
+# start's chain list (METAL_CHAINS) is written again without those flops,
+# each chain with its new length and inversion (the length modulo 2); the
+# scan shift simulation of the result then proves the list.
+set chains_left 0
+if {[info exists ::env(METAL_CHAINS)] && $::env(METAL_CHAINS) ne ""} {
+  proc on_tie {inst} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set input [open $::env(METAL_CHAINS)]
+  set chains {}
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^chain (\d+) clock (\S+) in (\S+) out (\S+)} $line -> index clock port_in port_out]} {
+      lappend chains [list $index $clock $port_in $port_out {}]
+    } elseif {[string trim $line] ne ""} {
+      set name [string trim $line]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "metal_eco: chain flop $name is not in the database"
+      }
+      if {[on_tie $inst]} {
+        incr chains_left
+        continue
+      }
+      set chain [lindex $chains end]
+      lset chains end 4 [concat [lindex $chain 4] [list $name]]
+    }
+  }
+  close $input
+  set listing [open $out/chains.txt w]
+  foreach chain $chains {
+    lassign $chain index clock port_in port_out members
+    puts $listing [format "chain %d clock %s in %s out %s length %d inversion %d" \
+      $index $clock $port_in $port_out [llength $members] [expr {[llength $members] % 2}]]
+    foreach name $members {
+      puts $listing "  $name"
+    }
+  }
+  close $listing
+  puts "metal_eco: $chains_left flops left their chains"
+}
+
 # ---------------------------------------------------------------- figures
 set slacks_after [pin_slacks $touched]
 
@@ -265,6 +327,7 @@ puts $report [format "%-22s %8d" "cells removed" [llength $removed]]
 puts $report [format "%-22s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-22s %8d" "cells moved" [llength $moved]]
 puts $report [format "%-22s %8d" "nets routed again" [llength $reroute]]
+puts $report [format "%-22s %8d" "flops out of chains" $chains_left]
 puts $report [format "%-22s %8d" "router violations" $violations]
 puts $report [format "%-22s %8.1f" "stage run time (s)" $seconds]
 puts $report ""
