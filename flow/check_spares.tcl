@@ -6,6 +6,11 @@
 # (FLAGS, if given elsewhere). REMOVE, if given, names cells by
 # glob pattern that are taken out of the layout before the checks, which the
 # bad case uses. TABLE, if given, receives the groups by name and location.
+# USED, if given, is the edit list of a metal-only change: the spare cells
+# that it connects are checked as in use and the rest as spares, and the ECO
+# class and the flops per domain, which size the base layers, are reported
+# for the remaining spares without being judged. FORGET names used cells by
+# glob pattern that are left out of that list, which its bad case uses.
 # Exits 1 on any miss, and on anything that cannot be read.
 
 set failed 0
@@ -51,6 +56,29 @@ if {[info exists ::env(REMOVE)] && $::env(REMOVE) ne ""} {
     }
   }
   puts "INFO  $removed cells taken out for the case ($::env(REMOVE))"
+}
+
+# ---------------------------------------------------------------- cells in use
+set used [dict create]
+set eco_mode [expr {[info exists ::env(USED)] && $::env(USED) ne ""}]
+if {$eco_mode} {
+  set forget [expr {[info exists ::env(FORGET)] ? $::env(FORGET) : ""}]
+  set file [open $::env(USED)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {![regexp {^(?:connect|disconnect)\s+(\S+)/(\S+)} $line -> name pin]} continue
+    # A spare flop whose scan input alone moves stays a spare in a chain.
+    if {$pin eq "SI"} continue
+    if {![string match $spare(prefix)* $name]} continue
+    set skip 0
+    foreach pattern $forget {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {!$skip} { dict set used $name 1 }
+  }
+  close $file
+  if {![dict size $used]} { error "$::env(USED) uses no spare cell" }
+  puts "INFO  [dict size $used] spare cells in use by $::env(USED)[expr {$forget ne "" ? ", $forget left out" : ""}]"
 }
 
 # ---------------------------------------------------------------- groups
@@ -103,7 +131,43 @@ if {![dict size $groups]} {
 # Contents, base state and centre of each group
 set incomplete {}
 set state_faults {}
+set used_faults {}
+set remaining [dict create]
+set used_gates 0
+set used_flops 0
 set centres [dict create]
+
+# A cell in use has no input on a tie of its group's gates, and its output
+# drives a net.
+proc check_used {inst group} {
+  global spare used_faults used_gates used_flops
+  set master_name [[$inst getMaster] getName]
+  if {[string match TIE* $master_name]} return
+  if {[string match SDF* $master_name]} { incr used_flops } else { incr used_gates }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend used_faults "[$inst getName]/[$mterm getName] open"
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {[string match SDF* $master_name] && [$mterm getName] eq "SI"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getName] eq "$spare(prefix)${group}_tie_gates"} {
+          lappend used_faults "[$inst getName]/[$mterm getName] still tied"
+        }
+        if {[$other isOutputSignal] && [string match SDF* $master_name]
+            && [string match TIE* [[[$other getInst] getMaster] getName]] && [$mterm getName] ne "SE"} {
+          lappend used_faults "[$inst getName]/[$mterm getName] on a tie"
+        }
+      }
+    } elseif {[llength [$net getITerms]] < 2} {
+      lappend used_faults "[$inst getName]/[$mterm getName] drives nothing"
+    }
+  }
+}
 dict for {group cells} $groups {
   set kinds [dict create]
   set x0 {}; set y0 {}; set x1 {}; set y1 {}
@@ -114,6 +178,10 @@ dict for {group cells} $groups {
     set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
     set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
     set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
+    if {[dict exists $used [$inst getName]]} {
+      check_used $inst $group
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -148,6 +216,14 @@ dict for {group cells} $groups {
       }
     }
   }
+  set free_gates 0
+  set free_flops 0
+  foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} continue
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} { incr free_flops } elseif {![string match TIE* $master_name]} { incr free_gates }
+  }
+  dict set remaining $group [list $free_gates $free_flops]
   set complete [expr {[dict size $kinds] == [dict size $plan]}]
   dict for {master count} $plan {
     if {![dict exists $kinds $master] || [dict get $kinds $master] != $count} { set complete 0 }
@@ -159,6 +235,10 @@ dict for {group cells} $groups {
 judge spare_groups [expr {[dict size $groups] >= $spare(groups) && ![llength $incomplete]}] \
   "[dict size $groups] groups of $gates_per_group gates and $flops_per_group flops, planned $spare(groups) or more[expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 4]" : ""}]"
 judge spare_fixed [expr {$fixed_spares == $spare_count}] "$fixed_spares of $spare_count spare cells fixed"
+if {$eco_mode} {
+  judge spare_used [expr {![llength $used_faults] && $used_gates + $used_flops > 0}] \
+    "$used_gates gates and $used_flops flops in use, each input off its tie and each output driving a net[expr {[llength $used_faults] ? ": [llength $used_faults] faults, [lrange $used_faults 0 3]" : ""}]"
+}
 judge spare_state [expr {![llength $state_faults]}] \
   "gate inputs and flop data pins tied in their group, gate outputs open, flops clocked and in a chain[expr {[llength $state_faults] ? ": [llength $state_faults] faults, [lrange $state_faults 0 3]" : ""}]"
 # The flags file that the stage wrote beside its DEF holds the kept flags.
@@ -184,6 +264,7 @@ judge spare_area [expr {$share <= 1.5}] \
 
 # ---------------------------------------------------------------- revision ties
 set revision 0
+set moved_bits 0
 set revision_faults {}
 foreach inst [$block getInsts] {
   if {![regexp $spare(revision_ties) [string map {\\ ""} [$inst getName]] -> bit]} continue
@@ -192,15 +273,27 @@ foreach inst [$block getInsts] {
   set partner [$block findInst [format "%srevision_%d_%s" $spare(prefix) $bit [expr {$value ? "lo" : "hi"}]]]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend revision_faults "bit $bit not fixed" }
   if {$partner eq "NULL"} { lappend revision_faults "bit $bit has no spare of value [expr {!$value}]"; continue }
+  # A metal-only change moves the bit's loads to the spare, which then
+  # drives the bit and leaves the instanced tie open.
+  set drives [dict create]
+  foreach cell [list $inst $partner] {
+    dict set drives $cell 0
+    foreach iterm [$cell getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { dict set drives $cell 1 }
+    }
+  }
+  if {[dict get $drives $partner]} {
+    if {[dict get $drives $inst]} { lappend revision_faults "bit $bit driven by both ties" }
+    set bits($bit) [expr {!$value}]
+    incr moved_bits
+    continue
+  }
   lassign [$inst getLocation] ax ay
   lassign [$partner getLocation] bx by
   set distance [um [expr {abs($ax - $bx) + abs($ay - $by)}]]
   if {$distance > 2.0} { lappend revision_faults [format "bit %d's spare %.1f um away" $bit $distance] }
-  foreach iterm [$partner getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { lappend revision_faults "bit $bit's spare drives a net" }
-  }
   set bits($bit) $value
 }
 set field 0
@@ -208,7 +301,7 @@ foreach bit [lsort -integer [array names bits]] {
   set field [expr {$field | ($bits($bit) << $bit)}]
 }
 judge revision_ties [expr {$revision == $spare(revision_bits) && ![llength $revision_faults]}] \
-  [format "%d of %d bits fixed beside a spare of the other value, field 0x%02X%s" $revision $spare(revision_bits) $field \
+  [format "%d of %d bits fixed beside a spare of the other value, %d moved to it, field 0x%02X%s" $revision $spare(revision_bits) $moved_bits $field \
     [expr {[llength $revision_faults] ? ", [lrange $revision_faults 0 3]" : ""}]]
 
 # ---------------------------------------------------------------- clock areas
@@ -282,13 +375,17 @@ set short_domains {}
 foreach port {core_clk fh_clk ring_clk} {
   set count 0
   foreach inst [clock_sinks [[$block findBTerm $port] getNet]] {
-    if {[string match $spare(prefix)* [$inst getName]]} { incr count }
+    if {[string match $spare(prefix)* [$inst getName]] && ![dict exists $used [$inst getName]]} { incr count }
   }
   lappend domain_figures "$port $count"
   if {$count < $spare(class_flops)} { lappend short_domains $port }
 }
-judge domain_flops [expr {![llength $short_domains]}] \
-  "spare flops clocked by each domain: [join $domain_figures {, }]; class $spare(class_flops)"
+set figure "spare flops clocked by each domain: [join $domain_figures {, }]; class $spare(class_flops)"
+if {$eco_mode} {
+  puts "INFO  domain_flops             $figure (remaining spares, not judged)"
+} else {
+  judge domain_flops [expr {![llength $short_domains]}] $figure
+}
 
 # ---------------------------------------------------------------- ECO class by unit
 # Every unit of the plan must have the class's gates and flops in the groups
@@ -308,12 +405,17 @@ dict for {unit cells} $units {
   lassign [bounds $cells] x0 y0 x1 y1
   set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
   set held 0
+  set gates 0
+  set flops 0
   dict for {group centre} $centres {
-    if {[inside $centre $box]} { incr held }
+    if {[inside $centre $box]} {
+      incr held
+      lassign [dict get $remaining $group] free_gates free_flops
+      incr gates $free_gates
+      incr flops $free_flops
+    }
   }
-  set gates [expr {$held * $gates_per_group}]
-  set flops [expr {$held * $flops_per_group}]
-  if {$worst_unit eq "" || $held < [lindex $worst_unit 1]} {
+  if {$worst_unit eq "" || $flops < [lindex $worst_unit 3] || ($flops == [lindex $worst_unit 3] && $gates < [lindex $worst_unit 2])} {
     set worst_unit [list $unit $held $gates $flops]
   }
   if {$gates < $spare(class_gates) || $flops < $spare(class_flops)} {
@@ -321,10 +423,14 @@ dict for {unit cells} $units {
   }
 }
 lassign $worst_unit unit held gates flops
-judge eco_class [expr {![llength $short_units]}] \
-  [format "fewest within %.0f um of a unit: %d groups, %d gates and %d flops (%s); class %d gates, %d flops%s" \
+set figure [format "fewest within %.0f um of a unit: %d groups, %d gates and %d flops (%s); class %d gates, %d flops%s" \
     $spare(reach) $held $gates $flops [string map {\\ ""} $unit] $spare(class_gates) $spare(class_flops) \
     [expr {[llength $short_units] ? "; short: [lrange $short_units 0 3]" : ""}]]
+if {$eco_mode} {
+  puts "INFO  eco_class                $figure (remaining spares, not judged)"
+} else {
+  judge eco_class [expr {![llength $short_units]}] $figure
+}
 
 # ---------------------------------------------------------------- distance
 # The largest Manhattan distance from a register to its nearest group centre,
