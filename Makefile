@@ -47,6 +47,7 @@ include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml
