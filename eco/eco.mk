@@ -27,7 +27,7 @@ MUTE_SIGNOFF  = signoff run signoff/smap_mute.toml
 # design.json keeps paths inside the copy for the copy's own make, and a
 # second one beside it gives them from the project's root for the sign-off
 # command.
-ECO_TRACKED = $(shell git ls-files | grep -v '^runs/')
+ECO_TRACKED = $(shell git ls-files | grep -v "^runs/")
 
 $(ECO_COPY)/inputs.sha256: stamp-always
 	$(call content_stamp,$@,patched copy,$(ECO_TRACKED) $(ECO_PATCHES))
@@ -45,14 +45,21 @@ eco-copy: $(ECO_COPY)/design.json
 
 # ---------------------------------------------------------------- synthesis of the copy
 # The copy's netlist is the sign-off command's synthesized netlist for the
-# change, and its stages guide the equivalence check.
+# change, and its stages guide the equivalence check. Synthesis names each
+# new register after the RTL, while the layout holds it in a spare flop
+# whose name is fixed with the base layers, so the registers of
+# eco/mute/registers.txt take their spare flop's name, which lets the check
+# pair them by name.
 ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_COPY)/design.json"))["files"]))' 2>/dev/null)
 
 $(MUTE_BUILD)/smap/synth/inputs.sha256: $(ECO_COPY)/design.json stamp-always
 	$(call content_stamp,$@,$(SYNTH_VERSION),$(ECO_COPY)/design.json $(ECO_SOURCES) tools/synth.tcl $(SMAP_SDC))
 
-$(MUTE_BUILD)/smap/synth/smap.v: $(MUTE_BUILD)/smap/synth/inputs.sha256
+$(MUTE_BUILD)/smap/synth/smap_rtl_names.v: $(MUTE_BUILD)/smap/synth/inputs.sha256
 	$(call run_synthesis,$@,constraints/smap_func.sdc,$(ECO_SOURCES))
+
+$(MUTE_BUILD)/smap/synth/smap.v: $(MUTE_BUILD)/smap/synth/smap_rtl_names.v eco/mute/registers.txt eco/register_names.py
+	python3 eco/register_names.py $< eco/mute/registers.txt > $@
 
 eco-synth: $(MUTE_BUILD)/smap/synth/smap.v
 
@@ -81,12 +88,12 @@ MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_B
 MUTE_STEPS := xcheck final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views worst-paths leakage
 
 mute-spares: $(MUTE_LAYOUT)/smap.def flow/check_spares.tcl
-	@USED=$(MUTE_EDITS) $(call run_check,flow/check_spares.tcl,$(MUTE_LAYOUT)/smap.def,$(MUTE_LAYOUT)/check_spares.log)
+	@USED=$(MUTE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(MUTE_LAYOUT)/smap.def,$(MUTE_LAYOUT)/check_spares.log)
 
 # The spare check of the result must fail when cells that the change uses
 # are left out of the list of cells in use.
 mute-spares-cases: $(MUTE_LAYOUT)/smap.def flow/check_spares.tcl tests/cases/spares_used_forgotten.txt
-	@USED=$(MUTE_EDITS) FORGET="$$(grep -v '^#' tests/cases/spares_used_forgotten.txt | tr '\n' ' ')" \
+	@USED=$(MUTE_EDITS) START=$(SMAP_BUILD)/final/smap.def FORGET="$$(grep -v '^#' tests/cases/spares_used_forgotten.txt | tr '\n' ' ')" \
 	  DEF=$(MUTE_LAYOUT)/smap.def $(OPENROAD) -no_init -exit flow/check_spares.tcl > $(MUTE_LAYOUT)/check_spares_case.log 2>&1; status=$$?; \
 	if grep -q "^FAIL  could not check" $(MUTE_LAYOUT)/check_spares_case.log; then \
 	  echo "BROKEN tests/cases/spares_used_forgotten.txt: $$(grep -h '^FAIL  could not' $(MUTE_LAYOUT)/check_spares_case.log)"; exit 1; \

@@ -11,6 +11,8 @@
 # class and the flops per domain, which size the base layers, are reported
 # for the remaining spares without being judged. FORGET names used cells by
 # glob pattern that are left out of that list, which its bad case uses.
+# START, with USED, is the start layout's DEF: each revision bit is then read
+# from the tie that now drives the pins that its tie drove there.
 # Exits 1 on any miss, and on anything that cannot be read.
 
 set failed 0
@@ -296,12 +298,53 @@ foreach inst [$block getInsts] {
   if {$distance > 2.0} { lappend revision_faults [format "bit %d's spare %.1f um away" $bit $distance] }
   set bits($bit) $value
 }
+# After a change, a bit's value is that of the tie driving the pins that its
+# own tie drove in the start layout.
+if {$eco_mode && [info exists ::env(START)] && $::env(START) ne ""} {
+  set file [open $::env(START)]
+  set text [read $file]
+  close $file
+  set nets_at [string first "\nNETS " $text]
+  if {$nets_at < 0} { error "no NETS section in $::env(START)" }
+  foreach bit [array names bits] {
+    set at [string first "g_revision\\\[$bit\\\].u_bit" $text $nets_at]
+    if {$at < 0} { error "revision bit $bit not among the nets of $::env(START)" }
+    set start [string last "- " $text $at]
+    # The pins come before the first '+' of the net, its wiring after it.
+    set end [string first "+" $text $at]
+    set semicolon [string first ";" $text $at]
+    if {$end < 0 || $semicolon < $end} { set end $semicolon }
+    set loads {}
+    foreach {all inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} [string range $text $start $end]] {
+      if {![regexp $spare(revision_ties) [string map {\\ ""} $inst]]} { lappend loads [string map {\\ ""} $inst]/$pin }
+    }
+    set values {}
+    foreach load $loads {
+      set slash [string last / $load]
+      set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+      set value "-"
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set master_name [[[$other getInst] getMaster] getName]
+          if {[string match TIEHI* $master_name]} { set value 1 } elseif {[string match TIELO* $master_name]} { set value 0 }
+        }
+      }
+      lappend values $value
+    }
+    if {![llength $loads] || [llength [lsort -unique $values]] != 1 || [lindex $values 0] eq "-"} {
+      lappend revision_faults "bit $bit's loads read $values"
+      continue
+    }
+    if {$bits($bit) != [lindex $values 0]} { incr moved_bits }
+    set bits($bit) [lindex $values 0]
+  }
+}
 set field 0
 foreach bit [lsort -integer [array names bits]] {
   set field [expr {$field | ($bits($bit) << $bit)}]
 }
 judge revision_ties [expr {$revision == $spare(revision_bits) && ![llength $revision_faults]}] \
-  [format "%d of %d bits fixed beside a spare of the other value, %d moved to it, field 0x%02X%s" $revision $spare(revision_bits) $moved_bits $field \
+  [format "%d of %d bits fixed beside a spare of the other value, %d changed in metal, field 0x%02X%s" $revision $spare(revision_bits) $moved_bits $field \
     [expr {[llength $revision_faults] ? ", [lrange $revision_faults 0 3]" : ""}]]
 
 # ---------------------------------------------------------------- clock areas

@@ -59,3 +59,15 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# ---------------------------------------------------------------- registers built in spare flops
+# The RTL check pairs a register with the layout's by name or by its
+# behaviour in random runs. These have no reset and are loaded only by a
+# configuration transfer, a set header or a symbol start, which random runs
+# hardly make, so they cannot be paired with the spare flops that hold them,
+# whose names are fixed with the base layers. The equivalence check pairs
+# them by the map eco/mute/registers.txt, under which the synthesized netlist
+# gives them the spare flops' names.
+[[retimed]]
+registers = ["u_ring_node.cfg_mute", "u_precoder_loader.base_mute_q", "u_beam_tracker.mute_q"]
+reason    = "built in metal from spare flops whose names are fixed with the base layers; registers.txt pairs each with its spare flop for the equivalence check"

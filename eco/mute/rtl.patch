@@ -1,7 +1,3 @@
-# ============================================================================
-# rtl.patch
-# Chain mute register and revision 0x02 on release 1.2's RTL
-# ============================================================================
 diff -ruN a/rtl/beam_tracker.sv b/rtl/beam_tracker.sv
 --- a/rtl/beam_tracker.sv
 +++ b/rtl/beam_tracker.sv
@@ -171,14 +167,15 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    sync_cell u_acknowledge_sync (
      .clk (ring_clk),
      .rst (ring_rst),
-@@ -255,11 +276,19 @@
+@@ -255,11 +276,20 @@
      end
    end
  
 +  // No reset: after a core reset the loader takes no set header until the
-+  // first transfer has loaded this copy.
++  // first transfer has loaded this copy, and no transfer loads it during
++  // the reset.
 +  always_ff @(posedge core_clk) begin
-+    if (capture) begin
++    if (capture && !core_rst) begin
 +      cfg_mute <= transfer_mute_q;
 +    end
 +  end
