@@ -464,3 +464,133 @@ seven changed the plan and one was rejected.
        the nets that it routes again, and the frozen check its own figures.
      - metal-only ECO trial, run record of release 1.2
 
+
+7. Chain mute in metal
+======================
+
+The plan of release 1.3 (specification, section 14.11, with the interface
+specification's sections 5.4, 7.2 and 8) was read before the edit list was
+written, by working the cases below through it and through the release 1.2
+RTL and layout. Six faults were found in the plan and three more in the first
+builds of the change. The cases that found no fault are listed after the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - The plan takes all 28 used spare flops out of their chains, while 12 of
+       them keep their clock and 12 more move within core_clk. The 28 new
+       registers are then not scanned, where every functional flop of the
+       base is.
+     - medium
+     - None in this release. Every flop that a change uses leaves its chain
+       (14.7), so that the chains follow from the edit list alone and no chain
+       passes through a flop that a change has re-clocked, four of them across
+       domains. The 28 unscanned registers are listed in the integration
+       notes' limitations.
+     - scan shift simulation on the result (new chain lengths)
+   * - M2
+     - g35's flops are on fh_clk, not core_clk, and the groups are assigned
+       against their clocks: the tracker takes the ungated g40 and the base
+       copies the R4 groups, so 16 flops are re-clocked where 8 would do.
+     - low
+     - 14.11 now says which flops move from which clock. The assignment
+       stands: each moved clock pin was timed at FF on its new leaf, with hold
+       of +41.9 ps or more (stage report, run r20).
+     - metal stage report; sign-off ``slack``
+   * - M3
+     - The reach of 14.1 assumes new connections of 30 um or less. The core
+       copy in g06 drives base copies 93 um away, and the tracker's register
+       in g40 drives chain 3's sample gates over about 113 um, from a weak
+       flop output.
+     - medium
+     - 14.11 states the long connections. Their slack was measured on the
+       routed result: the worst setup slack through a touched pin is
+       +94.7 ps at SS, on chain 3's head token select (run r20).
+     - metal stage report; sign-off ``slack``
+   * - M4
+     - After the change the ring_clk domain keeps 4 spare flops, below the 12
+       of the ECO class, and the plan did not say so.
+     - low
+     - Stated in 14.11 and the integration notes. The change needs 8 ring
+       flops: the transfer bits cannot go without breaking the held-data
+       crossing.
+     - ``mute-spares`` (``domain_flops``, reported)
+   * - M5
+     - The plan claims the ECO class per unit from flop counts alone. A count
+       of the ring node's gates comes to about 40, the class's bound.
+     - low
+     - 14.11 gives the gates per unit from the edit list: 34 in the ring
+       node, 36 in the loader, 16 in the tracker and egress.
+     - edit list; ``mute-spares`` (``spare_used``)
+   * - M6
+     - Section 11 gave 29 bits for the configuration transfer, section 6.1
+       listed the token without ``MUTE``, and 14.11 said a base can be taken
+       again 4 cycles after the pop, where it returns in S+4 and is taken
+       from S+5.
+     - low
+     - Text corrected.
+     - none
+   * - M7
+     - The equivalence check pairs registers by name or by their behaviour in
+       random runs. The spare flops keep the base layers' names, and the 20
+       core registers of the change have no reset and are loaded rarely, so
+       the first sign-off of the result left them without partner and failed
+       on 256 registers that they feed.
+     - high
+     - ``eco/mute/registers.txt`` maps each new register to its spare flop,
+       and the synthesized copy takes those names. The RTL check lists the 20
+       under ``[[retimed]]`` with that reason.
+     - sign-off ``equiv`` and ``rtl`` (run r20)
+   * - M8
+     - With the names paired, equivalence showed the RTL's core copy loaded
+       during a core reset, and the metal version, built on the existing
+       capture-outside-reset net, not.
+     - high
+     - The RTL loads the copy only outside a core reset, which the
+       specification's reset rule allows (14.11).
+     - sign-off ``equiv`` (run r20)
+   * - M9
+     - Setting revision bits through their spare partner ties leaves the old
+       ties with no connection and gives the partners their first, which the
+       frozen check counts as 2 cells added and 2 removed.
+     - high
+     - Bits 0 and 1, which 0x01 to 0x02 swaps, exchange tie nets, so every
+       tie keeps a load and the partners stay spares (14.8, 14.11).
+     - sign-off ``goals`` (cells added and removed 0); ``mute-spares``
+       (``revision_ties``, 0x02)
+
+These cases found no fault:
+
+- a ring write to ``MUTE`` whose transfer reaches the core side in the same
+  core_clk cycle as a set header, one cycle before and one after: the header
+  takes the value from before the write, as for ``CARRIERS``;
+- headers just before and just after the 16 ring_clk bound: a write reaches
+  the core copy within about 6.2 ring_clk cycles, plus one per metastable
+  sample;
+- three symbols in flight with ``MUTE`` changed between their headers: a base
+  copy is written again at S+5 of its symbol's last slot at the earliest, after
+  the tracker has taken it at S+10 of subcarrier 0, so each symbol keeps its
+  value to its last slot;
+- the tracker's load at S+10 of subcarrier 0 with a closing header, a symbol
+  after a restart, carrier 1 disabled, PRE holds and slots 4 cycles apart;
+- each reset alone in mid-traffic and the core and ring resets together: no
+  register of the change is read before it is loaded, and ``MUTE`` behaves as
+  ``CARRIERS`` does;
+- the crossing of the transfer bits: they load on the edge of the request and
+  hold until the acknowledge falls;
+- the four-state reset check: ``m_zero`` reaches only the data mask, whose
+  output is cleared outside pairs;
+- the re-clock targets, the revision change and the chains' inversion, which
+  4 and 8 removed flops leave unchanged.
+
+The patched testbench covers the mute cases of the interface specification in
+the config, beams, core_reset, fh_reset and ring_reset runs (verification
+report, section 5).

@@ -204,6 +204,11 @@ ring_clk cycles after the last byte of the write frame. Frames whose command
 byte arrives on the 1st or 2nd ring_clk edge after ``ring_rst_n`` rises are
 dropped.
 
+Release 1.3 adds the ``MUTE`` register at address 0x05, which silences a
+chain's samples for whole symbols, and reads ``ID`` as 0x5302 (interface
+specification, sections 5.4 and 7.2). A ring master that writes 0x05 to a
+release 1.2 block is ignored, and a read returns 0.
+
 While ``ring_rst_n`` is low the node drives ``ring_out`` to 0 and ignores
 ``ring_in``, so the ring is broken downstream of the block. The ring should
 therefore be reset as a whole. A core reset alone needs no action from the ring
@@ -282,8 +287,10 @@ kind sees correspondingly less slack on the port paths.
 =================
 
 ``make views`` writes the views below to ``build/smap/views/`` from the final
-layout, and ``make check-views`` reads them back. The table gives each view with
-the target that builds it and the check that reads it.
+layout, and ``make check-views`` reads them back. The views of release 1.3 are
+those of its metal-only layout: ``make mute-checks`` runs the same targets on
+it and writes them to ``build/mute/smap/views/`` (section 10.2). The table
+gives each view with the target that builds it and the check that reads it.
 
 =======================  ========================  ================  ===========================  ========================
 File                     Content                   Mode, corner      Built by                     Read back by
@@ -461,6 +468,49 @@ inverter pair into one net of each domain, and is never released. Its record,
 and the bad case in which a moved cell must be refused by the stage and by the
 frozen check, are in the run records of release 1.2.
 
+A change of function also keeps its RTL and test changes as patches in
+``eco/NAME/``, which ``make eco-copy`` applies to a copy of the tree, and has
+its own sign-off configuration (``signoff/smap_mute.toml`` for release 1.3)
+with the same limits, the frozen base layers and goals of no cell added,
+removed, resized or moved. Two points came out of release 1.3:
+
+- The equivalence checks pair registers by name, and a spare flop keeps the
+  base layers' name. A map of each new register to its spare flop
+  (``eco/mute/registers.txt``) gives the synthesized copy those names; the RTL
+  check lists the new registers that random runs cannot pair under
+  ``[[retimed]]``.
+- A tie cell that loses its only connection, or a spare that gets its first,
+  counts in the frozen check as a cell removed or added. A revision change
+  that only swaps values between bits is therefore made by exchanging their
+  tie nets; any other value needs the spare partner ties (specification,
+  section 14.8), and the goals of the change must then allow the two cells of
+  each such bit.
+
+10.2 Release 1.3
+----------------
+
+Release 1.3 is release 1.2's base layers with the chain mute of the interface
+specification (section 5.4) made in metal. ``make mute-layout`` runs the edit
+list ``flow/metal_edits/mute.txt`` on release 1.2's final routed database and
+lays the result out in ``build/mute/``; the hand-off views come from there.
+
+The change uses 86 spare gates of 12 groups (g06 to g09, g17, g18, g22 to g24,
+g27, g35 and g40) and 28 spare flops of seven of them (g06, g08, g09, g18,
+g24, g35 and g40), and routes 193 nets again. Every cell stays
+where it was: the frozen check found no change of ports, pins, pin order,
+outline, placement or base layers (run r20). The masks that differ from release
+1.2 are those of M1 to M7 and of the vias V1 to V6 between them, where the
+193 nets were routed again. M8 and M9, the power grid, and every layer below M1
+(the base layers) are release 1.2's. ``eco/changed_layers.py`` lists the
+segments that changed on each layer.
+
+The 28 new registers are not in the scan chains. Chains 10, 11, 14 and 15 are
+8, 8, 4 and 8 flops shorter (805, 805, 1,923 and 88 flops), and the tester's
+patterns must follow the new lengths, which the scan shift simulation of the
+result confirms. Of the spares, 136 flops and 611 gates remain, but only 4 of
+the flops are on ring_clk, so a later metal-only change in the ring node can
+add at most 4 ring_clk registers.
+
 11. Known limitations
 =====================
 
@@ -485,15 +535,19 @@ The hand-off carries the limitations below.
    energy, which a compiled SRAM would not spend in the same way.
 #. The lanes' rarely loaded register banks are not clock gated, because their
    gates could not be balanced within the skew target (specification, 7.7).
-#. The metal-only ECO stage has been run on a neutral trial and on its
-   moved-cell case only, not on a change of function, and not on a change of
-   the revision field, which the specification (14.8) plans but no run has
-   made. A functional change also
-   needs its new RTL synthesised for the equivalence check (section 10.1).
-#. The spare flops sit in the scan chains (164 flops) and their clock pins load
-   the trees; an ECO that moves a spare flop to another region or domain
-   changes that chain and must time hold on the new leaf (specification,
-   14.7).
+#. The revision field has been changed in metal only by exchanging the tie
+   nets of two bits (release 1.3). A value that needs a bit's spare partner
+   tie has not been made, and it would count as two cells added and removed
+   in the frozen check (section 10.1).
+#. The 136 spare flops left sit in the scan chains and their clock pins load
+   the trees. The 28 registers of release 1.3 are not scanned: every spare
+   flop that a change uses leaves its chain (specification, 14.7).
+#. After release 1.3 the ring_clk domain has 4 spare flops, below the ECO
+   class of 12 (section 10.2).
+#. The equivalence checks pair the registers that release 1.3 built in spare
+   flops by a committed name map; the sign-off command's RTL check rests what
+   20 of them feed on its random runs, as ``[[retimed]]`` lists them.
 #. The ECO class and the 15 ps of wire and load of a full-reach connection are
-   estimates from the plan's distances and the kit's tables; the trial measured
-   only its own short connections (run r17).
+   estimates from the plan's distances and the kit's tables. Release 1.3's
+   connections, up to about 113 um, were measured on its routed layout
+   (run r20).

@@ -116,7 +116,7 @@ Reset           Own domain                                      Other domains
                 credits per class are issued after release.     kept and the beams become unknown.
 ``ring_rst_n``  Registers take their reset values. ring_out     The core side configuration registers take the
                 is 0 and ring_in is ignored.                    reset values through the ring handshake after
-                                                                release.
+                                                                release, ``MUTE`` among them.
 ==============  ==============================================  ==================================================
 
 During a core reset, ``egress_valid``, ``egress_symbol_start`` and
@@ -343,6 +343,15 @@ before subcarrier 0 of symbol ``m+1``. Commands of one chain come in symbol orde
 ``beam_command`` holds its value between strobes, except that a core or fh reset
 clears it to 0.
 
+5.4 Chain mute
+--------------
+
+A chain whose ``MUTE`` bit is set for a symbol sends zero samples of both
+carriers for the whole symbol, subcarriers 0 to 3,167, as inside a switch window.
+``egress_valid`` still follows the carrier enables, and ``egress_symbol_start``,
+the pacing, the latency and the beam commands and strobes are those of an unmuted
+symbol. A symbol's ``MUTE`` value is the one latched with its set header (7.2).
+
 6. Egress
 =========
 
@@ -402,9 +411,9 @@ The registers are 16 bits wide. Unused bits read 0.
 =======  ============  ======  ========  ==========================================
 Address  Name          Access  Reset     Meaning
 =======  ============  ======  ========  ==========================================
-0x00     ``ID``        R       0x5301    block identifier: bits 15:8, block
+0x00     ``ID``        R       0x5302    block identifier: bits 15:8, block
                                          code 0x53; bits 7:0, ``REVISION``,
-                                         0x01, settable by a metal-only change
+                                         0x02, settable by a metal-only change
 0x01     ``CARRIERS``  RW      0x0003    bits 1:0, carrier enable mask
 0x02     ``SUBBAND``   RW      0x0006    bits 8:0, subband size when the header
                                          field is 0
@@ -412,12 +421,19 @@ Address  Name          Access  Reset     Meaning
                                          boundary
 0x04     ``POST``      RW      0x0000    bits 9:0, switch window slots after the
                                          boundary
+0x05     ``MUTE``      RW      0x0000    bit c mutes chain c (c = 0 to 3); bits
+                                         15:4 read 0
 =======  ============  ======  ========  ==========================================
 
 A written value applies to every set header that the block takes more than 16
 ring_clk cycles after byte 3 of the write frame. The set header's parameters
-(``CARRIERS``, ``SUBBAND``, ``PRE``, ``POST``) are latched when the block takes
-the set header, and hold for that symbol.
+(``CARRIERS``, ``SUBBAND``, ``PRE``, ``POST``, ``MUTE``) are latched when the
+block takes the set header, and hold for that symbol. A set header taken within
+16 ring_clk cycles after byte 3 latches either the old or the new value of the
+written register.
+
+``MUTE`` is new in release 1.3; in release 1.2 address 0x05 is unused and reads
+0, and ``ID`` reads 0x5301.
 
 8. Conflicts
 ============
@@ -431,8 +447,8 @@ Requests                                  Outcome
 Loader write and lane prefetch read on    The prefetch read is served, the write waits for
 one precoder SRAM                         the next free cycle. A prefetch never reads a
                                           record that is still being written.
-Ring write and set header latch in the    The latch takes the value from before the write.
-same core_clk cycle
+Ring write and set header latch in the    The latch takes the value from before the write,
+same core_clk cycle                       for ``MUTE`` as for the other registers (7.2).
 Credit return and fh reset in the same    The reset wins and no pulse is sent. Two fresh
 cycle                                     credits per class follow release.
 Token return and set header in the same   The header waits one cycle if no base is free. The

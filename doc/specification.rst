@@ -353,7 +353,9 @@ FIFO holds three tokens, one per base. A token holds the base, the symbol
 number, the four beams, the effective carrier enables (header AND
 ``CARRIERS``), the effective subband size S (header field or ``SUBBAND``,
 clamped to 6 to 264), the subband count ceil(264 / S), PRE, POST and a closed
-flag. All are latched when the loader takes the set header. Three bases cover
+flag. All are latched when the loader takes the set header. From release 1.3
+the header's ``MUTE`` value is kept beside the token, one copy for each base
+(section 14.11). Three bases cover
 the three open symbols that the interface allows. A base returns 4 cycles after
 the last slot of its symbol starts, so a used set holds its base only briefly.
 
@@ -863,7 +865,8 @@ Precoder FIFO                 fh to core           4 flop entries of 224 bits, 3
                                                    pointers both ways
 ``fh_pending``                fh to core           ``sync_cell`` in ``clock_regions``
 Configuration                 ring to core         four-phase request and acknowledge,
-                                                   29 bits held stable
+                                                   29 bits held stable (33 from
+                                                   release 1.3)
 Core reset status             core to fh, ring     ``sync_cell``, reset value 1
 fh reset status               fh to core           ``sync_cell``, reset value 1
 Reset pins                    pin to each domain   ``reset_sync``, bypassed by
@@ -1032,16 +1035,15 @@ the spare flops add 164 flops to the chains (release 1.2).
 14.7 ECO clocking
 -----------------
 
-A spare flop that an ECO brings into use keeps its clock if the new logic
-belongs to the flop's own area. Otherwise the ECO, in metal alone:
-
-1. moves the flop's clock pin to the leaf net of the right regional gate or
-   domain nearest it (the output net of a tree buffer behind that gate);
-2. takes the flop out of its chain, by connecting the next flop's scan input to
-   this flop's scan input net, and this flop's scan input to its group's flop
-   tie net;
-3. then times hold on the new leaf at FF, mended if needed with the group's
-   delay cell or buffers.
+Every spare flop that an ECO brings into use leaves its chain: the next
+cell of the chain takes this flop's scan input net, and this flop's scan input
+goes to its group's flop tie net. Its scan enable stays on scan_en. The flop
+keeps its clock if the new register belongs to the flop's own area. Otherwise
+the ECO, in metal alone, moves the flop's clock pin to the leaf net of the
+right regional gate or domain nearest it (the output net of a tree buffer
+behind that gate), and hold on the new leaf is timed at FF, mended if needed
+with the group's delay cell or buffers. A register so built is not scanned;
+the chain lengths and the scan shift simulation follow the change.
 
 The data pin is lifted off its tie and onto the new logic; the flop's output
 then feeds the new logic.
@@ -1083,3 +1085,92 @@ release's final layout, judges the result. The procedure is given in the
 integration notes. The stage's neutral trial (one spare buffer or inverter
 pair taken into one net in each domain, never released) and its bad case (a
 cell moved) are recorded in the run records.
+
+14.11 Release 1.3: chain mute in metal
+--------------------------------------
+
+Release 1.3 adds the ``MUTE`` register (interface specification, sections 5.4
+and 7.2) and sets ``REVISION`` to 0x02, as a metal-only change on the base
+layers of release 1.2. The RTL of the change stands as a patch on the release
+1.2 RTL, and its registers are built from spare cells by the edit list of the
+metal-only ECO stage. Every register of the change holds data only, so none
+needs a reset pin. The table gives each register and where it is built.
+
+=======================  =====  ===============  ===========================  ==========================
+Register                 Bits   Clock            Loaded                       Spare flops
+=======================  =====  ===============  ===========================  ==========================
+``mute_q`` (ring node)   4      ring_clk         write frame to 0x05,         g08
+                                                 cleared by the ring reset
+``transfer_mute_q``      4      ring_clk         with the transfer register   g09
+                                                 (``start``)
+``cfg_mute``             4      core_clk, free   with the core copies         g06
+                                                 (``capture``), outside a
+                                                 core reset
+base copies 0, 1, 2      12     core_clk, free   when a set header takes      g18, g24, g35 (clock
+(loader)                                         that base                    moved, section 14.7)
+``mute_q`` (tracker)     4      R4, as the mask  S+10 of a slot of            g40 (clock moved)
+                                line             subcarrier 0
+=======================  =====  ===============  ===========================  ==========================
+
+The ring register is written by a write frame to 0x05 after byte 3, is cleared
+by ``ring_rst`` in logic (a synchronous clear, like every other ring register),
+reads back in bits 3:0, and sets ``pending`` like the other registers, so that
+a write reaches the core side within the 16 ring_clk cycles of the interface
+specification (section 11). The transfer register gains four bits, held stable
+under the same request, and the core side takes them with the other values.
+
+The loader keeps one copy of the core side's ``MUTE`` for each of the three
+bases, and loads the copy of the base that a set header takes, in the cycle in
+which it takes it. A transfer that arrives in the same cycle is seen one cycle
+later, so the header latches the value from before the write (interface
+specification, section 8). The copy of the head token's base is
+``head_mute``. The beam tracker takes ``head_mute`` in S+10 of each slot of
+subcarrier 0 (mask stage 7 valid with its symbol start), and ORs it into the
+chain's zero mask in S+11 for every slot of that symbol. The head token in S+10
+of subcarrier 0 is the symbol's own token, because the head is popped only when
+the symbol's last slot starts (section 6.6), and its base returns in S+4 and
+can be taken again from S+5. Holding the value in the tracker is what keeps the
+symbol's last slots muted after its base has been returned.
+
+Only the ring register has a reset value. The core copy is read only by a set
+header, and after a core reset no set header is taken until the first transfer
+from the ring node has loaded it (section 6.2); after a ring reset the transfer
+that follows the release brings 0. A base copy is read only while a token holds
+that base, and taking the base loaded it. The tracker's register is loaded at
+subcarrier 0 of every symbol before any word of that symbol reaches the egress.
+So the reset behaviour of ``MUTE`` is that of ``CARRIERS`` (interface
+specification, section 3.1), with no reset pin on the spare flops.
+
+``REVISION`` 0x02 is set by exchanging the tie nets of revision bits 0 and 1:
+bit 0's load moves to bit 1's tie cell, which gives 0, and bit 1's to bit 0's,
+which gives 1. Every tie cell keeps a load, so the spare partner ties of 14.8
+stay spares. A partner tie brought into use, and the instanced tie left open,
+count as a cell added and a cell removed in the sign-off command's frozen
+figures, which the change's goals do not allow.
+
+The change needs 28 flops: 8 on ring_clk of the 12 that the ring node's three
+ring_clk groups hold (g08, g09), and 20 from the five groups along the east
+side. Those of g06 keep their ungated core_clk. Sixteen are re-clocked (14.7):
+the base copies of g18 and g24 from R4 and those of g35 from fh_clk to the
+ungated core_clk leaf nearest each group, and the tracker's register of g40
+from the ungated core_clk to the R4 leaf of the mask line. The gates are 86 of
+the groups' 697: 34 in the ring node (write decode, the four load
+multiplexers with their clear, the transfer bits, ``pending`` and the read
+back), 36 in the loader (the three load decodes, twelve load multiplexers and
+the head token's select, whose four AND-OR gates come from the groups g17, g22,
+g23 and g27 west of the loader), 8 in the tracker and 8 at the egress (each
+chain's zero bit and mute into its two sample gates). So each unit stays within
+the ECO class of 14.1: 34 gates and 12 flops in the ring node, 36 and 12 in the
+loader, 16 and 4 in the tracker and egress.
+
+The new connections are longer than the reach of 14.1 where the change joins
+units along the east side: the core copy in g06 drives the base copies up to
+93 um away, and the tracker's register in g40 drives chain 3's sample gates
+over about 113 um. Their slack is measured on the routed result (run records).
+
+Every flop that the change uses leaves its chain, so the 28 new registers are
+not scanned, the spare flops in the chains fall from 164 to 136, and chains 10,
+11, 14 and 15 are 8, 8, 4 and 8 flops shorter. After the change the ring_clk
+domain has 4 spare flops left, below the 12 of the ECO class, so a later
+metal-only change on ring_clk is limited to 4 flops.
+

@@ -274,3 +274,66 @@ The bench does not exercise scan capture, nor ``scan_en`` and ``test_mode``
 beyond the reset bypass. When a clock region opens and closes is checked on the
 RTL only, by the region bench, and not on any netlist. The scan shift simulation checks each chain's length, parity and
 continuity, not the order of its flops.
+
+5. Release 1.3: chain mute
+==========================
+
+The change's testbench and reference model stand as the patch
+``eco/mute/bench.patch`` on the locked copies, which stay those of release
+1.2. The patch adds checks and changes the expected ``ID`` to 0x5302; it removes
+and weakens none. The twelve runs keep their names, seeds and watchdog, and
+the mute cases ride in five of them, since the sign-off command takes twelve
+runs at most. The table gives each run's new checks.
+
+================  ==============================================================
+Run               New checks
+================  ==============================================================
+every run         the closing readback of addresses 0x00 to 0x06: ``ID`` 0x5302,
+                  ``MUTE`` against the model, 0x06 as an unused address
+config            four symbols muted 0001, 0110 (carrier 1 only), 1000 and 1111,
+                  each written while the previous symbol leaves, then cleared;
+                  every chain set and cleared at least once
+beams             a symbol muted 0101 with chain 0 muted and switching, chain 1
+                  switching, PRE 200 and POST 300, under the existing strobe and
+                  window checks
+core_reset        ``MUTE`` 0110 set and a core reset cutting the symbol: the
+                  restart header latches the resent value, the ring reads it
+                  back; a write of 0 during the restart symbol leaves that
+                  symbol muted to its end
+fh_reset          ``MUTE`` 1001 kept through an fh reset; a sweep of 37 restart
+                  headers taken from -40 to 161 ns after byte 3 of a write, 28
+                  of them in steps under one core_clk cycle across the change
+                  from old to new value: each takes a whole value, the one at
+                  161 ns the new one, and the next header shows no lost write;
+                  muted symbols start within 2 core cycles of unmuted ones
+ring_reset        readback of 0xFFFF, 0xA5A5 and 0x5A5A as 000F, 0005, 000A; a
+                  muted symbol taken before a ring reset stays muted; after the
+                  reset ``MUTE`` reads 0 and the next symbols are unmuted; a
+                  frame on the 2nd edge after release is dropped and one on the
+                  3rd served
+================  ==============================================================
+
+A symbol's expected ``MUTE`` is exact wherever the bench keeps its writes clear
+of the 16-cycle window of its set headers, and either whole value is accepted
+only in the fh_reset sweep, for headers inside that window. On the release 1.2
+RTL every run fails (``ID`` reads 0x5301, 0x05 reads 0 and muted symbols carry
+samples). Eleven deliberately broken mute designs, written for the purpose in
+a scratch copy, each failed at least one run: the value not latched at the
+header, kept through a ring reset, not resent after a ring or a core reset, a
+write lost against the header latch, half the bits a cycle late, no strobe on
+muted chains, a muted symbol starting 3 cycles late, the value arriving 177 or
+217 ns after byte 3, and bit 4 reading 1.
+
+The bench cannot see from the ports that a header met the configuration's
+arrival in exactly one core_clk cycle: a design that took the new value in
+that cycle would look like one whose value arrives a cycle earlier. The exact
+16-cycle check is timed at the west port, about 10 ns before the block takes
+the header, so a value that arrived 160 to about 172 ns after byte 3 would pass.
+Writes during a reset and all three resets together with ``MUTE`` set are not
+tested.
+
+The sign-off command's coverage and mutant checks ran on the patched copy in
+run r20. Coverage passed; the mutant draw (30 over all modules, 20 in control
+logic) held no mutant in the new logic. Four of the five survivors of section 2
+survived again; the fifth, the chain 1 FIFO read clock inverted, was caught by
+the patched bench's random_start run.

@@ -64,19 +64,29 @@ $(MUTE_BUILD)/smap/synth/smap.v: $(MUTE_BUILD)/smap/synth/smap_rtl_names.v eco/m
 eco-synth: $(MUTE_BUILD)/smap/synth/smap.v
 
 # ---------------------------------------------------------------- metal-only ECO
-# The stage runs on the base's final routed database, then the GDS is
-# merged, and the release's layout folder takes the results.
+# The stage runs on the base's final routed database; CI stops there. The
+# release's layout folder takes its results with the merged GDS, and is
+# made again when the base's final layout, the edit list or a script that
+# the stage reads changes in content.
 mute-eco:
+	$(MAKE) --no-print-directory metal-eco METAL_EDITS=$(MUTE_EDITS)
+
+MUTE_FILES   := smap.def smap.v smap.spef smap.flags smap.gds
+MUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/metal_eco.tcl flow/gds_merge.py
+
+$(MUTE_BUILD)/inputs.sha256: $(SMAP_BUILD)/eco/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.flags \
+	  $(SMAP_BUILD)/final/smap.spef $(SMAP_BUILD)/scan/chains.txt $(MUTE_EDITS) $(MUTE_SCRIPTS))
+
+$(MUTE_LAYOUT)/smap.def: $(MUTE_BUILD)/inputs.sha256
 	$(MAKE) --no-print-directory metal-gds METAL_EDITS=$(MUTE_EDITS)
-
-MUTE_FILES := smap.def smap.v smap.spef smap.flags smap.gds
-
-mute-layout: mute-eco eco-synth
 	@mkdir -p $(MUTE_LAYOUT) $(MUTE_BUILD)/smap/eco $(MUTE_BUILD)/smap/scan
 	@for file in $(MUTE_FILES); do ln -f $(MUTE_METAL)/$$file $(MUTE_LAYOUT)/$$file; done
 	@ln -f $(MUTE_METAL)/smap.odb $(MUTE_BUILD)/smap/eco/smap.odb
 	@ln -f $(MUTE_METAL)/chains.txt $(MUTE_BUILD)/smap/scan/chains.txt
 	@touch $(MUTE_BUILD)/smap/scan/smap.odb
+
+mute-layout: $(MUTE_LAYOUT)/smap.def eco-synth
 	@echo "mute-layout: release 1.3 layout in $(MUTE_LAYOUT)"
 
 # ---------------------------------------------------------------- checks on the result
@@ -85,7 +95,8 @@ mute-layout: mute-eco eco-synth
 MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_BUILD)) \
             -o $(abspath $(MUTE_BUILD))/smap/eco/smap.odb -o $(abspath $(MUTE_BUILD))/smap/scan/smap.odb \
             -o $(abspath $(MUTE_BUILD))/smap/cts/smap.odb
-MUTE_STEPS := xcheck final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views worst-paths leakage
+MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views \
+              worst-paths leakage
 
 mute-spares: $(MUTE_LAYOUT)/smap.def flow/check_spares.tcl
 	@USED=$(MUTE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(MUTE_LAYOUT)/smap.def,$(MUTE_LAYOUT)/check_spares.log)
