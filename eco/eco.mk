@@ -95,7 +95,7 @@ mute-layout: $(MUTE_LAYOUT)/smap.def eco-synth
 MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_BUILD)) \
             -o $(abspath $(MUTE_BUILD))/smap/eco/smap.odb -o $(abspath $(MUTE_BUILD))/smap/scan/smap.odb \
             -o $(abspath $(MUTE_BUILD))/smap/cts/smap.odb
-MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views \
+MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views final-picture \
               worst-paths leakage
 
 mute-spares: $(MUTE_LAYOUT)/smap.def flow/check_spares.tcl
