@@ -94,8 +94,9 @@ mute-layout: $(MUTE_LAYOUT)/smap.def eco-synth
 # base's stage databases are named old, so that nothing is rebuilt there.
 MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_BUILD)) \
             -o $(abspath $(MUTE_BUILD))/smap/eco/smap.odb -o $(abspath $(MUTE_BUILD))/smap/scan/smap.odb \
-            -o $(abspath $(MUTE_BUILD))/smap/cts/smap.odb
-MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv reset-bypass views check-views final-picture \
+            -o $(abspath $(MUTE_BUILD))/smap/cts/smap.odb \
+            EQUIV_VIA=$(abspath $(MUTE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/mute/registers.txt
+MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views final-picture \
               worst-paths leakage
 
 mute-spares: $(MUTE_LAYOUT)/smap.def flow/check_spares.tcl
