@@ -91,16 +91,17 @@ equiv-eco: $(EQUIV_NETLIST) $(EQUIV_VIA)
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
 	cd $(EQUIV_ECO_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
-# The bad case maps two of the change's registers to each other's cells, and
-# the gate for gate job must find them not equivalent.
-EQUIV_ECO_CASE := tests/cases/registers_swapped.txt
+# The bad case moves one input of the core copy's bit 0 onto transfer bit 1,
+# and the gate for gate job must find the netlists not equivalent. (Names
+# alone guide the job, so a map with two registers swapped still passes.)
+EQUIV_ECO_CASE := tests/cases/equiv_eco_wrong_bit.txt
 
 .PHONY: equiv-eco-cases
 equiv-eco-cases: $(EQUIV_NETLIST) $(EQUIV_VIA) $(EQUIV_ECO_CASE)
 	@test -f $(EQUIV_ECO_DIR)/job.yaml || { echo "BROKEN $(EQUIV_ECO_CASE): make equiv-eco first"; exit 1; }
 	@case=$(realpath $(BUILD))/smap/equiv_case; rm -rf $$case && mkdir -p $$case/in && \
 	python3 tools/eqcheck_netlist.py $(EQUIV_VIA) $$case/in/synth.v > /dev/null && \
-	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $$case/in/net.v $(EQUIV_ECO_CASE) > /dev/null && \
+	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $$case/in/net.v $(EQUIV_REGISTERS) $(EQUIV_ECO_CASE) > /dev/null && \
 	cp $(EQUIV_ECO_DIR)/in/boxes.v $$case/in/ && cp $(EQUIV_ECO_DIR)/job.yaml $$case/ || { echo "BROKEN $(EQUIV_ECO_CASE)"; exit 1; }; \
 	cd $$case && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "CAUGHT $(EQUIV_ECO_CASE): $$(grep -o 'Verdict: [A-Z ]*' eqcheck.log | head -1)"; \

@@ -47,7 +47,7 @@ $(SMAP_BUILD)/scan/smap.v: $(SMAP_BUILD)/scan/smap.odb flow/write_netlist.tcl
 	$(call run_layout,flow/write_netlist.tcl,$(SMAP_BUILD)/scan/write_netlist.log)
 
 $(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_BUILD)/smap_scan_cells.v &: \
-    $(SMAP_BUILD)/scan/smap.odb $(SCAN_SIM_NETLIST) tb/smap_scan_setup.py $(wildcard sim/*.sv)
+    $(if $(FINAL_GIVEN),,$(SMAP_BUILD)/scan/smap.odb) $(SCAN_SIM_NETLIST) tb/smap_scan_setup.py $(wildcard sim/*.sv)
 	python3 tb/smap_scan_setup.py --chains $(SMAP_BUILD)/scan/chains.txt --netlist $(SCAN_SIM_NETLIST) \
 	  --kit $(SCAN_KIT_MODELS) --models sim/*.sv --out $(SCAN_SIM_BUILD)
 
