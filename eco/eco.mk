@@ -84,7 +84,6 @@ $(MUTE_LAYOUT)/smap.def: $(MUTE_BUILD)/inputs.sha256
 	@for file in $(MUTE_FILES); do ln -f $(MUTE_METAL)/$$file $(MUTE_LAYOUT)/$$file; done
 	@ln -f $(MUTE_METAL)/smap.odb $(MUTE_BUILD)/smap/eco/smap.odb
 	@ln -f $(MUTE_METAL)/chains.txt $(MUTE_BUILD)/smap/scan/chains.txt
-	@touch $(MUTE_BUILD)/smap/scan/smap.odb
 
 mute-layout: $(MUTE_LAYOUT)/smap.def eco-synth
 	@echo "mute-layout: release 1.3 layout in $(MUTE_LAYOUT)"
@@ -92,9 +91,7 @@ mute-layout: $(MUTE_LAYOUT)/smap.def eco-synth
 # ---------------------------------------------------------------- checks on the result
 # Each runs in the copy with the release's layout folder as its build. The
 # base's stage databases are named old, so that nothing is rebuilt there.
-MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_BUILD)) \
-            -o $(abspath $(MUTE_BUILD))/smap/eco/smap.odb -o $(abspath $(MUTE_BUILD))/smap/scan/smap.odb \
-            -o $(abspath $(MUTE_BUILD))/smap/cts/smap.odb \
+MUTE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(MUTE_BUILD)) FINAL_GIVEN=1 \
             EQUIV_VIA=$(abspath $(MUTE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/mute/registers.txt
 MUTE_STEPS := xcheck regions gates final-trunk-report mute-spares scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views final-picture \
               worst-paths leakage

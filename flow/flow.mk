@@ -177,8 +177,11 @@ final: $(SMAP_BUILD)/final/smap.gds final-picture
 
 FINAL_FILES := $(addprefix $(SMAP_BUILD)/final/smap.,def v spef)
 
-# The ECO stage writes the final DEF, netlist and parasitics.
-$(FINAL_FILES): $(SMAP_BUILD)/eco/smap.odb
+# The ECO stage writes the final DEF, netlist and parasitics. A layout made
+# elsewhere, such as a metal-only change's result, is given as these files
+# alone with FINAL_GIVEN=1, which every make below the one given it inherits,
+# so that no stage is built again around them.
+$(FINAL_FILES): $(if $(FINAL_GIVEN),,$(SMAP_BUILD)/eco/smap.odb)
 	@test -f $@
 
 $(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/final/smap.def flow/gds_merge.py
