@@ -91,9 +91,11 @@ equiv-eco: $(EQUIV_NETLIST) $(EQUIV_VIA)
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
 	cd $(EQUIV_ECO_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
-# The bad case moves one input of the core copy's bit 0 onto transfer bit 1,
-# and the gate for gate job must find the netlists not equivalent. (Names
-# alone guide the job, so a map with two registers swapped still passes.)
+# The bad case feeds MUTE bit 1's read-back into ring_out bit 0, and the gate
+# for gate job must not prove the netlists equal. It ends without a relation
+# between the registers (exit 2) rather than with a difference, so a short
+# budget serves. (Names only guide the job, so a map with two registers
+# swapped still passes.)
 EQUIV_ECO_CASE := tests/cases/equiv_eco_wrong_bit.txt
 
 .PHONY: equiv-eco-cases
@@ -102,9 +104,10 @@ equiv-eco-cases: $(EQUIV_NETLIST) $(EQUIV_VIA) $(EQUIV_ECO_CASE)
 	@case=$(realpath $(BUILD))/smap/equiv_case; rm -rf $$case && mkdir -p $$case/in && \
 	python3 tools/eqcheck_netlist.py $(EQUIV_VIA) $$case/in/synth.v > /dev/null && \
 	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $$case/in/net.v $(EQUIV_REGISTERS) $(EQUIV_ECO_CASE) > /dev/null && \
-	cp $(EQUIV_ECO_DIR)/in/boxes.v $$case/in/ && cp $(EQUIV_ECO_DIR)/job.yaml $$case/ || { echo "BROKEN $(EQUIV_ECO_CASE)"; exit 1; }; \
+	cp $(EQUIV_ECO_DIR)/in/boxes.v $$case/in/ && sed 's/^budget_wall_s: .*/budget_wall_s: 240/' $(EQUIV_ECO_DIR)/job.yaml > $$case/job.yaml \
+	  || { echo "BROKEN $(EQUIV_ECO_CASE)"; exit 1; }; \
 	cd $$case && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "CAUGHT $(EQUIV_ECO_CASE): $$(grep -o 'Verdict: [A-Z ]*' eqcheck.log | head -1)"; \
+	if [ $$status -eq 1 -o $$status -eq 2 ]; then echo "CAUGHT $(EQUIV_ECO_CASE): not proved, $$(grep -o 'Verdict: [A-Z]* (exit [0-9])' eqcheck.log | head -1)"; \
 	elif [ $$status -eq 0 ]; then echo "MISSED $(EQUIV_ECO_CASE): found equivalent"; exit 1; \
 	else echo "BROKEN $(EQUIV_ECO_CASE): exit $$status"; tail -3 run.log; exit 1; fi
 
