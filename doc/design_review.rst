@@ -471,7 +471,7 @@ seven changed the plan and one was rejected.
 The plan of release 1.3 (specification, section 14.11, with the interface
 specification's sections 5.4, 7.2 and 8) was read before the edit list was
 written, by working the cases below through it and through the release 1.2
-RTL and layout. Six faults were found in the plan and three more in the first
+RTL and layout. Six faults were found in the plan and five more in the first
 builds of the change. The cases that found no fault are listed after the
 table.
 
@@ -566,6 +566,25 @@ table.
        tie keeps a load and the partners stay spares (14.8, 14.11).
      - sign-off ``goals`` (cells added and removed 0); ``mute-spares``
        (``revision_ties``, 0x02)
+
+   * - M10
+     - The project's own equivalence proof of the final netlist against the
+       patched RTL follows the synthesis stages of the patched copy, but the
+       final netlist keeps release 1.2's synthesis, so the proof had not ended
+       after 30 minutes, against 15 s for release 1.2.
+     - medium
+     - ``make equiv-eco`` proves the patched copy's synthesized netlist
+       against the RTL with its own stages, then the final netlist against
+       that netlist gate for gate (under two minutes in all).
+     - ``make equiv-eco``, ``make equiv-eco-cases``
+   * - M11
+     - The checks on the change's layout ran make in the patched copy with the
+       base's stage databases named old (``-o``), which does not pass to inner
+       makes: the view check's inner make rebuilt the whole flow from the
+       patched RTL in the layout folder, over the change's final files.
+     - high
+     - ``FINAL_GIVEN=1`` takes the final files as given, and passes down.
+     - ``make mute-checks`` (run r21)
 
 These cases found no fault:
 

@@ -472,13 +472,17 @@ A change of function also keeps its RTL and test changes as patches in
 ``eco/NAME/``, which ``make eco-copy`` applies to a copy of the tree, and has
 its own sign-off configuration (``signoff/smap_mute.toml`` for release 1.3)
 with the same limits, the frozen base layers and goals of no cell added,
-removed, resized or moved. Two points came out of release 1.3:
+removed, resized or moved. Three points came out of release 1.3:
 
 - The equivalence checks pair registers by name, and a spare flop keeps the
   base layers' name. A map of each new register to its spare flop
   (``eco/mute/registers.txt``) gives the synthesized copy those names; the RTL
   check lists the new registers that random runs cannot pair under
   ``[[retimed]]``.
+- The project's own equivalence proof of such a change runs in two jobs
+  (``make equiv-eco``): the patched copy's synthesized netlist against the
+  patched RTL, then the final netlist against that netlist, since the final
+  netlist keeps the base's synthesis.
 - A tie cell that loses its only connection, or a spare that gets its first,
   counts in the frozen check as a cell removed or added. A revision change
   that only swaps values between bits is therefore made by exchanging their

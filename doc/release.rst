@@ -1,11 +1,64 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.2, 1.1 and 1.0 of smap for chip integration
+.. Releases 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's base layers with the chain mute of the interface
+specification (sections 5.4 and 7.2) made in metal alone. The ``MUTE``
+register at ring address 0x05 silences a chain's samples of both carriers for
+whole symbols, latched with the set header like the other registers, and
+``ID`` reads 0x5302 (``REVISION`` 0x02). Everything else that the ports show
+is release 1.2's.
+
+The layout is that of ``make signoff`` at commit 52a4c7d: release 1.2's base,
+rebuilt by the flow equal byte for byte to the layout of commit ce883ac, and
+the edit list ``flow/metal_edits/mute.txt`` run on its final routed database
+by the metal-only ECO stage (specification, section 14.11; integration notes,
+section 10.2). The RTL, bench, model and constraint changes stand as patches in
+``eco/mute/``. The change uses 28 spare flops and 86 spare gates, routes 193
+nets again and adds, removes, resizes and moves no cell. Run r21, one ``make
+signoff SIGNOFF_FLAGS=--record`` from a fresh clone of that commit, gave
+SIGNOFF PASS on the change's configuration ``signoff/smap_mute.toml`` with
+every own step passing, and wrote ``runs/signoff.csv``; run r22 is its release
+run. All timing and power rest on the typical-only SRAM views and are
+estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 1.3 (r21)
+===============================================  =================  ==========================
+Workload power, typical corner                   160 mW or less     139.23 mW
+Setup slack, both modes, SS and FF               not negative       +13.6 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +6.3 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     303.8 / 181.8 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      35.4 / 21.9 ps
+Flops behind the six regional gates              85% or more        95.1%
+Gate enable slack, every gate, SS and FF         not negative       +61.6 ps worst (memory,
+                                                                    hold at FF)
+SLVT share                                       25% or less        11.7%
+Static drop, worse rail                          3%                 1.39%
+Throughput                                       710 Msc/s or more  737.31 Msc/s
+Die area                                         31,135 um2         31,131 um2
+Router and DRC violations                        none               0 and 0
+Cells added, removed, resized, moved             0 each             0, 0, 0, 0
+===============================================  =================  ==========================
+
+Changes from release 1.2 that a chip team sees:
+
+- The ``MUTE`` register and ``ID`` 0x5302 (interface specification,
+  section 7.2). A ring master may read ``ID`` to tell the releases apart.
+- The masks of M1 to M7 and of the vias V1 to V6 differ from release 1.2's;
+  every layer below them, and M8 and M9, are release 1.2's.
+- Scan chains 10, 11, 14 and 15 are 8, 8, 4 and 8 flops shorter, and the 28
+  new registers are not scanned.
+- The hand-off views are those of the change's layout, built by
+  ``make mute-checks``.
 
 Release 1.2
 ===========
@@ -126,6 +179,60 @@ Changes from release 1.0 that a chip team sees:
   ``ring_in[1]`` than OpenSTA's timing of the block (integration notes,
   section 9.2). The chip keeps 4 ps of hold margin on the west and south
   inputs as before.
+
+
+Releases 1.0 and 1.1 in the README's terms
+==========================================
+
+The README keeps the last two releases. Until release 1.3 it also gave the
+figures of releases 1.0 and 1.1, which the table keeps.
+
+=============================================  =====================  ==============================  ==============================
+Item                                           Target                 1.0 (r08)                       1.1 (r15)
+=============================================  =====================  ==============================  ==============================
+Sign-off command, every check                  SIGNOFF PASS           SIGNOFF PASS, 28 passed         SIGNOFF PASS, 28 passed
+Release bars of the sign-off command           SIGNOFF PASS with      SIGNOFF PASS, 29 passed (r09)   SIGNOFF PASS, 29 passed (r16)
+                                               ``--release``
+Own scripts of ``make signoff``                all pass               15 of 15                        19 of 19
+Workload power, typical corner                 160 mW or less         226.4 mW                        140.05 mW
+Power by class: macro / sequential /                                  171.5 / 25.3 / 18.7 / 10.6 mW   86.5 / 24.7 / 19.4 / 9.5 mW
+combinational / clock
+Standard cell leakage, TT / SS                 reported               0.18 mW at TT                   0.21 / 1.59 mW
+Cells after synthesis                          65,884 planned         65,898                          66,714
+Placed cells, taps, fill and macros aside      about 78,000           78,582                          82,809
+Die area                                       31,135 um2 or less     31,131 um2                      31,131 um2
+Throughput, ``msc_per_s``                      710 or more            737.31                          737.31
+Setup slack, func SS                           not negative           +15.6 ps                        +34.6 ps
+Hold slack, func FF                            not negative           +6.3 ps                         +5.9 ps
+core_clk insertion delay, SS / FF              380 ps or less         280.0 / 163.6 ps                298.9 / 174.3 ps
+core_clk skew, SS / FF                         60 ps or less          25.7 / 18.6 ps (registers       42.2 / 24.6 ps
+                                                                      only)
+Regional gates, flops behind them              six, 85%               six, 95.2%                      six, 95.2%
+Worst enable slack, regional gates: setup SS   not negative           +248.6 / +246.9 / +439.2 /      +240.5 / +237.2 / +423.5 /
+/ hold SS / setup FF / hold FF                                        +128.3 ps                       +124.0 ps
+Worst enable slack, memory gates, same order   not negative           no such gates                   +288.9 / +116.2 / +474.7 /
+                                                                                                      +56.3 ps
+Worst enable slack, staging slot gates, same   not negative           no such gates                   +1,206.2 / +257.6 / +1,793.9 /
+order                                                                                                 +135.6 ps
+Coefficient read to FIFO write                 10 cycles or less      9                               9
+SLVT share                                     25% or less            11.9%                           11.3%
+Static IR drop, worst rail                     3% per rail            2.64%                           1.39%
+Router and DRC violations                      none                   0 and 0                         0 and 0
+Coverage, mutants                              the command's bars     pass                            pass
+Region and memory gate checks on the RTL       all runs pass          12 of 12 (regions)              12 of 12 each, 6 planted gate
+                                                                                                      faults caught
+Equivalence, final netlist and RTL             proved                 proved                          proved; the RTL check rests
+                                                                                                      1,487 product points on random
+                                                                                                      runs
+Reset pins reach only their synchronizers      proved                 not checked                     proved
+Hand-off views read back                       all pass               pass                            pass, with the budgets' input
+                                                                                                      driver
+CI (``make ci``), fresh clone                  all steps pass         pass                            26 of 26 (flow of 3591df0)
+=============================================  =====================  ==============================  ==============================
+
+The placed cell counts of both were counted again on the same basis in working
+builds of their commits' flows, and the 1.0 enable slacks are the integration
+notes' worst region figures of run r08.
 
 Release 1.0
 ===========

@@ -747,19 +747,19 @@ power by unit and class, in mW, as ``make power-table`` sums the command's
 its own build, 226.2 mW (run r08 read 226.4 mW on the same layout). The macro
 column holds each macro's Liberty power plus the 4 or 3 mW of this section.
 
-================  =========  =====  ==========  =====  =============  =====  =======
-Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
-================  =========  =====  ==========  =====  =============  =====  =======
-Lanes             33,893     63.81  15.81       0.00   13.13          92.75  1.110
-Layer buffers     2,544      64.58  0.56        0.00   0.07           65.21  1.035
-Chain egress      2,549      43.15  1.62        0.00   0.37           45.15  0.520
-Ingress unpack    17,789     0.00   2.39        0.00   0.43           2.82   0.020
-Layer reader      2,207      0.00   2.46        0.00   0.47           2.94   0.005
-Precoder loader   5,020      0.00   1.42        0.00   0.03           1.45   0.015
-Other units       2,081      0.00   1.00        0.02   0.05           1.09   0.006
-Top level         269,830    0.00   0.00        10.61  4.17           14.78  0.045
-All               335,913    171.54 25.28       10.63  18.73          226.18 2.756
-================  =========  =====  ==========  =====  =============  =====  =======
+===============  =========  ======  ==========  =====  =============  ======  =======
+Unit             Instances  Macro   Sequential  Clock  Combinational  Total   Leakage
+===============  =========  ======  ==========  =====  =============  ======  =======
+Lanes            33,893     63.81   15.81       0.00   13.13          92.75   1.110
+Layer buffers    2,544      64.58   0.56        0.00   0.07           65.21   1.035
+Chain egress     2,549      43.15   1.62        0.00   0.37           45.15   0.520
+Ingress unpack   17,789     0.00    2.39        0.00   0.43           2.82    0.020
+Layer reader     2,207      0.00    2.46        0.00   0.47           2.94    0.005
+Precoder loader  5,020      0.00    1.42        0.00   0.03           1.45    0.015
+Other units      2,081      0.00    1.00        0.02   0.05           1.09    0.006
+Top level        269,830    0.00    0.00        10.61  4.17           14.78   0.045
+All              335,913    171.54  25.28       10.63  18.73          226.18  2.756
+===============  =========  ======  ==========  =====  =============  ======  =======
 
 The top level holds the clock tree, the trunk, and the hold, repair and port
 buffers, and the fill and tap cells counted among its instances. Of the
@@ -798,39 +798,39 @@ release 1.0 the macros save 85.06 mW and the ingress staging slots 1.69 mW of
 sequential power; the lanes' sequential and combinational power rose by
 2.05 mW, with 882 more cells.
 
-================  =========  =====  ==========  =====  =============  =====  =======
-Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
-================  =========  =====  ==========  =====  =============  =====  =======
-Lanes             34,775     33.57  16.90       0.01   14.09          64.57  1.155
-Layer buffers     2,627      32.70  0.58        0.06   0.07           33.42  1.035
-Chain egress      2,574      20.21  1.64        0.06   0.37           22.28  0.518
-Ingress unpack    17,784     0.00   0.70        0.00   0.43           1.14   0.022
-Layer reader      2,195      0.00   2.46        0.00   0.39           2.86   0.005
-Precoder loader   5,008      0.00   1.41        0.00   0.02           1.43   0.010
-Other units       2,102      0.00   1.01        0.02   0.06           1.09   0.004
-Top level         259,732    0.00   0.00        9.30   3.96           13.26  0.037
-All               326,797    86.48  24.71       9.46   19.39          140.05 2.785
-================  =========  =====  ==========  =====  =============  =====  =======
+===============  =========  =====  ==========  =====  =============  ======  =======
+Unit             Instances  Macro  Sequential  Clock  Combinational  Total   Leakage
+===============  =========  =====  ==========  =====  =============  ======  =======
+Lanes            34,775     33.57  16.90       0.01   14.09          64.57   1.155
+Layer buffers    2,627      32.70  0.58        0.06   0.07           33.42   1.035
+Chain egress     2,574      20.21  1.64        0.06   0.37           22.28   0.518
+Ingress unpack   17,784     0.00   0.70        0.00   0.43           1.14    0.022
+Layer reader     2,195      0.00   2.46        0.00   0.39           2.86    0.005
+Precoder loader  5,008      0.00   1.41        0.00   0.02           1.43    0.010
+Other units      2,102      0.00   1.01        0.02   0.06           1.09    0.004
+Top level        259,732    0.00   0.00        9.30   3.96           13.26   0.037
+All              326,797    86.48  24.71       9.46   19.39          140.05  2.785
+===============  =========  =====  ==========  =====  =============  ======  =======
 
 Release 1.2 is the layout of run r17 (a fresh clone of commit ce883ac, SIGNOFF
 PASS), which reads 139.33 mW with the spare cells of section 14. Its table,
 made the same way, follows. The spares take 0.21 mW, the clock pins of the
 164 spare flops, and 0.001 mW of leakage.
 
-================  =========  =====  ==========  =====  =============  =====  =======
-Unit              Instances  Macro  Sequential  Clock  Combinational  Total  Leakage
-================  =========  =====  ==========  =====  =============  =====  =======
-Lanes             34,506     33.57  16.14       0.01   13.19          62.91  1.113
-Layer buffers     2,566      32.71  0.63        0.07   0.07           33.48  1.037
-Chain egress      2,590      20.21  1.63        0.06   0.37           22.28  0.518
-Ingress unpack    17,817     0.00   0.70        0.01   0.42           1.12   0.022
-Layer reader      2,215      0.00   2.49        0.00   0.47           2.96   0.005
-Precoder loader   4,860      0.00   1.41        0.00   0.02           1.43   0.008
-Other units       2,133      0.00   1.02        0.02   0.05           1.09   0.004
-Spare cells       992        0.00   0.21        0.00   0.00           0.21   0.001
-Top level         255,903    0.00   0.00        9.49   4.36           13.85  0.039
-All               323,582    86.49  24.23       9.66   18.95          139.33 2.746
-================  =========  =====  ==========  =====  =============  =====  =======
+===============  =========  =====  ==========  =====  =============  ======  =======
+Unit             Instances  Macro  Sequential  Clock  Combinational  Total   Leakage
+===============  =========  =====  ==========  =====  =============  ======  =======
+Lanes            34,506     33.57  16.14       0.01   13.19          62.91   1.113
+Layer buffers    2,566      32.71  0.63        0.07   0.07           33.48   1.037
+Chain egress     2,590      20.21  1.63        0.06   0.37           22.28   0.518
+Ingress unpack   17,817     0.00   0.70        0.01   0.42           1.12    0.022
+Layer reader     2,215      0.00   2.49        0.00   0.47           2.96    0.005
+Precoder loader  4,860      0.00   1.41        0.00   0.02           1.43    0.008
+Other units      2,133      0.00   1.02        0.02   0.05           1.09    0.004
+Spare cells      992        0.00   0.21        0.00   0.00           0.21    0.001
+Top level        255,903    0.00   0.00        9.49   4.36           13.85   0.039
+All              323,582    86.49  24.23       9.66   18.95          139.33  2.746
+===============  =========  =====  ==========  =====  =============  ======  =======
 
 10. Test
 ========

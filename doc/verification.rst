@@ -193,7 +193,7 @@ Check                  What it holds                               Seen to fail 
                        slew, capacitance and fanout limits,        ``route_drc_negative.rpt`` (router
                        router violations, against the pending      violations left), both run by
                        list                                        ``make check-route-cases``
-``make reset-bypass``  with ``test_mode`` and ``scan_en`` low, no   ``tests/cases/reset_bypass_leak.txt``: a
+``make reset-bypass``  with ``test_mode`` and ``scan_en`` low, no  ``tests/cases/reset_bypass_leak.txt``: a
                        register pin and no output of the final     register's data pin ANDed with
                        netlist depends on a reset pin but through  ``core_rst_n``, caught as not equivalent
                        its synchronizer's clear: the proof behind  by ``make reset-bypass-cases``
@@ -203,16 +203,27 @@ Check                  What it holds                               Seen to fail 
                        plan: contents, base state, kept flags,     groups taken out of the final layout,
                        area, revision tie pairs, groups in every   caught by ``make check-spares-cases``
                        clock area, spare flops by domain, the ECO  (groups, flops by domain, distance)
-                       class of every unit, distance to a register
-``make                 a change of a kept flag alone changes the   a scratch copy of the flow whose scan
-stamp-flag-case``      next stage's stamp while the DEF stays the  stamp leaves the flags file out: one
+                       class of every unit, distance to a
+                       register
+``stamp-flag-case``    a change of a kept flag alone changes the   a scratch copy of the flow whose scan
+                       next stage's stamp while the DEF stays the  stamp leaves the flags file out: one
                        same (one port buffer's kept flag taken     port buffer's flag changed and the
                        off in a copy of the placement)             stamp did not (MISSED)
 ``make metal-eco``     the metal-only ECO stage adds, removes,     ``tests/cases/metal_edits_moved_cell.txt``:
-                       resizes and moves no cell, leaves no router a spare gate moved by four sites, refused
-                       violation and meets timing                  by the stage and by the sign-off
+                       resizes and moves no cell, leaves no        a spare gate moved by four sites, refused
+                       router violation and meets timing           by the stage and by the sign-off
                                                                    command's frozen check
                                                                    (``make metal-eco-cases``)
+``make mute-spares``   on a metal-only change's result: the spare  ``tests/cases/spares_used_forgotten.txt``:
+                       cells that its edit list uses are off       the symbol mute group left out of the
+                       their ties and drive nets, the rest are in  in-use list, caught by
+                       their base state, each revision bit is      ``make mute-spares-cases`` (``spare_state``)
+                       read from the tie that drives its start
+                       loads
+``make equiv-eco``     a metal-only change's final netlist equals  ``tests/cases/equiv_eco_wrong_bit.txt``:
+                       the patched RTL: the patched copy's         MUTE bit 1's read-back on ``ring_out``
+                       synthesized netlist against the RTL, then   bit 0, not proved (no relation found,
+                       the final netlist against that netlist      exit 2) by ``make equiv-eco-cases``
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)

@@ -26,28 +26,32 @@ final-picture`` in r17, and ``smap_spares.png`` the same layout with the spare
 groups marked, both scaled to 800 pixels wide with ImageMagick;
 ``smap_place.png`` is that of ``make picture`` in r01.
 
-===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
-Run  Commit   Stage          WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
-r01  b233de0  placement      +33.9      0         -7 [#]_    n/a       n/a  20,689      ``r01_trial_placement.rst``
-r02  205e5e2  sign-off       +7.7 [#]_  0         +6.1       none      0    21,241      ``r02_first_route_signoff.rst``
-r03  72eefc0  sign-off       +14.6      0         +5.4       none      0    21,241      ``r03_rebuild_signoff.rst``
-r04  37031fd  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r04_crossings_drop.rst``
-r05  cdb9713  sign-off       +14.6      0         +5.4       none      0    21,241      ``r05_signoff_pass.rst``
-r06  22f94f4  ECO            +8.2 [#]_  0         +5.5       n/a       0    21,241      ``r06_eco_stage.rst``
-r07  7a93f7b  partial check  n/a        n/a       n/a        n/a       n/a  21,241      ``r07_west_column_drop.rst``
-r08  cbae337  sign-off       +15.6      0         +6.3       none      0    21,267      ``r08_clean_signoff.rst``
-r09  cbae337  release        +15.6      0         +6.3       none      0    21,267      ``r09_release.rst``
-r10  743d8ca  partial check  +5.2       0         +6.5       none      0    n/a         ``r10_memory_gates.rst``
-r11  d83ab73  clock tree     -74.5      -14,389   n/a        n/a       n/a  n/a         ``r11_lane_bank_gates.rst``
-r12  ae3e9a4  own checks     +8.6 [#]_  0         +5.0       none      0    n/a         ``r12_slot_gates.rst``
-r13  e5d2000  sign-off       +8.5       0         +6.4       none      0    21,558      ``r13_clean_rebuild.rst``
-r14  4cc1f30  ECO            -22.7 [#]_ n/a       +5.4       none      0    n/a         ``r14_clean_rebuild.rst``
-r15  3591df0  sign-off       +34.6      0         +5.9       none      0    21,654      ``r15_clean_rebuild.rst``
-r16  3591df0  release        +34.6      0         +5.9       none      0    21,654      ``r16_release.rst``
-r17  ce883ac  sign-off       +13.6      0         +6.3       none      0    21,763      ``r17_clean_rebuild.rst``
-r18  ce883ac  release        +13.6      0         +6.3       none      0    21,763      ``r18_release.rst``
-===  =======  =============  =========  ========  =========  ========  ===  ==========  ===============================
+===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
+Run  Commit   Stage          WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
+r01  b233de0  placement      +33.9       0         -7 [#]_    n/a       n/a  20,689      ``r01_trial_placement.rst``
+r02  205e5e2  sign-off       +7.7 [#]_   0         +6.1       none      0    21,241      ``r02_first_route_signoff.rst``
+r03  72eefc0  sign-off       +14.6       0         +5.4       none      0    21,241      ``r03_rebuild_signoff.rst``
+r04  37031fd  partial check  n/a         n/a       n/a        n/a       n/a  21,241      ``r04_crossings_drop.rst``
+r05  cdb9713  sign-off       +14.6       0         +5.4       none      0    21,241      ``r05_signoff_pass.rst``
+r06  22f94f4  ECO            +8.2 [#]_   0         +5.5       n/a       0    21,241      ``r06_eco_stage.rst``
+r07  7a93f7b  partial check  n/a         n/a       n/a        n/a       n/a  21,241      ``r07_west_column_drop.rst``
+r08  cbae337  sign-off       +15.6       0         +6.3       none      0    21,267      ``r08_clean_signoff.rst``
+r09  cbae337  release        +15.6       0         +6.3       none      0    21,267      ``r09_release.rst``
+r10  743d8ca  partial check  +5.2        0         +6.5       none      0    n/a         ``r10_memory_gates.rst``
+r11  d83ab73  clock tree     -74.5       -14,389   n/a        n/a       n/a  n/a         ``r11_lane_bank_gates.rst``
+r12  ae3e9a4  own checks     +8.6 [#]_   0         +5.0       none      0    n/a         ``r12_slot_gates.rst``
+r13  e5d2000  sign-off       +8.5        0         +6.4       none      0    21,558      ``r13_clean_rebuild.rst``
+r14  4cc1f30  ECO            -22.7 [#]_  n/a       +5.4       none      0    n/a         ``r14_clean_rebuild.rst``
+r15  3591df0  sign-off       +34.6       0         +5.9       none      0    21,654      ``r15_clean_rebuild.rst``
+r16  3591df0  release        +34.6       0         +5.9       none      0    21,654      ``r16_release.rst``
+r17  ce883ac  sign-off       +13.6       0         +6.3       none      0    21,763      ``r17_clean_rebuild.rst``
+r18  ce883ac  release        +13.6       0         +6.3       none      0    21,763      ``r18_release.rst``
+r19  ce883ac  placement      +4.0        0         n/a        n/a       n/a  n/a         ``r19_spare_setup.rst``
+r20  b6efa80  sign-off       +13.6       0         +6.3       none      0    21,763      ``r20_mute_metal.rst``
+r21  52a4c7d  sign-off       +13.6       0         +6.3       none      0    21,763      ``r21_clean_rebuild.rst``
+r22  52a4c7d  release        +13.6       0         +6.3       none      0    21,763      ``r22_release.rst``
+===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
    hold is repaired after the tree.

@@ -3,9 +3,9 @@
 .. Memory clock gates and the core reset entry
 .. ============================================================================
 
-==============================================
+================================================
 r10: memory clock gates and the core reset entry
-==============================================
+================================================
 
 1. Run
 ======

@@ -129,8 +129,24 @@ cover it (verification report, section 5).
 ===========================
 
 ``make mute-checks`` ran the project's checks from the patched copy with the
-release's layout folder as their build. They are given in the record of the
-release run (run r21), which repeats them from a fresh clone.
+release's layout folder as their build. Two of them showed faults of the
+checks' own set-up:
+
+- The project's equivalence proof against the patched RTL followed the
+  patched copy's synthesis stages, while the final netlist keeps release
+  1.2's synthesis; it had not ended after 30 minutes (release 1.2: 15 s), with
+  the new registers under their RTL names or not. ``make equiv-eco`` now
+  proves the patched copy's synthesized netlist against the RTL, then the
+  final netlist against that netlist gate for gate; both jobs passed in under
+  two minutes together. Its bad case, MUTE bit 1's read-back moved onto
+  ``ring_out`` bit 0, is not proved: the job finds no relation between the
+  registers and ends with exit 2, in about 500 s with its full budget.
+- The checks named the base's stage databases old with make's ``-o``, which
+  does not pass to inner makes. The view check's inner make rebuilt the whole
+  flow from the patched RTL in the layout folder and wrote its own final files
+  over the change's. ``FINAL_GIVEN=1`` now takes the final files as given in
+  every inner make. The layout folder was made again, and the checks' figures
+  come from the release run (run r21), which repeats them from a fresh clone.
 
 5. Not checked
 ==============

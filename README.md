@@ -10,8 +10,9 @@ trunk that feeds six regional clock gates.
 
 ![Routed design with the spare groups marked, run r17](runs/smap_spares.png)
 
-The picture shows the routed design of run r17 with its 41 spare-cell groups in
-red and the eight revision tie pairs in blue: the layer buffers in two columns on
+The picture shows the routed design of run r17, whose base layers release 1.3
+keeps, with its 41 spare-cell groups in red and the eight revision tie pairs in
+blue: the layer buffers in two columns on
 the west edge, the eight lane SRAMs at the north and south edges of the two lane
 groups, the keep-out square and the output FIFOs on the east edge (the SRAMs, which
 have no layout in the kit, are left blank with their names). `runs/smap_final.png` is the plain picture of the same
@@ -19,81 +20,87 @@ layout.
 
 ## Status
 
-Release 1.2 is the layout that the flow builds from commit ce883ac, signed off in
-run r17 (`make signoff` from a fresh clone: SIGNOFF PASS, 22 of 22 own steps) and run
-r18 (`--release`, SIGNOFF PASS). It adds 41 spare-cell groups (17 gates, a delay
-cell among them, 4 scan flops and 3 tie cells each) in the base layers, a revision
-field of the ID register that metal alone can set, and a metal-only ECO stage, shown
-on a neutral trial that is never released (specification, section 14; integration
-notes, section 10). The function is unchanged, the ID register still reads 0x5301,
-and every target of release 1.1 is held. Releases 1.1 (commit 3591df0, runs r15 and
-r16) and 1.0 (commit cbae337, runs r08 and r09) can still be built from their
-commits. The release document, "delphos-smap releases", gives all three. Every
-figure in the table comes from the run it names; all timing and power rest on the
-typical-only SRAM views and are estimates.
+Release 1.3 is release 1.2's base layers with a per-chain `MUTE` register (ring
+address 0x05) and `ID` 0x5302, made as a metal-only change: the layout that
+`make signoff` builds from commit 52a4c7d, signed off in run r21 (one `make
+signoff SIGNOFF_FLAGS=--record` from a fresh clone: release 1.2's base rebuilt,
+the change made on it, SIGNOFF PASS and every own step passing) and run r22
+(`--release`). The base's RTL, testbench, constraints and flow stay those of
+release 1.2 (commit ce883ac, runs r17 and r18), and `make` still rebuilds its
+final layout byte for byte. The change stands as patches in `eco/mute/`, which
+make applies to a copy of the tree, and as the edit list
+`flow/metal_edits/mute.txt`, which uses 28 spare flops and 86 spare gates; its
+sign-off configuration is `signoff/smap_mute.toml` (specification, section
+14.11; integration notes, section 10.2). Releases 1.1 and 1.0 are given in the
+release document, "delphos-smap releases". Every figure in the table comes from
+the run it names; all timing and power rest on the typical-only SRAM views and
+are estimates.
 
-| Item | Target | 1.0 measured (r08) | 1.1 measured (r15) | 1.2 measured (r17) |
-|---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
-| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r09) | SIGNOFF PASS, 29 passed (r16) | SIGNOFF PASS, 29 passed (r18) |
-| Own scripts of `make signoff` | all pass | 15 of 15 | 19 of 19 | 22 of 22 |
-| Workload power, typical corner | 160 mW or less | 226.4 mW | 140.05 mW | 139.33 mW |
-| Power by class: macro / sequential / combinational / clock | | 171.5 / 25.3 / 18.7 / 10.6 mW | 86.5 / 24.7 / 19.4 / 9.5 mW | 86.5 / 24.2 / 19.0 / 9.7 mW |
-| Standard cell leakage, TT / SS | reported | 0.18 mW at TT | 0.21 / 1.59 mW | 0.17 / 1.36 mW |
-| Cells after synthesis | 65,884 planned | 65,898 | 66,714 | 66,361 |
-| Placed cells of the final layout, taps, fill and macros aside (the sign-off command's `placed_cells`) | about 78,000 instances | 78,582 | 82,809 | 83,405, of which 992 spares |
-| Die area | 31,135 um2 or less | 31,131 um2 | 31,131 um2 | 31,131 um2 |
-| Throughput, `msc_per_s` | 710 or more | 737.31 | 737.31 | 737.31 |
-| Setup slack, func SS | not negative | +15.6 ps | +34.6 ps | +13.6 ps |
-| Hold slack, func FF | not negative | +6.3 ps | +5.9 ps | +6.3 ps |
-| core_clk insertion delay, SS / FF, memory pins included | 380 ps or less | 280.0 / 163.6 ps | 298.9 / 174.3 ps | 303.8 / 181.8 ps |
-| core_clk skew, SS / FF, memory pins included | 60 ps or less | 25.7 / 18.6 ps (registers only) | 42.2 / 24.6 ps | 36.0 / 21.9 ps |
-| Regional gates, flops behind them | six, 85% | six, 95.2% | six, 95.2% | six, 95.2% |
-| Worst enable slack, regional gates: setup SS / hold SS / setup FF / hold FF | not negative | +248.6 / +246.9 / +439.2 / +128.3 ps | +240.5 / +237.2 / +423.5 / +124.0 ps | +233.7 / +251.9 / +421.7 / +134.2 ps |
-| Worst enable slack, memory gates, same order | not negative | no such gates | +288.9 / +116.2 / +474.7 / +56.3 ps | +283.3 / +128.3 / +472.2 / +61.7 ps |
-| Worst enable slack, staging slot gates, same order | not negative | no such gates | +1,206.2 / +257.6 / +1,793.9 / +135.6 ps | +1,247.0 / +361.5 / +1,814.9 / +183.7 ps |
-| Coefficient read to FIFO write | 10 cycles or less | 9 | 9 | 9 |
-| SLVT share | 25% or less | 11.9% | 11.3% | 11.7% |
-| Static IR drop, worst rail | 3% per rail | 2.64% | 1.39% | 1.39% |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
-| Coverage, mutants | the command's bars | pass | pass | pass |
-| Region and memory gate checks on the RTL | all runs pass | 12 of 12 (regions) | 12 of 12 each, 6 planted gate faults caught | 12 of 12 each |
-| Equivalence, final netlist and RTL | proved | proved | see below | proved, spares in (see below) |
-| Reset pins reach only their synchronizers, func mode | proved | not checked | proved (`make reset-bypass`) | proved |
-| Hand-off views read back | all pass | pass | pass, with the budgets' input driver | pass, with the budgets' input driver |
-| Spare-cell groups (`make check-spares`) | about 1% of cell area | none | none | 41 groups, 984 cells and 8 revision spares |
-| Spare cell area, share of standard-cell area | about 1% | | | 135.4 um2, 1.07% |
-| Largest distance, register to nearest group | 30 um or less | | | 28.0 um |
-| Spare leakage, TT / SS | reported | | | 0.0011 / 0.0101 mW |
-| Metal-only trial: cells added / removed / resized / moved (frozen check) | 0 | | | 0 / 0 / 0 / 0 |
-| Metal-only trial: nets routed again (frozen check) | the edited nets | | | 10 |
-| Metal-only trial: sign-off command on its result | SIGNOFF PASS | | | SIGNOFF PASS, 30 passed |
-| Metal-only bad case, a cell moved | refused | | | refused by the stage and the frozen check |
-| CI (`make ci`), fresh clone | all steps pass | pass | 26 of 26 (flow of 3591df0, record r15) | 31 of 31 (commit ce883ac, record r17) |
+| Item | Target | 1.2 measured (r17) | 1.3 measured (r21) |
+|---|---|---|---|
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed |
+| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r18) | see r22 |
+| Own steps of `make signoff` | all pass | 22 of 22 | 13 of 13, with 16 checks on the change's layout |
+| Workload power, typical corner | 160 mW or less | 139.33 mW | 139.23 mW |
+| Power by class: macro / sequential / combinational / clock | | 86.5 / 24.2 / 19.0 / 9.7 mW | 86.5 / 24.2 / 18.9 / 9.7 mW |
+| Cells after synthesis | 65,884 planned | 66,361 | 66,361 in the base layers; 66,654 for the patched copy |
+| Placed cells of the final layout, taps, fill and macros aside (the sign-off command's `placed_cells`) | about 78,000 instances | 83,405, of which 992 spares | 83,405, of which 992 spares, 114 in use |
+| Die area | 31,135 um2 or less | 31,131 um2 | 31,131 um2 |
+| Throughput, `msc_per_s` | 710 or more | 737.31 | 737.31 |
+| Setup slack, func SS | not negative | +13.6 ps | +13.6 ps |
+| Hold slack, func FF | not negative | +6.3 ps | +6.3 ps |
+| core_clk insertion delay, SS / FF, memory pins included | 380 ps or less | 303.8 / 181.8 ps | 303.8 / 181.8 ps |
+| core_clk skew, SS / FF, memory pins included | 60 ps or less | 36.0 / 21.9 ps | 35.4 / 21.9 ps |
+| Regional gates, flops behind them | six, 85% | six, 95.2% | six, 95.1% |
+| Worst enable slack, regional gates: setup SS / hold SS / setup FF / hold FF | not negative | +233.7 / +251.9 / +421.7 / +134.2 ps | +233.6 / +252.2 / +421.7 / +134.4 ps |
+| Worst enable slack, memory gates, same order | not negative | +283.3 / +128.3 / +472.2 / +61.7 ps | +282.8 / +128.3 / +472.0 / +61.6 ps |
+| Worst enable slack, staging slot gates, same order | not negative | +1,247.0 / +361.5 / +1,814.9 / +183.7 ps | +1,246.9 / +361.5 / +1,814.9 / +183.7 ps |
+| Coefficient read to FIFO write | 10 cycles or less | 9 | 9 |
+| SLVT share | 25% or less | 11.7% | 11.7% (no cell changed) |
+| Static IR drop, worst rail | 3% per rail | 1.39% | 1.39% |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 |
+| Coverage, mutants | the command's bars | pass | pass, on the patched copy |
+| Region and memory gate checks on the RTL | all runs pass | 12 of 12 each | 12 of 12 each, on the patched copy |
+| Equivalence, final netlist with the synthesized netlist and the RTL | proved | proved, spares in | proved, with the new registers paired by `eco/mute/registers.txt` (see below) |
+| Reset pins reach only their synchronizers, func mode | proved | proved | proved |
+| Hand-off views read back | all pass | pass, with the budgets' input driver | pass, with the budgets' input driver |
+| Spare-cell groups and their state (`make check-spares`, `make mute-spares`) | about 1% of cell area | 41 groups, 984 cells and 8 revision spares | 86 gates and 28 flops in use, the rest in their base state |
+| Largest distance, register to nearest group | 30 um or less | 28.0 um | 28.0 um |
+| Metal-only change: cells added / removed / resized / moved (frozen check and goals) | 0 / 0 / 0 / 0 | trial: 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Metal-only change: nets routed again (frozen check) | the edited nets | trial: 10 | 193 |
+| Metal-only bad case, a cell moved | refused | refused by the stage and the frozen check | refused by the stage and the frozen check |
+| `MUTE` and `ID` 0x5302 | as specified | not in this release | bench passes on the patched copy and on both netlists |
+| CI (`make ci`), fresh clone | all steps pass | 31 of 31 (commit ce883ac) | see the record of run r21 |
 
-The 1.0 and 1.1 columns of the placed cell row were counted again on the same basis
-in working builds of their commits' flows, which gave the recorded counts (78,582 and
-82,809); the 1.1 record had called its figure one with taps and macros, which it is
-not: all three leave taps, fill and macros out. The 1.0 column of the enable slack rows gives the
-integration notes' worst region figures of run r08.
+The table's own-steps row of 1.3 counts `make signoff`'s steps; one of them,
+`make mute-checks`, runs sixteen checks from the patched copy with the change's
+layout folder as their build (the four-state reset check, the region and memory
+gate benches, the routed trunk reports, the spare check, the scan shift
+simulation, equivalence with the RTL and its bad case, the reset bypass proof,
+the views and their read-back, the pictures, the worst paths and leakage). Three of the
+1.2 column's steps (the trial's sign-off, the base's views and their checks)
+are not repeated on the base, whose figures stand in run r17.
 
-Equivalence has two parts. The project's own check (`make equiv`) proves the
-final netlist, spare cells in, equal to the RTL, and its checker accepted the
-proof's certificate; the spares needed no setting. The sign-off command's RTL check
-proves 48,438 of 49,927 compare points and rests the other 1,489, registers of the
-lanes' complex products, on 20,000 random cycles without a difference, as its note
-says (run r17).
+Equivalence has three parts. The sign-off command's equivalence check proves
+the final netlist equal to the patched copy's synthesized netlist, whose 28 new
+registers take the names of the spare flops that hold them. Its RTL check
+proves the rest and rests the registers of the lanes' complex products, and
+what the 20 new core_clk registers feed, on 20,000 random cycles, as its note
+says and `[[retimed]]` lists them. The project's own check (`make equiv-eco`, run
+in the copy) proves it in two jobs: the patched copy's synthesized netlist
+equal to the patched RTL, and the final netlist equal to that netlist, gate for
+gate, with registers free; one job against the RTL had not ended after 30
+minutes, since the final netlist keeps release 1.2's synthesis (run r20).
 
-Five mutants survive the design's bench, two of which the region bench catches on
-the RTL, and two reset crossings are taken on their written reason. These and the
-other limitations are listed in the verification document and in the integration
-notes. Setup slack fell from +34.6 to +13.6 ps with release 1.2 and still meets; its
-cause was not isolated (run record r17). The metal-only ECO stage has run on its
-neutral trial and its bad case only, not on a change of function. The stage stamps
-record their inputs by path, so naming a build folder by another path rebuilds it. In release 1.1 the
-timing models asked up to 8.5 ps more hold at `ring_in[0]` and `ring_in[1]` than
-OpenSTA's timing of the block; in run r17 every model figure lay within 0.53 ps of
-the block's (integration notes, section 9.2).
+The 28 new registers are not in the scan chains, and the ring_clk domain has 4
+spare flops left. Four mutants survive the patched bench, all in release 1.2's
+logic, and no mutant draw of the command reached the new logic; eleven
+hand-made faults of it each fail the bench (verification report, section 5).
+Setup slack fell from +34.6 to +13.6 ps with release 1.2; placing its netlist
+with and without the spare groups gives the same slack, so the loss comes
+after placement (run r19), and its cause is still open. These and the other
+limitations are listed in the verification document and in the integration
+notes.
 
 ## Tools
 
@@ -108,8 +115,11 @@ and rumur (Debian package, for `make model`) are used as installed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region checks, the four-state reset check, the flow through routing, the ECO stage and GDS, the early sign-off, the floorplan, SLVT, routed, trunk and spare checks, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, and the metal-only ECO trial and its bad case |
-| `make signoff` | the whole sign-off and every check of the project's own, on a full rebuild (45 minutes in run r08, 55 in run r15, 80 in run r17 with the trial's sign-off); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own |
+| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region checks, the four-state reset check, the flow through routing, the ECO stage and GDS, the early sign-off, the floorplan, SLVT, routed, trunk and spare checks, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, the metal-only ECO trial and its bad case, and release 1.3's metal-only stage and patched bench |
+| `make signoff` | on a full rebuild, release 1.2's base, then release 1.3's metal-only change on it, the project's checks on the change's layout and the whole sign-off of it (45 minutes in run r08, 55 in run r15, 80 in run r17); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own |
+| `make eco-copy`, `make eco-synth` | the tree with the patches of `eco/mute/` applied, under `build/eco/mute/`, and its synthesis with the new registers named by `eco/mute/registers.txt` |
+| `make mute-layout`, `make mute-checks`, `make mute-signoff` | release 1.3: the edit list on the base's final routed database with its GDS, laid out as the build folder `build/mute/`; the project's checks on it from the copy; its sign-off with `signoff/smap_mute.toml` |
+| `make mute-eco`, `make mute-bench`, `make mute-spares-cases` | what CI runs of the change (the stage, and lock, design and bench of the patched copy), and the bad case of the spare check on the change's result |
 | `make synth floorplan place scan cts route eco final` | the flow by stage; a stage reruns when its inputs' content changes |
 | `make views check-views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC of both modes and the routed trunk reports under `build/smap/views/`, read back in fresh timing sessions |
 | `make bench`, `make sim`, `make xcheck`, `make scan-sim` | the function checks, bench runs in the simulator, the four-state reset check, the scan shift simulation |
@@ -140,6 +150,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | floorplan, power grid, placement and spare cells, scan, clock trunk, routing, ECO and metal-only ECO (edit lists in `flow/metal_edits/`), views and check scripts |
 | `tools/` | tool-specific scripts and make rules |
-| `signoff/` | sign-off configuration, the metal-only trial's configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration of the block and its shared settings, the metal-only trial's and release 1.3's configurations, locked limits, pending list |
+| `eco/` | release 1.3's change as patches on the RTL, bench, model and constraints, its register map, and the make rules and scripts that apply and check it |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 | `tests/cases/` | inputs written for the project's own checks |
