@@ -529,7 +529,9 @@ The hand-off carries the limitations below.
 #. One SPEF stands for every corner (section 9.3).
 #. Scan capture mode has no constraints and no timing, and region open and
    close timing is checked on the RTL by the region bench, not on the netlist.
-#. Five mutants survive the design's bench (verification report, section 2).
+#. Five mutants survive release 1.2's bench (verification report, section 2),
+   and four of them release 1.3's patched bench, whose draws reached none of
+   the new logic (section 5).
    Two of them cost power only and are caught by the region bench on the RTL,
    and one is in logic that no legal input reaches (specification, section 3.4).
 #. Two reset crossings of scheme "other" are accepted by the sign-off command on

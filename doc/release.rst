@@ -26,12 +26,14 @@ section 10.2). The RTL, bench, model and constraint changes stand as patches in
 nets again and adds, removes, resizes and moves no cell. Run r21, one ``make
 signoff SIGNOFF_FLAGS=--record`` from a fresh clone of that commit, gave
 SIGNOFF PASS on the change's configuration ``signoff/smap_mute.toml`` with
-every own step passing, and wrote ``runs/signoff.csv``; run r22 is its release
-run. All timing and power rest on the typical-only SRAM views and are
+every own step passing, and wrote ``runs/signoff.csv``. Run r22, the release
+run of the sign-off command on the same build, gave SIGNOFF PASS with 30 checks
+passed and every figure equal to the record. ``make ci`` passed 33 of 33 steps
+on the same commit in another fresh clone. ``signoff/pending`` is empty. All timing and power rest on the typical-only SRAM views and are
 estimates.
 
 ===============================================  =================  ==========================
-Target                                           Limit              Release 1.3 (r21)
+Target                                           Limit              Release 1.3 (r21, r22)
 ===============================================  =================  ==========================
 Workload power, typical corner                   160 mW or less     139.23 mW
 Setup slack, both modes, SS and FF               not negative       +13.6 ps (func SS)

@@ -262,6 +262,17 @@ moved-cell case failed in the stage and in the frozen check. ``make ci`` passed
 record their input files by path, so a make run that names a build folder by
 another path finds every stamp changed and rebuilds the layout (run r17).
 
+In run r21, the clean rebuild of release 1.3, the project's checks passed on
+the change's layout from the patched copy: the four-state reset check, the
+region and memory gate benches, the routed trunk reports, the spare check of
+the remaining groups, the scan shift simulation of the 16 chains with their new
+lengths, the two equivalence jobs and their bad case, the reset bypass proof,
+the views and their read-back, the pictures, the worst paths and leakage, and
+the whole sign-off of ``signoff/smap_mute.toml`` (SIGNOFF PASS). Release 1.2's
+base was rebuilt byte for byte. ``make ci`` passed 33 of 33 steps on the same
+commit in another fresh clone, the change's stage and its patched bench among
+them.
+
 The view check of run r08 passed, with both hand-off SDCs giving the routed
 block's worst slack in a fresh OpenSTA session and every model figure within
 1.7 ps of the block's (0.6 ps on the layout of run r05). Its constraint part failed four of its checks on

@@ -13,18 +13,21 @@ SS corner in the functional mode for setup and at the FF corner for hold.
 Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size. Runs r05, r08, r15 and
-r17 gave SIGNOFF PASS, r08, r15 and r17 from a fresh clone in one ``make
-signoff``, and r09, r16 and r18 are the release runs on the builds of r08, r15
-and r17. The figures of r17 are recorded in ``signoff.csv``; those of r08 and
-r15 are in its history at commits cbae337 and 3591df0. ``excerpts/`` holds the
-verdict lines of the sign-off runs r03, r05, r08, r09, r15, r16, r17 (with the
-metal-only trial) and r18, the routed trunk reports of r03, r08, r15 and r17,
-the ten worst paths of each mode in r08, r15 and r17, and the metal-only
-trial's stage report of r17. ``smap_final.png`` is the picture of ``make
-final-picture`` in r17, and ``smap_spares.png`` the same layout with the spare
-groups marked, both scaled to 800 pixels wide with ImageMagick;
-``smap_place.png`` is that of ``make picture`` in r01.
+The table lists every run of the flow at full size. Runs r05, r08, r15, r17
+and r21 gave SIGNOFF PASS, r08, r15, r17 and r21 from a fresh clone in one
+``make signoff``, and r09, r16, r18 and r22 are the release runs on the builds
+of r08, r15, r17 and r21. Run r21 is release 1.3, the chain mute made in metal
+on release 1.2's base layers, and its figures are recorded in
+``signoff.csv``; those of r08, r15 and r17 are in its history at commits
+cbae337, 3591df0 and ce883ac. ``excerpts/`` holds the verdict lines of the
+sign-off runs r03, r05, r08, r09, r15, r16, r17 (with the metal-only trial),
+r18, r20, r21 and r22, the routed trunk reports of r03, r08, r15, r17 and r21,
+the ten worst paths of each mode in r08, r15, r17 and r21, and the metal-only
+stage's reports of the trial (r17) and of release 1.3's change (r20).
+``smap_final.png`` is the picture of ``make final-picture`` of release 1.3's
+layout in r21, and ``smap_spares.png`` the same layout with the spare groups
+marked, both scaled to 800 pixels wide with ImageMagick; ``smap_place.png`` is
+that of ``make picture`` in r01.
 
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 Run  Commit   Stage          WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record

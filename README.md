@@ -8,11 +8,11 @@ with beam commands and blanked switch windows. The block is one flat level, `sma
 in ASAP7 at 1474.56 MHz (SS, 0.63 V, 100 C), with 20 SRAM macros and a core_clk
 trunk that feeds six regional clock gates.
 
-![Routed design with the spare groups marked, run r17](runs/smap_spares.png)
+![Routed design of release 1.3 with the spare groups marked, run r21](runs/smap_spares.png)
 
-The picture shows the routed design of run r17, whose base layers release 1.3
-keeps, with its 41 spare-cell groups in red and the eight revision tie pairs in
-blue: the layer buffers in two columns on
+The picture shows the routed design of release 1.3 in run r21, whose base
+layers are release 1.2's, with its 41 spare-cell groups in red and the eight
+revision tie pairs in blue: the layer buffers in two columns on
 the west edge, the eight lane SRAMs at the north and south edges of the two lane
 groups, the keep-out square and the output FIFOs on the east edge (the SRAMs, which
 have no layout in the kit, are left blank with their names). `runs/smap_final.png` is the plain picture of the same
@@ -25,7 +25,7 @@ address 0x05) and `ID` 0x5302, made as a metal-only change: the layout that
 `make signoff` builds from commit 52a4c7d, signed off in run r21 (one `make
 signoff SIGNOFF_FLAGS=--record` from a fresh clone: release 1.2's base rebuilt,
 the change made on it, SIGNOFF PASS and every own step passing) and run r22
-(`--release`). The base's RTL, testbench, constraints and flow stay those of
+(`--release`, SIGNOFF PASS). The base's RTL, testbench, constraints and flow stay those of
 release 1.2 (commit ce883ac, runs r17 and r18), and `make` still rebuilds its
 final layout byte for byte. The change stands as patches in `eco/mute/`, which
 make applies to a copy of the tree, and as the edit list
@@ -38,9 +38,9 @@ are estimates.
 
 | Item | Target | 1.2 measured (r17) | 1.3 measured (r21) |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed |
-| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r18) | see r22 |
-| Own steps of `make signoff` | all pass | 22 of 22 | 13 of 13, with 16 checks on the change's layout |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r18) | SIGNOFF PASS, 30 passed (r22) |
+| Own steps of `make signoff` | all pass | 22 of 22 | 13 of 13, with 14 checks on the change's layout |
 | Workload power, typical corner | 160 mW or less | 139.33 mW | 139.23 mW |
 | Power by class: macro / sequential / combinational / clock | | 86.5 / 24.2 / 19.0 / 9.7 mW | 86.5 / 24.2 / 18.9 / 9.7 mW |
 | Cells after synthesis | 65,884 planned | 66,361 | 66,361 in the base layers; 66,654 for the patched copy |
@@ -70,16 +70,17 @@ are estimates.
 | Metal-only change: nets routed again (frozen check) | the edited nets | trial: 10 | 193 |
 | Metal-only bad case, a cell moved | refused | refused by the stage and the frozen check | refused by the stage and the frozen check |
 | `MUTE` and `ID` 0x5302 | as specified | not in this release | bench passes on the patched copy and on both netlists |
-| CI (`make ci`), fresh clone | all steps pass | 31 of 31 (commit ce883ac) | see the record of run r21 |
+| CI (`make ci`), fresh clone | all steps pass | 31 of 31 (commit ce883ac) | 33 of 33 in 32 minutes (commit 52a4c7d, record r21) |
 
 The table's own-steps row of 1.3 counts `make signoff`'s steps; one of them,
-`make mute-checks`, runs sixteen checks from the patched copy with the change's
+`make mute-checks`, runs fourteen checks from the patched copy with the change's
 layout folder as their build (the four-state reset check, the region and memory
 gate benches, the routed trunk reports, the spare check, the scan shift
 simulation, equivalence with the RTL and its bad case, the reset bypass proof,
-the views and their read-back, the pictures, the worst paths and leakage). Three of the
-1.2 column's steps (the trial's sign-off, the base's views and their checks)
-are not repeated on the base, whose figures stand in run r17.
+the views and their read-back, the pictures, the worst paths and leakage). The
+checks of release 1.2's own final layout (its views, scan, equivalence, whole
+sign-off and the trial's sign-off) are not repeated on the base; they stand in
+run r17, and the same checks run on the change's layout.
 
 Equivalence has three parts. The sign-off command's equivalence check proves
 the final netlist equal to the patched copy's synthesized netlist, whose 28 new
