@@ -929,7 +929,11 @@ in the delphos-smap release document. Release 1.2 adds the spare cells, the
 metal-settable revision field and the metal-only ECO stage of section 14 to the
 same function; run r17, one ``make signoff`` from a fresh clone of commit
 ce883ac, gave SIGNOFF PASS. Its RTL change, the revision field's tie cells, has
-its reason in the design review (section 6, case S5).
+its reason in the design review (section 6, case S5). Release 1.3 adds the
+chain mute of section 14.11 in metal alone, on release 1.2's base layers; run
+r21, one ``make signoff`` from a fresh clone of commit 52a4c7d, rebuilt the base
+and made the change, and gave SIGNOFF PASS on the change's configuration. Its
+RTL change stands as a patch, whose reason is the change itself.
 
 14. Spare cells and metal-only changes
 ======================================
