@@ -50,7 +50,7 @@ r15  3591df0  sign-off       +34.6       0         +5.9       none      0    21,
 r16  3591df0  release        +34.6       0         +5.9       none      0    21,654      ``r16_release.rst``
 r17  ce883ac  sign-off       +13.6       0         +6.3       none      0    21,763      ``r17_clean_rebuild.rst``
 r18  ce883ac  release        +13.6       0         +6.3       none      0    21,763      ``r18_release.rst``
-r19  ce883ac  placement      +4.0        0         n/a        n/a       n/a  n/a         ``r19_spare_setup.rst``
+r19  ce883ac  tree           +13.2       0         +5.0       n/a       n/a  n/a         ``r19_spare_setup.rst``
 r20  b6efa80  sign-off       +13.6       0         +6.3       none      0    21,763      ``r20_mute_metal.rst``
 r21  52a4c7d  sign-off       +13.6       0         +6.3       none      0    21,763      ``r21_clean_rebuild.rst``
 r22  52a4c7d  release        +13.6       0         +6.3       none      0    21,763      ``r22_release.rst``

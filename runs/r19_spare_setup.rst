@@ -165,14 +165,31 @@ end::
         0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -65.113 |    -5484.8 |    232 | u_precoder_loader.token_q\[1\]\[51\]$_DFFE_PP_/D
     worst slack max 13.45
 
-5. Not checked
+5. The tree stage without spares
+================================
+
+Afterwards the scan and tree stages also ran in the copy without spares,
+with the flow's scripts and 8 threads, on its placement. The tree stage ends at
+the same slack as the release build's:
+
+=====================================  ==================  ==================
+Tree stage figure                      With spares         Without spares
+=====================================  ==================  ==================
+Setup, func SS, after repair           +13.45 ps           +13.21 ps
+Hold, func FF, after repair            +5.22 ps            +5.04 ps
+Hold buffers inserted                  7,080               7,477
+=====================================  ==================  ==================
+
+So neither the spare groups nor their flops on the lane trees cost the lane
+product paths their setup slack. The loss against release 1.1 lies in the
+netlist change between the two releases or in the flow runs since release 1.1,
+and is not isolated.
+
+6. Not checked
 ==============
 
-The scan, tree and route stages were not run without spares. A tree-stage
-figure needs both the scan stage and the tree stage in the copy, which is more
-than this run's bound. Which of the spare flops on the lane trees, their scan
-links, the routing around the groups and the netlist change makes the 21 ps
-is therefore still open. The 1.1 and 1.2 netlists were not placed against each
+The route stage was not run without spares. Which part of the netlist change
+makes the 21 ps is still open. The 1.1 and 1.2 netlists were not placed against each
 other. Hold, the FF corner and the shift mode were not compared. Because the
 spare script was left out, the copy also skipped its closing global_connect.
 The repair cells' supply pins are therefore not connected in the copy's

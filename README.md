@@ -97,9 +97,10 @@ The 28 new registers are not in the scan chains, and the ring_clk domain has 4
 spare flops left. Four mutants survive the patched bench, all in release 1.2's
 logic, and no mutant draw of the command reached the new logic; eleven
 hand-made faults of it each fail the bench (verification report, section 5).
-Setup slack fell from +34.6 to +13.6 ps with release 1.2; placing its netlist
-with and without the spare groups gives the same slack, so the loss comes
-after placement (run r19), and its cause is still open. These and the other
+Setup slack fell from +34.6 to +13.6 ps with release 1.2; its netlist placed
+and clocked with and without the spare groups gives the same slack (+4.0 ps at
+placement, +13.45 and +13.21 ps after the tree, run r19), so the spares do not
+cause it, and its cause is still open. These and the other
 limitations are listed in the verification document and in the integration
 notes.
 
