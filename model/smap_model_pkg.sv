@@ -106,13 +106,15 @@ package smap_model_pkg;
   localparam logic [7:0]  ADDR_SUBBAND  = 8'h02;
   localparam logic [7:0]  ADDR_PRE      = 8'h03;
   localparam logic [7:0]  ADDR_POST     = 8'h04;
-  localparam logic [15:0] ID_VALUE      = 16'h5301;
+  localparam logic [7:0]  ADDR_MUTE     = 8'h05;
+  localparam logic [15:0] ID_VALUE      = 16'h5302;
 
   class ring_registers;
     logic [15:0] carriers;
     logic [15:0] subband;
     logic [15:0] pre;
     logic [15:0] post;
+    logic [15:0] mute;
 
     function new();
       reset();
@@ -123,6 +125,7 @@ package smap_model_pkg;
       subband  = 16'h0006;
       pre      = 16'h0000;
       post     = 16'h0000;
+      mute     = 16'h0000;
     endfunction
 
     function logic [15:0] read(logic [7:0] address);
@@ -132,6 +135,7 @@ package smap_model_pkg;
         ADDR_SUBBAND:  return subband;
         ADDR_PRE:      return pre;
         ADDR_POST:     return post;
+        ADDR_MUTE:     return mute;
         default:       return 16'h0000;
       endcase
     endfunction
@@ -142,6 +146,7 @@ package smap_model_pkg;
         ADDR_SUBBAND:  subband  = {7'd0, data[8:0]};
         ADDR_PRE:      pre      = {8'd0, data[7:0]};
         ADDR_POST:     post     = {6'd0, data[9:0]};
+        ADDR_MUTE:     mute     = {12'd0, data[3:0]};
         default:       ;
       endcase
     endfunction
@@ -151,6 +156,7 @@ package smap_model_pkg;
       subband  = other.subband;
       pre      = other.pre;
       post     = other.post;
+      mute     = other.mute;
     endfunction
   endclass
 
@@ -175,6 +181,12 @@ package smap_model_pkg;
     int          subbands;
     int          pre;
     int          post;
+    logic [3:0]  mute;
+
+    // A header taken close to a MUTE write may hold either value, and the
+    // checker keeps both until the samples tell them apart.
+    bit          mute_open;
+    logic [3:0]  mute_other;
 
     // burst context
     start_kind_t start_kind;
@@ -209,6 +221,9 @@ package smap_model_pkg;
       started      = 0;
       finished     = 0;
       switch_known = 0;
+      mute         = '0;
+      mute_open    = 0;
+      mute_other   = '0;
     endfunction
 
     function void set_fields(logic [9:0] beams [CHAINS], logic [1:0] enables, logic [8:0] subband_size);
@@ -225,6 +240,26 @@ package smap_model_pkg;
       subbands = subband_count(size);
       pre      = int'(registers.pre[7:0]);
       post     = int'(registers.post[9:0]);
+      mute     = registers.mute[3:0];
+      mute_open = 0;
+    endfunction
+
+    // Either MUTE value is allowed until the samples decide
+    function void allow_mute(logic [3:0] value);
+      if (value == mute)
+        return;
+      mute_open  = 1;
+      mute_other = value;
+    endfunction
+
+    function void take_mute(bit other);
+      if (other)
+        mute = mute_other;
+      mute_open = 0;
+    endfunction
+
+    function bit muted(int c);
+      return mute[c];
     endfunction
 
     // Layer samples, mostly unsaturated, with saturating blocks mixed in

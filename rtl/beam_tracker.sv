@@ -17,6 +17,7 @@ module beam_tracker
   input  logic                        slot_next_known,
   input  logic [7:0]                  slot_pre,
   input  logic [9:0]                  slot_post,
+  input  logic [CHAINS-1:0]           head_mute,
   output logic                        m_valid,
   output logic [CHAINS-1:0]           m_zero,
   output logic [1:0]                  m_enables,
@@ -199,8 +200,21 @@ module beam_tracker
     end
   end
 
+  // Chain mute of the symbol, taken from the head token in S+10 of
+  // subcarrier 0. The head is that symbol's token until its last slot
+  // starts, and the value is held here after the token has gone.
+  logic [CHAINS-1:0] mute_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mute_q <= '0;
+    end else if (mask_valid_q[MASK_STAGES-2] && mask_q[MASK_STAGES-2].symbol_start) begin
+      mute_q <= head_mute;
+    end
+  end
+
   assign m_valid        = mask_valid_q[MASK_STAGES-1];
-  assign m_zero         = mask_q[MASK_STAGES-1].zero;
+  assign m_zero         = mask_q[MASK_STAGES-1].zero | mute_q;
   assign m_enables      = mask_q[MASK_STAGES-1].enables;
   assign m_symbol_start = mask_q[MASK_STAGES-1].symbol_start;
 

@@ -23,6 +23,7 @@ module precoder_loader
   input  logic [8:0]                cfg_subband,
   input  logic [7:0]                cfg_pre,
   input  logic [9:0]                cfg_post,
+  input  logic [3:0]                cfg_mute,
   input  logic                      cfg_valid,
 
   output logic                      head_valid,
@@ -35,6 +36,7 @@ module precoder_loader
   output logic [7:0]                head_pre,
   output logic [9:0]                head_post,
   output logic                      head_closed,
+  output logic [3:0]                head_mute,
   output logic                      next_valid,
   output logic [7:0]                next_base,
   output logic [39:0]               next_beams,
@@ -287,6 +289,28 @@ module precoder_loader
       count_q       <= count_next;
     end
   end
+
+  // Chain mute of each base, loaded when a set header takes that base. The
+  // copy of the head token's base stays valid until the base is taken again,
+  // 4 cycles after the head is popped at the symbol's last slot. A flush
+  // clears it with the free list; the configuration copy that it is loaded
+  // from keeps its value until a core reset.
+  logic [3:0] base_mute_q [SETS];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SETS; i++) begin
+      if (rst) begin
+        base_mute_q[i] <= 4'd0;
+      end else if (take_header && take_mask[i]) begin
+        base_mute_q[i] <= cfg_mute;
+      end
+    end
+  end
+
+  // Set 3 never occurs, so the select is an AND-OR of the set's bits.
+  assign head_mute = ({4{token_q[0].set == 2'd0}} & base_mute_q[0])
+                   | ({4{token_q[0].set[0]}}      & base_mute_q[1])
+                   | ({4{token_q[0].set[1]}}      & base_mute_q[2]);
 
   // Head and next token
   always_comb begin

@@ -18,6 +18,7 @@ module ring_node
   output logic [8:0] cfg_subband,
   output logic [7:0] cfg_pre,
   output logic [9:0] cfg_post,
+  output logic [3:0] cfg_mute,
   output logic       cfg_valid
 );
 
@@ -25,10 +26,11 @@ module ring_node
   // Reset values
   // ----------------------------------------------------------------------------
   localparam logic [1:0] CARRIERS_RESET = 2'b11;
+  localparam logic [3:0] MUTE_RESET     = 4'd0;
   localparam logic [8:0] SUBBAND_RESET  = 9'd6;
   localparam logic [7:0] PRE_RESET      = 8'd0;
   localparam logic [9:0] POST_RESET     = 10'd0;
-  localparam int         CONFIG_W       = 2 + 9 + 8 + 10;
+  localparam int         CONFIG_W       = 2 + 9 + 8 + 10 + 4;
 
   // ----------------------------------------------------------------------------
   // Registers
@@ -37,6 +39,7 @@ module ring_node
   logic [8:0]  subband_q;
   logic [7:0]  pre_q;
   logic [9:0]  post_q;
+  logic [3:0]  mute_q;
 
   function automatic logic [15:0] register_value(
     input logic [7:0] address,
@@ -44,7 +47,8 @@ module ring_node
     input logic [1:0] carriers,
     input logic [8:0] subband,
     input logic [7:0] pre,
-    input logic [9:0] post
+    input logic [9:0] post,
+    input logic [3:0] mute
   );
     case (address)
       REG_ID:       return {ID_VALUE[15:8], revision};
@@ -52,6 +56,7 @@ module ring_node
       REG_SUBBAND:  return {7'd0, subband};
       REG_PRE:      return {8'd0, pre};
       REG_POST:     return {6'd0, post};
+      REG_MUTE:     return {12'd0, mute};
       default:      return 16'd0;
     endcase
   endfunction
@@ -114,7 +119,7 @@ module ring_node
 
   assign write_accept   = !ring_rst && position_q == 2'd3 && frame_mine_q && frame_write_q && !frame_drop_q;
   assign write_value    = {data_high_q, ring_in};
-  assign register_write = write_accept && address_q >= REG_CARRIERS && address_q <= REG_POST;
+  assign register_write = write_accept && address_q >= REG_CARRIERS && address_q <= REG_MUTE;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -122,12 +127,14 @@ module ring_node
       subband_q  <= SUBBAND_RESET;
       pre_q      <= PRE_RESET;
       post_q     <= POST_RESET;
+      mute_q     <= MUTE_RESET;
     end else if (write_accept) begin
       case (address_q)
         REG_CARRIERS: carriers_q <= write_value[1:0];
         REG_SUBBAND:  subband_q  <= write_value[8:0];
         REG_PRE:      pre_q      <= write_value[7:0];
         REG_POST:     post_q     <= write_value[9:0];
+        REG_MUTE:     mute_q     <= write_value[3:0];
         default:      ;
       endcase
     end
@@ -150,7 +157,7 @@ module ring_node
   logic [7:0]  ring_out_q;
 
   assign read_reply = frame_mine_q && !frame_write_q && !frame_drop_q;
-  assign read_value = register_value(address_q, revision, carriers_q, subband_q, pre_q, post_q);
+  assign read_value = register_value(address_q, revision, carriers_q, subband_q, pre_q, post_q, mute_q);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -201,7 +208,7 @@ module ring_node
 
   always_ff @(posedge ring_clk) begin
     if (start) begin
-      transfer_q <= {post_q, pre_q, subband_q, carriers_q};
+      transfer_q <= {mute_q, post_q, pre_q, subband_q, carriers_q};
     end
   end
 
@@ -250,8 +257,9 @@ module ring_node
       cfg_subband  <= SUBBAND_RESET;
       cfg_pre      <= PRE_RESET;
       cfg_post     <= POST_RESET;
+      cfg_mute     <= MUTE_RESET;
     end else if (capture) begin
-      {cfg_post, cfg_pre, cfg_subband, cfg_carriers} <= transfer_q;
+      {cfg_mute, cfg_post, cfg_pre, cfg_subband, cfg_carriers} <= transfer_q;
     end
   end
 

@@ -132,6 +132,7 @@ module smap
   logic [8:0] cfg_subband;
   logic [7:0] cfg_pre;
   logic [9:0] cfg_post;
+  logic [3:0] cfg_mute;
   logic       cfg_valid;
 
   ring_node u_ring_node (
@@ -146,6 +147,7 @@ module smap
     .cfg_subband  (cfg_subband),
     .cfg_pre      (cfg_pre),
     .cfg_post     (cfg_post),
+    .cfg_mute     (cfg_mute),
     .cfg_valid    (cfg_valid)
   );
 
@@ -217,6 +219,7 @@ module smap
   logic [7:0]            head_pre;
   logic [9:0]            head_post;
   logic                  head_closed;
+  logic [3:0]            head_mute;
   logic                  next_valid;
   logic [7:0]            next_base;
   logic [39:0]           next_beams;
@@ -246,6 +249,7 @@ module smap
     .cfg_subband   (cfg_subband),
     .cfg_pre       (cfg_pre),
     .cfg_post      (cfg_post),
+    .cfg_mute      (cfg_mute),
     .cfg_valid     (cfg_valid),
     .head_valid    (head_valid),
     .head_base     (head_base),
@@ -257,6 +261,7 @@ module smap
     .head_pre      (head_pre),
     .head_post     (head_post),
     .head_closed   (head_closed),
+    .head_mute     (head_mute),
     .next_valid    (next_valid),
     .next_base     (next_base),
     .next_beams    (next_beams),
@@ -407,6 +412,7 @@ module smap
     .slot_next_known (slot_next_known),
     .slot_pre        (slot_pre),
     .slot_post       (slot_post),
+    .head_mute       (head_mute),
     .m_valid         (m_valid),
     .m_zero          (m_zero),
     .m_enables       (m_enables),

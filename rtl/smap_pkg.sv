@@ -57,7 +57,8 @@ package smap_pkg;
   localparam logic [7:0] REG_SUBBAND   = 8'h02;
   localparam logic [7:0] REG_PRE       = 8'h03;
   localparam logic [7:0] REG_POST      = 8'h04;
-  localparam logic [15:0] ID_VALUE     = 16'h5301;
+  localparam logic [7:0] REG_MUTE      = 8'h05;
+  localparam logic [15:0] ID_VALUE     = 16'h5302;
 
   // ---------------------------------------------------------------- pipeline
   localparam int MAC_LATENCY   = 9;

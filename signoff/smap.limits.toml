@@ -90,10 +90,10 @@ load_ff = 4
 figure = "bench_msc_per_s"
 min = 710
 
-# outline at the 63% starting utilization, fixed at RTL freeze
+# release 2.0 outline: 7.5% below the 31,135 um2 fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 31135
+max = 28800
 
 # release 1.1: workload power at the typical corner, 226.4 mW at release 1.0
 [[goal]]

@@ -146,19 +146,51 @@ module smap_egress_checker (
   // ==========================================================================
   // Samples
   // ==========================================================================
-  function automatic void check_carrier(int k);
+  // A symbol whose header met a MUTE write keeps both values until a sample
+  // fits one of them alone.
+  function automatic void decide_mute(int k);
+    bit fits [2];
+    logic [3:0] choice [2];
+    choice[0] = current.mute;
+    choice[1] = current.mute_other;
+    fits      = '{1, 1};
     for (int c = 0; c < CHAINS; c++) begin
+      logic [31:0] word;
+      word = (!current.enable[k] || masked(c, subcarrier)) ? '0 : current.output_word(k, c, subcarrier);
+      for (int j = 0; j < 2; j++)
+        if (egress_data[32 * c +: 32] !== (choice[j][c] ? 32'd0 : word))
+          fits[j] = 0;
+    end
+    if (fits[0] != fits[1]) begin
+      current.take_mute(fits[1]);
+      if (verbose)
+        note($sformatf("symbol %0d took MUTE %04b at subcarrier %0d", current.serial, current.mute, subcarrier));
+    end else if (!fits[0]) begin
+      fail($sformatf("symbol %0d subcarrier %0d carrier %0d: egress_data %032h fits neither MUTE %04b nor %04b",
+                     current.serial, subcarrier, k, egress_data, choice[0], choice[1]));
+    end
+  endfunction
+
+  function automatic void check_carrier(int k);
+    bit settled;
+    settled = 1;
+    if (current.mute_open) begin
+      decide_mute(k);
+      settled = !current.mute_open;
+    end
+    for (int c = 0; c < CHAINS && settled; c++) begin
       logic [31:0] want;
       logic [31:0] got;
       got = egress_data[32 * c +: 32];
-      if (!current.enable[k] || masked(c, subcarrier))
+      if (!current.enable[k] || masked(c, subcarrier) || current.muted(c))
         want = '0;
       else
         want = current.output_word(k, c, subcarrier);
       if (got !== want) begin
-        fail($sformatf("symbol %0d subcarrier %0d carrier %0d chain %0d: egress_data %08h, expected %08h%s",
+        fail($sformatf("symbol %0d subcarrier %0d carrier %0d chain %0d: egress_data %08h, expected %08h%s%s",
                        current.serial, subcarrier, k, c, got, want,
-                       masked(c, subcarrier) ? " (switch window)" : ""));
+                       masked(c, subcarrier) ? " (switch window)" : "",
+                       current.muted(c) ? " (muted)" : ""));
         if (c == 0 && k == 0)
           foreach (expected[i])
             if (expected[i] != current && expected[i].output_word(k, c, subcarrier) === got)
@@ -171,6 +203,8 @@ module smap_egress_checker (
   endfunction
 
   function automatic void finish_symbol();
+    if (current.mute_open)
+      note($sformatf("symbol %0d fits both MUTE %04b and %04b", current.serial, current.mute, current.mute_other));
     current.finished = 1;
     symbols_checked++;
     last_pair_cycle = core_cycle;
@@ -200,6 +234,7 @@ module smap_egress_checker (
     if (subcarrier == 0) begin
       current.started = 1;
       symbols_started++;
+      symbol_start_time = $realtime;
       if (first_pair_cycle < 0) begin
         first_pair_cycle = start;
         first_pair_time  = $realtime;

@@ -33,6 +33,7 @@ module smap_ring_master (
   ring_byte_t tx [$];
   ring_byte_t driven;
   ring_want_t want;
+  logic [15:0] mute_old;
   bit         reset_at_launch;
   bit         filler        = 1;
   int         next_tag      = 1;
@@ -98,7 +99,10 @@ module smap_ring_master (
         if (for_node && !frame_command[6])
           result.value = frame_value[7:0];
         if (for_node && frame_command[6]) begin
+          mute_old = node_registers.mute;
           node_registers.write(frame_address, {frame_high, in_byte.value});
+          if (frame_address == ADDR_MUTE)
+            mute_written(mute_old[3:0], node_registers.mute[3:0]);
           if (settle_until < $realtime + 180.0)
             settle_until = $realtime + 180.0;
         end
@@ -115,8 +119,10 @@ module smap_ring_master (
   // ==========================================================================
   bit reset_seen_since_edge = 0;
 
-  always @(negedge ring_rst_n)
+  always @(negedge ring_rst_n) begin
     reset_seen_since_edge = 1;
+    forget_mute_write();
+  end
 
   always @(posedge ring_clk) begin
     // output launched at the previous edge
@@ -199,7 +205,7 @@ module smap_ring_master (
   // Reads every register and compares with the model
   task automatic read_all();
     logic [15:0] value;
-    for (int address = 0; address < 6; address++) begin
+    for (int address = 0; address < 7; address++) begin
       read(8'(address), value);
       if (value !== node_registers.read(8'(address)))
         fail($sformatf("register %02h reads %04h, expected %04h", address, value,

@@ -36,6 +36,8 @@ module smap_sender (
   int             class_run      = 0;
   bit             burst_open     = 0;
   int             burst_stream   = 0;
+  realtime        last_edge      = 0;
+  realtime        edge_period    = 0;
 
   initial begin
     ingress_valid = 1'b0;
@@ -111,7 +113,7 @@ module smap_sender (
     int base;
     if (plan.size() == 0 || hold_headers || !core_rst_n)
       return 0;
-    if (!ring_reset_headers && (!ring_rst_n || $realtime < settle_until))
+    if (!ring_reset_headers && (!ring_rst_n || ($realtime < settle_until && !window_headers)))
       return 0;
 
     // The beat driven now is sampled on the next edge.
@@ -142,6 +144,9 @@ module smap_sender (
     symbol_record   symbol;
     symbol = plan.pop_front();
     symbol.latch(node_registers);
+    header_sampled_at = $realtime + edge_period;
+    if (mute_window_open(header_sampled_at))
+      symbol.allow_mute(mute_before);
     if (symbol.enable == 2'b00)
       $fatal(1, "symbol %0d has both carriers disabled, which the checker cannot follow", symbol.serial);
     if (restart_pending || burst_break || last_pushed == null) begin
@@ -159,9 +164,10 @@ module smap_sender (
     expected.push_back(symbol);
     headers_sent++;
     if (verbose)
-      note($sformatf("set header of symbol %0d sent%s, enables %02b, subband size %0d, PRE %0d, POST %0d",
+      note($sformatf("set header of symbol %0d sent%s, enables %02b, subband size %0d, PRE %0d, POST %0d, MUTE %04b%s",
                      symbol.serial, symbol.start_kind == START_BREAK ? " (restart or new burst)" : "",
-                     symbol.enable, symbol.size, symbol.pre, symbol.post));
+                     symbol.enable, symbol.size, symbol.pre, symbol.post, symbol.mute,
+                     symbol.mute_open ? $sformatf(" or %04b", symbol.mute_other) : ""));
 
     progress = new(symbol, next_rank);
     next_rank++;
@@ -422,6 +428,8 @@ module smap_sender (
     end else begin
       in_reset = 0;
       cycle++;
+      edge_period = $realtime - last_edge;
+      last_edge   = $realtime;
 
       if (!core_rst_n && !core_low)
         restart_streams();

@@ -35,6 +35,7 @@ package smap_tb_pkg;
   int             restart_edge       = 8;
 
   bit             abandon_on_reset   = 0;
+  bit             window_headers     = 0;
 
   // ==========================================================================
   // Small FIFO of cycle stamps
@@ -148,6 +149,7 @@ package smap_tb_pkg;
   int             beats_at_loop      = 0;
   int             beats_sent         = 0;
   int             class_run_max   [CLASSES];
+  realtime        header_sampled_at  = 0;
 
   // checker progress
   longint         core_cycle         = 0;
@@ -158,8 +160,19 @@ package smap_tb_pkg;
   realtime        first_pair_time    = 0;
   realtime        last_pair_time     = 0;
   realtime        last_output_time   = 0;
+  realtime        symbol_start_time  = 0;
   int             output_symbol      = -1;
   int             output_subcarrier  = 0;
+
+  // ==========================================================================
+  // MUTE write window
+  // ==========================================================================
+  // A set header taken within 16 ring_clk cycles after byte 3 of a MUTE write
+  // may latch the value from before or after the write.
+  localparam real MUTE_WINDOW_NS = 160.0;
+
+  realtime        mute_written_at    = -1.0e9;
+  logic [3:0]     mute_before        = '0;
 
   // ==========================================================================
   // Errors
@@ -180,6 +193,36 @@ package smap_tb_pkg;
 
   function automatic void note(string message);
     $display("NOTE %0.3f ns [%s]: %s", $realtime, test_name, message);
+  endfunction
+
+  // ==========================================================================
+  // MUTE writes against set headers
+  // ==========================================================================
+  function automatic bit mute_window_open(realtime sampled);
+    return sampled - mute_written_at <= MUTE_WINDOW_NS;
+  endfunction
+
+  // Byte 3 of a MUTE write. Headers sent but not yet on the east port may
+  // still be taken after it.
+  function automatic void mute_written(logic [3:0] old_value, logic [3:0] new_value);
+    foreach (expected[i])
+      if (!expected[i].dropped && !expected[i].started) begin
+        if (expected[i].mute_open)
+          fail($sformatf("bench: MUTE written again while symbol %0d may hold either of two values",
+                         expected[i].serial));
+        if (expected[i].mute != new_value)
+          note($sformatf("symbol %0d may take MUTE %04b or %04b: its header was sent before byte 3 and it has not left yet",
+                         expected[i].serial, expected[i].mute, new_value));
+        expected[i].allow_mute(new_value);
+      end
+    mute_written_at = $realtime;
+    mute_before     = old_value;
+  endfunction
+
+  // A ring reset ends the window, since the core side then takes the reset
+  // value.
+  function automatic void forget_mute_write();
+    mute_written_at = -1.0e9;
   endfunction
 
   // ==========================================================================

@@ -72,6 +72,17 @@
   // ==========================================================================
   // Carrier enables and subband sizes changed between symbols
   // ==========================================================================
+  // MUTE written while the previous symbol leaves, and the next header held
+  // until the write has settled
+  task automatic mute_symbol(logic [15:0] value, logic [9:0] beams [CHAINS], logic [1:0] enables);
+    int sent;
+    change_register(ADDR_MUTE, value);
+    sent = headers_sent;
+    void'(plan_symbol(beams, enables, 9'd0));
+    release_headers();
+    wait_headers_sent(sent + 1);
+  endtask
+
   task automatic test_config();
     logic [9:0] beams [CHAINS];
     credit_loop        = 3;
@@ -90,6 +101,14 @@
     void'(plan_symbol(beams, 2'b11, 9'd0));
     release_headers();
     wait_headers_sent(5);
+
+    // chain mutes set and cleared between symbols in traffic
+    change_register(ADDR_CARRIERS, 16'h0003);
+    mute_symbol(16'h0001, beams, 2'b11);
+    mute_symbol(16'h0006, beams, 2'b10);
+    mute_symbol(16'h0008, beams, 2'b11);
+    mute_symbol(16'h000f, beams, 2'b11);
+    change_register(ADDR_MUTE, 16'h0000);
 
     change_register(ADDR_CARRIERS, 16'h0001);
     void'(plan_symbol(beams, 2'b11, 9'd17, 1));
@@ -129,6 +148,15 @@
     release_headers();
     wait_headers_sent(4);
 
+    // chain 0 muted and switching, chain 1 switching, chain 2 muted
+    change_register(ADDR_MUTE, 16'h0005);
+    beams[0] += 1;
+    beams[1] += 1;
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    release_headers();
+    wait_headers_sent(5);
+
+    change_register(ADDR_MUTE, 16'h0000);
     change_register(ADDR_PRE, 16'd255);
     change_register(ADDR_POST, 16'd1023);
     beams[3] += 5;
@@ -225,6 +253,18 @@
     wait_checked(2);
     finish_after_reset = 0;
 
+    // MUTE resent to the core side for the restart header
+    change_register(ADDR_MUTE, 16'h0006);
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    release_headers();
+    wait_output(next_sequence - 1, 600);
+    plan.delete();
+    void'(plan_symbol(beams, 2'b11, 9'(restart_field)));
+    pulse_resets(1, 0, 0);
+    u_ring.read_all();
+    wait_output(next_sequence - 1, 100);
+    change_register(ADDR_MUTE, 16'h0000);
+
     // defaults again, then the restart header sampled on the 8th fh_clk edge
     // after release, the earliest edge on which it must be taken
     change_register(ADDR_SUBBAND, 16'd6);
@@ -246,6 +286,178 @@
     note($sformatf("restart header sent, tail streams at resource blocks %p", stream_rb));
     hold_layers = 0;
     finish_run(100000.0);
+  endtask
+
+  // ==========================================================================
+  // MUTE write against the set header latch
+  // ==========================================================================
+  // Each probe is the restart header after an fh reset, sampled a chosen time
+  // after byte 3 of a MUTE write. The probe symbol runs until its samples
+  // show which value it latched, and the next fh reset drops it. A restart
+  // header with no write near it then shows the value that the core side
+  // kept, so a write lost against the latch is caught. These restart headers
+  // meet an idle core, and their output must start and run exactly as that of
+  // the first one, which is unmuted, within two core_clk cycles.
+  logic [3:0] sweep_values [4] = '{4'b0000, 4'b1111, 4'b0011, 4'b1100};
+  int         sweep_index      = 0;
+  realtime    fh_rise          = 0;
+  real        start_reference  = -1.0;
+  real        pace_reference   = -1.0;
+
+  always @(posedge fh_clk)
+    fh_rise = $realtime;
+
+  task automatic wait_symbol_shown(symbol_record symbol, int subcarrier);
+    realtime start;
+    start = $realtime;
+    while (!(symbol.started && !symbol.mute_open &&
+             (output_symbol != symbol.serial || output_subcarrier >= subcarrier))) begin
+      @(posedge core_clk);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("probe symbol %0d never showed its MUTE value", symbol.serial));
+        return;
+      end
+    end
+  endtask
+
+  // Output start and subcarrier 24 of a restart symbol, from its header
+  function automatic void check_restart_timing(symbol_record symbol);
+    real start;
+    real pace;
+    start = symbol_start_time - header_sampled_at;
+    pace  = last_output_time - symbol_start_time;
+    if (verbose)
+      note($sformatf("symbol %0d, MUTE %04b: output %0.3f ns after its header, subcarrier 24 %0.3f ns later",
+                     symbol.serial, symbol.mute, start, pace));
+    if (start_reference < 0.0) begin
+      if (symbol.mute == 4'b0000) begin
+        start_reference = start;
+        pace_reference  = pace;
+      end
+    end else if (start - start_reference > 2.0 * core_period_ns || start_reference - start > 2.0 * core_period_ns ||
+                 pace - pace_reference > 2.0 * core_period_ns || pace_reference - pace > 2.0 * core_period_ns) begin
+      fail($sformatf("symbol %0d with MUTE %04b leaves %0.3f ns after its header and reaches subcarrier 24 %0.3f ns later, unmuted %0.3f and %0.3f ns",
+                     symbol.serial, symbol.mute, start, pace, start_reference, pace_reference));
+    end
+  endfunction
+
+  task automatic mute_probe(real offset_ns, logic [9:0] beams [CHAINS], output bit took_new,
+                            output real achieved_ns);
+    symbol_record probe;
+    symbol_record check;
+    logic [3:0]   value;
+    realtime      base;
+    realtime      queue_at;
+    realtime      release_at;
+    real          best_error;
+    int           sent;
+    int           tag;
+
+    value       = sweep_values[sweep_index % 4];
+    sweep_index++;
+    hold_headers   = 1;
+    window_headers = 1;
+    probe = plan_symbol(beams, 2'b11, 9'd264);
+    while (release_edge_count < 12)
+      @(posedge fh_clk);
+
+    // Byte 3 of a frame queued just after a ring_clk edge is sampled five
+    // edges later. Of the next 32 edges, the one whose phase against fh_clk
+    // comes closest to the offset is taken.
+    @(posedge ring_clk);
+    base       = $realtime;
+    best_error = 1.0e9;
+    for (int m = 0; m < 32; m++) begin
+      realtime byte3;
+      realtime sample;
+      longint  edges;
+      real     error;
+      byte3  = base + 10.0 * m + 50.0;
+      edges  = longint'((byte3 + offset_ns - fh_rise) / FH_PERIOD_NS);
+      sample = fh_rise + FH_PERIOD_NS * real'(edges);
+      error  = sample - byte3 - offset_ns;
+      if (error < 0.0)
+        error = -error;
+      if (sample - 2.0 * FH_PERIOD_NS + 0.3 > base + 0.5 && error < best_error) begin
+        best_error = error;
+        queue_at   = base + 10.0 * m + 1.0;
+        release_at = sample - 2.0 * FH_PERIOD_NS + 0.3;
+      end
+    end
+
+    sent = headers_sent;
+    fork
+      begin
+        #(queue_at - $realtime);
+        u_ring.queue_frame({2'b11, NODE_ID}, ADDR_MUTE, {12'd0, value}, tag);
+      end
+      begin
+        #(release_at - $realtime);
+        hold_headers = 0;
+      end
+    join
+    wait_headers_sent(sent + 1);
+    hold_headers   = 1;
+    window_headers = 0;
+    u_ring.wait_tag(tag + 3);
+    achieved_ns = header_sampled_at - mute_written_at;
+
+    wait_symbol_shown(probe, 12);
+    took_new = probe.mute == value;
+    plan.delete();
+    pulse_resets(0, 1, 0);
+
+    // value held by the core side
+    check = plan_symbol(beams, 2'b11, 9'd264);
+    hold_headers = 0;
+    wait_symbol_shown(check, 24);
+    check_restart_timing(check);
+    hold_headers = 1;
+    plan.delete();
+    pulse_resets(0, 1, 0);
+  endtask
+
+  // The search runs from a header sampled 40 ns before byte 3 to one sampled
+  // 161 ns after it, which must take the new value. Halving finds where the
+  // taken value changes, and the header is then stepped across that point in
+  // steps shorter than a core_clk cycle.
+  task automatic mute_sweep(logic [9:0] beams [CHAINS]);
+    real   low;
+    real   high;
+    real   middle;
+    real   achieved;
+    bit    took_new;
+    bit    early_new;
+    string pattern;
+
+    plan.delete();
+    pulse_resets(0, 1, 0);
+    low  = -40.0;
+    high = 161.0;
+    mute_probe(low, beams, early_new, achieved);
+    note($sformatf("MUTE probe %0.2f ns after byte 3: %s", achieved, early_new ? "new" : "old"));
+    mute_probe(high, beams, took_new, achieved);
+    note($sformatf("MUTE probe %0.2f ns after byte 3: %s", achieved, took_new ? "new" : "old"));
+    if (!took_new)
+      fail($sformatf("header sampled %0.2f ns after byte 3 of a MUTE write took the old value", achieved));
+    if (early_new)
+      high = low;
+    while (high - low > 2.0) begin
+      middle = (low + high) / 2.0;
+      mute_probe(middle, beams, took_new, achieved);
+      note($sformatf("MUTE probe %0.2f ns after byte 3: %s", achieved, took_new ? "new" : "old"));
+      if (took_new)
+        high = middle;
+      else
+        low = middle;
+    end
+
+    pattern = "";
+    for (real offset = low - 2.0; offset <= high + 2.0; offset += 0.2) begin
+      mute_probe(offset, beams, took_new, achieved);
+      pattern = {pattern, $sformatf(" %0.2f:%s", achieved, took_new ? "new" : "old")};
+    end
+    note($sformatf("MUTE latch across the write, ns after byte 3:%s", pattern));
   endtask
 
   // ==========================================================================
@@ -273,6 +485,22 @@
     void'(plan_symbol(beams, 2'b11, 9'd0));
     pulse_resets(0, 1, 0);
     wait_checked(2);
+
+    // MUTE kept through an fh reset, then written against restart headers
+    abandon_on_reset = 1;
+    change_register(ADDR_MUTE, 16'h0009);
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    release_headers();
+    wait_output(next_sequence - 1, 300);
+    plan.delete();
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    pulse_resets(0, 1, 0);
+    u_ring.read_all();
+    wait_output(next_sequence - 1, 100);
+    mute_sweep(beams);
+    change_register(ADDR_MUTE, 16'h0000);
+    release_headers();
+    abandon_on_reset = 0;
 
     // a longer fh reset while the core is in mid-symbol
     beams[3] += 7;
@@ -311,6 +539,14 @@
     settle_until = $realtime + 250.0;
   endtask
 
+  // Register value against a literal, apart from the model
+  task automatic expect_register(logic [7:0] address, logic [15:0] value);
+    logic [15:0] read_value;
+    u_ring.read(address, read_value);
+    if (read_value !== value)
+      fail($sformatf("register %02h reads %04h, expected %04h", address, read_value, value));
+  endtask
+
   task automatic test_ring_reset();
     logic [9:0]  beams [CHAINS];
     logic [15:0] value;
@@ -324,16 +560,24 @@
     u_ring.write(ADDR_PRE, 16'h1234, 6'd2);
     u_ring.read(ADDR_ID, value, 6'd5);
     u_ring.write(ADDR_ID, 16'h0000);
-    u_ring.write(8'h05, 16'hffff);
+    u_ring.write(ADDR_MUTE, 16'hffff);
+    u_ring.write(8'h06, 16'hffff);
     u_ring.write(8'h85, 16'hffff);
     u_ring.write(ADDR_SUBBAND, 16'hffff);
     u_ring.write(ADDR_PRE, 16'hffff);
     u_ring.write(ADDR_POST, 16'hffff);
     u_ring.read_all();
+    expect_register(ADDR_ID, 16'h5302);
+    expect_register(ADDR_MUTE, 16'h000f);
+    u_ring.write(ADDR_MUTE, 16'ha5a5);
+    expect_register(ADDR_MUTE, 16'h0005);
+    u_ring.write(ADDR_MUTE, 16'h5a5a);
+    expect_register(ADDR_MUTE, 16'h000a);
     u_ring.write(ADDR_CARRIERS, 16'h0001);
     u_ring.write(ADDR_SUBBAND, 16'd12);
     u_ring.write(ADDR_PRE, 16'd20);
     u_ring.write(ADDR_POST, 16'd30);
+    u_ring.write(ADDR_MUTE, 16'h0000);
     u_ring.read_all();
 
     same_beams(beams, 200);
@@ -341,6 +585,13 @@
     void'(plan_symbol(beams, 2'b11, 9'd0));
     release_headers();
     wait_headers_sent(1);
+    hold_headers = 1;
+
+    // a muted symbol taken before the ring reset keeps its MUTE through it
+    change_register(ADDR_MUTE, 16'h0006);
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    release_headers();
+    wait_headers_sent(2);
     hold_headers = 1;
     wait_output(0, 1200);
 
@@ -355,6 +606,7 @@
     join
     u_ring.idle(4);
     u_ring.read_all();
+    expect_register(ADDR_MUTE, 16'h0000);
 
     // first frames after release: dropped on edges 1 and 2, served from edge 3
     ring_first_frame(1, ADDR_CARRIERS, 16'h0002);
@@ -379,7 +631,16 @@
     void'(plan_symbol(beams, 2'b11, 9'd0));
     void'(plan_symbol(beams, 2'b11, 9'd0, 1));
     release_headers();
-    wait_checked(3);
+    wait_checked(4);
+
+    // first MUTE frames after release; the served one must not reach the
+    // restart header after both resets below
+    ring_first_frame(2, ADDR_MUTE, 16'h000f);
+    u_ring.idle(4);
+    expect_register(ADDR_MUTE, 16'h0000);
+    ring_first_frame(3, ADDR_MUTE, 16'h0009);
+    u_ring.idle(20);
+    expect_register(ADDR_MUTE, 16'h0009);
 
     // Core and ring reset, the ring released 320 ns after the core. The
     // restart header is sent during the ring reset and nothing follows it, so
