@@ -74,8 +74,8 @@ set side_x  [microns [expr {[$keepout_box xMax] - [$keepout_box xMin]}]]
 set side_y  [microns [expr {[$keepout_box yMax] - [$keepout_box yMin]}]]
 set centre_x [expr {([microns [$keepout_box xMin]] + $side_x / 2 - [microns [$core xMin]]) / $core_width}]
 set centre_y [expr {([microns [$keepout_box yMin]] + $side_y / 2 - [microns [$core yMin]]) / $core_height}]
-judge keepout_size [expr {abs($side_x - $keepout(side) * $core_width) < $tolerance && abs($side_x - $side_y) < 0.01}] \
-  [format "%.3f x %.3f um (target %.3f square)" $side_x $side_y [expr {$keepout(side) * $core_width}]]
+judge keepout_size [expr {abs($side_x - $keepout(side)) < 0.001 && abs($side_y - $keepout(side)) < 0.001}] \
+  [format "%.3f x %.3f um (target %.3f square)" $side_x $side_y $keepout(side)]
 judge keepout_centre [expr {abs($centre_x - $keepout(x)) * $core_width < $tolerance
                             && abs($centre_y - $keepout(y)) * $core_height < $tolerance}] \
   [format "%.2f%% of the width, %.2f%% of the height (target %.0f%%, %.0f%%)" \
@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used_core / ([box_area $core] - [box_area $keepout_box])}]
 judge core_utilization [expr {$utilization >= $floorplan(utilization) && $utilization <= 0.80}] \
-  [format "%.1f%% placed (at least the starting %.0f%%, at most 80%%)" \
+  [format "%.1f%% placed (at least the starting %.1f%%, at most 80%%)" \
     [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
 
 # The starting utilization counts the synthesized cells and macros of the
@@ -165,18 +165,55 @@ if {!$synthesized_cells} {
 }
 set starting [expr {$synthesized_area / ([box_area $core] - [box_area $keepout_box])}]
 judge starting_utilization [expr {abs($starting - $floorplan(utilization)) <= 0.005}] \
-  [format "%.2f%% of the frozen core (%d cells and macros, %.1f um2), target %.0f%% within half a point" \
+  [format "%.2f%% of the frozen core (%d cells and macros, %.1f um2), target %.1f%% within half a point" \
     [expr {100 * $starting}] $synthesized_cells $synthesized_area [expr {100 * $floorplan(utilization)}]]
 
-set group_width {}
+# Lane groups as the floorplan drew them: the lane regions R0 and R1 of
+# carrier 0 from the west band to the keep-out, R2 and R3 of carrier 1 from
+# the keep-out to the east band. Their areas must be equal, and the west band
+# as wide as the east band plus a tenth of the core width.
+set stream [open $floorplan_def]
+set inside 0
+array unset region
+while {[gets $stream line] >= 0} {
+  if {[regexp {^REGIONS } $line]} {
+    set inside 1
+  } elseif {[regexp {^END REGIONS} $line]} {
+    set inside 0
+  } elseif {$inside && [regexp {^\s*-\s+(R[0-3])\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> name x0 y0 x1 y1]} {
+    set region($name) [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  }
+}
+close $stream
+if {[array size region] != 4} {
+  error "check_floorplan: [array size region] of the lane regions R0 to R3 in $floorplan_def"
+}
+set region_area {}
+foreach pair {{R0 R1} {R2 R3}} {
+  set area 0.0
+  foreach name $pair {
+    lassign $region($name) x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  lappend region_area $area
+}
+lassign $region_area area_0 area_1
+judge lane_group_areas [expr {abs($area_0 - $area_1) <= 0.001 * max($area_0, $area_1)}] \
+  [format "carrier 0 %.1f um2, carrier 1 %.1f um2" $area_0 $area_1]
+
+set west_band [expr {[lindex $region(R0) 0] - [microns [$core xMin]]}]
+set east_band [expr {[microns [$core xMax]] - [lindex $region(R2) 2]}]
+set flanks [expr {abs([lindex $region(R0) 2] - [microns [$keepout_box xMin]]) < 0.01
+                  && abs([lindex $region(R2) 0] - [microns [$keepout_box xMax]]) < 0.01}]
+judge band_rule [expr {$flanks && abs($west_band - $east_band - 0.1 * $core_width) < 0.06}] \
+  [format "west band %.3f um, east band %.3f um plus a tenth of the width %.3f um, groups %s the keep-out" \
+    $west_band $east_band [expr {$east_band + 0.1 * $core_width}] [expr {$flanks ? "end at" : "do not end at"}]]
+
 set group_use {}
 foreach group {0 1} {
   set width [expr {[lindex $group_x1 $group] - [lindex $group_x0 $group]}]
-  lappend group_width $width
   lappend group_use [expr {[lindex $group_area $group] / ($width * $core_height)}]
 }
-judge lane_group_widths [expr {abs([lindex $group_width 0] - [lindex $group_width 1]) < 0.06}] \
-  [format "%.3f and %.3f um" {*}$group_width]
 lassign $group_use use_0 use_1
 judge lane_group_utilization [expr {max($use_0, $use_1) <= 0.80 && abs($use_0 - $use_1) <= 0.05}] \
   [format "carrier 0 %.1f%%, carrier 1 %.1f%% (at most 80%%, within 5 points)" \

@@ -42,15 +42,19 @@ foreach inst [$block getInsts] {
 set core_width  $floorplan(core_width)
 set core_height $floorplan(core_height)
 
-# The columns of four layer buffers and four output FIFOs must fit the
-# height, with a gap of one halo row pair between macros.
+# A column of four layer buffers or output FIFOs with a halo row pair above
+# and below each macro needs 139.8 um, more than the core height. The columns
+# stand flush with the north and south core edges instead, with equal gaps
+# of at least one halo between macros. No row fits in such a gap, as none fit
+# in the halo pairs before.
 set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
-set column_height  [expr {4 * $regfile_height + 5 * 2 * $macro(halo_y)}]
+set column_height  [expr {4 * $regfile_height + 3 * $macro(halo_y)}]
 if {$core_height < $column_height} {
   error [format "floorplan: core height %.3f um is below the macro columns' %.1f um" $core_height $column_height]
 }
 
-set free_area [expr {$core_width * $core_height * (1.0 - $keepout(side) * $keepout(side) * $floorplan(aspect))}]
+set keepout_side [snap $keepout(side) $floorplan(row_height)]
+set free_area [expr {$core_width * $core_height - $keepout_side * $keepout_side}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $free_area}]]
 
@@ -64,7 +68,6 @@ source $platform/openRoad/make_tracks.tcl
 read_timing_views func
 
 # ---------------------------------------------------------------- keep-out
-set keepout_side [snap [expr {$keepout(side) * $core_width}] $floorplan(row_height)]
 set keepout_x0 [expr {$margin + [snap [expr {$keepout(x) * $core_width - $keepout_side / 2}] $floorplan(site_width)]}]
 set keepout_y0 [expr {$margin + [snap [expr {$keepout(y) * $core_height - $keepout_side / 2}] $floorplan(row_height)]}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_side}]
@@ -104,8 +107,8 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------- bands
 # Lane group 0 runs from the west band to the keep-out and lane group 1 from
 # the keep-out to the east band. Equal widths put the west band edge at
-# keepout_x0 + keepout_x1 - east_x0, which is the east band width plus the
-# keep-out side, since the keep-out flanks lie at 50% and 60% of the width.
+# keepout_x0 + keepout_x1 - east_x0, which is the east band width plus a
+# tenth of the core width, since the keep-out is centred at 55% of it.
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -134,11 +137,14 @@ foreach clock_region {0 1 2 3} {
 
 # ---------------------------------------------------------------- macros
 # Every macro has its pins on the west edge of its view (R0), so MY turns
-# them east. Columns of four stand with equal gaps, index 0 at the north.
+# them east. Columns of four run from the north core edge, index 0, to the
+# south core edge, with the rest of the height shared out as gaps.
 proc column_y {index height} {
-  global core_y0 core_height floorplan
-  set gap [expr {($core_height - 4 * $height) / 5}]
-  return [snap [expr {$core_y0 + $core_height - ($index + 1) * ($gap + $height)}] $floorplan(row_height)]
+  global core_y0 core_y1 floorplan
+  set row $floorplan(row_height)
+  set north [expr {floor(($core_y1 - $height) / $row + 1e-6) * $row}]
+  set gap   [expr {floor(($north - $core_y0 - 3 * $height) / 3 / $row + 1e-6) * $row}]
+  return [expr {$index == 3 ? $core_y0 : $north - $index * ($height + $gap)}]
 }
 
 proc place_fixed {inst x y orientation {on_site 1}} {

@@ -232,6 +232,38 @@ $(SMAP_BUILD)/place/smap_place.png: $(SMAP_BUILD)/place/smap.odb flow/picture.tc
 check-floorplan: $(SMAP_BUILD)/place/smap.odb
 	@$(call run_check,flow/check_floorplan.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_floorplan.log)
 
+# The power sources of the sign-off settings must be the bump sites that
+# flow/bump_sites.py draws on the floorplan, each on its net's straps, and
+# the first outline's sites must fail on this die.
+BUMP_CASE := tests/cases/bump_sites_first_outline.toml
+
+.PHONY: check-bumps check-bumps-cases
+check-bumps: $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py
+	@python3 flow/bump_sites.py $(SMAP_BUILD)/floorplan/smap.def | diff -q - <(grep '^sources\.' signoff/smap_block.toml) > /dev/null \
+	  || { echo "check-bumps: FAIL the sources of signoff/smap_block.toml are not the floorplan's bump sites"; exit 1; }
+	python3 flow/bump_sites.py $(SMAP_BUILD)/floorplan/smap.def --check signoff/smap_block.toml
+
+check-bumps-cases: $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py $(BUMP_CASE)
+	@expect=$$(sed -n 's/^# expect: //p' $(BUMP_CASE)); \
+	if python3 flow/bump_sites.py $(SMAP_BUILD)/floorplan/smap.def --check $(BUMP_CASE) > $(BUILD)/bump_case.log 2>&1; then \
+	  echo "MISSED $(BUMP_CASE)"; exit 1; \
+	elif grep -q "^FAIL .*$$expect" $(BUILD)/bump_case.log; then echo "CAUGHT $(BUMP_CASE): $$(grep -m 1 '^FAIL' $(BUILD)/bump_case.log | cut -c1-120)"; \
+	else echo "BROKEN $(BUMP_CASE)"; cat $(BUILD)/bump_case.log; exit 1; fi
+
+# Each bad floorplan of tests/cases must fail the check on the item that its
+# header names.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.def)
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES)
+	@mkdir -p $(BUILD)/floorplan_cases; missed=0; for case in $(FLOORPLAN_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
+	  DEF=$$case FLOORPLAN_DEF=$$case $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	  if [ -z "$$expect" ]; then echo "BROKEN $$case: no expected item"; missed=$$((missed + 1)); \
+	  elif [ $$status -ne 0 ] && grep -q "^FAIL  $$expect " $$log; then echo "CAUGHT $$case: $$(grep -m 1 "^FAIL  $$expect " $$log | tr -s ' ')"; \
+	  else echo "MISSED $$case: no FAIL of $$expect (exit $$status)"; missed=$$((missed + 1)); fi; \
+	done; test $$missed -eq 0
+
 early: $(SMAP_BUILD)/place/smap.odb
 	signoff run signoff/smap.toml --early $(SMAP_BUILD)/place/smap.def
 

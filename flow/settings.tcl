@@ -9,26 +9,27 @@ set design      smap
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
 # ---------------------------------------------------------------- floorplan
-# The outline is fixed at RTL freeze. It was derived from the synthesized
-# area of cells and macros at 63% of the core less the keep-out, and the
-# floorplan now only reports the starting utilization on it. Widths and
-# heights in um, core coordinates.
-set floorplan(utilization)   0.63
+# Release 2.0 outline: 506 rows at 1.5:1, set by the die area goal. The
+# starting utilization counts synthesized cells and macros over the core
+# less the keep-out. Widths and heights in um, core coordinates.
+set floorplan(utilization)   0.684
 set floorplan(aspect)        1.5
-set floorplan(core_width)    213.354
-set floorplan(core_height)   142.290
+set floorplan(core_width)    204.930
+set floorplan(core_height)   136.620
 set floorplan(core_margin)   1.08
 set floorplan(site_width)    0.054
 set floorplan(row_height)    0.270
 
-# Keep-out for the process monitor and thermal sensor, as shares of the core
-set keepout(side)            0.10
+# Keep-out for the process monitor and thermal sensor: a fixed square, 79
+# rows, since the monitor and sensor do not shrink with the die. The centre
+# is given as shares of the core.
+set keepout(side)            21.330
 set keepout(x)               0.55
 set keepout(y)               0.45
 
 # The east band holds the output FIFO column and the egress logic. The west
-# band is wider by the keep-out side, so that both lane groups, which end at
-# the keep-out flanks at 50% and 60% of the width, are equally wide.
+# band is wider by a tenth of the core width, so that both lane groups, which
+# end at the keep-out flanks centred at 55% of the width, are equally wide.
 set band(east_width)         26.0
 
 # Space kept free of rows around every macro

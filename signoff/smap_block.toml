@@ -147,8 +147,9 @@ reason = "precoder FIFO words, read only below the synchronized Gray write point
 
 # ---------------------------------------------------------------- power
 # The chip grid feeds the M9 straps at the bump array of the integration
-# notes: 32.4 um pitch, a VSS bump 5.4 um east of each VDD bump, none over the
-# keep-out. Each 16 um pad is taken as three points 5 um apart along its strap.
+# notes: 32.4 um pitch, a VSS bump 5.4 um west of each VDD bump, none over the
+# keep-out. Each 16 um pad is taken as three points 5 um apart along its
+# strap. Written by flow/bump_sites.py from the floorplan.
 [power]
-sources.VDD = [["M9", 8.48, 3.00], ["M9", 8.48, 8.00], ["M9", 8.48, 13.00], ["M9", 8.48, 35.40], ["M9", 8.48, 40.40], ["M9", 8.48, 45.40], ["M9", 8.48, 67.80], ["M9", 8.48, 72.80], ["M9", 8.48, 77.80], ["M9", 8.48, 100.20], ["M9", 8.48, 105.20], ["M9", 8.48, 110.20], ["M9", 8.48, 132.60], ["M9", 8.48, 137.60], ["M9", 8.48, 142.60], ["M9", 40.88, 3.00], ["M9", 40.88, 8.00], ["M9", 40.88, 13.00], ["M9", 40.88, 35.40], ["M9", 40.88, 40.40], ["M9", 40.88, 45.40], ["M9", 40.88, 67.80], ["M9", 40.88, 72.80], ["M9", 40.88, 77.80], ["M9", 40.88, 100.20], ["M9", 40.88, 105.20], ["M9", 40.88, 110.20], ["M9", 40.88, 132.60], ["M9", 40.88, 137.60], ["M9", 40.88, 142.60], ["M9", 73.28, 3.00], ["M9", 73.28, 8.00], ["M9", 73.28, 13.00], ["M9", 73.28, 35.40], ["M9", 73.28, 40.40], ["M9", 73.28, 45.40], ["M9", 73.28, 67.80], ["M9", 73.28, 72.80], ["M9", 73.28, 77.80], ["M9", 73.28, 100.20], ["M9", 73.28, 105.20], ["M9", 73.28, 110.20], ["M9", 73.28, 132.60], ["M9", 73.28, 137.60], ["M9", 73.28, 142.60], ["M9", 105.68, 3.00], ["M9", 105.68, 8.00], ["M9", 105.68, 13.00], ["M9", 105.68, 35.40], ["M9", 105.68, 40.40], ["M9", 105.68, 45.40], ["M9", 105.68, 100.20], ["M9", 105.68, 105.20], ["M9", 105.68, 110.20], ["M9", 105.68, 132.60], ["M9", 105.68, 137.60], ["M9", 105.68, 142.60], ["M9", 138.08, 3.00], ["M9", 138.08, 8.00], ["M9", 138.08, 13.00], ["M9", 138.08, 35.40], ["M9", 138.08, 40.40], ["M9", 138.08, 45.40], ["M9", 138.08, 67.80], ["M9", 138.08, 72.80], ["M9", 138.08, 77.80], ["M9", 138.08, 100.20], ["M9", 138.08, 105.20], ["M9", 138.08, 110.20], ["M9", 138.08, 132.60], ["M9", 138.08, 137.60], ["M9", 138.08, 142.60], ["M9", 170.48, 3.00], ["M9", 170.48, 8.00], ["M9", 170.48, 13.00], ["M9", 170.48, 35.40], ["M9", 170.48, 40.40], ["M9", 170.48, 45.40], ["M9", 170.48, 67.80], ["M9", 170.48, 72.80], ["M9", 170.48, 77.80], ["M9", 170.48, 100.20], ["M9", 170.48, 105.20], ["M9", 170.48, 110.20], ["M9", 170.48, 132.60], ["M9", 170.48, 137.60], ["M9", 170.48, 142.60], ["M9", 202.88, 3.00], ["M9", 202.88, 8.00], ["M9", 202.88, 13.00], ["M9", 202.88, 35.40], ["M9", 202.88, 40.40], ["M9", 202.88, 45.40], ["M9", 202.88, 67.80], ["M9", 202.88, 72.80], ["M9", 202.88, 77.80], ["M9", 202.88, 100.20], ["M9", 202.88, 105.20], ["M9", 202.88, 110.20], ["M9", 202.88, 132.60], ["M9", 202.88, 137.60], ["M9", 202.88, 142.60]]
-sources.VSS = [["M9", 13.88, 3.00], ["M9", 13.88, 8.00], ["M9", 13.88, 13.00], ["M9", 13.88, 35.40], ["M9", 13.88, 40.40], ["M9", 13.88, 45.40], ["M9", 13.88, 67.80], ["M9", 13.88, 72.80], ["M9", 13.88, 77.80], ["M9", 13.88, 100.20], ["M9", 13.88, 105.20], ["M9", 13.88, 110.20], ["M9", 13.88, 132.60], ["M9", 13.88, 137.60], ["M9", 13.88, 142.60], ["M9", 46.28, 3.00], ["M9", 46.28, 8.00], ["M9", 46.28, 13.00], ["M9", 46.28, 35.40], ["M9", 46.28, 40.40], ["M9", 46.28, 45.40], ["M9", 46.28, 67.80], ["M9", 46.28, 72.80], ["M9", 46.28, 77.80], ["M9", 46.28, 100.20], ["M9", 46.28, 105.20], ["M9", 46.28, 110.20], ["M9", 46.28, 132.60], ["M9", 46.28, 137.60], ["M9", 46.28, 142.60], ["M9", 78.68, 3.00], ["M9", 78.68, 8.00], ["M9", 78.68, 13.00], ["M9", 78.68, 35.40], ["M9", 78.68, 40.40], ["M9", 78.68, 45.40], ["M9", 78.68, 67.80], ["M9", 78.68, 72.80], ["M9", 78.68, 77.80], ["M9", 78.68, 100.20], ["M9", 78.68, 105.20], ["M9", 78.68, 110.20], ["M9", 78.68, 132.60], ["M9", 78.68, 137.60], ["M9", 78.68, 142.60], ["M9", 111.08, 3.00], ["M9", 111.08, 8.00], ["M9", 111.08, 13.00], ["M9", 111.08, 35.40], ["M9", 111.08, 40.40], ["M9", 111.08, 45.40], ["M9", 111.08, 100.20], ["M9", 111.08, 105.20], ["M9", 111.08, 110.20], ["M9", 111.08, 132.60], ["M9", 111.08, 137.60], ["M9", 111.08, 142.60], ["M9", 143.48, 3.00], ["M9", 143.48, 8.00], ["M9", 143.48, 13.00], ["M9", 143.48, 35.40], ["M9", 143.48, 40.40], ["M9", 143.48, 45.40], ["M9", 143.48, 67.80], ["M9", 143.48, 72.80], ["M9", 143.48, 77.80], ["M9", 143.48, 100.20], ["M9", 143.48, 105.20], ["M9", 143.48, 110.20], ["M9", 143.48, 132.60], ["M9", 143.48, 137.60], ["M9", 143.48, 142.60], ["M9", 175.88, 3.00], ["M9", 175.88, 8.00], ["M9", 175.88, 13.00], ["M9", 175.88, 35.40], ["M9", 175.88, 40.40], ["M9", 175.88, 45.40], ["M9", 175.88, 67.80], ["M9", 175.88, 72.80], ["M9", 175.88, 77.80], ["M9", 175.88, 100.20], ["M9", 175.88, 105.20], ["M9", 175.88, 110.20], ["M9", 175.88, 132.60], ["M9", 175.88, 137.60], ["M9", 175.88, 142.60], ["M9", 208.28, 3.00], ["M9", 208.28, 8.00], ["M9", 208.28, 13.00], ["M9", 208.28, 35.40], ["M9", 208.28, 40.40], ["M9", 208.28, 45.40], ["M9", 208.28, 67.80], ["M9", 208.28, 72.80], ["M9", 208.28, 77.80], ["M9", 208.28, 100.20], ["M9", 208.28, 105.20], ["M9", 208.28, 110.20], ["M9", 208.28, 132.60], ["M9", 208.28, 137.60], ["M9", 208.28, 142.60]]
+sources.VDD = [["M9", 8.48, 14.28], ["M9", 8.48, 19.28], ["M9", 8.48, 24.28], ["M9", 8.48, 46.68], ["M9", 8.48, 51.68], ["M9", 8.48, 56.68], ["M9", 8.48, 79.08], ["M9", 8.48, 84.08], ["M9", 8.48, 89.08], ["M9", 8.48, 111.48], ["M9", 8.48, 116.48], ["M9", 8.48, 121.48], ["M9", 40.88, 14.28], ["M9", 40.88, 19.28], ["M9", 40.88, 24.28], ["M9", 40.88, 46.68], ["M9", 40.88, 51.68], ["M9", 40.88, 56.68], ["M9", 40.88, 79.08], ["M9", 40.88, 84.08], ["M9", 40.88, 89.08], ["M9", 40.88, 111.48], ["M9", 40.88, 116.48], ["M9", 40.88, 121.48], ["M9", 73.28, 14.28], ["M9", 73.28, 19.28], ["M9", 73.28, 24.28], ["M9", 73.28, 46.68], ["M9", 73.28, 51.68], ["M9", 73.28, 56.68], ["M9", 73.28, 79.08], ["M9", 73.28, 84.08], ["M9", 73.28, 89.08], ["M9", 73.28, 111.48], ["M9", 73.28, 116.48], ["M9", 73.28, 121.48], ["M9", 105.68, 14.28], ["M9", 105.68, 19.28], ["M9", 105.68, 24.28], ["M9", 105.68, 79.08], ["M9", 105.68, 84.08], ["M9", 105.68, 89.08], ["M9", 105.68, 111.48], ["M9", 105.68, 116.48], ["M9", 105.68, 121.48], ["M9", 138.08, 14.28], ["M9", 138.08, 19.28], ["M9", 138.08, 24.28], ["M9", 138.08, 46.68], ["M9", 138.08, 51.68], ["M9", 138.08, 56.68], ["M9", 138.08, 79.08], ["M9", 138.08, 84.08], ["M9", 138.08, 89.08], ["M9", 138.08, 111.48], ["M9", 138.08, 116.48], ["M9", 138.08, 121.48], ["M9", 170.48, 14.28], ["M9", 170.48, 19.28], ["M9", 170.48, 24.28], ["M9", 170.48, 46.68], ["M9", 170.48, 51.68], ["M9", 170.48, 56.68], ["M9", 170.48, 79.08], ["M9", 170.48, 84.08], ["M9", 170.48, 89.08], ["M9", 170.48, 111.48], ["M9", 170.48, 116.48], ["M9", 170.48, 121.48], ["M9", 202.88, 14.28], ["M9", 202.88, 19.28], ["M9", 202.88, 24.28], ["M9", 202.88, 46.68], ["M9", 202.88, 51.68], ["M9", 202.88, 56.68], ["M9", 202.88, 79.08], ["M9", 202.88, 84.08], ["M9", 202.88, 89.08], ["M9", 202.88, 111.48], ["M9", 202.88, 116.48], ["M9", 202.88, 121.48]]
+sources.VSS = [["M9", 3.08, 14.28], ["M9", 3.08, 19.28], ["M9", 3.08, 24.28], ["M9", 3.08, 46.68], ["M9", 3.08, 51.68], ["M9", 3.08, 56.68], ["M9", 3.08, 79.08], ["M9", 3.08, 84.08], ["M9", 3.08, 89.08], ["M9", 3.08, 111.48], ["M9", 3.08, 116.48], ["M9", 3.08, 121.48], ["M9", 35.48, 14.28], ["M9", 35.48, 19.28], ["M9", 35.48, 24.28], ["M9", 35.48, 46.68], ["M9", 35.48, 51.68], ["M9", 35.48, 56.68], ["M9", 35.48, 79.08], ["M9", 35.48, 84.08], ["M9", 35.48, 89.08], ["M9", 35.48, 111.48], ["M9", 35.48, 116.48], ["M9", 35.48, 121.48], ["M9", 67.88, 14.28], ["M9", 67.88, 19.28], ["M9", 67.88, 24.28], ["M9", 67.88, 46.68], ["M9", 67.88, 51.68], ["M9", 67.88, 56.68], ["M9", 67.88, 79.08], ["M9", 67.88, 84.08], ["M9", 67.88, 89.08], ["M9", 67.88, 111.48], ["M9", 67.88, 116.48], ["M9", 67.88, 121.48], ["M9", 100.28, 14.28], ["M9", 100.28, 19.28], ["M9", 100.28, 24.28], ["M9", 100.28, 79.08], ["M9", 100.28, 84.08], ["M9", 100.28, 89.08], ["M9", 100.28, 111.48], ["M9", 100.28, 116.48], ["M9", 100.28, 121.48], ["M9", 132.68, 14.28], ["M9", 132.68, 19.28], ["M9", 132.68, 24.28], ["M9", 132.68, 46.68], ["M9", 132.68, 51.68], ["M9", 132.68, 56.68], ["M9", 132.68, 79.08], ["M9", 132.68, 84.08], ["M9", 132.68, 89.08], ["M9", 132.68, 111.48], ["M9", 132.68, 116.48], ["M9", 132.68, 121.48], ["M9", 165.08, 14.28], ["M9", 165.08, 19.28], ["M9", 165.08, 24.28], ["M9", 165.08, 46.68], ["M9", 165.08, 51.68], ["M9", 165.08, 56.68], ["M9", 165.08, 79.08], ["M9", 165.08, 84.08], ["M9", 165.08, 89.08], ["M9", 165.08, 111.48], ["M9", 165.08, 116.48], ["M9", 165.08, 121.48], ["M9", 197.48, 14.28], ["M9", 197.48, 19.28], ["M9", 197.48, 24.28], ["M9", 197.48, 46.68], ["M9", 197.48, 51.68], ["M9", 197.48, 56.68], ["M9", 197.48, 79.08], ["M9", 197.48, 84.08], ["M9", 197.48, 89.08], ["M9", 197.48, 111.48], ["M9", 197.48, 116.48], ["M9", 197.48, 121.48]]
