@@ -34,14 +34,13 @@ help:
 	@echo "make stamp-flag-case   a change of a kept flag alone must rerun the next stage"
 	@echo "make metal-eco [METAL_EDITS=...] [METAL_BASE=...]   metal-only ECO on a release's routed database (default: the trial)"
 	@echo "make metal-signoff metal-eco-cases   sign-off of the trial's result, and the moved-cell case that must fail"
-	@echo "make eco-copy eco-synth   release 1.3: the tree with eco/mute's patches, and its synthesis"
-	@echo "make mute-eco mute-layout   release 1.3: the chain mute's edit list on the base, and its layout folder"
-	@echo "make mute-checks mute-signoff mute-bench   the project's checks and the sign-off on release 1.3, and CI's bench of it"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
 	@echo "make leakage    standard cell and macro leakage of the final layout at SS and TT"
 	@echo "make power-table power-table-cases   workload power of the sign-off run by unit and class, and the check's bad case"
-	@echo "make check-floorplan   floorplan and scan targets"
+	@echo "make check-floorplan check-floorplan-cases   floorplan and scan targets, and the bad floorplans"
+	@echo "make check-bumps check-bumps-cases   bump sites of the power sources, and the first outline's sites"
+	@echo "make mute-resets mute-resets-faults   MUTE across the three resets, and its planted faults"
 	@echo "make model       protocol model checks"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off and the project's own checks"
@@ -50,7 +49,6 @@ include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
 include tools/sim.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml
@@ -152,16 +150,17 @@ power-table-cases:
 	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := bench regions gates xcheck synth floorplan place early check-floorplan check-slvt \
-            stamp-flag-case scan cts route eco check-route check-route-cases final trunk-report final-trunk-report \
-            check-spares check-spares-cases scan-sim equiv reset-bypass reset-bypass-cases views check-views \
-            power-table-cases metal-eco metal-eco-cases mute-eco mute-bench
+CI_STEPS := bench regions gates xcheck mute-resets mute-resets-faults synth floorplan check-bumps check-bumps-cases \
+            place early check-floorplan check-floorplan-cases check-slvt stamp-flag-case scan cts route eco \
+            check-route check-route-cases final trunk-report final-trunk-report check-spares check-spares-cases \
+            scan-sim equiv reset-bypass reset-bypass-cases views check-views power-table-cases metal-eco metal-eco-cases
 
-# The whole sign-off of the release and every check that it does not make,
-# on a full rebuild: release 1.2's base, then release 1.3's metal-only
-# change on it, whose layout is the released one.
-SIGNOFF_STEPS := eco check-route final check-floorplan check-slvt trunk-report check-spares \
-                 mute-layout mute-checks mute-spares-cases mute-signoff mute-power-table metal-eco-cases
+# The whole sign-off and every check that it does not make, on a full
+# rebuild, ending with the neutral metal-only trial on the base layers.
+SIGNOFF_STEPS := regions gates xcheck mute-resets mute-resets-faults eco check-route final check-floorplan \
+                 check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
+                 check-spares scan-sim equiv reset-bypass views check-views worst-paths leakage full-signoff \
+                 power-table metal-signoff metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the
@@ -170,10 +169,6 @@ SIGNOFF_FLAGS ?=
 
 full-signoff: final
 	signoff run signoff/smap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/smap
-
-.PHONY: mute-power-table
-mute-power-table:
-	$(MAKE) --no-print-directory power-table POWER_RUN=$(BUILD)/signoff/smap_mute
 
 signoff:
 	@passed=0; failed=0; \

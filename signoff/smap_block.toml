@@ -3,7 +3,7 @@
 # Port budgets, macros, scan, crossings and power of smap
 # ============================================================================
 # The parts that every sign-off configuration of smap shares: the block's
-# own (smap.toml) and that of a metal-only change on it (smap_mute.toml).
+# own (smap.toml) and that of the metal-only trial on it (smap_trial.toml).
 
 # ---------------------------------------------------------------- port budgets
 # The specification's output budget of the west credits, and the budgets of
