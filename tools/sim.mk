@@ -57,3 +57,44 @@ scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_
 	  > $(SCAN_SIM_BUILD)/scan_sim.log 2>&1 || { grep -v warning $(SCAN_SIM_BUILD)/scan_sim.log | tail -20; exit 1; }
 	@grep "^chain" $(SCAN_SIM_BUILD)/scan_sim.log
 	@tail -1 $(SCAN_SIM_BUILD)/scan_sim.log | grep "SCAN PASS"
+
+# ---------------------------------------------------------------- MUTE across resets
+# One run of the MUTE reset bench per reset, each judged by its last line.
+MUTE_RESET_BUILD  := $(BUILD)/mute_resets
+MUTE_RESET_KINDS  := core fh ring
+MUTE_RESET_BENCH  := model/smap_model_pkg.sv tb/smap_tb_pkg.sv tb/smap_sender.sv \
+                     tb/smap_egress_checker.sv tb/smap_ring_master.sv tb/smap_mute_reset_tb.sv
+MUTE_RESET_FAULTS  = $(wildcard tests/cases/mute_reset_*.patch)
+MUTE_RESET_STEP   := '^ERROR .*\]: step '
+
+.PHONY: mute-resets mute-resets-faults
+
+mute-resets:
+	@mkdir -p $(MUTE_RESET_BUILD)
+	@failed=0; for kind in $(MUTE_RESET_KINDS); do \
+	  log=$(MUTE_RESET_BUILD)/$$kind.log; \
+	  if $(SIMULATOR) sim --threads 4 --build-threads 4 -Itb $(SIM_RTL) sim/*.sv $(MUTE_RESET_BENCH) \
+	       --top smap_mute_reset_tb +reset=$$kind +seed=1 > $$log 2>&1 \
+	     && tail -1 $$log | grep -q "^MUTE RESETS PASS"; then echo "PASS $$kind: $$(tail -1 $$log)"; \
+	  else echo "FAIL $$kind ($$log): $$(grep -m 1 '^MUTE RESETS' $$log || echo 'no result line')"; \
+	    { grep -m 3 $(MUTE_RESET_STEP) $$log || grep -m 3 -E '^ERROR|rror' $$log || tail -3 $$log; } | cut -c 1-200; \
+	    failed=$$((failed + 1)); fi; \
+	done; echo "mute-resets: $$failed of $(words $(MUTE_RESET_KINDS)) runs failed"; test $$failed -eq 0
+
+# Each patch must apply to its own copy of the tree and make the bench fail
+# there with its FAIL line; a copy that fails without one is BROKEN.
+# Untracked files go into the copy too, so that an uncommitted bench runs.
+mute-resets-faults:
+	@caught=0; missed=0; for patch in $(MUTE_RESET_FAULTS); do \
+	  copy=$(MUTE_RESET_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch: does not apply"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy mute-resets > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  elif ! grep -q "^MUTE RESETS FAIL" $$copy/build/mute_resets/*.log; then \
+	    echo "BROKEN $$patch: no bench result ($$copy.log)"; missed=$$((missed + 1)); \
+	  else \
+	    runs=$$(grep -l "^MUTE RESETS FAIL" $$copy/build/mute_resets/*.log | xargs -n 1 basename | sed 's/\.log$$//' | paste -s -d ,); \
+	    first=$$({ grep -h -m 1 $(MUTE_RESET_STEP) $$copy/build/mute_resets/*.log; grep -h -m 1 '^ERROR' $$copy/build/mute_resets/*.log; } \
+	      | head -1 | sed 's/.*\]: //'); \
+	    echo "CAUGHT $$patch: $$runs failed, $$first"; caught=$$((caught + 1)); fi; \
+	done; echo "mute-resets-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
