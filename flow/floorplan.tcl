@@ -45,8 +45,9 @@ set core_height $floorplan(core_height)
 # A column of four layer buffers or output FIFOs with a halo row pair above
 # and below each macro needs 139.8 um, more than the core height. The columns
 # stand flush with the north and south core edges instead, with equal gaps
-# of at least one halo between macros. No row fits in such a gap, as none fit
-# in the halo pairs before.
+# between macros that must stay at least one halo once the macros sit on
+# their pin tracks. No row fits in such a gap, as none fit in the halo pairs
+# before, and no pin faces one.
 set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
 set column_height  [expr {4 * $regfile_height + 3 * $macro(halo_y)}]
 if {$core_height < $column_height} {
@@ -143,7 +144,7 @@ proc column_y {index height} {
   global core_y0 core_y1 floorplan
   set row $floorplan(row_height)
   set north [expr {floor(($core_y1 - $height) / $row + 1e-6) * $row}]
-  set gap   [expr {floor(($north - $core_y0 - 3 * $height) / 3 / $row + 1e-6) * $row}]
+  set gap   [expr {($north - $core_y0 - 3 * $height) / 3}]
   return [expr {$index == 3 ? $core_y0 : $north - $index * ($height + $gap)}]
 }
 
@@ -200,6 +201,25 @@ foreach inst [$block getInsts] {
 }
 if {$placed != $macro(count)} {
   error "floorplan: placed $placed of the $macro(count) macros"
+}
+
+# Placed gaps in each column of 128x64 macros
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] [list [$box yMin] [$box yMax]]
+}
+dict for {x spans} $columns {
+  set spans [lsort -integer -index 0 $spans]
+  set gaps {}
+  for {set i 1} {$i < [llength $spans]} {incr i} {
+    lappend gaps [expr {double([lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]) / $dbu}]
+  }
+  puts [format "floorplan: column at %.3f, gaps %s um" [expr {double($x) / $dbu}] [join [lmap g $gaps {format %.3f $g}] " "]]
+  if {[llength $spans] != 4 || [tcl::mathfunc::min {*}$gaps] < $macro(halo_y) - 1e-6} {
+    error [format "floorplan: column at %.3f has [llength $spans] macros or a gap below the %.2f um halo" [expr {double($x) / $dbu}] $macro(halo_y)]
+  }
 }
 
 # ---------------------------------------------------------------- rows and taps

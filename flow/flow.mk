@@ -263,6 +263,23 @@ check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES)
 	  elif [ $$status -ne 0 ] && grep -q "^FAIL  $$expect " $$log; then echo "CAUGHT $$case: $$(grep -m 1 "^FAIL  $$expect " $$log | tr -s ' ')"; \
 	  else echo "MISSED $$case: no FAIL of $$expect (exit $$status)"; missed=$$((missed + 1)); fi; \
 	done; test $$missed -eq 0
+	@$(MAKE) --no-print-directory floorplan-gap-case
+
+# The floorplan stage must stop on a macro column whose gaps are below the
+# halo: a copy of the flow with a halo of 0.70 um, which the intended gaps hold and the placed ones do not.
+GAP_CASE := $(BUILD)/floorplan_cases/gap
+
+.PHONY: floorplan-gap-case
+floorplan-gap-case: $(SMAP_BUILD)/synth/smap.v
+	@rm -rf $(GAP_CASE) && mkdir -p $(GAP_CASE)/tree $(GAP_CASE)/smap/synth
+	@git ls-files flow constraints | rsync -a --files-from=- . $(GAP_CASE)/tree
+	@cp $(SMAP_BUILD)/synth/smap.v $(GAP_CASE)/smap/synth/
+	@sed -i 's/^set macro(halo_y) .*/set macro(halo_y)            0.70/' $(GAP_CASE)/tree/flow/settings.tcl
+	@cd $(GAP_CASE)/tree && SMAP_BUILD=$(abspath $(GAP_CASE))/smap $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit \
+	  flow/floorplan.tcl > ../floorplan.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "gap below the 0.70 um halo" ../floorplan.log; then \
+	  echo "CAUGHT halo 0.70 um: $$(grep -m 1 -o 'floorplan: column at [^\n]*halo' ../floorplan.log)"; \
+	else echo "MISSED halo 0.70 um: the floorplan stage did not stop on the gaps (exit $$status)"; exit 1; fi
 
 early: $(SMAP_BUILD)/place/smap.odb
 	signoff run signoff/smap.toml --early $(SMAP_BUILD)/place/smap.def
