@@ -223,6 +223,15 @@ $(SMAP_BUILD)/final/smap_spares.png: $(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/
 	  $(KLAYOUT) -zz -r flow/spare_picture.py > $(SMAP_BUILD)/final/spare_picture.log 2>&1 \
 	  || { tail -20 $(SMAP_BUILD)/final/spare_picture.log; exit 1; }
 
+# ---------------------------------------------------------------- congestion map
+# The global router's congestion on the clocked placement, as a report and
+# a heat map picture.
+.PHONY: congestion
+congestion: $(SMAP_BUILD)/cts/smap.odb flow/congestion.tcl
+	@mkdir -p $(SMAP_BUILD)/route
+	$(call run_picture,flow/congestion.tcl,route,$(SMAP_BUILD)/route/congestion.log)
+	@sed -n '/Final congestion report/,/^Total/p' $(SMAP_BUILD)/route/congestion.log
+
 # ---------------------------------------------------------------- picture and checks
 picture: $(SMAP_BUILD)/place/smap_place.png
 
