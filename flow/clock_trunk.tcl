@@ -336,7 +336,10 @@ clock_tree_synthesis -clk_nets [lmap net $bank_nets {$net getName}] \
 # so every memory gate takes the strongest one (about 40 ps). A bank gate
 # stays where the placer put it, among its registers.
 set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-proc leaf_nets {net} {
+# With skip_gates set, a clock gate that was hung already does not make its
+# net a leaf: the next gate would take that net's buffer for a leaf buffer
+# and hang a level higher, about 40 ps early.
+proc leaf_nets {net {skip_gates 0}} {
   set leaves {}
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -348,7 +351,7 @@ proc leaf_nets {net} {
         set master [[$iterm getInst] getMaster]
         if {[$master getType] eq "CORE" && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
-        } else {
+        } elseif {!($skip_gates && [string match ICG* [$master getName]])} {
           incr register_loads
         }
       }
@@ -364,7 +367,7 @@ proc leaf_nets {net} {
 proc nearest_leaf_buffer {net_name x y} {
   global block
   set nearest ""
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
+  foreach leaf [leaf_nets [$block findNet $net_name] 1] {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} continue
       set box [[$driver getInst] getBBox]
