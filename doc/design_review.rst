@@ -17,7 +17,8 @@ reviewed in the same way. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Section numbers refer
 to the specification unless the interface specification is named. The power
 plan of release 1.1 had a review of its own (section 5), and so did the
-spare-cell plan of release 1.2 (section 6).
+spare-cell plan of release 1.2 (section 6), the chain mute of release 1.3
+(section 7) and the floorplan of release 2.0 (section 8).
 
 2. Architecture
 ===============
@@ -613,3 +614,106 @@ These cases found no fault:
 The patched testbench covers the mute cases of the interface specification in
 the config, beams, core_reset, fh_reset and ring_reset runs (verification
 report, section 5).
+
+
+8. Release 2.0 floorplan
+========================
+
+The release 2.0 outline (specification, section 8) was reviewed twice. The
+plan was read against the limits before any script was written, which gave
+F1 to F3. The floorplan as drawn, with its scripts, checks and the floorplan
+stage's result, was then read against the requirements and the budgets
+before the first placement, by a reviewer who had no part in it, which gave
+F4 to F8. The reviewer found the flush macro columns sound: the macro pins lie
+on the long edge toward the logic, so no pin faces a gap, no row fitted in the
+halo pairs of the first outline either, every macro keeps M5 straps of both
+nets, and the west ingress nets cross the carrier-0 column on M6 as they did
+in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The 2.0 outline cannot hold the first floorplan's 63% starting
+       utilization. The synthesized cells and macros take about 18,833 um2
+       and the core less the keep-out 27,543 um2, so the figure is 68.4%, and
+       a check that held 63% within half a point would fail on every landing.
+     - high
+     - 68.4% is the 2.0 figure, a changed floorplan figure of this revision,
+       and the check holds it within half a point. 63% stays the figure of
+       releases 1.0 to 1.3.
+     - ``check-floorplan`` (68.64% on the 2.0 netlist);
+       ``floorplan_underfilled.def`` fails ``starting_utilization``
+   * - F2
+     - A keep-out of a tenth of the new width is 20.52 um, smaller than the
+       monitor and sensor, and forcing 21.33 um would break the check's
+       tenth-of-width rule.
+     - medium
+     - The keep-out is a fixed 21.33 um square at 55% and 45%, and the west
+       band is the east band plus a tenth of the core width, so that both
+       lane groups stay 55.566 um wide.
+     - ``check-floorplan`` (``keepout_size``, ``lane_group_areas``,
+       ``band_rule``); ``floorplan_keepout_tenth.def`` and
+       ``floorplan_bands_keepout_side.def`` fail them
+   * - F3
+     - The 1.x bump sites do not fit the die. A VSS site at x = 208.28 um lies
+       beyond the 207.09 um die, and the top row's points lie above it, out
+       of reach of any M8 strap.
+     - medium
+     - A 2.0 array of 7 x 4 sites per net at 32.4 um, VSS 5.4 um west of VDD,
+       27 sites per net without the pads over the keep-out, each on an M9
+       strap of its net and reaching an M8 strap of its net. The integration
+       notes give the sites.
+     - ``check-bumps``; ``bump_sites_first_outline.toml`` fails it; drop per
+       rail in the sign-off of the 2.0 layout
+   * - F4
+     - The lane cells stay in their regions, so all other logic shares the
+       bands and the center strip. On release 1.3's final cells the west band
+       would reach about 88% of its rows, where the legalizer must place the
+       ingress buffers, the hold buffers of the layer buffer inputs and the
+       spare groups.
+     - high
+     - Judged at placement and global route rather than adopted at once. A
+       second floorplan with the east band at 27.486 um (both bands 1.5 um
+       wider, lane groups 54.054 um) was built beside the first. Both
+       routed with no global route overflow and no router violation. The
+       26.0 um band gave +17.5 ps of routed setup slack against +9.9 ps and
+       stays. No per-band density check was added.
+     - run r23 (both floorplans at placement, global route and routing)
+   * - F5
+     - The column gaps were snapped to rows, and the macros then moved onto
+       their pin tracks, which left gaps of 0.432 to 0.960 um, one below the
+       0.54 um halo. The stage's guard checked the intended gaps only.
+     - low
+     - The slack is shared out as equal unsnapped gaps, which sit at 0.672,
+       0.720 and 0.672 um once placed, and the floorplan stage reads the
+       placed boxes back and stops on a gap below the halo.
+     - ``floorplan-gap-case`` (a copy of the flow with a 0.70 um halo stops)
+   * - F6
+     - 27 sites per net replace 34, so each carries about 26% more current,
+       and the output FIFO column at x = 180.036 um is crossed by one M5
+       strap pair where release 1.3 had two.
+     - low
+     - None needed. The drop was analysed per rail from the 2.0 sites.
+     - sign-off ``ir`` (run r24)
+   * - F7
+     - The specification's floorplan and power sections and the integration
+       notes still gave the 1.x outline and its 34 sites per net, some outside
+       the 2.0 die.
+     - medium
+     - Both documents give the 2.0 outline, bands, column gaps and the 27-site
+       table, and say that 2.0 is not a drop-in for the 1.x footprint.
+     - ``check-bumps`` holds the sign-off sources to the sites
+   * - F8
+     - The 2.0 netlist reads 68.64% against 68.4%, so about 72 um2 more of
+       synthesized area fails the starting utilization check.
+     - low
+     - None. The tolerance is the specification's. A later netlist change of
+       2.0 that grows the area has to be weighed against it.
+     - ``check-floorplan``

@@ -10,17 +10,40 @@ delphos-smap integration notes
 1. Block
 ========
 
-``smap`` is one flat hard block in ASAP7 with a die of 215.514 x 144.450 um
-(31,131 um2) and a core of 213.354 x 142.290 um, 1.08 um inside the die on
-every side. The outline is frozen. Its ports, beats and registers are given in
-the delphos-smap interface specification, and its structure in the
-delphos-smap specification. The block leaves a 21.33 um square keep-out at
-x = 107.784 to 129.114 um and y = 54.540 to 75.870 um (die coordinates, origin
-at the south-west corner of the die) for the radio unit's process monitor and
-thermal sensor. It is blocked for placement and for M1 to M7, and the M8 and
-M9 straps cross it. The build hands off the GDS, a LEF abstract,
-Liberty timing models, the netlist, SPEF, the SDC of both modes and the routed
-trunk reports, which section 9 lists.
+``smap`` is one flat hard block in ASAP7. In release 2.0 it has a die of
+207.09 x 138.78 um (28,740 um2) and a core of 204.93 x 136.62 um, 1.08 um
+inside the die on every side. The outline is fixed for release 2.0. Its ports,
+beats and registers are given in the delphos-smap interface specification, and
+its structure in the delphos-smap specification. The block leaves a 21.33 um
+square keep-out at x = 103.14 to 124.47 um and y = 51.84 to 73.17 um (die
+coordinates, origin at the south-west corner of the die) for the radio unit's
+process monitor and thermal sensor. It is blocked for placement and for M1 to
+M7, and the M8 and M9 straps cross it. The build hands off the GDS, a LEF
+abstract, Liberty timing models, the netlist, SPEF, the SDC of both modes and
+the routed trunk reports, which section 9 lists.
+
+1.1 Footprint of release 2.0
+----------------------------
+
+The LEF abstract of release 2.0 has an outline of 207.09 x 138.78 um. The
+table gives the signal pins of each edge in the final layout, with the first
+and last pin centre along the edge. Every pin centre lies 0.042 um inside the
+die edge.
+
+======  ===========  ====  ================================================
+Edge    Length (um)  Pins  Pin centres along the edge (um)
+======  ===========  ====  ================================================
+West    138.78       268   y = 2.028 to 136.716
+East    138.78       180   y = 2.028 to 133.932
+South   207.09       52    x = 103.212 to 124.428
+North   207.09       2     x = 103.548 (``core_clk``) and 109.452
+                           (``core_rst_n``)
+======  ===========  ====  ================================================
+
+``core_clk`` enters at x = 103.548 um on the north edge, 0.003 um from its
+centre. Release 2.0 is not a drop-in replacement for the footprint of releases
+1.0 to 1.3. Its outline, its pin positions and its bump sites (section 4) all
+differ, so the chip floorplan must take the new LEF.
 
 2. Ports by edge
 ================
@@ -116,37 +139,50 @@ regions' mean register latency was 279.9 to 291.7 ps at SS and 163.4 to
 ============================
 
 VDD and VSS leave the block as vertical M9 straps 1.6 um wide over the full
-height. In die coordinates, VSS straps lie at x = 3.08 + 10.8 k um and VDD straps
-at x = 8.48 + 10.8 k um (k = 0 to 19). They are stitched to the horizontal M8
-straps below at the same 10.8 um pitch. M8 and M9 carry no signals.
+height. In release 2.0's die coordinates, VDD straps lie at x = 8.48 + 10.8 k um
+and VSS straps at x = 3.08 + 10.8 k um (k = 0 to 18). They are stitched to the
+horizontal M8 straps below at the same 10.8 um pitch, VDD at y = 8.48 + 10.8 k
+um (k = 0 to 11) and VSS at y = 3.08 + 10.8 k um (k = 0 to 12). M8 and M9 carry
+no signals.
 
 The chip grid should feed the M9 straps through 16 um pads in a regular array
 with a pitch of 32.4 um in both directions, which is every third strap pair.
-Each VDD pad has its VSS pad 5.4 um to the east on the neighbouring strap. Pads
-that would lie over the keep-out are left out, which gives 34 sites per net.
+Each VDD pad has its VSS pad 5.4 um to the west on the neighbouring strap. The
+two pads that would lie over the keep-out, VDD (105.68, 51.68) and VSS
+(100.28, 51.68), are left out, which gives 27 sites per net. The table gives
+the sites.
 
 ============  ==================================================================
-Net           Sites (x, y) in um, die coordinates, i = 0 to 6, j = 0 to 4
+Net           Sites (x, y) in um, die coordinates, i = 0 to 6, j = 0 to 3
 ============  ==================================================================
-VDD           (8.48 + 32.4 i, 8.0 + 32.4 j), without (105.68, 72.8)
-VSS           (13.88 + 32.4 i, 8.0 + 32.4 j), without (111.08, 72.8)
+VDD           (8.48 + 32.4 i, 19.28 + 32.4 j), without (105.68, 51.68)
+VSS           (3.08 + 32.4 i, 19.28 + 32.4 j), without (100.28, 51.68)
 ============  ==================================================================
 
-The drop analysis takes each pad as three points 5 um apart along its strap,
-and at least one of them stands on an M8 strap of the pad's net. With one point
-a bump at a 43.2 um pitch, the drop read 3.9% on VDD and 3.8% on VSS once the
-VSS points stood as close to their M8 straps as the VDD points did (runs r04
-and r07), so the pitch of the pads is part of the block's power plan.
+The drop analysis takes each site as three points 5 um apart along its strap,
+and at least one of them stands on an M8 strap of the site's net. The sites are
+drawn from the floorplan's straps and keep-out by ``flow/bump_sites.py``, and
+``make check-bumps`` holds the sources of the sign-off settings to them. The
+sites of releases 1.0 to 1.3 fail that check on this die, since their VSS
+sites at x = 208.28 um lie beyond the 207.09 um die and the points of their top
+row reach above it.
 
-These sites are the sources of the block's static drop analysis. Most cells lie
-within 23 um of a site, and none is more than about 31 um from one, beside the
-keep-out where a site is left out. The block holds its own drop to 3% of the
-supply on each rail, counted from the sites, with 4 mW for each 256x64 macro and 3 mW for
-each 128x64 macro added to its Liberty power. Run r08 read 2.64% (18.5 mV) on
-VDD and 2.58% (18.1 mV) on VSS at the typical corner's 0.7 V, on a workload
-power of 226.4 mW. Release 1.1 draws 140.05 mW in the same workload, and run
-r15 read 1.39% (9.75 mV) on the worse rail. The drop of the chip grid up to the
-sites adds to it, so the chip must budget its own share separately.
+In releases 1.x, with one point a bump at a 43.2 um pitch, the drop read 3.9%
+on VDD and 3.8% on VSS once the VSS points stood as close to their M8 straps as
+the VDD points did (runs r04 and r07), so the pitch of the pads is part of the
+block's power plan.
+
+These sites are the sources of the block's static drop analysis. Most of the
+core lies within 23 um of a site of each net, and no part of it is more than
+about 32 um from one, beside the keep-out where a site is left out. The block
+holds its own drop to 3% of the supply on each rail, counted from the sites,
+with 4 mW for each 256x64 macro and 3 mW for each 128x64 macro added to its
+Liberty power. In release 1.0, run r08 read 2.64% (18.5 mV) on VDD and 2.58%
+(18.1 mV) on VSS at the typical corner's 0.7 V, on a workload power of
+226.4 mW. Release 1.1 draws 140.05 mW in the same workload, and run r15 read
+1.39% (9.75 mV) on the worse rail. The release 2.0 drop is given in the run
+record of its sign-off. The drop of the chip grid up to the sites adds to the
+block's own, so the chip must budget its share separately.
 
 5. Reset sequencing
 ===================
@@ -287,10 +323,8 @@ kind sees correspondingly less slack on the port paths.
 =================
 
 ``make views`` writes the views below to ``build/smap/views/`` from the final
-layout, and ``make check-views`` reads them back. The views of release 1.3 are
-those of its metal-only layout: ``make mute-checks`` runs the same targets on
-it and writes them to ``build/mute/smap/views/`` (section 10.2). The table
-gives each view with the target that builds it and the check that reads it.
+layout, and ``make check-views`` reads them back. The table gives each view
+with the target that builds it and the check that reads it.
 
 =======================  ========================  ================  ===========================  ========================
 File                     Content                   Mode, corner      Built by                     Read back by
@@ -466,13 +500,13 @@ follows.
 The neutral trial (``flow/metal_edits/trial.txt``) takes a spare buffer or
 inverter pair into one net of each domain, and is never released. Its record,
 and the bad case in which a moved cell must be refused by the stage and by the
-frozen check, are in the run records of release 1.2.
+frozen check, are in the run records of releases 1.2 and 2.0.
 
-A change of function also keeps its RTL and test changes as patches in
-``eco/NAME/``, which ``make eco-copy`` applies to a copy of the tree, and has
-its own sign-off configuration (``signoff/smap_mute.toml`` for release 1.3)
-with the same limits, the frozen base layers and goals of no cell added,
-removed, resized or moved. Three points came out of release 1.3:
+A change of function also keeps its RTL and test changes as patches applied
+to a copy of the tree, and has its own sign-off configuration with the same
+limits, the frozen base layers and goals of no cell added, removed, resized or
+moved. Release 1.3 was built so, at commit 52a4c7d, and three points came out
+of it:
 
 - The equivalence checks pair registers by name, and a spare flop keeps the
   base layers' name. A map of each new register to its spare flop
@@ -515,6 +549,13 @@ result confirms. Of the spares, 136 flops and 611 gates remain, but only 4 of
 the flops are on ring_clk, so a later metal-only change in the ring node can
 add at most 4 ring_clk registers.
 
+Release 1.3 is built by ``make signoff`` at commit 52a4c7d (runs r21 and r22).
+The main branch no longer holds its patches, its edit list or its sign-off
+configuration, and the targets that used them (``make eco-copy``,
+``make mute-layout``, ``make mute-checks`` and ``make equiv-eco``) are gone
+with them. In release 2.0 the chain mute is in the RTL (specification, section
+14.12).
+
 11. Known limitations
 =====================
 
@@ -545,14 +586,16 @@ The hand-off carries the limitations below.
    nets of two bits (release 1.3). A value that needs a bit's spare partner
    tie has not been made, and it would count as two cells added and removed
    in the frozen check (section 10.1).
-#. The 136 spare flops left sit in the scan chains and their clock pins load
-   the trees. The 28 registers of release 1.3 are not scanned: every spare
-   flop that a change uses leaves its chain (specification, 14.7).
-#. After release 1.3 the ring_clk domain has 4 spare flops, below the ECO
-   class of 12 (section 10.2).
-#. The equivalence checks pair the registers that release 1.3 built in spare
-   flops by a committed name map; the sign-off command's RTL check rests what
-   20 of them feed on its random runs, as ``[[retimed]]`` lists them.
+#. The spare flops sit in the scan chains and their clock pins load the
+   trees. Every spare flop that a metal-only change uses leaves its chain
+   (specification, 14.7).
+#. The following hold for release 1.3 alone. Its 28 chain mute registers are
+   not scanned, and its ring_clk domain has 4 spare flops left, below the ECO
+   class of 12 (section 10.2). Its equivalence proof runs in two jobs and
+   pairs the registers built in spare flops by a committed name map, and the
+   sign-off command's RTL check rests what 20 of them feed on its random runs,
+   as ``[[retimed]]`` lists them. Release 2.0 has the mute in the RTL and none
+   of these limits.
 #. The ECO class and the 15 ps of wire and load of a full-reach connection are
    estimates from the plan's distances and the kit's tables. Release 1.3's
    connections, up to about 113 um, were measured on its routed layout

@@ -355,7 +355,7 @@ number, the four beams, the effective carrier enables (header AND
 clamped to 6 to 264), the subband count ceil(264 / S), PRE, POST and a closed
 flag. All are latched when the loader takes the set header. From release 1.3
 the header's ``MUTE`` value is kept beside the token, one copy for each base
-(section 14.11). Three bases cover
+(sections 14.11 and 14.12). Three bases cover
 the three open symbols that the interface allows. A base returns 4 cycles after
 the last slot of its symbol starts, so a used set holds its base only briefly.
 
@@ -463,7 +463,7 @@ core_clk enters at the center of the north edge. A root buffer at the pin drives
 a trunk to a central tap just north of the keep-out. From the tap the trunk
 branches to the six regional gates, each at a fixed site in its region, and to
 the ungated tree. The two lane groups stand at equal distances from the
-keep-out center (42.5 um to each group's center), so the branches to R0 and R2,
+keep-out center (38.4 um to each group's center), so the branches to R0 and R2,
 and to R1 and R3, are mirror images. All branches are matched in wire length and
 buffer stages from the tap. Delay cells take only the residual, because ASAP7 has
 one RC corner and a delay cell that balances a wire at SS is about half as long
@@ -626,54 +626,71 @@ arrive within the core_clk skew target. Run r11 gives the figures.
 8.1 Core size
 -------------
 
-The core is a 1.5:1 rectangle sized for 63% starting utilization of the
-synthesized cells and macros over the core less the keep-out. With the cell and
-macro area ``A`` of the first synthesis (18,644.5 um2, of which the 20 macros
-take 8,988.7 um2) and a keep-out of a tenth of the width square,
-W x H - (W / 10)^2 = A / 0.63 and W = 1.5 H. Rounded to the site grid, this
-gave a core of 213.354 x 142.290 um in run r01.
+Release 2.0 has an outline of its own, smaller than that of releases 1.0 to
+1.3. It is set by the die area goal of 28,800 um2, which is 7.5% below the
+first outline's limit of 31,135 um2. The core is a 1.5:1 rectangle of 506 rows
+of 3,795 sites, 204.93 x 136.62 um. The die adds the 1.08 um margin on each
+side and measures 207.09 x 138.78 um (28,740 um2). The outline is fixed for
+release 2.0 as the contract with the chip floorplan. The floorplan settings
+hold these figures, so a later netlist change of the release moves no macro,
+pin or bump site.
 
-The outline is fixed at RTL freeze as a contract with the chip floorplan:
-the core is 213.354 x 142.290 um and the die 215.514 x 144.450 um
-(31,131 um2), with the 1.08 um margin on each side. The floorplan settings
-hold these figures, so a later netlist change moves no macro, pin or bump
-site. The floorplan check reports the starting utilization of the current
-netlist on the frozen core (62.98% for the netlist of run r03) and fails
-where it moves more than half a point from 63%.
+The starting utilization is the area of the synthesized cells and macros over
+the core less the keep-out, which leaves 27,542.6 um2. The plan's figure for
+this outline is 68.4%, a changed floorplan figure of this revision. The 63% of
+the plan belongs to releases 1.0 to 1.3. The floorplan check reports the
+starting utilization of the current netlist and fails where it moves more than
+half a point from 68.4%. The floorplan stage reads 68.64% for the release 2.0
+netlist, with 66,547 cells and macros in 18,906.5 um2.
 
 8.2 Keep-out
 ------------
 
-The keep-out for the radio unit's process monitor and thermal sensor is a square
-of a tenth of the core width (21.33 um) centered at 55% of the width and 45% of
-the height. In run r01 it spans x = 106.68 to 128.01 um of the core. It is
-blocked for placement and for M1 to M7. The M8 and M9 power straps pass over
-it.
+The keep-out for the radio unit's process monitor and thermal sensor is a fixed
+square of 21.33 um, 79 rows high and 395 sites wide. It does not scale with the
+core, since the monitor and sensor do not shrink with the die. It is centred at
+55% of the core width and 45% of the core height, and in die coordinates it
+spans x = 103.14 to 124.47 um and y = 51.84 to 73.17 um. It is blocked for
+placement and for M1 to M7. The M8 and M9 power straps pass over it.
 
 8.3 Bands
 ---------
 
-The data flow runs west to east in three bands. The lane groups take the full
-height on either side of the keep-out. Both groups have the same width, so the
-west band is as wide as the east band plus the keep-out, since the keep-out's
-flanks lie at 50% and 60% of the width. The east band holds one column of
-output FIFOs and the egress logic. The table gives the band edges of run r01,
-where each lane group is 59.346 um wide and 67% full after placement.
+The data flow runs west to east in three bands, with a lane group over the full
+height on either side of the keep-out. The lane groups end at the keep-out's
+flanks and have the same width. Since the keep-out is centred at 55% of the
+width, the west band is as wide as the east band plus a tenth of the core width.
+The east band is set at 26.0 um and snapped to 481 sites, 25.974 um, which
+makes the west band 46.494 um wide. Each lane group is then 55.566 um wide, and
+the two lane regions of each group cover 7,591.4 um2. The east band holds one
+column of output FIFOs and the egress logic.
+
+The floorplan check reads the lane regions of the floorplan and holds the
+keep-out size, the equal area of the two groups' lane regions and the band
+rule. Three bad floorplans among the test cases fail it, one with a keep-out of
+a tenth of the core width, one with the band rule of the first outline and one
+far below the starting utilization.
+
+A wider east band of 27.486 um was also placed and routed in run r23. It routed
+clean as well, but gave 9.9 ps of routed setup slack against 17.5 ps with the
+26.0 um band, so the east band stays at 26.0 um.
+
+The table gives the band edges of release 2.0 in die coordinates.
 
 ================  =================  ==============================================
 Band              x (um)             Contents
 ================  =================  ==============================================
-West              0 to 48.438        ingress pins, ``ingress_unpack``, the eight
+West              1.08 to 47.574     ingress pins, ``ingress_unpack``, the eight
                                      layer buffers, fh side of the loader, layer
                                      reader
-Carrier 0 group   48.438 to 107.784  lanes 0 to 3, R0 north, R1 south
-Center strip      107.784 to         north of the keep-out the ungated control
-                  129.114            strip under the trunk tap, south of it the
+Carrier 0 group   47.574 to 103.14   lanes 0 to 3, R0 north, R1 south
+Center strip      103.14 to 124.47   north of the keep-out the ungated control
+                                     strip under the trunk tap, south of it the
                                      ring node and the south flank pipeline
-Carrier 1 group   129.114 to         lanes 4 to 7, R2 north, R3 south
-                  188.460
-East              188.460 to         output FIFOs, ``chain_egress``,
-                  213.354            ``beam_tracker``, egress and beam pins
+Carrier 1 group   124.47 to          lanes 4 to 7, R2 north, R3 south
+                  180.036
+East              180.036 to         output FIFOs, ``chain_egress``,
+                  206.01             ``beam_tracker``, egress and beam pins
 ================  =================  ==============================================
 
 The ingress unpack is twice the plan's estimate, so the west band is overfull
@@ -686,17 +703,31 @@ flanks, each with its own pipeline registers.
 -------------------
 
 Every macro stands with its long edge vertical and its pin edge facing the logic
-that it serves, with a 2 um halo for pin access. The placement script finds the
-macros by their instance path and computes their sites from these rules.
+that it serves, with the orientations and data flow of releases 1.0 to 1.3.
+Rows keep a halo of 1.08 um beside a macro and 0.54 um above and below it. The
+placement script finds the macros by their instance path and computes their
+sites from these rules.
 
-* The eight layer buffers stand in two columns of four (134.4 um) in the west
-  band, with their pins facing the channel between the columns. The write logic
-  and the read pointer logic sit in that channel.
+* The eight layer buffers stand in two columns of four in the west band. The
+  carrier 0 column stands at the west core edge with its pins facing east, and
+  the carrier 1 column against the west band's east edge with its pins facing
+  west. The write logic and the read pointer logic sit in the channel between
+  the columns.
 * Each lane's SRAM stands at the north (R0, R2) or south (R1, R3) core edge of
   its group, flush with the edge, two per half group, with its pins facing its
-  lane.
-* The four output FIFOs stand in one column (134.4 um) on the west side of the
-  east band with their pins facing east, toward ``chain_egress``.
+  lane. The north and south SRAMs of a group leave 52.62 um of the height
+  between them, 52.51 um as placed on their pin tracks.
+* The four output FIFOs stand in one column on the west edge of the east band
+  with their pins facing east, toward ``chain_egress``.
+
+A column of four 128x64 macros of 33.6 um, with a halo pair of twice 0.54 um at
+both ends and between each two macros, would need 139.8 um, more than the
+136.62 um core. The three columns therefore stand flush with the north and
+south core edges, and the rest of the height is shared out as equal gaps. Once
+the macros sit on their pin tracks, the gaps in every column are 0.672, 0.720
+and 0.672 um. No row fits in a gap and no pin faces one, as with the halo pairs
+of the first outline. The floorplan stage reads the placed macros back and
+stops on a gap below the 0.54 um halo.
 
 Rows beside a macro are kept at 14 um or more so that they get taps, and every
 cell lies within 30 um of a tap.
@@ -704,10 +735,26 @@ cell lies within 30 um of a tap.
 8.5 Pins and layers
 -------------------
 
-Ports are placed on the edge of the unit that serves them. The 268 west pins at
-a pitch of 0.384 um take 103 um of the 142 um edge. The 180 east pins take 69
-um. The 52 south pins take 20 um of the 213 um edge. Signals route on M2 to
-M7, since M1 carries the row rails. M8 and M9 carry only power.
+Ports are placed on the edge of the unit that serves them, on the sides of
+releases 1.0 to 1.3. The ingress ports lie on the west edge, the egress and beam
+ports on the east edge, the ring and scan ports on the south edge below the
+keep-out, and ``core_clk`` at the centre of the north edge with ``core_rst_n``
+beside it. The west and east edges are 138.78 um long, and the north and south
+edges 207.09 um. The table gives the pins of each edge in the final layout of
+release 2.0, with the first and last pin centre along the edge.
+
+=====  ====  =====  ===================================  =============
+Edge   Pins  Layer  Pin centres along the edge (um)      Span (um)
+=====  ====  =====  ===================================  =============
+West   268   M4     y = 2.028 to 136.716                 134.7
+East   180   M4     y = 2.028 to 133.932                 131.9
+South  52    M5     x = 103.212 to 124.428               21.2
+North  2     M5     x = 103.548 (``core_clk``) and       5.9
+                    109.452 (``core_rst_n``)
+=====  ====  =====  ===================================  =============
+
+Signals route on M2 to M7, since M1 carries the row rails. M8 and M9 carry only
+power.
 
 9. Power
 ========
@@ -728,13 +775,15 @@ M9       vertical    1.6         10.8        straps and supply pins, VSS 5.4 um 
 =======  ==========  ==========  ==========  ===========================================
 
 Each layer is stitched to the next one, with a cut pitch of 0.078 um between
-M6 and M7 and 0.114 um between M8 and M9 to keep the via spacing rules. The M9 straps are the block's supply pins. The chip grid feeds them at the bump
-sites given in the integration notes, which are the sources of the static drop
-analysis. That analysis counts each macro at its Liberty power plus 4 mW for a
-256x64 macro and 3 mW for a 128x64 macro, 68 mW in all for the 20 macros.
-Static drop is held to 3% of the supply on each rail. The power and drop
-analysis runs at the typical corner's 0.7 V, where 3% is 21 mV. SLVT
-cells are limited to 25% of the instances, and LVT is the main threshold.
+M6 and M7 and 0.114 um between M8 and M9 to keep the via spacing rules. The M9
+straps are the block's supply pins. In release 2.0 the chip grid feeds them at
+the 27 bump sites per net of the new array given in the integration notes,
+section 4, which are the sources of the static drop analysis. That analysis
+counts each macro at its Liberty power plus 4 mW for a 256x64 macro and 3 mW
+for a 128x64 macro, 68 mW in all for the 20 macros. Static drop is held to 3%
+of the supply on each rail. The power and drop analysis runs at the typical
+corner's 0.7 V, where 3% is 21 mV. SLVT cells are limited to 25% of the
+instances, and LVT is the main threshold.
 
 9.1 Workload power
 ------------------
@@ -905,8 +954,8 @@ Coefficient read to output FIFO write     9 cycles, fixed (10 at most)          
 Sustained throughput                      710 subcarriers per us or more        workload run
 SLVT share                                25% of instances or less              project script
 Static IR drop                            3% per rail                           sign-off command
-Starting utilization                      63%, within half a point              floorplan check
-Die area                                  31,135 um2 or less (frozen outline)   sign-off command
+Starting utilization                      68.4%, within half a point            floorplan check
+Die area                                  28,800 um2 or less (section 8.1)      sign-off command
 Keep-out, pin sides, macro orientation    section 8                             floorplan check
 Routing layers                            signal M2 to M7, power M8 and M9      floorplan check
 Scan chains                               16, each in one domain                scan shift simulation
@@ -1055,16 +1104,27 @@ then feeds the new logic.
 14.8 Revision field
 -------------------
 
-The ``ID`` register (interface specification, section 7.2) reads 0x5301:
-bits 15:8 are the block code, 0x53, and bits 7:0 are the revision field,
-0x01 in release 1.2. Each bit of the revision field comes from its own tie cell
-of the kit, instanced in the RTL (``u_ring_node.g_revision[i].u_bit``) so that
-synthesis keeps it and does not fold the constant into the read logic. The
-placement stage fixes each of these eight cells and places beside it a spare
-tie cell of the other value (``spare_revision_<i>_hi`` or ``_lo``). A
-metal-only change sets bit i by moving the loads of its net to the other
-cell's output and leaving the old cell open, so that any value of the field can
-be set in metal.
+The ``ID`` register (interface specification, section 7.2) identifies the
+block and its programming model. Bits 15:8 are the block code, 0x53, and bits
+7:0 are the revision field, which was 0x01 in release 1.2 and became 0x02 in
+release 1.3 with ``MUTE``. In release 2.0 ``ID`` reads 0x5302. The field stays
+0x02, because the programming model of release 2.0 is that of release 1.3.
+
+Each bit of the revision field comes from its own tie cell of the kit,
+instanced in the RTL (``u_ring_node.g_revision[i].u_bit``) so that synthesis
+keeps it and does not fold the constant into the read logic. The placement
+stage fixes each of these eight cells and places beside it a spare tie cell of
+the other value (``spare_revision_<i>_hi`` or ``_lo``). A metal-only change
+sets bit i by moving the loads of its net to the other cell's output and
+leaving the old cell open, so that any value of the field can be set in metal.
+
+A later metal-only change on release 2.0's base layers sets ``REVISION`` to
+the next value, 0x03, by this exchange on bit 0. The loads of bit 0 move to
+``spare_revision_0_hi``, and bit 1 keeps its tie cell. The exchange of two
+bits' tie nets that release 1.3 used (14.11) only moves a set bit and cannot
+give 0x03. The partner tie brought into use and the instanced tie left open
+count as a cell added and a cell removed in the sign-off command's frozen
+figures, so the goals of that change must allow these two cells.
 
 14.9 Cost
 ---------
@@ -1178,3 +1238,46 @@ not scanned, the spare flops in the chains fall from 164 to 136, and chains 10,
 domain has 4 spare flops left, below the 12 of the ECO class, so a later
 metal-only change on ring_clk is limited to 4 flops.
 
+14.12 Release 2.0: chain mute in the RTL
+----------------------------------------
+
+Release 2.0 is a full-mask revision, and the chain mute of release 1.3 is
+written into its RTL as ordinary registers with their resets. They are in the
+scan chains like every other register, and the change uses no spare cell. The
+table gives each register of the mute, its clock and the reset that clears it.
+
+===================================  =====  ===============  ===========================  ===========================
+Register                             Bits   Clock            Loaded                       Cleared by
+===================================  =====  ===============  ===========================  ===========================
+``u_ring_node.mute_q`` (``MUTE``)    4      ring_clk         write frame to 0x05          the ring reset
+``u_ring_node.transfer_q``,          4      ring_clk         with the transfer register   no reset, held under the
+bits 32:29                                                   (``start``)                  request
+``u_ring_node.cfg_mute``             4      core_clk, free   with the core copies         the core reset only
+                                                             (``capture``)
+``u_precoder_loader.base_mute_q``    3 x 4  core_clk, free   when a set header takes      the loader's reset, the
+                                                             that base                    core flush
+``u_beam_tracker.mute_q``            4      R4, as the mask  S+10 of a slot of            the tracker's reset, the
+                                            line             subcarrier 0                 core flush
+===================================  =====  ===============  ===========================  ===========================
+
+The core copy is cleared by the core reset and not by a flush, so ``MUTE`` is
+kept through an fh reset. The base copies and the tracker's register are
+cleared with the rest of their unit, and a base copy is loaded again when the
+restart header takes its base. After a core reset the ring node sends
+``MUTE`` to the core side with the other registers (section 2.3), and after a
+ring reset the transfer that follows the release brings 0. Loading and use are
+those of 14.11.
+
+The ring to core crossing of ``MUTE`` is that of the transfer register
+(section 11). The equivalence checks pair these registers by their RTL names,
+so release 2.0 needs no register map, no crossing bounds on spare-flop names
+and no retimed entry. The limits that release 1.3's change left on the spare
+cells, the 28 unscanned registers and the 4 spare ring_clk flops, do not apply
+to release 2.0.
+
+The project's own equivalence check proves release 2.0's final netlist
+against the RTL directly, with no register map. A later metal-only change
+that builds registers in spare flops would need such a map again, and a map
+only guides the search for register pairs: in release 1.3 a map with two
+registers swapped still passed the project's own check. Such a change must
+then list this limit with its results.

@@ -181,9 +181,11 @@ Check                  What it holds                               Seen to fail 
 ``make xcheck``        four-state simulation: no control or data   a copy whose ``egress_valid`` keeps its
                        output unknown once each reset has held     value in reset
                        its minimum length
-``check-floorplan``    utilization, keep-out, pin sides, macro     a DEF with an output FIFO macro moved
-                       orientation and bands, routing layers,      into the keep-out, and an unreadable DEF
-                       supply pins, scan flops
+``check-floorplan``    utilization, keep-out size and centre,      three DEFs in ``tests/cases`` run by
+                       lane region areas and the band rule, pin    ``make check-floorplan-cases``: a
+                       sides, macro orientation and bands,         keep-out of a tenth of the width, bands
+                       routing layers, supply pins, scan flops     by the first outline's rule, and an
+                                                                   underfilled core
 ``check-slvt``         SLVT share of the placed instances          an unreadable DEF
 ``make regions``       region enable timing, open while work or a  six RTL faults, ``region_*.patch`` in
                        request is pending, closed after its work,  ``tests/cases``, each caught by
@@ -214,16 +216,18 @@ Check                  What it holds                               Seen to fail 
                        router violation and meets timing           by the stage and by the sign-off
                                                                    command's frozen check
                                                                    (``make metal-eco-cases``)
-``make mute-spares``   on a metal-only change's result: the spare  ``tests/cases/spares_used_forgotten.txt``:
-                       cells that its edit list uses are off       the symbol mute group left out of the
-                       their ties and drive nets, the rest are in  in-use list, caught by
-                       their base state, each revision bit is      ``make mute-spares-cases`` (``spare_state``)
-                       read from the tie that drives its start
-                       loads
-``make equiv-eco``     a metal-only change's final netlist equals  ``tests/cases/equiv_eco_wrong_bit.txt``:
-                       the patched RTL: the patched copy's         MUTE bit 1's read-back on ``ring_out``
-                       synthesized netlist against the RTL, then   bit 0, not proved (no relation found,
-                       the final netlist against that netlist      exit 2) by ``make equiv-eco-cases``
+``check-bumps``        the sign-off settings' power sources are    ``tests/cases/bump_sites_first_outline.toml``:
+                       the bump sites drawn on the floorplan,      the first outline's sites, outside the
+                       each on an M9 strap of its net, reaching    2.0 die and off its M8 straps, caught by
+                       an M8 strap of its net, inside the die and  ``make check-bumps-cases``
+                       off the keep-out
+floorplan stage        stops on a placed macro column gap below    a copy of the flow with a 0.70 um halo,
+                       the halo                                    which the placed gaps of 0.672 um break
+                                                                   (``make floorplan-gap-case``)
+``make mute-resets``   ``MUTE`` and ``CARRIERS`` written while     four RTL faults, ``mute_reset_*.patch``
+                       each reset is held, and ``MUTE`` kept or    in ``tests/cases``, each caught by
+                       cleared by each reset, judged by register   ``make mute-resets-faults``
+                       reads and each chain's muted symbols
 ``make model``         the precoder set protocol (Murphi)          planted faults in scratch copies
                                                                    (protocol model document)
 RTL assertions         fixed latency of 9 cycles, FIFO depth,      copies with broken timing (unit benches)
