@@ -54,15 +54,15 @@ groups with their pin counts and layers.
 ======  ===============================================  =====  ===========  ==========
 Edge    Ports                                            Pins   Clock        Layers
 ======  ===============================================  =====  ===========  ==========
-West    ``ingress_data``, ``ingress_valid``,             268    fh_clk       M4, M6
+West    ``ingress_data``, ``ingress_valid``,             268    fh_clk       M4
         ``ingress_credit``, ``fh_clk``, ``fh_rst_n``
-East    ``egress_data``, ``egress_valid``,               180    core_clk     M4, M6
+East    ``egress_data``, ``egress_valid``,               180    core_clk     M4
         ``egress_symbol_start``, ``beam_command``,
         ``beam_strobe``
-South   ``ring_in``, ``ring_out``, ``ring_clk``,         52     ring_clk,    M5, M7
+South   ``ring_in``, ``ring_out``, ``ring_clk``,         52     ring_clk,    M5
         ``ring_rst_n``, ``scan_en``, ``test_mode``,             shift
         ``scan_in``, ``scan_out``
-North   ``core_clk`` (center), ``core_rst_n``            2                   M5, M7
+North   ``core_clk`` (center), ``core_rst_n``            2                   M5
 ======  ===============================================  =====  ===========  ==========
 
 The east outputs drive the modulators and beam controller that abut the block.
@@ -135,6 +135,12 @@ memory pins within 19.1 and 14.4 ps of the registers on their ports. The
 regions' mean register latency was 279.9 to 291.7 ps at SS and 163.4 to
 170.7 ps at FF.
 
+In run r24, the release 2.0 layout, the core_clk registers and memory pins lay
+within 35.3 ps of each other at SS and 23.1 ps at FF, with the latest at 297.3
+and 176.9 ps after the pin, and the memory pins within 27.0 and 16.2 ps of the
+registers on their ports. The regions' mean register latency was 269.0 to
+284.5 ps at SS and 158.6 to 166.1 ps at FF.
+
 4. Power pins and bump sites
 ============================
 
@@ -180,8 +186,10 @@ with 4 mW for each 256x64 macro and 3 mW for each 128x64 macro added to its
 Liberty power. In release 1.0, run r08 read 2.64% (18.5 mV) on VDD and 2.58%
 (18.1 mV) on VSS at the typical corner's 0.7 V, on a workload power of
 226.4 mW. Release 1.1 draws 140.05 mW in the same workload, and run r15 read
-1.39% (9.75 mV) on the worse rail. The release 2.0 drop is given in the run
-record of its sign-off. The drop of the chip grid up to the sites adds to the
+1.39% (9.75 mV) on the worse rail. Release 2.0 draws 139.19 mW, and run r24
+read 1.94% (13.6 mV) on VDD and 1.49% (10.5 mV) on VSS from its 27 sites per
+net, worst at a supply pin of the chain 0 output FIFO at x = 184.2 um, between
+two site columns and 13.7 um from the nearer. The drop of the chip grid up to the sites adds to the
 block's own, so the chip must budget its share separately.
 
 5. Reset sequencing

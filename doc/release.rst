@@ -1,11 +1,60 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
+.. Releases 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 2.0
+===========
+
+Release 2.0 is a full-mask revision of the block on a smaller outline: a die of
+207.09 x 138.78 um (28,740 um2), against 215.514 x 144.450 um (31,131 um2) for
+releases 1.0 to 1.3, at the same 1.5:1 aspect, with the monitor and sensor
+keep-out kept at its 21.33 um square (specification, section 8). Its function
+is release 1.3's: the ``MUTE`` register at ring address 0x05 and ``ID``
+0x5302, now written into the RTL as ordinary registers with their resets and
+in the scan chains (specification, section 14.12). The testbench and model are
+release 1.3's.
+
+The layout is that of ``make signoff`` at commit 29f29ac. Run r24, one ``make
+signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder,
+gave SIGNOFF PASS with every own step passing, and wrote ``runs/signoff.csv``.
+Run r25, the release run of the sign-off command on the same build, gave
+SIGNOFF PASS. Two floorplans were placed and routed in run r23 and the first
+was kept. ``signoff/pending`` is empty. All timing and power rest on the
+typical-only SRAM views and are estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 2.0 (r24, r25)
+===============================================  =================  ==========================
+Die area                                         28,800 um2         28,740 um2
+Workload power, typical corner                   160 mW or less     139.19 mW
+Setup slack, both modes, SS and FF               not negative       +15.6 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +5.6 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     297.3 / 176.9 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      35.3 / 23.1 ps
+Flops behind the six regional gates              85% or more        95.1%
+Gate enable slack, every gate, SS and FF         not negative       +58.3 ps worst (memory,
+                                                                    hold at FF)
+SLVT share                                       25% or less        10.7%
+Static drop, VDD / VSS                           3% per rail        1.94% / 1.49%
+Throughput                                       710 Msc/s or more  737.31 Msc/s
+Router and DRC violations                        none               0 and 0
+Spare cells, share of standard-cell area         about 1%           0.86% (33 groups)
+===============================================  =================  ==========================
+
+Changes from release 1.3 that a chip team sees:
+
+- A new footprint: LEF outline, pin positions and the 27 bump sites per net
+  differ from 1.x (integration notes, sections 1.1 and 4). Release 2.0 is not
+  a drop-in replacement for the 1.x footprint.
+- Every mask is new. The 28 mute registers, unscanned in release 1.3, are in
+  the scan chains, and the chains hold every functional flop again.
+- The ring_clk domain has its full ECO class of 12 spare flops again.
+- ``ID`` still reads 0x5302, since the programming model is release 1.3's.
 
 Release 1.3
 ===========
@@ -17,7 +66,7 @@ whole symbols, latched with the set header like the other registers, and
 ``ID`` reads 0x5302 (``REVISION`` 0x02). Everything else that the ports show
 is release 1.2's.
 
-The layout is that of ``make signoff`` at commit 52a4c7d: release 1.2's base,
+The layout is that of ``make signoff`` at commit 52a4c7d (runs r21 and r22): release 1.2's base,
 rebuilt by the flow equal byte for byte to the layout of commit ce883ac, and
 the edit list ``flow/metal_edits/mute.txt`` run on its final routed database
 by the metal-only ECO stage (specification, section 14.11; integration notes,
@@ -187,7 +236,9 @@ Releases 1.0 and 1.1 in the README's terms
 ==========================================
 
 The README keeps the last two releases. Until release 1.3 it also gave the
-figures of releases 1.0 and 1.1, which the table keeps.
+figures of releases 1.0 and 1.1, which the table keeps. Release 1.2's column
+left the README with release 2.0; it stands in the README of commit 3c10794,
+and release 1.2's section above gives its targets.
 
 =============================================  =====================  ==============================  ==============================
 Item                                           Target                 1.0 (r08)                       1.1 (r15)

@@ -971,7 +971,7 @@ and mutants) with no RTL change called for. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
-The outline was frozen with the RTL (section 8.1). Run r08, one ``make
+The first outline was frozen with the RTL. Run r08, one ``make
 signoff`` from a fresh clone of commit cbae337, gave SIGNOFF PASS with every
 own script passing, and its layout is release 1.0. The release is described
 in the delphos-smap release document. Release 1.2 adds the spare cells, the
@@ -983,6 +983,14 @@ chain mute of section 14.11 in metal alone, on release 1.2's base layers; run
 r21, one ``make signoff`` from a fresh clone of commit 52a4c7d, rebuilt the base
 and made the change, and gave SIGNOFF PASS on the change's configuration. Its
 RTL change stands as a patch, whose reason is the change itself.
+
+Release 2.0 is a full-mask revision on the smaller outline of section 8, with
+release 1.3's function written into the RTL (section 14.12). Its RTL change,
+the chain mute as ordinary registers, has its reason in that revision. Two
+floorplans were judged at placement and global route in run r23. Run r24, one
+``make signoff`` from a fresh clone of commit 29f29ac with an empty build
+folder, gave SIGNOFF PASS with every own step passing, and run r25 applied the
+release bars to the same build.
 
 14. Spare cells and metal-only changes
 ======================================
@@ -1134,6 +1142,13 @@ About 1% of the standard-cell area. Release 1.2 has 41 groups: 984 cells in
 with the 16 revision tie cells 992 spare cells in all. Their leakage and their
 share of the workload power, clock pins of the spare flops included, are given
 in the run records of release 1.2 (typical-only SRAM views: estimates).
+
+Release 2.0 has 33 groups: 800 cells in 109.1 um2, 0.86% of the 12,651.6 um2 of
+standard cells (run r24), with the 8 revision tie spares 808 in all. On the
+smaller die the placement script added one group for registers beyond the
+reach and two for the ring_clk flops to its 30, fewer than in release 1.2, so
+the share lies below release 1.2's 1.07%. Every register is within 27.6 um of
+a group, and every clock domain keeps the ECO class of 14.1.
 
 14.10 Metal-only changes
 ------------------------

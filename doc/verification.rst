@@ -363,3 +363,44 @@ run r20. Coverage passed; the mutant draw (30 over all modules, 20 in control
 logic) held no mutant in the new logic. Four of the five survivors of section 2
 survived again; the fifth, the chain 1 FIFO read clock inverted, was caught by
 the patched bench's random_start run.
+
+6. Release 2.0
+==============
+
+Release 2.0 has the chain mute in its RTL, so the sign-off command's coverage
+and mutant checks now reach it. The table gives their figures on the release
+2.0 RTL with release 1.3's bench (the sign-off run of record r24).
+
+==================================  ======================  ========  ===========
+Measure                             Figure                  Bar       Result
+==================================  ======================  ========  ===========
+RTL lines                           865 of 865, 100%        90%       pass
+RTL branches                        338 of 339, 99.7%       90%       pass
+Mutants over all modules            28 of 30, 93.3%         85%       pass
+Mutants in control logic            18 of 20, 90%           70%       pass
+==================================  ======================  ========  ===========
+
+The uncovered branch is the implicit else of the staging slot's load
+(``staging_pair``, ``if (load)`` under the slot's own gated clock). The slot
+clock ticks only in cycles whose load the gate has latched, so with
+``scan_en`` low the else never runs. One mutant of the draw lies in the mute
+logic, the core copy's bit 2 stuck at 0, and the bench's ring_reset run
+catches it. The four survivors are four of the five of section 2, the same
+four as in release 1.3: the carrier 1 lanes always woken, the precoder FIFO's
+non-empty flag stuck at 1, chain 3's pair gap counter reset inverted and chain
+1's stage-8 valid reset lost, each for the reason given there.
+
+The cases that section 5 left open are tested by the MUTE reset bench
+(``make mute-resets``): ``MUTE`` and ``CARRIERS`` written while each of the
+three resets is held, read back inside and after it, and each reset applied
+with ``MUTE`` set, judged by the register reads and by each chain's muted
+symbols at the east port. All three runs pass. Four planted faults in
+``tests/cases`` each fail it: the core copy cleared by the fh reset, the ring
+register cleared with the core, the core copy kept over a ring reset, and a
+write dropped during a core reset. The last one passes every run of the
+locked bench. A frame that starts during a ring reset and ends after it is not
+tested, since the interface specification does not state its outcome.
+
+The mute registers are in the scan chains, and the scan shift simulation
+passed all 16 chains. The project's own equivalence check proves the final
+netlist against the RTL directly, with no register map (``make equiv``).

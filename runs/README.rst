@@ -13,21 +13,22 @@ SS corner in the functional mode for setup and at the FF corner for hold.
 Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
-The table lists every run of the flow at full size. Runs r05, r08, r15, r17
-and r21 gave SIGNOFF PASS, r08, r15, r17 and r21 from a fresh clone in one
-``make signoff``, and r09, r16, r18 and r22 are the release runs on the builds
-of r08, r15, r17 and r21. Run r21 is release 1.3, the chain mute made in metal
-on release 1.2's base layers, and its figures are recorded in
-``signoff.csv``; those of r08, r15 and r17 are in its history at commits
-cbae337, 3591df0 and ce883ac. ``excerpts/`` holds the verdict lines of the
-sign-off runs r03, r05, r08, r09, r15, r16, r17 (with the metal-only trial),
-r18, r20, r21 and r22, the routed trunk reports of r03, r08, r15, r17 and r21,
-the ten worst paths of each mode in r08, r15, r17 and r21, and the metal-only
-stage's reports of the trial (r17) and of release 1.3's change (r20).
-``smap_final.png`` is the picture of ``make final-picture`` of release 1.3's
-layout in r21, and ``smap_spares.png`` the same layout with the spare groups
-marked, both scaled to 800 pixels wide with ImageMagick; ``smap_place.png`` is
-that of ``make picture`` in r01.
+The table lists every run of the flow at full size. Runs r05, r08, r15, r17,
+r21 and r24 gave SIGNOFF PASS, r08, r15, r17, r21 and r24 from a fresh clone
+in one ``make signoff``, and r09, r16, r18, r22 and r25 are the release runs on
+the builds of r08, r15, r17, r21 and r24. Run r24 is release 2.0, on its own
+smaller outline, and its figures are recorded in ``signoff.csv``; those of
+r08, r15, r17 and r21 are in its history at commits cbae337, 3591df0, ce883ac
+and 52a4c7d. ``excerpts/`` holds the verdict lines of the sign-off runs r03,
+r05, r08, r09, r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22,
+r24 (with the metal-only trial) and r25, the routed trunk reports of r03, r08,
+r15, r17, r21 and r24, the ten worst paths of each mode in r08, r15, r17, r21
+and r24, and the metal-only stage's reports of the trial (r17 and r24) and of
+release 1.3's change (r20). ``smap_final.png`` is the picture of ``make
+final-picture`` of release 2.0's layout in r24, and ``smap_spares.png`` the
+same layout with the spare groups marked, both scaled to 800 pixels wide with
+ImageMagick; ``smap_congestion.png`` is the congestion map of ``make
+congestion`` in r23, and ``smap_place.png`` that of ``make picture`` in r01.
 
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 Run  Commit   Stage          WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -54,6 +55,9 @@ r19  ce883ac  tree           +13.2       0         +5.0       n/a       n/a  n/a
 r20  b6efa80  sign-off       +13.6       0         +6.3       none      0    21,763      ``r20_mute_metal.rst``
 r21  52a4c7d  sign-off       +13.6       0         +6.3       none      0    21,763      ``r21_clean_rebuild.rst``
 r22  52a4c7d  release        +13.6       0         +6.3       none      0    21,763      ``r22_release.rst``
+r23  e9a15ff  routing        +10.8 [#]_  0         +5.6       none      0    n/a         ``r23_floorplan_attempts.rst``
+r24  29f29ac  sign-off       +15.6       0         +5.6       none      0    21,822      ``r24_clean_rebuild.rst``
+r25  29f29ac  release        +15.6       0         +5.6       none      0    21,822      ``r25_release.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -65,6 +69,9 @@ r22  52a4c7d  release        +13.6       0         +6.3       none      0    21,
    hold misses.
 .. [#] The router's own timing on its extraction.
 .. [#] The router's own timing on its extraction; the stage failed its check.
+.. [#] Floorplan A' of the record, the router's own timing on its
+   extraction; floorplans A and B read +17.5 and +9.9 ps.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
-the die 215.514 x 144.450 um in every run.
+the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
+207.09 x 138.78 um from run r23 on (release 2.0).
