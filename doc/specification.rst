@@ -1143,11 +1143,11 @@ with the 16 revision tie cells 992 spare cells in all. Their leakage and their
 share of the workload power, clock pins of the spare flops included, are given
 in the run records of release 1.2 (typical-only SRAM views: estimates).
 
-Release 2.0 has 33 groups: 800 cells in 109.1 um2, 0.86% of the 12,651.6 um2 of
+Release 2.0 has 33 groups: 800 cells in 109.1 um2, 0.86% of the 12,687.4 um2 of
 standard cells (run r24), with the 8 revision tie spares 808 in all. On the
 smaller die the placement script added one group for registers beyond the
 reach and two for the ring_clk flops to its 30, fewer than in release 1.2, so
-the share lies below release 1.2's 1.07%. Every register is within 27.6 um of
+the share lies below release 1.2's 1.07%. Every register is within 27.5 um of
 a group, and every clock domain keeps the ECO class of 14.1.
 
 14.10 Metal-only changes

@@ -71,7 +71,7 @@ the typical-only SRAM views and are estimates.
 | Reset pins reach only their synchronizers, func mode | proved | proved | proved |
 | Scan shift simulation through every chain | all chains pass | 16 chains; the 28 mute registers unscanned | 16 chains, the mute registers among them |
 | Hand-off views read back | all pass | pass | pass, each timing view written in a session of its own corner |
-| Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 86 gates and 28 flops in use; ring_clk 4 flops left | 33 groups, 800 cells, 0.86% of the standard-cell area, 27.6 um at most, ring_clk 12 flops |
+| Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 86 gates and 28 flops in use; ring_clk 4 flops left | 33 groups, 800 cells, 0.86% of the standard-cell area, 27.5 um at most, ring_clk 12 flops |
 | Bump sites (`make check-bumps`) | on the straps, inside the die | 34 sites per net | 27 sites per net |
 | Neutral metal-only trial on the base layers: cells added / removed / resized / moved | 0 each, SIGNOFF PASS with the frozen base layers | trial of release 1.2 | 0 / 0 / 0 / 0, 10 nets routed again |
 | CI (`make ci`), fresh clone | all steps pass | 33 of 33 in 32 minutes (commit 52a4c7d) | see below |
