@@ -23,8 +23,10 @@ The layout is that of ``make signoff`` at commit 29f29ac. Run r24, one ``make
 signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder,
 gave SIGNOFF PASS with every own step passing, and wrote ``runs/signoff.csv``.
 Run r25, the release run of the sign-off command on the same build, gave
-SIGNOFF PASS. Two floorplans were placed and routed in run r23 and the first
-was kept. ``signoff/pending`` is empty. All timing and power rest on the
+SIGNOFF PASS with 29 checks passed and every figure equal to the record.
+``make ci`` passed 36 of 36 steps on the same commit in another fresh clone.
+Two floorplans were placed and routed in run r23 and the first was kept.
+``signoff/pending`` is empty. All timing and power rest on the
 typical-only SRAM views and are estimates.
 
 ===============================================  =================  ==========================

@@ -27,8 +27,12 @@ that of r24 (setup +15.6 ps, hold +5.6 ps, power 139.19 mW, 737.31 Msc/s,
 =====
 
 ``bash .ci/run``, the README's test command, ran ``make ci`` in a second fresh
-clone of commit 29f29ac with an empty build folder and an empty home folder:
-CIRESULT
+clone of commit 29f29ac with an empty build folder and an empty home folder,
+beside no other run: ``ci: 36 passed, 0 failed`` in 34 minutes. Its steps
+include the MUTE reset bench and its faults, the bump and floorplan checks
+with their bad cases, the flow through routing and the ECO stage, the scan
+shift simulation, equivalence, the reset bypass proof, the views and the
+neutral metal-only trial with its moved-cell case.
 
 3. Inputs of the release commit
 ===============================

@@ -74,7 +74,7 @@ the typical-only SRAM views and are estimates.
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 86 gates and 28 flops in use; ring_clk 4 flops left | 33 groups, 800 cells, 0.86% of the standard-cell area, 27.5 um at most, ring_clk 12 flops |
 | Bump sites (`make check-bumps`) | on the straps, inside the die | 34 sites per net | 27 sites per net |
 | Neutral metal-only trial on the base layers: cells added / removed / resized / moved | 0 each, SIGNOFF PASS with the frozen base layers | trial of release 1.2 | 0 / 0 / 0 / 0, 10 nets routed again |
-| CI (`make ci`), fresh clone | all steps pass | 33 of 33 in 32 minutes (commit 52a4c7d) | see below |
+| CI (`make ci`), fresh clone | all steps pass | 33 of 33 in 32 minutes (commit 52a4c7d) | 36 of 36 in 34 minutes (commit 29f29ac, record r25) |
 
 The own steps of `make signoff` are the region and memory gate benches, the
 four-state reset check, the MUTE reset bench and its planted faults, the ECO
@@ -99,10 +99,27 @@ the 30 um reach (specification, section 14.9); every domain keeps its ECO
 class.
 
 Four mutants of the sign-off command's draw survive, the same four as in
-releases 1.2 and 1.3 (verification report, section 2); the one draw in the mute
-logic, the core copy's bit 2 stuck at 0, is caught. These and the other
-limitations are listed in the verification document and in the integration
-notes.
+release 1.3 (verification report, sections 2 and 6); the one draw in the mute
+logic, the core copy's bit 2 stuck at 0, is caught.
+
+Open or limited in release 2.0:
+
+- Four mutants survive, each with the reason that no port test shows it, and
+  one branch, the implicit else of a staging slot's gated load, is never
+  reached with `scan_en` low.
+- The spare share is 0.86% of the standard-cell area against the plan's
+  "about 1%".
+- Why release 1.1's repair left about 20 ps less cell delay on the lane
+  product cones is not isolated.
+- A ring frame that starts during a ring reset and ends after it is not
+  tested, since the interface specification does not state its outcome.
+- The region and memory gate fault cases (`make regions-faults`,
+  `make gates-faults`) are in neither `make signoff` nor CI; they caught 6 of 6
+  faults each on the working build of commit 29f29ac.
+- Timing and power rest on the typical-only SRAM views and are estimates.
+
+The other limitations are listed in the verification document and in the
+integration notes.
 
 ## Tools
 
