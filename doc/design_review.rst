@@ -623,8 +623,8 @@ The release 2.0 outline (specification, section 8) was reviewed twice. The
 plan was read against the limits before any script was written, which gave
 F1 to F3. The floorplan as drawn, with its scripts, checks and the floorplan
 stage's result, was then read against the requirements and the budgets
-before the first placement, by a reviewer who had no part in it, which gave
-F4 to F8. The reviewer found the flush macro columns sound: the macro pins lie
+before the first placement, apart from its drawing, which gave F4 to F8. That
+reading found the flush macro columns sound: the macro pins lie
 on the long edge toward the logic, so no pin faces a gap, no row fitted in the
 halo pairs of the first outline either, every macro keeps M5 straps of both
 nets, and the west ingress nets cross the carrier-0 column on M6 as they did

@@ -69,7 +69,7 @@ the logic reads 40 to 60%, and the warmest spots are the four corners of the
 keep-out, where the broadcast and coefficient flank pipelines turn, the
 ungated control strip north of it, and a strip down the middle of the west
 band between the two layer buffer columns, where the ingress logic writes to
-both. None of them reached its capacity, so the band density that the review feared left
+both. None of them reached its capacity, so the band density that finding F4 foresaw left
 global routing with room in both floorplans.
 
 The worst setup paths at SS are lane product paths in every run: the
