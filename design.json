@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.67817,
-      "target_ns": 0.67817
+      "period_ns": 0.626,
+      "target_ns": 0.626
     },
     {
       "port": "fh_clk",

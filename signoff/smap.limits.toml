@@ -13,11 +13,12 @@ top_layer = "M7"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_128x64 = 3.0
 
-# functional clocks
+# functional clocks; release 2.1 is the 1597.44 MHz speed grade (0.67817 ns,
+# 1474.56 MHz, through release 2.0)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.67817
+period_ns = 0.62600
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -85,10 +86,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# sustained throughput, mapped subcarriers per microsecond
+# sustained throughput, mapped subcarriers per microsecond: one subcarrier
+# every two core_clk cycles at 1597.44 MHz is 798.72 at most, and release
+# 2.0's RTL gives 796.11 at that clock (710 needed by the radio unit, 737
+# at 1474.56 MHz)
 [[goal]]
 figure = "bench_msc_per_s"
-min = 710
+min = 790
 
 # release 2.0 outline: 7.5% below the 31,135 um2 fixed at RTL freeze
 [[goal]]
