@@ -167,9 +167,12 @@ Reset released  First transfer
 ``fh_rst_n``    The first credit pulses of every class start between the 3rd and
                 the 8th fh_clk rising edge after fh_rst_n rises. A beat may be sent
                 in the cycle after its credit pulse.
-``ring_rst_n``  A frame whose command byte is sampled on the 1st or 2nd ring_clk
-                rising edge after ring_rst_n rises is dropped and not forwarded.
-                From the 3rd edge on, frames are served.
+``ring_rst_n``  A frame whose command byte is sampled while ring_rst_n is low,
+                or on the 1st or 2nd ring_clk rising edge after ring_rst_n
+                rises, is dropped and not forwarded. This holds for a frame
+                that starts during the reset and ends after it. Its bytes after
+                the release leave as 0. From the 3rd edge on, frames are
+                served, the first frame after a dropped one among them.
 ``core_rst_n``  The restart header (3.3) waits in the precoder FIFO until the
                 ring register values have reached the core side, which happens
                 within 16 ring_clk cycles after both core_rst_n and ring_rst_n
@@ -396,6 +399,12 @@ Byte    Field       Meaning
 2       data high   data bits 15:8
 3       data low    data bits 7:0
 ======  ==========  =========================================================
+
+The node keeps count of the frame position in every cycle, in a ring reset
+too. Three consecutive bytes with bit 7 clear contain no command byte, so the
+byte after them is outside a frame. After power-up the node therefore finds
+the framing once three such bytes have passed, and the ring master must send
+them before its first frame.
 
 The node id of ``smap`` is 1. A write frame addressed to the node updates the
 register after byte 3 and is forwarded unchanged. A read frame addressed to the

@@ -65,12 +65,14 @@ module ring_node
   // Frame tracking
   // ----------------------------------------------------------------------------
   // position_q is the index within its frame of the byte now on ring_in, 0
-  // outside a frame. While ring_rst is high the framing is rebuilt from the
-  // last two bytes as if the node were outside a frame two edges earlier. On
-  // the first edge out of reset it therefore knows whether a frame opened on
-  // one of the two release edges, and drops the rest of that frame.
+  // outside a frame. The framing is followed through a ring reset, so that a
+  // frame that straddles the release is dropped to its end rather than read
+  // from the middle. Three bytes in a row with bit 7 clear hold no command
+  // byte, so the byte after them is outside a frame whatever came before.
+  // That finds the framing after power-up, when the count starts unknown.
   logic [1:0]  position_q;
-  logic        previous_head_q;
+  logic [1:0]  head_history_q;
+  logic        idle_run;
   logic        frame_drop_q;
   logic        frame_mine_q;
   logic        frame_write_q;
@@ -78,25 +80,29 @@ module ring_node
   logic [1:0]  data_high_q;
   logic        command;
 
-  assign command = position_q == 2'd0 && ring_in[7];
+  assign command  = position_q == 2'd0 && ring_in[7];
+  assign idle_run = head_history_q == 2'b00 && !ring_in[7];
 
   always_ff @(posedge ring_clk) begin
-    previous_head_q <= ring_in[7];
+    head_history_q <= {head_history_q[0], ring_in[7]};
   end
 
+  // Frames that start in reset are dropped
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      position_q    <= previous_head_q ? 2'd2 : {1'b0, ring_in[7]};
-      frame_drop_q  <= 1'b1;
-      frame_mine_q  <= 1'b0;
-      frame_write_q <= 1'b0;
-    end else if (command) begin
+    if (command) begin
       position_q    <= 2'd1;
-      frame_drop_q  <= 1'b0;
+      frame_drop_q  <= ring_rst;
       frame_mine_q  <= ring_in[5:0] == RING_NODE_ID;
       frame_write_q <= ring_in[6];
-    end else if (position_q != 2'd0) begin
-      position_q    <= position_q + 2'd1;
+    end else begin
+      if (idle_run) begin
+        position_q <= 2'd0;
+      end else if (position_q != 2'd0) begin
+        position_q <= position_q + 2'd1;
+      end
+      if (ring_rst) begin
+        frame_drop_q <= 1'b1;
+      end
     end
   end
 
