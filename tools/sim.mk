@@ -98,3 +98,37 @@ mute-resets-faults:
 	      | head -1 | sed 's/.*\]: //'); \
 	    echo "CAUGHT $$patch: $$runs failed, $$first"; caught=$$((caught + 1)); fi; \
 	done; echo "mute-resets-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+# ---------------------------------------------------------------- ring frames across a ring reset
+# One run of the ring frame bench, judged by its last line.
+RING_FRAME_BUILD  := $(BUILD)/ring_frame
+RING_FRAME_BENCH  := bench/smap_ring_frame_tb.sv
+RING_FRAME_FAULTS  = $(wildcard tests/cases/ring_frame_*.patch)
+
+.PHONY: ring-frame ring-frame-faults
+
+ring-frame:
+	@mkdir -p $(RING_FRAME_BUILD)
+	@log=$(RING_FRAME_BUILD)/ring_frame.log; \
+	if $(SIMULATOR) sim --threads 4 --build-threads 4 $(SIM_RTL) sim/*.sv $(RING_FRAME_BENCH) \
+	     --top smap_ring_frame_tb > $$log 2>&1 \
+	   && tail -1 $$log | grep -q "^RING FRAME PASS"; then echo "ring-frame: $$(tail -1 $$log)"; \
+	else echo "ring-frame: $$(grep -m 1 '^RING FRAME' $$log || echo 'RING FRAME FAIL no result line') ($$log)"; \
+	  { grep -m 3 '^ERROR' $$log || tail -3 $$log; } | cut -c 1-200; exit 1; fi
+
+# Each patch must apply to its own copy of the tree and make the bench fail
+# there with its FAIL line; a copy that fails without one is BROKEN.
+# Untracked files go into the copy too, so that an uncommitted bench runs.
+ring-frame-faults:
+	@caught=0; missed=0; for patch in $(RING_FRAME_FAULTS); do \
+	  copy=$(RING_FRAME_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch: does not apply"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy ring-frame > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  elif ! grep -q "^RING FRAME FAIL" $$copy/build/ring_frame/ring_frame.log; then \
+	    echo "BROKEN $$patch: no bench result ($$copy.log)"; missed=$$((missed + 1)); \
+	  else \
+	    log=$$copy/build/ring_frame/ring_frame.log; \
+	    echo "CAUGHT $$patch: $$(grep -m 1 -o '[0-9]* of [0-9]* cases failed' $$log), first: $$(grep -m 1 '^RING FRAME FAIL' $$log | cut -c 17-200)"; \
+	    caught=$$((caught + 1)); fi; \
+	done; echo "ring-frame-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
