@@ -16,8 +16,9 @@ precoder of its subband. The block also tracks the analog beam of each chain and
 zeroes the samples that fall inside a beam switch window. What is seen at the
 ports and registers is given in the delphos-smap interface specification. This
 document gives the structure behind it and the physical plan, for ``LANES = 8``.
-It is built flat in ASAP7 and signed off at 1474.56 MHz at the SS corner
-(0.63 V, 100 C).
+It is built flat in ASAP7 and signed off at 1597.44 MHz at the SS corner
+(0.63 V, 100 C), the speed grade of release 2.1. The same netlist serves the
+1474.56 MHz grade of release 2.0 (section 13).
 
 1.1 Data flow
 -------------
@@ -49,11 +50,13 @@ Data flows from the west edge to the east edge through the following steps.
 --------------
 
 At 120 kHz subcarrier spacing a carrier sends 112,000 symbols per second, so a
-symbol lasts 8.93 us, or 13,165.7 core_clk cycles. One slot every 4 cycles takes
-3,168 x 4 = 12,672 cycles per symbol. The remaining 493 cycles (3.7%) absorb the
-stalls at symbol boundaries, so the lanes are busy 96% of the time at full load.
-The block maps 2 x 1474.56 / 4 = 737.28 million subcarriers per second against
-the 2 x 3,168 x 112,000 = 709.6 million needed. The sustained workload run
+symbol lasts 8.93 us, or 14,262.9 core_clk cycles. One slot every 4 cycles takes
+3,168 x 4 = 12,672 cycles per symbol. The remaining 1,591 cycles (11.2%) absorb
+the stalls at symbol boundaries, so the lanes are busy 89% of the time at full
+load. The block maps at most 2 x 1597.44 / 4 = 798.72 million subcarriers per
+second against the 2 x 3,168 x 112,000 = 709.6 million needed, a headroom of
+12%. At 1474.56 MHz the same figures are 13,165.7 cycles, 96% and 737.28
+million. The sustained workload run
 reports the measured rate in subcarriers per microsecond as
 ``FIGURE msc_per_s``.
 
@@ -106,7 +109,8 @@ wrapper, which opens only in cycles that access that port (section 7.6).
 
 The macros have typical-only timing views. Their timing is derated by 10% at
 sign-off, and every figure below that rests on them (the SRAM access time of
-about 240 ps and the paths through it) is an estimate. The pins of each macro lie
+about 240 ps of the 626 ps period, and the paths through it) is an
+estimate. The pins of each macro lie
 on one long edge on M4, and M1 to M4 are blocked over the macro.
 
 2. Clocks, modes and resets
@@ -121,7 +125,7 @@ clock drives and its period in both modes.
 =============  =====================================================  ==========  ========
 Clock          Drives                                                 func        shift
 =============  =====================================================  ==========  ========
-``core_clk``   sequencer, loader core side, reader, lanes, tracker,   678.17 ps   10 ns
+``core_clk``   sequencer, loader core side, reader, lanes, tracker,   626.00 ps   10 ns
                egress, read side of the layer buffers, core side of
                the ring node
 ``fh_clk``     ingress unpack, write side of the layer buffers, fh    2.56 ns     10 ns
@@ -212,10 +216,10 @@ S             sequencer         ``slot_start`` for one cycle, slot descriptor to
                                 tracker with ``slot_valid``
 S+1, S+2      reader            output register, then flank pipeline register
 S+3           lane, cycle 0     layer 0 in the lane input register, coefficient
-                                register read, Booth partial products
+                                register read, part products
 S+3+l         lane              layer l in the input register (l = 0 to 3)
-S+4 to S+10   lane, 1 to 7      product (1), accumulate (2 to 5), round and
-                                saturate (6), transport register (7)
+S+4 to S+10   lane, 1 to 7      product terms (1), accumulate (2 to 5), round
+                                and saturate (6), transport register (7)
 S+11          egress, cycle 8   ``y_data`` and the mask ``m_*`` are valid, mask and
                                 carrier pairing
 S+12          egress, cycle 9   output FIFO write
@@ -271,6 +275,35 @@ read in W+1 with the counter at 3, the counter is back at 3 in W+5 while R4 is
 still open, and the next word is present in W+5 at the earliest. Every read
 therefore finds the counter at 3. The counter is kept as a guard of the pair
 spacing at the east port, and a fault in it cannot be seen at the ports.
+
+3.5 Lane stage budget
+---------------------
+
+At 626.00 ps each core_clk stage has 626 - 20 = 606 ps after the setup
+uncertainty. The scan flop's clock-to-output (about 45 ps) and setup (about
+40 ps), both with the 5% late derate, leave about 520 ps for the logic of a
+stage. Release 2.0's product had two stages, 16x6 half products in cycle 0
+and the complex sum of four halves in cycle 1. Both stood within 14 ps of
+the 678 ps period, and would miss 626 ps by about 40 ps. In release 2.1 the
+coefficient is split into three 4-bit parts, and the complex differences
+move into the accumulator, so every stage sums at most three words. The
+latency stays 9 cycles and the spare cycle stays free.
+
+========  ===========================================  ==========================
+Cycle     Logic                                        Registers per lane
+========  ===========================================  ==========================
+0         twelve 16x4 part products (two unsigned      twelve of 21 bits
+          lower parts, one signed upper part) of
+          both samples by both coefficient halves
+1         each real product from its three parts        four of 28 bits
+          (``ii``, ``qq``, ``iq``, ``qi``)
+2 to 5    ``acc + ii - qq`` and ``acc + iq + qi``       two of 31 bits
+6         round half up and saturate                   32 bits
+========  ===========================================  ==========================
+
+The cut adds 126 flops to each lane, 1,008 in all. The lane paths of each
+stage and their placed and routed slack are given in the run records of
+release 2.1.
 
 4. Ingress and layer buffers
 ============================
@@ -528,9 +561,9 @@ its unit holds work that it has not finished.
 
 Each enable is computed one cycle ahead from ungated registers and launched from
 ``enable_r<i>_q`` beside its gate. The register sees the leaf latency while the
-gate sees the trunk latency. The path keeps 678 - (300 - 120) - 20 - 40 = 438 ps,
-about 440 ps, at SS after the latency offset, the 20 ps setup uncertainty and
-40 ps for the ICG setup. Placement beside the gate meets it. At FF the same
+gate sees the trunk latency. The path keeps 626 - (300 - 120) - 20 - 40 = 386 ps
+at SS after the latency offset, the 20 ps setup uncertainty and 40 ps for the
+ICG setup (438 ps at 678 ps). Placement beside the gate meets it. At FF the same
 offset helps hold.
 
 7.5 Gated share
@@ -599,7 +632,7 @@ of the port's own clock. The buffer stage that this skips makes up most of
 the gate's delay. A gate moves further up the tree where that brings its pin
 nearer the registers of its leaf, but never to a driver more than 30 um away.
 The enable register sits at leaf latency and the gate about one stage
-earlier, so the enable path keeps about 678 - 25 - 20 - 40 = 593 ps at SS,
+earlier, so the enable path keeps about 626 - 25 - 20 - 40 = 541 ps at SS,
 less its logic, with 40 ps for the ICG setup as in section 7.4. Hold at the
 macro inputs is at most about 10 ps worse than with the pin at leaf latency.
 
@@ -636,12 +669,13 @@ hold these figures, so a later netlist change of the release moves no macro,
 pin or bump site.
 
 The starting utilization is the area of the synthesized cells and macros over
-the core less the keep-out, which leaves 27,542.6 um2. The plan's figure for
-this outline is 68.4%, a changed floorplan figure of this revision. The 63% of
-the plan belongs to releases 1.0 to 1.3. The floorplan check reports the
-starting utilization of the current netlist and fails where it moves more than
-half a point from 68.4%. The floorplan stage reads 68.64% for the release 2.0
-netlist, with 66,547 cells and macros in 18,906.5 um2.
+the core less the keep-out, which leaves 27,542.6 um2. Release 2.0's figure
+for this outline was 68.4% (68.64% measured, 66,547 cells and macros in
+18,906.5 um2), and the 63% of the first outline belongs to releases 1.0 to
+1.3. Release 2.1 keeps the outline, and its figure of 70.7% comes from the
+first synthesis of the cut lane product (70.66%, 70,176 cells and macros). The
+floorplan check reports the starting utilization of the current netlist and
+fails where it moves more than half a point from 70.7%.
 
 8.2 Keep-out
 ------------
@@ -930,6 +964,10 @@ register changes. A new value may wait for one transfer in progress, and each
 transfer passes two synchronizers in each direction, so a value reaches the core
 side within about 10 ring_clk cycles, inside the 16 that the interface allows.
 
+Each crossing between fh_clk or ring_clk and core_clk is bounded to the
+shorter of the two periods, 626.00 ps at core_clk's functional period, with no
+hold requirement. The bound follows the period in the constraints.
+
 12. Sign-off targets
 ====================
 
@@ -951,10 +989,10 @@ Gate enable paths                         one cycle from a register, met at     
                                           SS and FF
 Coefficient read to output FIFO write     9 cycles, fixed (10 at most)          lane and egress assertions,
                                                                                 testbench
-Sustained throughput                      710 subcarriers per us or more        workload run
+Sustained throughput                      790 subcarriers per us or more        workload run
 SLVT share                                25% of instances or less              project script
 Static IR drop                            3% per rail                           sign-off command
-Starting utilization                      68.4%, within half a point            floorplan check
+Starting utilization                      70.7%, within half a point            floorplan check
 Die area                                  28,800 um2 or less (section 8.1)      sign-off command
 Keep-out, pin sides, macro orientation    section 8                             floorplan check
 Routing layers                            signal M2 to M7, power M8 and M9      floorplan check
@@ -1014,7 +1052,7 @@ A new connection that spans the whole reach adds about 30 um of wire: 5.2 fF
 and 2.6 ps of its own RC by the platform's signal wire values. The driver's
 delay grows with that load: a BUFx2 at SS takes 23 ps into 0.6 fF and 36 ps
 into 5.8 fF by the kit's Liberty tables, so such a connection costs about
-15 ps. This is an estimate; the trial of 14.10 measures its own paths. Against the 678 ps
+15 ps. This is an estimate; the trial of 14.10 measures its own paths. Against the 626 ps
 period, an ECO path of the depth of the unit's own paths plus two such
 connections fits where the unit's paths have 30 ps or more to spare.
 

@@ -9,10 +9,12 @@ set design      smap
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
 # ---------------------------------------------------------------- floorplan
-# Release 2.0 outline: 506 rows at 1.5:1, set by the die area goal. The
-# starting utilization counts synthesized cells and macros over the core
-# less the keep-out. Widths and heights in um, core coordinates.
-set floorplan(utilization)   0.684
+# Release 2.0 outline, kept by release 2.1: 506 rows at 1.5:1, set by the
+# die area goal. The starting utilization counts synthesized cells and
+# macros over the core less the keep-out, and is release 2.1's own figure,
+# from the first synthesis of the cut lane product. Widths and heights in
+# um, core coordinates.
+set floorplan(utilization)   0.707
 set floorplan(aspect)        1.5
 set floorplan(core_width)    204.930
 set floorplan(core_height)   136.620

@@ -37,8 +37,8 @@ module mac_lane
   localparam int COEF_W   = 2 * COEF_BITS;
   localparam int HALF_REC = RECORD_BITS / 3;
   localparam int WORD_W   = 2 * HALF_REC;
-  localparam int TERM_W   = SAMPLE_W + COEF_BITS + 1;
-  localparam int ACC_W    = TERM_W + 2;
+  localparam int TERM_W   = SAMPLE_W + COEF_BITS;
+  localparam int ACC_W    = TERM_W + 3;
   localparam int FRAC     = COEF_BITS - 1;
   localparam int ROUNDED  = ACC_W - FRAC;
 
@@ -320,10 +320,12 @@ module mac_lane
   end
 
   // --------------------------------------------------------------------------
-  // Cycles 0 and 1: complex product
+  // Cycles 0 and 1: complex product terms
   // --------------------------------------------------------------------------
-  logic signed [TERM_W-1:0] term_i;
-  logic signed [TERM_W-1:0] term_q;
+  logic signed [TERM_W-1:0] term_ii;
+  logic signed [TERM_W-1:0] term_qq;
+  logic signed [TERM_W-1:0] term_iq;
+  logic signed [TERM_W-1:0] term_qi;
 
   complex_product #(
     .SAMPLE_W (SAMPLE_W),
@@ -334,13 +336,17 @@ module mac_lane
     .x_q (sample_q[15:0]),
     .w_i (coef_q[COEF_W-1:COEF_BITS]),
     .w_q (coef_q[COEF_BITS-1:0]),
-    .p_i (term_i),
-    .p_q (term_q)
+    .ii  (term_ii),
+    .qq  (term_qq),
+    .iq  (term_iq),
+    .qi  (term_qi)
   );
 
   // --------------------------------------------------------------------------
   // Cycles 2 to 5: accumulate layers 0 to 3
   // --------------------------------------------------------------------------
+  // The real and imaginary parts of each layer's product are formed here, in
+  // one sum with the accumulator.
   logic signed [ACC_W-1:0] acc_i_q;
   logic signed [ACC_W-1:0] acc_q_q;
   logic signed [ACC_W-1:0] base_i;
@@ -350,8 +356,8 @@ module mac_lane
   assign base_q = lead_q[2] ? '0 : acc_q_q;
 
   always_ff @(posedge clk) begin
-    acc_i_q <= base_i + ACC_W'(term_i);
-    acc_q_q <= base_q + ACC_W'(term_q);
+    acc_i_q <= base_i + ACC_W'(term_ii) - ACC_W'(term_qq);
+    acc_q_q <= base_q + ACC_W'(term_iq) + ACC_W'(term_qi);
   end
 
   // --------------------------------------------------------------------------
