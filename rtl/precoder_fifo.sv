@@ -17,7 +17,8 @@ module precoder_fifo #(
   input  logic             rd_rst,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_nonempty
+  output logic             rd_nonempty,
+  output logic             rd_waiting
 );
 
   // --------------------------------------------------------------------------
@@ -107,7 +108,8 @@ module precoder_fifo #(
     .gray_out (wr_gray_seen)
   );
 
-  assign rd_nonempty = !rd_rst && wr_gray_seen != rd_gray_q;
+  assign rd_waiting  = wr_gray_seen != rd_gray_q;
+  assign rd_nonempty = !rd_rst && rd_waiting;
   assign rd_data     = entry_q[rd_binary_q[ADDR_BITS-1:0]];
 
   // --------------------------------------------------------------------------

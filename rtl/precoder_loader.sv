@@ -138,6 +138,8 @@ module precoder_loader
   beat_t fifo_out;
   logic  fifo_pop;
   logic  fifo_nonempty;
+  logic  fifo_waiting;
+  logic  beat_load;
 
   assign fifo_in.kind    = pb_wr_data[TYPE_HI-HEADER_SHIFT:TYPE_LO-HEADER_SHIFT];
   assign fifo_in.carrier = pb_wr_data[CARRIER_BIT-HEADER_SHIFT];
@@ -157,7 +159,8 @@ module precoder_loader
     .rd_rst      (rst),
     .rd_en       (fifo_pop),
     .rd_data     (fifo_out),
-    .rd_nonempty (fifo_nonempty)
+    .rd_nonempty (fifo_nonempty),
+    .rd_waiting  (fifo_waiting)
   );
 
   // --------------------------------------------------------------------------
@@ -376,6 +379,7 @@ module precoder_loader
   assign hdr_field      = beat_q.payload[SBSIZE_LO +: SBSIZE_BITS];
 
   assign fifo_pop       = !beat_valid_q && fifo_nonempty && stage_open;
+  assign beat_load      = !beat_valid_q && fifo_waiting && stage_open;
   assign take_header    = settled && is_header && free_q != '0 && cfg_ready_q && stage_open;
   assign take_closing   = settled && is_closing && stage_open;
   assign finish_beat    = settled && is_precoder && pending_q == '0 && stage_open;
@@ -389,8 +393,12 @@ module precoder_loader
     end
   end
 
+  // The beat register loads without the flush term, which would otherwise
+  // reach the load enables of all its bits from the reset synchronizer. A
+  // word taken during a flush is never read, because the flush holds
+  // beat_valid_q low until the next pop loads the register again.
   always_ff @(posedge gclk) begin
-    if (fifo_pop) begin
+    if (beat_load) begin
       beat_q <= fifo_out;
     end
   end
