@@ -60,6 +60,10 @@ set_keep_hierarchy {
 # The constraints source their shared parts and the port budget helper.
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
+# Synthesis aims 15 ps inside the core_clk period, for the setup slack that
+# the tree and routing take after placement (10 to 17 ps in release 2.0).
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+
 # The regional clock gates are instances of the kit's ICG cell and stay as written.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
