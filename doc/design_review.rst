@@ -717,3 +717,141 @@ in release 1.3.
      - None. The tolerance is the specification's. A later netlist change of
        2.0 that grows the area has to be weighed against it.
      - ``check-floorplan``
+
+9. Release 2.1 speed grade
+==========================
+
+Release 2.1 runs core_clk at 626.00 ps (specification, sections 2.1 and 3.5).
+The plan was read against the limits at the new period before any change,
+which gave G1 to G4. The cut, with the loader's beat load and the synthesis
+margin, was then read from the specification and the classified placed paths
+(runs r26 and r27) before its first tree and routing, which gave G5 to G14.
+That reading worked the split by hand and ran 1,256,770 vectors of the new
+product against exact products with no error. It found the signs of the
+parts, the 28-bit terms, the 31-bit accumulator, the unchanged latency and
+its dependants (beam tracker, wake counts, region trackers) sound, and every
+reader of the beat register waiting for a valid beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - Release 2.0's starting utilization window (68.4% +- 0.5) leaves about
+       70 um2 of room, and a rank of flops inside the product needs several
+       hundred.
+     - high
+     - Release 2.1 takes its own figure, 70.7%, from the first synthesis of
+       the cut (70.66%), and the placement and global route of r23 are
+       repeated on the 2.0 outline with the cut.
+     - ``check-floorplan``; ``floorplan_underfilled.def`` fails
+       ``starting_utilization``; congestion reading of run r27
+   * - G2
+     - A cut that serves one class of late lane paths alone leaves the
+       others: cycle 0 from the coefficient register, cycle 0 from the
+       sample register, and cycle 1.
+     - high
+     - The late endpoints are classed by unit and stage before the cut is
+       chosen, and again for each attempt. The cut shortens all three
+       classes.
+     - ``make path-classes``; tables of runs r26 and r27
+   * - G3
+     - Cutting until the placed slack is about -5% of the period allows a
+       routed miss, since release 2.0 lost 10 to 17 ps from placement to
+       routing.
+     - high
+     - Cutting stops at about +20 ps placed, with scan, gates, OCV and
+       uncertainty, timed by OpenSTA, the sign-off command's timer.
+     - placed and routed slack of each attempt in its run record
+   * - G4
+     - The plan's power room was understated: the macro allowance and the
+       leakage do not scale with the clock.
+     - medium
+     - The baseline is about 145 mW, confirmed by a workload power run of
+       release 2.0's RTL at 626.00 ps.
+     - run r26 (145.19 mW); power table of the sign-off run
+   * - G5
+     - The cut is not needed by the stop rule alone: release 2.0's RTL,
+       synthesized at 626 ps, places at +21.7 ps and routes at +10.3 ps, and
+       the first placement of the cut came after the synthesis margin too.
+     - high
+     - The cut is judged on routed results against a control run, release
+       2.0's product with every other change of release 2.1, built alike.
+       The specification no longer calls release 2.0's netlist at the new
+       period the reason for the cut.
+     - run r27 (cut and control, placed and routed slack per class)
+   * - G6
+     - The lane groups place at 79.7% and 79.6%, 0.3 of a point below the
+       floorplan check's 80%, and no global route of the cut was read.
+     - medium
+     - The part products lose their redundant top bit (G10), and the
+       congestion of the cut's placement is read before routing.
+     - ``check-floorplan`` (``lane_group_utilization``); congestion map of
+       run r27
+   * - G7
+     - The routing margin is thin, and two placements of the same RTL part
+       by as much as the cut gains (the loader path moved from +24.0 to
+       +10.5 ps), while two timers disagree by 11 ps on one path.
+     - medium
+     - Routed slack is given per class, and OpenSTA, the sign-off command's
+       timer, judges the stop rule.
+     - run r27; sign-off ``slack``
+   * - G8
+     - The stage budget left out the local skew and the derate on the clock
+       paths after the tree.
+     - medium
+     - The specification gives about 517 ps with ideal clocks and 480 to 495
+       ps once routed.
+     - specification, section 3.5
+   * - G9
+     - The specification gave 126 added flops per lane where the RTL adds
+       130.
+     - low
+     - With G10 the RTL adds 118 per lane, 944 in all, and the specification
+       says so.
+     - specification, section 3.5
+   * - G10
+     - Every part product fits 20 bits, so bit 20 of the twelve registers
+       always equals bit 19: 96 redundant flops per block.
+     - low
+     - The part products are 20 bits wide.
+     - ``make product-check`` and its planted faults; locked bench;
+       ``make equiv``
+   * - G11
+     - During a flush the beat register now loads from the precoder FIFO
+       outside the pointer protocol, and may take a word that is being
+       written.
+     - low
+     - The value is never read. The loader asserts that records are issued
+       only from a valid beat, and the crossing stays the FIFO's own: the
+       beat register read its entries through the same multiplexer before.
+     - ``a_records_from_valid_beat``; the locked bench's reset tests;
+       ``make xcheck``; sign-off ``crossings``
+   * - G12
+     - The accumulator now sums three words in a loop that no register can
+       cut without a latency change.
+     - low
+     - None now. A carry-save accumulator resolved in cycle 6 is the
+       fallback, since the round stage has room.
+     - routed slack of the accumulate and round classes (run r27)
+   * - G13
+     - The power of the cut was not measured.
+     - low
+     - Workload power at 1597.44 MHz by the sign-off command, and at 1474.56
+       MHz by the project's own script.
+     - sign-off ``power``; ``make grade-power``
+   * - G14
+     - Equivalence compares the netlist with release 2.1's RTL only, and the
+       lanes of 2.0 and 2.1 do not pair register by register.
+     - low
+     - A unit bench compares the product terms with exact products over
+       every coefficient value, and the locked bench compares the block's
+       output with the model. Equivalence and the scan shift simulation run
+       again on release 2.1's layout.
+     - ``make product-check``; locked bench; ``make equiv``;
+       ``make scan-sim``

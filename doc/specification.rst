@@ -281,18 +281,23 @@ spacing at the east port, and a fault in it cannot be seen at the ports.
 
 At 626.00 ps each core_clk stage has 626 - 20 = 606 ps after the setup
 uncertainty. The scan flop's clock-to-output (about 45 ps) and setup (about
-40 ps), both with the 5% late derate, leave about 520 ps for the logic of a
-stage. Release 2.0's product had two stages, 16x6 half products in cycle 0
-and the complex sum of four halves in cycle 1. Both stood within 14 ps of
-the 678 ps period, and would miss 626 ps by about 40 ps. In release 2.1 the
+40 ps), both with the 5% late derate, leave about 517 ps for the logic of a
+stage with ideal clocks. Once the tree is built, the local skew and the
+derate on the clock paths below their common point take another 20 to 35 ps,
+so a routed stage has about 480 to 495 ps. Release 2.0's product had two
+stages, 16x6 half products in cycle 0 and the complex sum of four halves in
+cycle 1. Release 2.0's netlist, built for 678 ps, would miss 626 ps on both
+by about 40 ps. Synthesized again at 626 ps, the same RTL places at +21.7 ps
+with the product stages as the latest paths (run r26). In release 2.1 the
 coefficient is split into three 4-bit parts, and the complex differences
 move into the accumulator, so every stage sums at most three words. The
-latency stays 9 cycles and the spare cycle stays free.
+latency stays 9 cycles and the spare cycle stays free. The table gives the
+logic and registers of each lane stage.
 
 ========  ===========================================  ==========================
 Cycle     Logic                                        Registers per lane
 ========  ===========================================  ==========================
-0         twelve 16x4 part products (two unsigned      twelve of 21 bits
+0         twelve 16x4 part products (two unsigned      twelve of 20 bits
           lower parts, one signed upper part) of
           both samples by both coefficient halves
 1         each real product from its three parts        four of 28 bits
@@ -301,9 +306,9 @@ Cycle     Logic                                        Registers per lane
 6         round half up and saturate                   32 bits
 ========  ===========================================  ==========================
 
-The cut adds 126 flops to each lane, 1,008 in all. The lane paths of each
-stage and their placed and routed slack are given in the run records of
-release 2.1.
+The cut adds 118 flops to each lane (64 in cycle 0, 54 in cycle 1), 944 in
+all. The run records of release 2.1 give the placed and routed slack of each
+stage.
 
 4. Ingress and layer buffers
 ============================

@@ -25,10 +25,11 @@ module complex_product
   // --------------------------------------------------------------------------
   // The coefficient is split into two unsigned lower parts and a signed upper
   // part of four bits each, so that each part product is a 16x4 multiply
-  // with room in the cycle at 626 ps. The two differences of the complex
-  // product are left to the accumulator.
+  // with room in the cycle at 626 ps. Each part product fits 20 bits, since
+  // a lower part is at most 15 and the upper part lies in -8 to 7. The two
+  // differences of the complex product are left to the accumulator.
   localparam int PART_BITS = COEF_BITS / 3;
-  localparam int PART_W    = SAMPLE_W + PART_BITS + 1;
+  localparam int PART_W    = SAMPLE_W + PART_BITS;
 
   // --------------------------------------------------------------------------
   // Cycle 0: part products

@@ -476,6 +476,11 @@ module precoder_loader
   a_sets_accounted: assert property (@(posedge clk) disable iff (rst)
     32'(token_count_q) + 32'($countones(free_q)) <= SETS);
 
+  // The beat register loads during a flush too, so its readers must all
+  // wait for a valid beat.
+  a_records_from_valid_beat: assert property (@(posedge clk) disable iff (rst)
+    rec_valid_q != '0 |-> beat_valid_q);
+
   a_beats_in_order: assert property (@(posedge clk) disable iff (rst)
     issue && stage_open |-> count_q[tail][beat_q.carrier & (CARRIERS > 1)] == beat_q.index);
 
