@@ -132,3 +132,35 @@ ring-frame-faults:
 	    echo "CAUGHT $$patch: $$(grep -m 1 -o '[0-9]* of [0-9]* cases failed' $$log), first: $$(grep -m 1 '^RING FRAME FAIL' $$log | cut -c 17-200)"; \
 	    caught=$$((caught + 1)); fi; \
 	done; echo "ring-frame-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+# ---------------------------------------------------------------- lane product terms
+# One run of the product bench on the product alone, judged by its last line.
+PRODUCT_BUILD   := $(BUILD)/product
+PRODUCT_SOURCES := rtl/smap_pkg.sv rtl/complex_product.sv bench/smap_product_tb.sv
+PRODUCT_FAULTS   = $(wildcard tests/cases/product_*.patch)
+
+.PHONY: product-check product-check-faults
+
+product-check:
+	@mkdir -p $(PRODUCT_BUILD)
+	@log=$(PRODUCT_BUILD)/product.log; \
+	if $(SIMULATOR) sim --threads 4 --build-threads 4 $(PRODUCT_SOURCES) --top smap_product_tb > $$log 2>&1 \
+	   && tail -1 $$log | grep -q "^PRODUCT PASS"; then echo "product-check: $$(tail -1 $$log)"; \
+	else echo "product-check: $$(grep -m 1 '^PRODUCT' $$log || echo 'PRODUCT FAIL no result line') ($$log)"; \
+	  { grep -m 3 '^ERROR' $$log || tail -3 $$log; } | cut -c 1-200; exit 1; fi
+
+# Each patch must apply to its own copy of the tree and make the bench fail
+# there with its FAIL line; a copy that fails without one is BROKEN.
+# Untracked files go into the copy too, so that an uncommitted bench runs.
+product-check-faults:
+	@caught=0; missed=0; for patch in $(PRODUCT_FAULTS); do \
+	  copy=$(PRODUCT_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch: does not apply"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy product-check > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  elif ! grep -q "^PRODUCT FAIL" $$copy/build/product/product.log; then \
+	    echo "BROKEN $$patch: no bench result ($$copy.log)"; missed=$$((missed + 1)); \
+	  else \
+	    echo "CAUGHT $$patch: $$(grep -m 1 '^PRODUCT FAIL' $$copy/build/product/product.log | cut -c 14-200)"; \
+	    caught=$$((caught + 1)); fi; \
+	done; echo "product-check-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
