@@ -284,8 +284,27 @@ judge core_clk_centre [expr {abs($clock_offset) < 1.0}] \
 
 # ---------------------------------------------------------------- macros
 # The side that carries a macro's signal pins must face the cells it drives
-# and reads: their centre lies on that side of the macro's own centre.
-# Clock, reset and enable nets of wide fanout are left out.
+# and reads: their centre lies on that side of the macro's own centre, or
+# within a tenth of the macro's extent of it. The tolerance is for a lane
+# memory whose cells sit straight above or below it, where the centre falls
+# either side of the macro's by a micron as placement varies; a macro drawn
+# the wrong way round puts them half its width on the far side. Clock, reset
+# and enable nets of wide fanout are left out. FLIP_MACRO mirrors one macro
+# before the check, for the bad case.
+if {[info exists ::env(FLIP_MACRO)]} {
+  set flipped [$block findInst $::env(FLIP_MACRO)]
+  if {$flipped eq "NULL"} {
+    error "no macro $::env(FLIP_MACRO) to mirror"
+  }
+  set before [$flipped getBBox]
+  set x_min [$before xMin]
+  set y_min [$before yMin]
+  $flipped setPlacementStatus PLACED
+  $flipped setOrient [expr {[$flipped getOrient] eq "MY" ? "R0" : "MY"}]
+  set after [$flipped getBBox]
+  lassign [$flipped getLocation] x y
+  $flipped setLocation [expr {$x + $x_min - [$after xMin]}] [expr {$y + $y_min - [$after yMin]}]
+}
 set macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -326,10 +345,10 @@ foreach inst [$block getInsts] {
   set cell_dy [expr {$cell_y / $cells - $centre_y}]
   if {abs($pin_dx) >= abs($pin_dy)} {
     set side [expr {$pin_dx > 0 ? "east" : "west"}]
-    set facing [expr {$pin_dx * $cell_dx > 0}]
+    set facing [expr {$pin_dx * $cell_dx > 0 || abs($cell_dx) <= 0.1 * [$box getDX]}]
   } else {
     set side [expr {$pin_dy > 0 ? "north" : "south"}]
-    set facing [expr {$pin_dy * $cell_dy > 0}]
+    set facing [expr {$pin_dy * $cell_dy > 0 || abs($cell_dy) <= 0.1 * [$box getDY]}]
   }
   judge "macro [$inst getName]" $facing \
     [format "%s, pins %s, its cells' centre %.1f %.1f um off" [$inst getOrient] $side \

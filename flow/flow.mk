@@ -259,12 +259,47 @@ check-bumps-cases: $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py $(BUMP_CA
 	elif grep -q "^FAIL .*$$expect" $(BUILD)/bump_case.log; then echo "CAUGHT $(BUMP_CASE): $$(grep -m 1 '^FAIL' $(BUILD)/bump_case.log | cut -c1-120)"; \
 	else echo "BROKEN $(BUMP_CASE)"; cat $(BUILD)/bump_case.log; exit 1; fi
 
+# Release 2.1 must be a drop-in for release 2.0: the same LEF outline, pins
+# and bump sites, with OBS left out. Each case plants one move in copies of
+# this build's LEF and bump sites, and is judged against this build's own
+# footprint, so that it does not hang on how the build compares with 2.0.
+FOOTPRINT_REFERENCE := flow/footprint_2.0.txt
+FOOTPRINT_CASES     := $(wildcard tests/cases/footprint_moved_*.txt)
+FOOTPRINT_BUILD     := $(SMAP_BUILD)/footprint
+FOOTPRINT_INPUTS    := $(SMAP_BUILD)/views/smap.lef $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py flow/footprint.py
+
+.PHONY: check-footprint check-footprint-cases
+check-footprint: $(FOOTPRINT_INPUTS) $(FOOTPRINT_REFERENCE)
+	@mkdir -p $(FOOTPRINT_BUILD)
+	python3 flow/footprint.py check $(SMAP_BUILD)/views/smap.lef --sites $(SMAP_BUILD)/floorplan/smap.def \
+	  $(FOOTPRINT_REFERENCE) --out $(FOOTPRINT_BUILD)/footprint.txt
+
+check-footprint-cases: $(FOOTPRINT_INPUTS) $(FOOTPRINT_CASES)
+	@rm -rf $(FOOTPRINT_BUILD)/cases && mkdir -p $(FOOTPRINT_BUILD)/cases
+	@python3 flow/footprint.py write $(SMAP_BUILD)/views/smap.lef --sites $(SMAP_BUILD)/floorplan/smap.def \
+	  --out $(FOOTPRINT_BUILD)/cases/unmoved.txt
+	@python3 flow/bump_sites.py $(SMAP_BUILD)/floorplan/smap.def > $(FOOTPRINT_BUILD)/cases/bump_sites.toml
+	@caught=0; missed=0; for case in $(FOOTPRINT_CASES); do \
+	  copy=$(FOOTPRINT_BUILD)/cases/$$(basename $$case .txt); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  cp $(SMAP_BUILD)/views/smap.lef $$copy.lef; cp $(FOOTPRINT_BUILD)/cases/bump_sites.toml $$copy.toml; \
+	  if [ -z "$$expect" ]; then echo "BROKEN $$case: no expected item"; missed=$$((missed + 1)); \
+	  elif ! python3 flow/footprint.py move $$case $$copy.lef $$copy.toml > $$copy.log 2>&1; then \
+	    echo "BROKEN $$case: $$(tail -1 $$copy.log)"; missed=$$((missed + 1)); \
+	  elif python3 flow/footprint.py check $$copy.lef --sources $$copy.toml $(FOOTPRINT_BUILD)/cases/unmoved.txt \
+	      --out $$copy.footprint.txt >> $$copy.log 2>&1; then \
+	    echo "MISSED $$case: the footprint check passed"; missed=$$((missed + 1)); \
+	  elif [ "$$(grep -c '^  [-+] ' $$copy.log)" = "$$(sed -n 's/^FAIL  footprint: \([0-9]*\) items\{0,1\} differ.*/\1/p' $$copy.log)" ] \
+	      && ! grep '^  [-+] ' $$copy.log | grep -qvF "$$expect"; then \
+	    echo "CAUGHT $$case: $$(grep '^  [-+] ' $$copy.log | sed 's/^  //' | paste -sd ' ' -)"; caught=$$((caught + 1)); \
+	  else echo "BROKEN $$case: the check failed for another reason"; grep -v '^INFO' $$copy.log; missed=$$((missed + 1)); fi; \
+	done; test $$missed -eq 0 -a $$caught -gt 0
+
 # Each bad floorplan of tests/cases must fail the check on the item that its
 # header names.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.def)
 
 .PHONY: check-floorplan-cases
-check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES)
+check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES) $(SMAP_BUILD)/place/smap.odb
 	@mkdir -p $(BUILD)/floorplan_cases; missed=0; for case in $(FLOORPLAN_CASES); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
 	  DEF=$$case FLOORPLAN_DEF=$$case $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
@@ -272,6 +307,12 @@ check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES)
 	  elif [ $$status -ne 0 ] && grep -q "^FAIL  $$expect " $$log; then echo "CAUGHT $$case: $$(grep -m 1 "^FAIL  $$expect " $$log | tr -s ' ')"; \
 	  else echo "MISSED $$case: no FAIL of $$expect (exit $$status)"; missed=$$((missed + 1)); fi; \
 	done; test $$missed -eq 0
+	@log=$(BUILD)/floorplan_cases/macro_mirrored.log; \
+	DEF=$(SMAP_BUILD)/place/smap.def FLIP_MACRO='g_lane\[0\].u_lane.u_coef_ram.u_macro' \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  macro g_lane.*0.*u_coef_ram' $$log; then \
+	  echo "CAUGHT lane 0 memory mirrored: $$(grep -m 1 '^FAIL  macro g_lane' $$log | tr -s ' ')"; \
+	else echo "MISSED lane 0 memory mirrored: no FAIL of its macro item (exit $$status)"; exit 1; fi
 	@$(MAKE) --no-print-directory floorplan-gap-case
 
 # The floorplan stage must stop on a macro column whose gaps are below the
@@ -311,6 +352,21 @@ worst-paths: $(SMAP_BUILD)/final/smap.def flow/worst_paths.tcl
 	for report in $(PATH_REPORTS); do wait -n || status=1; done; \
 	for report in $(PATH_REPORTS); do cat $(SMAP_BUILD)/paths/$$report.txt || status=1; echo; done; \
 	exit $$status
+
+# Late func SS endpoints of a stage by unit and pipeline stage, on
+# estimated wires until routing and on the extracted parasitics of the final
+# layout (STAGE=place, cts or final)
+STAGE ?= place
+PATH_CLASS_LIMIT ?= 60
+
+.PHONY: path-classes
+path-classes: $(SMAP_BUILD)/$(STAGE)/smap.def flow/path_classes.tcl
+	@mkdir -p $(SMAP_BUILD)/paths
+	@DEF=$(SMAP_BUILD)/$(STAGE)/smap.def LIMIT=$(PATH_CLASS_LIMIT) OUT=$(SMAP_BUILD)/paths/classes_$(STAGE).txt \
+	  $(if $(filter final,$(STAGE)),SPEF=$(SMAP_BUILD)/final/smap.spef) $(if $(filter cts,$(STAGE)),CLOCKED=1) \
+	  $(OPENROAD) -no_init -exit flow/path_classes.tcl > $(SMAP_BUILD)/paths/classes_$(STAGE).log 2>&1 \
+	  || { tail -3 $(SMAP_BUILD)/paths/classes_$(STAGE).log; exit 1; }
+	@cat $(SMAP_BUILD)/paths/classes_$(STAGE).txt
 
 # Spare groups and revision tie pairs of the final layout against the
 # specification's plan, with the groups listed by location. The bad case
