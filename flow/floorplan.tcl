@@ -229,8 +229,7 @@ tapcell -distance $tap(distance) -tapcell_master $tap(master) -endcap_master $ta
 
 # ---------------------------------------------------------------- pins
 source flow/pins.tcl
-constrain_pins
-place_pins -hor_layers $routing(pin_horizontal) -ver_layers $routing(pin_vertical) -corner_avoidance 2
+place_release_pins $floorplan(pins)
 
 # ---------------------------------------------------------------- power grid
 source flow/pdn.tcl

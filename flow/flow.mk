@@ -36,7 +36,7 @@ $(SMAP_BUILD)/synth/smap.v: $(SMAP_BUILD)/synth/inputs.sha256
 	$(call run_synthesis,$@,constraints/smap_func.sdc,$(SMAP_SOURCES))
 
 # ---------------------------------------------------------------- floorplan
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/footprint_2.0.txt
 
 floorplan: $(SMAP_BUILD)/floorplan/smap.odb
 

@@ -1,28 +1,33 @@
 # ============================================================================
 # pins.tcl
-# Edge assignment of the ports of smap
+# Release 2.0 pin positions of smap
 # ============================================================================
 
 # West: fronthaul ingress. East: egress and beam commands. North: core_clk at
 # the centre of the edge with its reset. South: register ring and test ports,
-# under the keep-out, where the ring node sits.
-proc constrain_pins {} {
-  global routing
+# under the keep-out, where the ring node sits. Release 2.0's pin positions
+# are the contract with the chip floorplan, and release 2.1 is a drop-in for
+# it, so every signal pin goes back to its shape in the footprint of release
+# 2.0 and is placed no more.
+proc place_release_pins {footprint} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set die   [$block getDieArea]
-  set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-  set top_y    [expr {double([$die yMax]) / $dbu}]
-
-  set keepout [lindex [$block getBlockages] 0]
-  set south_x0 [expr {double([[$keepout getBBox] xMin]) / $dbu}]
-  set south_x1 [expr {double([[$keepout getBBox] xMax]) / $dbu}]
-
-  set_io_pin_constraint -region left:*  -pin_names {fh_clk fh_rst_n ingress_data[*] ingress_valid ingress_credit[*]}
-  set_io_pin_constraint -region right:* -pin_names {egress_data[*] egress_valid[*] egress_symbol_start[*] beam_command[*] beam_strobe[*]}
-  set_io_pin_constraint -region top:[expr {$centre_x - 6}]-[expr {$centre_x + 6}] -pin_names {core_rst_n}
-  set_io_pin_constraint -region bottom:$south_x0-$south_x1 \
-    -pin_names {ring_clk ring_rst_n ring_in[*] ring_out[*] scan_en test_mode scan_in[*] scan_out[*]}
-
-  place_pin -pin_name core_clk -layer $routing(pin_vertical) -location [list $centre_x $top_y] -force_to_die_boundary
+  set file [open $footprint]
+  set placed 0
+  while {[gets $file line] >= 0} {
+    if {![regexp {^pin (\S+) LAYER (\S+) RECT (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} continue
+    if {$name in {VDD VSS}} continue
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name of $footprint is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $file
+  set ports [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getName}] {^(VDD|VSS)$}]]
+  if {$placed != $ports} {
+    error "pins: $placed of $ports signal ports placed from $footprint"
+  }
+  puts "pins: $placed signal pins at their release 2.0 shapes"
 }

@@ -42,12 +42,9 @@ set density [expr {min(0.90, $cell_area / $row_area + $place(density_margin))}]
 puts [format "place: cells %.1f um2 over %.1f um2 of rows, target density %.3f" $cell_area $row_area $density]
 
 # ---------------------------------------------------------------- global placement
-# A first pass without the pins gives them their order along each edge.
+# A first pass without the pins' pull spreads the cells, and the timed pass
+# starts from it.
 global_placement -skip_io -density $density -pad_left $place(pad_left) -pad_right $place(pad_right)
-
-source flow/pins.tcl
-constrain_pins
-place_pins -hor_layers $routing(pin_horizontal) -ver_layers $routing(pin_vertical) -corner_avoidance 2
 
 # Core reset entry
 # The reset pin's release into its synchronizer is held to one clock period

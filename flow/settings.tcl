@@ -68,6 +68,9 @@ set routing(pin_horizontal)  M4
 set routing(pin_vertical)    M5
 set routing(supply_pins)     M9
 
+# Signal pin shapes, release 2.0's, which release 2.1 keeps
+set floorplan(pins)          flow/footprint_2.0.txt
+
 # ---------------------------------------------------------------- placement
 set place(density_margin)    0.10
 set place(pad_left)          1
