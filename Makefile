@@ -41,6 +41,12 @@ help:
 	@echo "make check-floorplan check-floorplan-cases   floorplan and scan targets, and the bad floorplans"
 	@echo "make check-bumps check-bumps-cases   bump sites of the power sources, and the first outline's sites"
 	@echo "make mute-resets mute-resets-faults   MUTE across the three resets, and its planted faults"
+	@echo "make ring-frame ring-frame-faults   ring frames across the release of a ring reset, and its planted faults"
+	@echo "make product-check product-check-faults   the lane product terms against exact products, and its planted faults"
+	@echo "make regions-faults   planted faults of the region enables, each of which the region bench must catch"
+	@echo "make check-footprint check-footprint-cases   abstract and bump sites against release 2.0's, and a moved pin and bump"
+	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
+	@echo "make path-classes STAGE=place   late endpoints of a stage by unit and pipeline stage"
 	@echo "make model       protocol model checks"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off and the project's own checks"
@@ -83,18 +89,25 @@ regions:
 	done; test $$failed -eq 0
 
 # Every bad input of tests/cases must make the region bench fail, each in its
-# own scratch copy of the tree.
+# own scratch copy of the tree. Three copies run at a time, each judged in
+# a result file of its own.
 REGION_FAULTS := $(wildcard tests/cases/region_*.patch)
+REGION_FAULT_RESULTS := $(patsubst tests/cases/%.patch,$(REGION_BUILD)/faults/%.result,$(REGION_FAULTS))
 
 .PHONY: regions-faults
 regions-faults:
-	@caught=0; missed=0; for patch in $(REGION_FAULTS); do \
-	  copy=$(REGION_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
-	  git ls-files | rsync -a --files-from=- . $$copy; \
-	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch"; missed=$$((missed + 1)); \
-	  elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
-	  else echo "CAUGHT $$patch: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')"; caught=$$((caught + 1)); fi; \
-	done; echo "regions-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+	@rm -f $(REGION_FAULT_RESULTS); $(MAKE) --no-print-directory -j 3 $(REGION_FAULT_RESULTS); \
+	cat $(REGION_FAULT_RESULTS) /dev/null; \
+	caught=$$(cat $(REGION_FAULT_RESULTS) /dev/null | grep -c '^CAUGHT'); \
+	echo "regions-faults: $$caught caught of $(words $(REGION_FAULTS))"; \
+	test $$caught -eq $(words $(REGION_FAULTS)) -a $$caught -gt 0
+
+$(REGION_BUILD)/faults/%.result: tests/cases/%.patch
+	@copy=$(REGION_BUILD)/faults/$*; rm -rf $$copy; mkdir -p $$copy/build; \
+	git ls-files | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $<; then echo "BROKEN $<" > $@; \
+	elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $<" > $@; \
+	else echo "CAUGHT $<: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')" > $@; fi
 
 # ---------------------------------------------------------------- memory gate checks
 # Like the region bench, the memory gate bench probes the RTL by its names.
@@ -120,17 +133,23 @@ gates:
 # Every memory gate fault of tests/cases must make the memory gate bench
 # fail, each in its own scratch copy of the tree.
 GATE_FAULTS := $(wildcard tests/cases/gate_*.patch)
+GATE_FAULT_RESULTS := $(patsubst tests/cases/%.patch,$(GATE_BUILD)/faults/%.result,$(GATE_FAULTS))
 
 .PHONY: gates-faults
 gates-faults:
-	@caught=0; missed=0; for patch in $(GATE_FAULTS); do \
-	  copy=$(GATE_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
-	  git ls-files | rsync -a --files-from=- . $$copy; \
-	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch"; missed=$$((missed + 1)); \
-	  elif $(MAKE) --no-print-directory -C $$copy gates > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
-	  else echo "CAUGHT $$patch: $$(grep -h -m 1 -E '^ERROR|Assertion failed' $$copy/build/gates/*.log | head -1 \
-	    | sed -e 's/.*\]: //' -e 's/.*Assertion failed in [^ ]*\.\([^.]*\): .*/RTL assertion \1/')"; caught=$$((caught + 1)); fi; \
-	done; echo "gates-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+	@rm -f $(GATE_FAULT_RESULTS); $(MAKE) --no-print-directory -j 3 $(GATE_FAULT_RESULTS); \
+	cat $(GATE_FAULT_RESULTS) /dev/null; \
+	caught=$$(cat $(GATE_FAULT_RESULTS) /dev/null | grep -c '^CAUGHT'); \
+	echo "gates-faults: $$caught caught of $(words $(GATE_FAULTS))"; \
+	test $$caught -eq $(words $(GATE_FAULTS)) -a $$caught -gt 0
+
+$(GATE_BUILD)/faults/%.result: tests/cases/%.patch
+	@copy=$(GATE_BUILD)/faults/$*; rm -rf $$copy; mkdir -p $$copy/build; \
+	git ls-files | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $<; then echo "BROKEN $<" > $@; \
+	elif $(MAKE) --no-print-directory -C $$copy gates > $$copy.log 2>&1; then echo "MISSED $<" > $@; \
+	else echo "CAUGHT $<: $$(grep -h -m 1 -E '^ERROR|Assertion failed' $$copy/build/gates/*.log | head -1 \
+	  | sed -e 's/.*\]: //' -e 's/.*Assertion failed in [^ ]*\.\([^.]*\): .*/RTL assertion \1/')" > $@; fi
 
 # ---------------------------------------------------------------- power table
 # Workload power of a sign-off run by unit and class. The bad case is a run
@@ -150,17 +169,20 @@ power-table-cases:
 	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := bench regions gates xcheck mute-resets mute-resets-faults synth floorplan check-bumps check-bumps-cases \
-            place early check-floorplan check-floorplan-cases check-slvt stamp-flag-case scan cts route eco \
-            check-route check-route-cases final trunk-report final-trunk-report check-spares check-spares-cases \
-            scan-sim equiv reset-bypass reset-bypass-cases views check-views power-table-cases metal-eco metal-eco-cases
+CI_STEPS := bench regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
+            ring-frame-faults product-check product-check-faults synth floorplan check-bumps check-bumps-cases place early check-floorplan \
+            check-floorplan-cases check-slvt stamp-flag-case scan cts route eco check-route check-route-cases final \
+            trunk-report final-trunk-report check-spares check-spares-cases scan-sim equiv reset-bypass \
+            reset-bypass-cases views check-views check-footprint check-footprint-cases grade-timing \
+            grade-cases power-table-cases metal-eco metal-eco-cases
 
 # The whole sign-off and every check that it does not make, on a full
 # rebuild, ending with the neutral metal-only trial on the base layers.
-SIGNOFF_STEPS := regions gates xcheck mute-resets mute-resets-faults eco check-route final check-floorplan \
-                 check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
-                 check-spares scan-sim equiv reset-bypass views check-views worst-paths leakage full-signoff \
-                 power-table metal-signoff metal-eco-cases
+SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
+                 ring-frame-faults product-check product-check-faults eco check-route final check-floorplan check-floorplan-cases check-bumps \
+                 check-bumps-cases check-slvt trunk-report final-trunk-report check-spares scan-sim equiv \
+                 reset-bypass views check-views check-footprint check-footprint-cases worst-paths leakage \
+                 grade-timing full-signoff power-table grade-power metal-signoff metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the

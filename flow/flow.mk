@@ -212,6 +212,97 @@ $(SMAP_BUILD)/final/leakage_%.txt: $(FINAL_FILES) flow/leakage.tcl flow/corners.
 	  $(call run_session,flow/leakage.tcl,$(basename $@).log)
 	@grep "^leakage" $(basename $@).log > $@
 
+# ---------------------------------------------------------------- speed grades
+# Timing and workload power of a final layout at the slower grade's core
+# period, 678.17 ps (1474.56 MHz), and at the routed check's 626.00 ps, from
+# the project's own sessions. GRADE_BUILD is the build whose final layout
+# and ECO log are read, GRADE_OUT where the figures go, and GRADE_TREE the
+# tree whose RTL that layout was synthesized from.
+GRADE_BUILD    ?= $(SMAP_BUILD)
+GRADE_OUT      ?= $(GRADE_BUILD)/grade
+GRADE_TREE     ?= $(CURDIR)
+GRADE_FUNC_SDC ?= constraints/smap_func.sdc
+GRADE_SIGNOFF  ?= $(wildcard $(BUILD)/signoff/smap/report.json)
+GRADE_PERIOD   := 678.17
+ROUTED_PERIOD  := 626.00
+GRADE_FINAL     = $(GRADE_BUILD)/final
+GRADE_SESSIONS := $(foreach period,$(GRADE_PERIOD) $(ROUTED_PERIOD),func:SS:$(period) func:FF:$(period)) shift:SS:- shift:FF:-
+GRADE_CASES    := tests/cases/grade_func_period_expr.sdc tests/cases/grade_power_no_macro.txt
+
+.PHONY: grade-sdc grade-timing grade-power grade-cases
+grade-sdc: $(GRADE_FUNC_SDC) flow/grade_timing.tcl
+	@mkdir -p $(GRADE_OUT)
+	@for period in $(GRADE_PERIOD) $(ROUTED_PERIOD); do \
+	  tclsh flow/grade_timing.tcl sdc $(GRADE_FUNC_SDC) $$period $(GRADE_OUT)/smap_func_$$period.sdc || exit 1; \
+	done
+
+# One session per mode, corner and period, four at a time, in the router's
+# timer, whose figures the routed check gives and which the open timer does
+# not repeat exactly. A session that fails leaves no figures, which the
+# verdicts then count as failed.
+grade-timing: grade-sdc $(GRADE_FINAL)/smap.def $(GRADE_FINAL)/smap.spef
+	@mkdir -p $(GRADE_OUT)/timing && rm -f $(GRADE_OUT)/timing/*.txt
+	@for session in $(GRADE_SESSIONS); do \
+	  set -- $$(echo $$session | tr : ' '); name=$$1_$$([ $$3 = - ] || echo $$3_)$$2; \
+	  while [ $$(jobs -pr | wc -l) -ge 4 ]; do wait -n; done; \
+	  MODE=$$1 CORNER=$$2 PERIOD=$$3 SDC=$(GRADE_OUT)/smap_func_$$3.sdc DEF=$(GRADE_FINAL)/smap.def \
+	    SPEF=$(GRADE_FINAL)/smap.spef OUT=$(GRADE_OUT)/timing/$$name.txt \
+	    $(LAYOUT_TOOL) -threads 1 -no_init -exit flow/grade_timing.tcl > $(GRADE_OUT)/timing/$$name.log 2>&1 & \
+	done; wait
+	@grep -h "^grade_timing: FAIL" $(GRADE_OUT)/timing/*.log || true
+	@tclsh flow/grade_timing.tcl verdicts $(GRADE_OUT)/timing $(GRADE_BUILD)/eco/eco.log $(ROUTED_PERIOD) \
+	  $(GRADE_PERIOD) $(ROUTED_PERIOD) | tee $(GRADE_OUT)/grade_timing.txt; exit $${PIPESTATUS[0]}
+
+# The RTL bench runs the workload test at each period with a monitor of
+# every register bit, memory output, clock gate and input of the netlist,
+# and the typical corner's sessions take that activity. The sign-off run's
+# figure, where there is one, calibrates the result.
+GRADE_POWER  = $(abspath $(GRADE_OUT))/power
+GRADE_RTL    = $(shell cd $(GRADE_TREE) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GRADE_BENCH  = $(shell cd $(GRADE_TREE) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+grade-power: grade-sdc $(GRADE_FINAL)/smap.def $(GRADE_FINAL)/smap.spef $(GRADE_FINAL)/smap.v flow/grade_power.py flow/grade_power.tcl
+	@mkdir -p $(GRADE_POWER) && rm -f $(GRADE_POWER)/power_*.txt
+	@python3 flow/grade_power.py monitor $(GRADE_FINAL)/smap.v $(GRADE_POWER)
+	@cd $(GRADE_TREE) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP -Wwarn-SELRANGE --x-initial unique --x-assign unique -j 4 \
+	  -Itb -Imodel -Irtl --Mdir $(GRADE_POWER)/obj -o bench sim/*.sv $(GRADE_RTL) $(GRADE_BENCH) \
+	  $(GRADE_POWER)/grade_monitor.sv > $(GRADE_POWER)/build.log 2>&1 || { tail -20 $(GRADE_POWER)/build.log; exit 1; }
+	@! grep "^%Warning-SELRANGE: $(GRADE_POWER)/grade_monitor.sv" $(GRADE_POWER)/build.log \
+	  || { echo "grade_power: FAIL the monitor selects bits that the RTL does not have"; exit 1; }
+	@for period in $(GRADE_PERIOD) $(ROUTED_PERIOD); do \
+	  python3 flow/grade_power.py activity $(GRADE_POWER)/obj/bench $$period $(GRADE_POWER)/grade_monitor.map \
+	    $(GRADE_POWER)/activity_$$period.saif || exit 1; \
+	done
+	@for period in $(GRADE_PERIOD) $(ROUTED_PERIOD); do \
+	  PERIOD=$$period SDC=$(GRADE_OUT)/smap_func_$$period.sdc SAIF=$(GRADE_POWER)/activity_$$period.saif \
+	    COUNT=$(GRADE_POWER)/activity_$$period.count DEF=$(GRADE_FINAL)/smap.def SPEF=$(GRADE_FINAL)/smap.spef \
+	    OUT=$(GRADE_POWER)/power_$$period.txt \
+	    $(OPENROAD) -threads 1 -no_init -exit flow/grade_power.tcl > $(GRADE_POWER)/power_$$period.log 2>&1 & \
+	done; wait
+	@grep -h "^grade_power: FAIL" $(GRADE_POWER)/power_*.log || true
+	@python3 flow/grade_power.py report signoff/smap.limits.toml $(GRADE_POWER)/power_$(GRADE_PERIOD).txt \
+	  $(GRADE_POWER)/power_$(ROUTED_PERIOD).txt $(if $(GRADE_SIGNOFF),--signoff $(GRADE_SIGNOFF) --def $(GRADE_FINAL)/smap.def) \
+	  | tee $(GRADE_OUT)/grade_power.txt; exit $${PIPESTATUS[0]}
+
+# A period line that the substitution cannot find must stop the timing
+# before any session, and a power report without its macro group must fail.
+grade-cases: $(GRADE_CASES)
+	@mkdir -p $(GRADE_OUT)/cases
+	@if $(MAKE) --no-print-directory grade-timing GRADE_FUNC_SDC=tests/cases/grade_func_period_expr.sdc \
+	     GRADE_OUT=$(GRADE_OUT)/cases > $(GRADE_OUT)/cases/timing.log 2>&1; then \
+	  echo "MISSED tests/cases/grade_func_period_expr.sdc: grade-timing passed"; exit 1; \
+	elif grep -q "^FAIL  sdc_$(GRADE_PERIOD)  0 core_clk_period lines" $(GRADE_OUT)/cases/timing.log \
+	     && ! ls $(GRADE_OUT)/cases/timing/*.log > /dev/null 2>&1; then \
+	  echo "CAUGHT tests/cases/grade_func_period_expr.sdc: $$(grep -m 1 '^FAIL' $(GRADE_OUT)/cases/timing.log)"; \
+	else echo "BROKEN tests/cases/grade_func_period_expr.sdc"; tail -5 $(GRADE_OUT)/cases/timing.log; exit 1; fi
+	@if python3 flow/grade_power.py report signoff/smap.limits.toml tests/cases/grade_power_no_macro.txt \
+	     tests/cases/grade_power_no_macro.txt > $(GRADE_OUT)/cases/power.log 2>&1; then \
+	  echo "MISSED tests/cases/grade_power_no_macro.txt: the power report passed"; exit 1; \
+	elif grep -q "FAIL no macro group" $(GRADE_OUT)/cases/power.log; then \
+	  echo "CAUGHT tests/cases/grade_power_no_macro.txt: $$(cat $(GRADE_OUT)/cases/power.log)"; \
+	else echo "BROKEN tests/cases/grade_power_no_macro.txt"; cat $(GRADE_OUT)/cases/power.log; exit 1; fi
+
 final-picture: $(SMAP_BUILD)/final/smap_final.png $(SMAP_BUILD)/final/smap_spares.png
 
 $(SMAP_BUILD)/final/smap_final.png: $(SMAP_BUILD)/final/smap.def flow/picture.tcl
