@@ -792,6 +792,12 @@ North  2     M5     x = 103.548 (``core_clk``) and       5.9
                     109.452 (``core_rst_n``)
 =====  ====  =====  ===================================  =============
 
+Release 2.1 keeps every pin of release 2.0 in place. The floorplan stage puts
+each signal pin at its shape in the footprint of release 2.0, which the flow
+keeps as a generated table, and no later stage moves it. The project's
+footprint check compares the hand-off abstract and the bump sites with the
+same table.
+
 Signals route on M2 to M7, since M1 carries the row rails. M8 and M9 carry only
 power.
 
