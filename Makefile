@@ -43,6 +43,7 @@ help:
 	@echo "make mute-resets mute-resets-faults   MUTE across the three resets, and its planted faults"
 	@echo "make ring-frame ring-frame-faults   ring frames across the release of a ring reset, and its planted faults"
 	@echo "make product-check product-check-faults   the lane product terms against exact products, and its planted faults"
+	@echo "make lane-record lane-record-faults lane-record-mutant   a lane's record path, its planted faults, and the drawn mutant that it must pass"
 	@echo "make regions-faults   planted faults of the region enables, each of which the region bench must catch"
 	@echo "make check-footprint check-footprint-cases   abstract and bump sites against release 2.0's, and a moved pin and bump"
 	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
@@ -170,7 +171,8 @@ power-table-cases:
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := bench regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
-            ring-frame-faults product-check product-check-faults synth floorplan check-bumps check-bumps-cases place early check-floorplan \
+            ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
+            lane-record-mutant synth floorplan check-bumps check-bumps-cases place early check-floorplan \
             check-floorplan-cases check-slvt stamp-flag-case scan cts route eco check-route check-route-cases final \
             trunk-report final-trunk-report check-spares check-spares-cases scan-sim equiv reset-bypass \
             reset-bypass-cases views check-views check-footprint check-footprint-cases grade-timing \
@@ -179,7 +181,8 @@ CI_STEPS := bench regions regions-faults gates gates-faults xcheck mute-resets m
 # The whole sign-off and every check that it does not make, on a full
 # rebuild, ending with the neutral metal-only trial on the base layers.
 SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
-                 ring-frame-faults product-check product-check-faults eco check-route final check-floorplan check-floorplan-cases check-bumps \
+                 ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
+                 lane-record-mutant eco check-route final check-floorplan check-floorplan-cases check-bumps \
                  check-bumps-cases check-slvt trunk-report final-trunk-report check-spares scan-sim equiv \
                  reset-bypass views check-views check-footprint check-footprint-cases worst-paths leakage \
                  grade-timing full-signoff power-table grade-power metal-signoff metal-eco-cases
