@@ -164,3 +164,52 @@ product-check-faults:
 	    echo "CAUGHT $$patch: $$(grep -m 1 '^PRODUCT FAIL' $$copy/build/product/product.log | cut -c 14-200)"; \
 	    caught=$$((caught + 1)); fi; \
 	done; echo "product-check-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+# ---------------------------------------------------------------- lane coefficient records
+# One run of the record bench on a lane and its memory, judged by its last
+# line and by the simulator's exit status, which a failed lane assertion sets.
+LANE_RECORD_BUILD   := $(BUILD)/lane_record
+LANE_RECORD_SOURCES := rtl/smap_pkg.sv rtl/clock_gate.sv rtl/coef_ram.sv rtl/complex_product.sv \
+                       rtl/mac_lane.sv sim/*.sv bench/smap_lane_record_tb.sv
+LANE_RECORD_FAULTS   = $(wildcard tests/cases/lane_record_*.patch)
+
+.PHONY: lane-record lane-record-faults
+
+lane-record:
+	@mkdir -p $(LANE_RECORD_BUILD)
+	@log=$(LANE_RECORD_BUILD)/lane_record.log; \
+	$(SIMULATOR) sim --threads 4 --build-threads 4 $(LANE_RECORD_SOURCES) --top smap_lane_record_tb > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^LANE RECORD PASS"; then echo "lane-record: $$(tail -1 $$log)"; \
+	else echo "lane-record: $$(grep -m 1 '^LANE RECORD FAIL' $$log || echo "LANE RECORD FAIL simulator exit $$status") ($$log)"; \
+	  { grep -m 3 '^ERROR' $$log || tail -3 $$log; } | cut -c 1-200; exit 1; fi
+
+# Each patch must apply to its own copy of the tree and make the bench fail
+# there with its FAIL line; a copy that fails without one is BROKEN.
+# Untracked files go into the copy too, so that an uncommitted bench runs.
+lane-record-faults:
+	@caught=0; missed=0; for patch in $(LANE_RECORD_FAULTS); do \
+	  copy=$(LANE_RECORD_BUILD)/faults/$$(basename $$patch .patch); rm -rf $$copy; mkdir -p $$copy/build; \
+	  git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	  if ! patch -s -d $$copy -p1 < $$patch; then echo "BROKEN $$patch: does not apply"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory -C $$copy lane-record > $$copy.log 2>&1; then echo "MISSED $$patch"; missed=$$((missed + 1)); \
+	  elif ! grep -q "^LANE RECORD FAIL" $$copy/build/lane_record/lane_record.log; then \
+	    echo "BROKEN $$patch: no bench result ($$copy.log)"; missed=$$((missed + 1)); \
+	  else \
+	    echo "CAUGHT $$patch: $$(grep -m 1 '^LANE RECORD FAIL' $$copy/build/lane_record/lane_record.log | cut -c 18-250)"; \
+	    caught=$$((caught + 1)); fi; \
+	done; echo "lane-record-faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+# The mutant of the sign-off draw that the locked bench leaves alive is
+# written over by the second half's load before the shadow is used, so the
+# lane bench must pass on it too. A failure here would show a way to reach it.
+LANE_RECORD_MUTANT := tests/cases/mutant_shadow_bit_first_half.patch
+
+.PHONY: lane-record-mutant
+lane-record-mutant:
+	@copy=$(LANE_RECORD_BUILD)/mutant; rm -rf $$copy; mkdir -p $$copy/build; \
+	git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $(LANE_RECORD_MUTANT); then echo "BROKEN $(LANE_RECORD_MUTANT): does not apply"; exit 1; \
+	elif $(MAKE) --no-print-directory -C $$copy lane-record > $$copy.log 2>&1; then \
+	  echo "lane-record-mutant: the bench passes on $(LANE_RECORD_MUTANT): $$(tail -1 $$copy.log)"; \
+	else echo "lane-record-mutant: the bench fails on $(LANE_RECORD_MUTANT): $$(tail -2 $$copy.log | head -1)"; exit 1; fi
