@@ -10,9 +10,9 @@ delphos-smap integration notes
 1. Block
 ========
 
-``smap`` is one flat hard block in ASAP7. In release 2.0 it has a die of
-207.09 x 138.78 um (28,740 um2) and a core of 204.93 x 136.62 um, 1.08 um
-inside the die on every side. The outline is fixed for release 2.0. Its ports,
+``smap`` is one flat hard block in ASAP7. In releases 2.0 and 2.1 it has a
+die of 207.09 x 138.78 um (28,740 um2) and a core of 204.93 x 136.62 um, 1.08
+um inside the die on every side. The outline is fixed from release 2.0 on. Its ports,
 beats and registers are given in the delphos-smap interface specification, and
 its structure in the delphos-smap specification. The block leaves a 21.33 um
 square keep-out at x = 103.14 to 124.47 um and y = 51.84 to 73.17 um (die
@@ -22,10 +22,14 @@ M7, and the M8 and M9 straps cross it. The build hands off the GDS, a LEF
 abstract, Liberty timing models, the netlist, SPEF, the SDC of both modes and
 the routed trunk reports, which section 9 lists.
 
-1.1 Footprint of release 2.0
-----------------------------
+1.1 Footprint of releases 2.0 and 2.1
+-------------------------------------
 
-The LEF abstract of release 2.0 has an outline of 207.09 x 138.78 um. The
+The LEF abstract of release 2.0 has an outline of 207.09 x 138.78 um. Release
+2.1 keeps that outline and every pin shape, layer and bump site, so it is a
+drop-in for release 2.0. Its floorplan places each signal pin at its release
+2.0 shape, and ``make check-footprint`` compares the hand-off abstract and the
+bump sites of each build with release 2.0's, item by item. The
 table gives the signal pins of each edge in the final layout, with the first
 and last pin centre along the edge. Every pin centre lies 0.042 um inside the
 die edge.
@@ -44,6 +48,35 @@ North   207.09       2     x = 103.548 (``core_clk``) and 109.452
 centre. Release 2.0 is not a drop-in replacement for the footprint of releases
 1.0 to 1.3. Its outline, its pin positions and its bump sites (section 4) all
 differ, so the chip floorplan must take the new LEF.
+
+1.2 Speed grades
+----------------
+
+Release 2.1 is the 1597.44 MHz speed grade of release 2.0, for chips whose
+PLL runs the mapper at 13 x 122.88 MHz. Its function, register map (``ID``
+0x5302) and footprint are release 2.0's. Every mask is new, since the lanes'
+product pipeline is cut again in the RTL. One netlist serves both grades, so
+a release 2.1 block can also run core_clk at 1474.56 MHz in place of release
+2.0. The table gives both grades of release 2.1. The figures at 1597.44 MHz
+are the sign-off command's (run r28). Those at 1474.56 MHz come from the
+project's own timing and power scripts on the same layout (``make
+grade-timing``, ``make grade-power``) and are no sign-off claim.
+
+==================================  =====================  =====================
+Figure                              1597.44 MHz (626.00    1474.56 MHz (678.17
+                                    ps)                    ps)
+==================================  =====================  =====================
+Setup slack, func SS                +12.0 ps               +58.8 ps
+Hold slack, func FF                 +6.4 ps                +6.9 ps
+Workload power, typical             149.47 mW              143.67 mW
+Throughput                          796.11 Msc/s           737.31 Msc/s
+==================================  =====================  =====================
+
+Hold does not depend on the period. The power at 1474.56 MHz is the own
+script's figure calibrated by class against the sign-off run at 1597.44 MHz;
+scaling the sign-off figure with the clock, with leakage and the macro
+allowance held, gives 143.42 mW. The throughput at 1474.56 MHz is that of the
+locked bench's workload run at 678.17 ps on release 2.1's RTL.
 
 2. Ports by edge
 ================
@@ -80,7 +113,7 @@ the targets, and the measured values follow it.
 =============  =================================  ===========================  ================
 Clock          Source                             Mean latency target (SS)     Limit
 =============  =================================  ===========================  ================
-``core_clk``   chip PLL, three times 491.52 MHz   300 ps                       380 ps, SS and FF
+``core_clk``   chip PLL, 13 x 122.88 MHz          300 ps                       380 ps, SS and FF
 ``fh_clk``     fronthaul deframer                 no target, reported
 ``ring_clk``   configuration domain               no target, reported
 =============  =================================  ===========================  ================
@@ -141,6 +174,13 @@ and 176.9 ps after the pin, and the memory pins within 27.0 and 16.2 ps of the
 registers on their ports. The regions' mean register latency was 269.0 to
 284.5 ps at SS and 158.6 to 166.1 ps at FF.
 
+In run r28, the release 2.1 layout, the core_clk registers and memory pins lay
+within 32.7 ps of each other at SS and 17.1 ps at FF, with the latest at 311.8
+and 182.5 ps after the pin, and the memory pins within 24.1 and 14.0 ps of the
+registers on their ports. The regions' mean register latency was 282.2 to
+304.2 ps at SS and 160.0 to 167.7 ps at FF. Release 2.0's chip clocking
+therefore serves release 2.1 within about 20 ps at SS.
+
 4. Power pins and bump sites
 ============================
 
@@ -189,8 +229,11 @@ Liberty power. In release 1.0, run r08 read 2.64% (18.5 mV) on VDD and 2.58%
 1.39% (9.75 mV) on the worse rail. Release 2.0 draws 139.19 mW, and run r24
 read 1.94% (13.6 mV) on VDD and 1.49% (10.5 mV) on VSS from its 27 sites per
 net, worst at a supply pin of the chain 0 output FIFO at x = 184.2 um, between
-two site columns and 13.7 um from the nearer. The drop of the chip grid up to the sites adds to the
-block's own, so the chip must budget its share separately.
+two site columns and 13.7 um from the nearer. Release 2.1 draws 149.47 mW at
+1597.44 MHz from the same sites, and run r28 read 2.00% (14.0 mV) on VDD and
+1.54% (10.8 mV) on VSS, worst at the same macro. The drop of the chip grid up
+to the sites adds to the block's own, so the chip must budget its share
+separately.
 
 5. Reset sequencing
 ===================
@@ -245,8 +288,14 @@ format and the registers are given in the interface specification, section 7.
 The node adds one ring_clk cycle of latency to every byte that passes it. A
 written value applies to every set header that the block takes more than 16
 ring_clk cycles after the last byte of the write frame. Frames whose command
-byte arrives on the 1st or 2nd ring_clk edge after ``ring_rst_n`` rises are
-dropped.
+byte arrives while ``ring_rst_n`` is low or on the 1st or 2nd ring_clk edge
+after it rises are dropped, and from release 2.1 a frame that starts before the
+release and ends after it is dropped to its end. The node finds the frame
+boundaries after power-up once three consecutive bytes with bit 7 clear have
+passed, so the ring master must send three idle bytes before its first frame.
+Release 2.0 could read a frame that straddled the release from its middle and
+write a register with shifted data. The ring master should send no frame
+across the release of ``ring_rst_n`` to a release 2.0 block.
 
 Release 1.3 adds the ``MUTE`` register at address 0x05, which silences a
 chain's samples for whole symbols, and reads ``ID`` as 0x5302 (interface
@@ -385,6 +434,14 @@ In run r17 (release 1.2) the same sessions gave +10.304 and +244.785 ps of
 setup and +17.032 and +6.326 ps of hold in the functional mode at SS and FF,
 and +4,463.953 and +4,565.792 ps of setup and +14.650 and +6.326 ps of hold in
 scan shift, each equal to the routed block's.
+
+Release 2.1's functional SDC sets core_clk to 626.00 ps, and its timing views
+are written at that period. In run r28 the same sessions gave +7.232 and
++203.824 ps of setup and +21.647 and +6.931 ps of hold in the functional mode
+at SS and FF, and +4,482.332 and +4,578.406 ps of setup and +21.647 and
++6.931 ps of hold in scan shift, each equal to the routed block's. A chip that
+runs release 2.1 at 1474.56 MHz sets ``core_clk_period`` to 678.17 in that
+SDC. The crossing bounds follow it, and the port budgets are absolute.
 
 In the functional mode the first flop of each of the 16 scan chains is left
 unconstrained, because only ``scan_in``, which is a false path there, reaches
@@ -604,6 +661,16 @@ The hand-off carries the limitations below.
    sign-off command's RTL check rests what 20 of them feed on its random runs,
    as ``[[retimed]]`` lists them. Release 2.0 has the mute in the RTL and none
    of these limits.
+#. Release 2.1's lane groups place at 79.6% and 79.5% of their rows, against
+   the floorplan check's 80%, so a later change that adds cells to the lanes
+   has little room there.
+#. In release 2.1 five mutants of the sign-off command's draw survive: the
+   four of release 2.0 and one in a lane's shadow record that the next
+   cycle's load writes over before use (verification report, section 7).
+#. Release 2.1's setup slack at 1597.44 MHz is +12.0 ps, and the four stages
+   of the lane product stand within about 6 ps of each other (run r28). Its
+   figures at 1474.56 MHz come from the project's own timing and power
+   scripts, not from the sign-off command.
 #. The ECO class and the 15 ps of wire and load of a full-reach connection are
    estimates from the plan's distances and the kit's tables. Release 1.3's
    connections, up to about 113 um, were measured on its routed layout

@@ -1,11 +1,72 @@
 .. ============================================================================
 .. release.rst
-.. Releases 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
+.. Releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 2.1
+===========
+
+Release 2.1 is the 1597.44 MHz speed grade of release 2.0: core_clk at 626.00
+ps (13 x 122.88 MHz) in the functional mode, on release 2.0's die of 207.09 x
+138.78 um (28,740 um2), with its outline, pin shapes and bump sites, so that it
+is a drop-in for release 2.0 (integration notes, section 1.2). Its function,
+register map (``ID`` 0x5302), testbench and model are release 2.0's. Every
+mask is new, since the lanes' complex product is cut into 16x4 part products
+with the complex sums in the accumulator, at the same latency of 9 cycles
+(specification, section 3.5). The ring node now follows the frame position
+through a ring reset, so that a frame that straddles the release is dropped to
+its end (interface specification, sections 3.4 and 7.1).
+
+The layout is that of ``make signoff`` at commit 4c6b775. Run r28, one ``make
+signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder,
+gave SIGNOFF PASS with every own step passing, and wrote ``runs/signoff.csv``. Run r29, the release run of
+the sign-off command on the same build, gave SIGNOFF PASS with 29 checks
+passed and every figure equal to the record. ``make ci`` passed 49 of 49
+steps in a fresh clone of commit eae5d2b, the same flow with the lane record
+bench added. Release
+2.0's RTL at the new period (run r26) and the cut against a control (run r27)
+came before. ``signoff/pending`` is empty. All timing and power rest on the
+typical-only SRAM views and are estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 2.1 (r28, r29)
+===============================================  =================  ==========================
+core_clk, functional mode                        626.00 ps          626.00 ps
+Die area                                         28,800 um2         28,740 um2
+Footprint against release 2.0                    the same           identical (504 pins, 27
+                                                                    sites per net)
+Workload power, typical corner                   160 mW or less     149.47 mW
+Setup slack, both modes, SS and FF               not negative       +12.0 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +6.4 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     311.8 / 182.5 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      32.7 / 17.1 ps
+Flops behind the six regional gates              85% or more        95.4%
+Gate enable slack, every gate, SS and FF         not negative       +52.8 ps worst (memory,
+                                                                    hold at FF)
+Coefficient read to FIFO write                   10 cycles or less  9, fixed
+SLVT share                                       25% or less        11.9%
+Static drop, VDD / VSS                           3% per rail        2.00% / 1.54%
+Throughput                                       790 Msc/s or more  796.11 Msc/s
+Router and DRC violations                        none               0 and 0
+Spare cells, share of standard-cell area         about 1%           0.88% (35 groups)
+===============================================  =================  ==========================
+
+Changes from release 2.0 that a chip team sees:
+
+- core_clk may run at 1597.44 MHz. At 1474.56 MHz the same block has +58.8 ps
+  of setup at SS and about 143.7 mW of workload power by the project's own
+  scripts (integration notes, section 1.2).
+- The footprint is release 2.0's: LEF outline, pin names, layers and shapes
+  and the 27 bump sites per net are identical, item by item.
+- The timing views and the functional SDC are written at 626.00 ps.
+- A ring frame that starts while ``ring_rst_n`` is low and ends after it is
+  dropped to its end. The ring master must send three idle bytes after
+  power-up before its first frame.
+- Every mask is new, and ``ID`` still reads 0x5302.
 
 Release 2.0
 ===========
@@ -240,7 +301,9 @@ Releases 1.0 and 1.1 in the README's terms
 The README keeps the last two releases. Until release 1.3 it also gave the
 figures of releases 1.0 and 1.1, which the table keeps. Release 1.2's column
 left the README with release 2.0; it stands in the README of commit 3c10794,
-and release 1.2's section above gives its targets.
+and release 1.2's section above gives its targets. Release 1.3's column left
+the README with release 2.1; it stands in the README of commit 6db40dc, and
+release 1.3's section above gives its targets.
 
 =============================================  =====================  ==============================  ==============================
 Item                                           Target                 1.0 (r08)                       1.1 (r15)

@@ -926,6 +926,29 @@ Top level        255,903    0.00   0.00        9.49   4.36           13.85   0.0
 All              323,582    86.49  24.23       9.66   18.95          139.33  2.746
 ===============  =========  =====  ==========  =====  =============  ======  =======
 
+Release 2.1 runs core_clk at 1597.44 MHz and reads 149.47 mW in run r28 (a
+fresh clone of commit 4c6b775, SIGNOFF PASS). Its table, made the same way,
+follows. The macro allowance of 68 mW and the 2.8 mW of leakage do not scale
+with the clock. Against release 2.0's RTL at the same clock (145.19 mW, run
+r26) the cut lane product adds 4.3 mW, mostly in the lanes' sequential power
+for their 944 more registers. At 1474.56 MHz the same layout draws about 143.7
+mW by the project's own script (``make grade-power``).
+
+===============  =========  =====  ==========  =====  =============  ======  =======
+Unit             Instances  Macro  Sequential  Clock  Combinational  Total   Leakage
+===============  =========  =====  ==========  =====  =============  ======  =======
+Lanes            38,609     33.61  20.31       0.01   15.83          69.77   1.139
+Layer buffers    2,545      33.27  0.61        0.07   0.08           34.03   1.034
+Chain egress     2,593      20.79  1.76        0.07   0.41           23.02   0.519
+Ingress unpack   17,822     0.00   0.73        0.00   0.47           1.20    0.022
+Layer reader     2,206      0.00   2.68        0.00   0.50           3.19    0.005
+Precoder loader  4,929      0.00   1.52        0.00   0.02           1.54    0.008
+Other units      2,212      0.00   1.11        0.02   0.06           1.19    0.004
+Spare cells      848        0.00   0.19        0.00   0.00           0.19    0.001
+Top level        159,422    0.00   0.00        10.67  4.66           15.33   0.039
+All              231,186    87.67  28.92       10.84  22.04          149.47  2.771
+===============  =========  =====  ==========  =====  =============  ======  =======
+
 10. Test
 ========
 
@@ -1039,6 +1062,16 @@ the chain mute as ordinary registers, has its reason in that revision. Two
 floorplans were judged at placement and global route in run r23. Run r24, one
 ``make signoff`` from a fresh clone of commit 29f29ac with an empty build
 folder, gave SIGNOFF PASS with every own step passing, and run r25 applied the
+release bars to the same build.
+
+Release 2.1 is the 1597.44 MHz speed grade of release 2.0 on the same outline
+and pins (sections 2.1, 3.5 and 8.5). Its RTL changes have their reasons in
+the reports and reviews that called for them: the cut lane product in runs
+r26 and r27 and the design review (section 9), the beat register's load in
+the placed paths of run r27, and the ring framing in a frame across the ring
+reset that the interface specification now states. Run r28, one ``make
+signoff`` from a fresh clone of commit 4c6b775 with an empty build folder,
+gave SIGNOFF PASS with every own step passing, and run r29 applied the
 release bars to the same build.
 
 14. Spare cells and metal-only changes

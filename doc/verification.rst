@@ -398,9 +398,82 @@ symbols at the east port. All three runs pass. Four planted faults in
 ``tests/cases`` each fail it: the core copy cleared by the fh reset, the ring
 register cleared with the core, the core copy kept over a ring reset, and a
 write dropped during a core reset. The last one passes every run of the
-locked bench. A frame that starts during a ring reset and ends after it is not
-tested, since the interface specification does not state its outcome.
+locked bench. A frame that starts during a ring reset and ends after it was
+not tested in release 2.0, since the interface specification did not state its
+outcome (section 7).
 
 The mute registers are in the scan chains, and the scan shift simulation
 passed all 16 chains. The project's own equivalence check proves the final
 netlist against the RTL directly, with no register map (``make equiv``).
+
+7. Release 2.1
+==============
+
+Release 2.1 changes the RTL in three places: the lanes' product is cut into
+16x4 part products with the complex sums in the accumulator, the precoder
+beat register loads without the flush term, and the ring node follows the
+frame position through a ring reset. The testbench and model stay release
+2.0's. The table gives the sign-off command's coverage and mutant figures on
+the release 2.1 RTL.
+
+==================================  ======================  ========  ===========
+Measure                             Figure                  Bar       Result
+==================================  ======================  ========  ===========
+RTL lines                           873 of 873, 100%        90%       pass
+RTL branches                        339 of 340, 99.7%       90%       pass
+Mutants over all modules            27 of 30, 90%           85%       pass
+Mutants in control logic            18 of 20, 90%           70%       pass
+==================================  ======================  ========  ===========
+
+The figures are those of the sign-off run of record r28. The uncovered branch
+is the staging slot's implicit else of section 6. Five mutants survive: the
+four of release 2.0, for the reasons of section 2, and a new draw in the lane:
+bit 48 of lane 1's shadow record written as 0 by the first half's load of an
+odd record, where that load only holds the bit. The second half's load writes
+the bit again in the next cycle, and ``shadow_valid`` rises only after it, so
+the fault reaches no output while the lane's own rules hold (no prefetch
+during a fetch, no take of an invalid shadow, both asserted). The sign-off
+command's proof of the mutant stopped at its frame limit undecided. A bench
+of the lane's record path was written for it (below). It passes on the
+mutant, as the reasoning says it must, and fails on a stronger form that
+holds the bit at 0 after the whole load. A run of the sign-off command's
+function checks alone on the same RTL drew another set, 28 of 30 with one
+mutant proved equivalent, in which this mutant did not appear.
+
+Three benches of the project's own, outside the locked files, cover what the
+locked bench does not reach.
+
+- ``make ring-frame`` (``bench/smap_ring_frame_tb.sv``) drives ring frames
+  whose command byte is sampled from the 3rd edge before the release of
+  ``ring_rst_n`` to the 3rd edge after it, write and read frames with data
+  bytes of bit 7 set, each followed back to back or after one idle byte by a
+  well-formed frame, and reads every register back through the ring: 72
+  cases pass. Release 2.0's framing rule, kept as a planted fault, fails 33
+  of them with shifted register writes and lost frames, and a drop flag
+  cleared at the release fails 22. In 6 of the cases the frame that follows
+  has its command byte on the 2nd edge after the release, and is dropped as
+  the interface specification states (section 3.4).
+- ``make product-check`` (``bench/smap_product_tb.sv``) compares the lane's
+  product terms with exact products for every coefficient value against a
+  sweep of samples, the corner products and 200,000 random vectors, and
+  checks four-layer sums in the 31-bit accumulator: 2,337,750 vectors pass.
+  An unsigned upper part, a middle part joined at the wrong shift and part
+  products one bit too narrow each fail it.
+- ``make lane-record`` (``bench/smap_lane_record_tb.sv``) writes all 44
+  records of each of the three sets of one lane with full-scale coefficients,
+  prefetches each while the next is written, runs 13 slots on each record
+  with samples that put every coefficient bit on the output, and checks the
+  rounded and saturated result, the latency, the handshakes and the packing
+  of the memory: 132 records pass. Odd-record halves swapped and bit 48 held
+  at 0 after an odd record's load fail it, and ``make lane-record-mutant``
+  shows the drawn mutant passing it. The bench came after run r28, so that
+  run's ``make signoff`` did not include it.
+
+The region and memory gate benches with their planted faults (6 of 6 each),
+the MUTE reset bench with its faults, the four-state reset check, equivalence
+of the final netlist with the RTL and the scan shift simulation through all
+16 chains run in ``make signoff`` and in CI. The lanes of releases 2.0 and 2.1
+do not pair register by register, so equivalence covers 2.1's netlist against
+2.1's RTL only. The product bench and the locked bench, which compares every
+egress sample with the model, stand for the comparison with release 2.0's
+function.

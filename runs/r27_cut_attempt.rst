@@ -129,9 +129,10 @@ The global router's congestion report of the cut's clocked placement (``make
 congestion``) reads 39.1% on M2, 43.1% on M3, 19.4% on M4, 14.5% on M5, 32.9%
 on M6 and 1.2% on M7, 25.2% in all, with no overflow on any layer. Release
 2.0's floorplan A' read 38.9%, 43.3%, 17.9%, 14.5%, 30.7% and 0.7% (run r23).
-The heat map ``smap_congestion.png`` shows the same warm spots as in r23: the
-four corners of the keep-out and the control strip north of it, all below
-capacity. The floorplan therefore stays release 2.0's.
+Its heat map showed the same warm spots as in r23: the four corners of the
+keep-out and the control strip north of it, all below capacity. The
+floorplan therefore stays release 2.0's. The same placement with release
+2.0's pins (record r28) reads alike, and its map is ``smap_congestion.png``.
 
 The floorplan check read 70.66% starting utilization, 78.2% placed, and the
 lane groups at 79.8% and 79.7% against the check's 80%. Its macro side rule
