@@ -95,6 +95,11 @@ Neutral trial: cells changed, nets    0, 10                    0, 10
 routed again
 ====================================  =======================  =======================
 
+The stages' own timing read +22.1 ps of setup at placement, +15.2 ps after
+the tree, +6.6 ps at global route and +6.6 ps routed, with hold at +6.9 ps,
+against +17.7, +15.1, +23.9 and +25.5 ps for the same netlist with the pins
+left to the placer (record r27).
+
 The coverage and mutant checks passed with lines at 100%, branches at 99.7%
 and mutants at 27 of 30 and 18 of 20. Five mutants survive: the four of
 release 2.0 and a new draw in the lane's shadow record, bit 48 of lane 1's

@@ -129,7 +129,7 @@ Open or limited in release 2.1:
   and 2.1 do not pair register by register, and the product bench and the
   locked bench stand for the comparison with 2.0's function.
 - The figures at 1474.56 MHz come from the project's own scripts. The power
-  script's raw figure is 30% above the sign-off command's at 1597.44 MHz,
+  script's raw figure is 29% above the sign-off command's at 1597.44 MHz,
   almost all in combinational logic, so its figures are calibrated by class
   against that run.
 - Timing and power rest on the typical-only SRAM views and are estimates.
