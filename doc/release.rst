@@ -26,8 +26,8 @@ signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder,
 gave SIGNOFF PASS with every own step passing, and wrote ``runs/signoff.csv``. Run r29, the release run of
 the sign-off command on the same build, gave SIGNOFF PASS with 29 checks
 passed and every figure equal to the record. ``make ci`` passed 49 of 49
-steps in a fresh clone of commit eae5d2b, the same flow with the lane record
-bench added. Release
+steps in fresh clones of commits eae5d2b and d5b000c, the same flow with the
+lane record bench added, the second in 58 minutes alone on the machine. Release
 2.0's RTL at the new period (run r26) and the cut against a control (run r27)
 came before. ``signoff/pending`` is empty. All timing and power rest on the
 typical-only SRAM views and are estimates.

@@ -31,11 +31,13 @@ of commit eae5d2b (the flow of 4c6b775 with the lane record bench added) with
 an empty build folder and an empty home folder: ``ci: 49 passed, 0 failed`` in
 61 minutes, with the release run beside it for its first 35 minutes. An
 earlier ``make ci`` of commit 4c6b775 passed 46 of 46 steps in 50 minutes
-beside run r28. Its new steps against release 2.0's 36 are the region and
+beside run r28, and a third, of commit d5b000c alone on the machine, passed 49
+of 49 in 58 minutes, against release 2.0's 34. Its new steps against release 2.0's 36 are the region and
 memory gate faults, the ring frame, lane product and lane record benches with
 their faults, the footprint check with its cases, and the slower grade's
 timing with its bad cases. The fault copies of the region and memory gate
-benches take about three minutes each, with three copies at a time.
+benches take about three minutes each, with three copies at a time; the rest
+of the increase was not broken down by step.
 
 3. Inputs of the release commit
 ===============================

@@ -78,7 +78,7 @@ views and are estimates.
 | Hand-off views read back | all pass | pass, each timing view in a session of its own corner | pass, at 626.00 ps, each timing view in a session of its own corner |
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 33 groups, 0.86%, 27.5 um, ring_clk 12 flops | 35 groups, 848 cells, 0.88%, 27.6 um, ring_clk 12 flops |
 | Neutral metal-only trial on the base layers: cells added / removed / resized / moved | 0 each, SIGNOFF PASS with the frozen base layers | 0 / 0 / 0 / 0, 10 nets routed again | 0 / 0 / 0 / 0, 10 nets routed again, SIGNOFF PASS (30 passed) |
-| CI (`make ci`), fresh clone | all steps pass | 36 of 36 in 34 minutes (commit 29f29ac) | 49 of 49 in 61 minutes, beside the release run for 35 of them (commit eae5d2b) |
+| CI (`make ci`), fresh clone | all steps pass | 36 of 36 in 34 minutes (commit 29f29ac) | 49 of 49 in 58 minutes alone on the machine (commit d5b000c) |
 
 The table gives release 2.1 at 1474.56 MHz, the slower grade, from the
 project's own timing and power scripts on the final layout of run r28 (`make
@@ -132,6 +132,10 @@ Open or limited in release 2.1:
   script's raw figure is 29% above the sign-off command's at 1597.44 MHz,
   almost all in combinational logic, so its figures are calibrated by class
   against that run.
+- CI takes 58 minutes alone on the machine against release 2.0's 34. The
+  added steps (the region and memory gate faults, three benches with their
+  faults, the footprint and slower grade checks) account for about 8 of them;
+  the rest of the increase was not broken down by step.
 - Timing and power rest on the typical-only SRAM views and are estimates.
 
 Release 2.0's open items of the ring frame across a ring reset and of the
