@@ -34,6 +34,10 @@ help:
 	@echo "make stamp-flag-case   a change of a kept flag alone must rerun the next stage"
 	@echo "make metal-eco [METAL_EDITS=...] [METAL_BASE=...]   metal-only ECO on a release's routed database (default: the trial)"
 	@echo "make metal-signoff metal-eco-cases   sign-off of the trial's result, and the moved-cell case that must fail"
+	@echo "make eco-copy eco-synth   release 2.2: the tree with eco/immediate's patches, and its synthesis"
+	@echo "make immediate-eco immediate-layout   release 2.2: the immediate mute's edit list on the base, and its layout folder"
+	@echo "make immediate-checks immediate-signoff immediate-bench   the project's checks and the sign-off on release 2.2, and CI's bench of it"
+	@echo "make base-check base-check-cases   release 2.1's rebuilt base layers against their recorded sums, and a changed file"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
 	@echo "make leakage    standard cell and macro leakage of the final layout at SS and TT"
@@ -56,6 +60,7 @@ include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml

@@ -1,0 +1,135 @@
+# ============================================================================
+# eco.mk
+# Release 2.2 immediate mute: patched copy, metal-only ECO and checks
+# ============================================================================
+# The base stays release 2.1: rtl/, tb/, model/, constraints/ and the flow
+# build its database in $(SMAP_BUILD). The change stands as patches in
+# eco/immediate/, which are applied to a copy of the tree, and as the edit list
+# flow/metal_edits/immediate.txt, which the metal-only ECO stage runs on the
+# base's final routed database. The result is laid out as a build folder of
+# its own, $(IMMEDIATE_BUILD), with the copy's synthesis, the ECO's database and
+# final views and its scan chain list, so that the project's own checks run
+# on it from the copy, unchanged, with that folder as their build.
+
+ECO_PATCHES  := $(sort $(wildcard eco/immediate/*.patch))
+ECO_COPY     := $(BUILD)/eco/immediate
+ECO_TREE     := $(ECO_COPY)/tree
+IMMEDIATE_BUILD   := $(BUILD)/immediate
+IMMEDIATE_EDITS   := flow/metal_edits/immediate.txt
+IMMEDIATE_METAL    = $(SMAP_BUILD)/metal/immediate
+IMMEDIATE_LAYOUT  := $(IMMEDIATE_BUILD)/smap/final
+IMMEDIATE_SIGNOFF  = signoff run signoff/smap_immediate.toml
+
+.PHONY: eco-copy eco-synth immediate-eco immediate-layout immediate-checks immediate-signoff immediate-bench immediate-spares-cases
+
+# ---------------------------------------------------------------- patched copy
+# The copy is remade when a tracked file or a patch changes. Its
+# design.json keeps paths inside the copy for the copy's own make, and a
+# second one beside it gives them from the project's root for the sign-off
+# command.
+ECO_TRACKED = $(shell git ls-files | grep -v "^runs/")
+
+$(ECO_COPY)/inputs.sha256: stamp-always
+	$(call content_stamp,$@,patched copy,$(ECO_TRACKED) $(ECO_PATCHES))
+
+$(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha256
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@git ls-files | grep -v '^runs/' | rsync -a --files-from=- . $(ECO_TREE)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -d $(ECO_TREE) -p1 < $$patch || { echo "eco-copy: $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/root_paths.py $(ECO_TREE)/design.json $(ECO_TREE) > $@
+	@echo "eco-copy: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
+
+eco-copy: $(ECO_COPY)/design.json
+
+# ---------------------------------------------------------------- synthesis of the copy
+# The copy's netlist is the sign-off command's synthesized netlist for the
+# change, and its stages guide the equivalence check. Synthesis names each
+# new register after the RTL, while the layout holds it in a spare flop
+# whose name is fixed with the base layers, so the registers of
+# eco/immediate/registers.txt take their spare flop's name, which lets the check
+# pair them by name.
+ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_COPY)/design.json"))["files"]))' 2>/dev/null)
+
+$(IMMEDIATE_BUILD)/smap/synth/inputs.sha256: $(ECO_COPY)/design.json stamp-always
+	$(call content_stamp,$@,$(SYNTH_VERSION),$(ECO_COPY)/design.json $(ECO_SOURCES) tools/synth.tcl $(SMAP_SDC))
+
+$(IMMEDIATE_BUILD)/smap/synth/smap_rtl_names.v: $(IMMEDIATE_BUILD)/smap/synth/inputs.sha256
+	$(call run_synthesis,$@,constraints/smap_func.sdc,$(ECO_SOURCES))
+
+$(IMMEDIATE_BUILD)/smap/synth/smap.v: $(IMMEDIATE_BUILD)/smap/synth/smap_rtl_names.v eco/immediate/registers.txt eco/register_names.py
+	python3 eco/register_names.py $< eco/immediate/registers.txt > $@
+
+eco-synth: $(IMMEDIATE_BUILD)/smap/synth/smap.v
+
+# ---------------------------------------------------------------- metal-only ECO
+# The stage runs on the base's final routed database; CI stops there. The
+# release's layout folder takes its results with the merged GDS, and is
+# made again when the base's final layout, the edit list or a script that
+# the stage reads changes in content.
+immediate-eco:
+	$(MAKE) --no-print-directory metal-eco METAL_EDITS=$(IMMEDIATE_EDITS)
+
+IMMEDIATE_FILES   := smap.def smap.v smap.spef smap.flags smap.gds
+IMMEDIATE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/metal_eco.tcl flow/gds_merge.py
+
+$(IMMEDIATE_BUILD)/inputs.sha256: $(SMAP_BUILD)/eco/smap.odb stamp-always
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(SMAP_BUILD)/final/smap.def $(SMAP_BUILD)/final/smap.flags \
+	  $(SMAP_BUILD)/final/smap.spef $(SMAP_BUILD)/scan/chains.txt $(IMMEDIATE_EDITS) $(IMMEDIATE_SCRIPTS))
+
+$(IMMEDIATE_LAYOUT)/smap.def: $(IMMEDIATE_BUILD)/inputs.sha256
+	$(MAKE) --no-print-directory metal-gds METAL_EDITS=$(IMMEDIATE_EDITS)
+	@mkdir -p $(IMMEDIATE_LAYOUT) $(IMMEDIATE_BUILD)/smap/eco $(IMMEDIATE_BUILD)/smap/scan
+	@for file in $(IMMEDIATE_FILES); do ln -f $(IMMEDIATE_METAL)/$$file $(IMMEDIATE_LAYOUT)/$$file; done
+	@ln -f $(IMMEDIATE_METAL)/smap.odb $(IMMEDIATE_BUILD)/smap/eco/smap.odb
+	@ln -f $(IMMEDIATE_METAL)/chains.txt $(IMMEDIATE_BUILD)/smap/scan/chains.txt
+
+immediate-layout: $(IMMEDIATE_LAYOUT)/smap.def eco-synth
+	@echo "immediate-layout: release 2.2 layout in $(IMMEDIATE_LAYOUT)"
+
+# ---------------------------------------------------------------- checks on the result
+# Each runs in the copy with the release's layout folder as its build. The
+# base's stage databases are named old, so that nothing is rebuilt there.
+IMMEDIATE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
+            EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt
+IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute \
+                   final-trunk-report immediate-spares scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
+                   check-footprint final-picture worst-paths leakage
+
+immediate-spares: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl
+	@USED=$(IMMEDIATE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(IMMEDIATE_LAYOUT)/smap.def,$(IMMEDIATE_LAYOUT)/check_spares.log)
+
+# The spare check of the result must fail when cells that the change uses
+# are left out of the list of cells in use.
+immediate-spares-cases: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl tests/cases/spares_used_forgotten.txt
+	@USED=$(IMMEDIATE_EDITS) START=$(SMAP_BUILD)/final/smap.def FORGET="$$(grep -v '^#' tests/cases/spares_used_forgotten.txt | tr '\n' ' ')" \
+	  DEF=$(IMMEDIATE_LAYOUT)/smap.def $(OPENROAD) -no_init -exit flow/check_spares.tcl > $(IMMEDIATE_LAYOUT)/check_spares_case.log 2>&1; status=$$?; \
+	if grep -q "^FAIL  could not check" $(IMMEDIATE_LAYOUT)/check_spares_case.log; then \
+	  echo "BROKEN tests/cases/spares_used_forgotten.txt: $$(grep -h '^FAIL  could not' $(IMMEDIATE_LAYOUT)/check_spares_case.log)"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "CAUGHT tests/cases/spares_used_forgotten.txt: $$(grep -h '^FAIL' $(IMMEDIATE_LAYOUT)/check_spares_case.log | awk '{print $$2}' | tr '\n' ' ')"; \
+	else echo "MISSED tests/cases/spares_used_forgotten.txt: the spare check passed"; exit 1; fi
+
+immediate-checks: immediate-layout
+	@passed=0; failed=0; \
+	for step in $(IMMEDIATE_STEPS); do \
+	  echo "==== immediate $$step"; \
+	  if [ $$step = immediate-spares ]; then $(MAKE) --no-print-directory immediate-spares && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	  elif $(IMMEDIATE_MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== immediate $$step failed"; fi; \
+	done; \
+	echo "immediate-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------- sign-off of the result
+immediate-signoff: immediate-layout
+	$(IMMEDIATE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/smap_immediate
+
+# What CI runs of the change: the patched bench, its coverage and mutants
+immediate-bench: eco-copy
+	$(IMMEDIATE_SIGNOFF) --only $(CI_FUNCTION) --out $(BUILD)/signoff/immediate_bench
+
+.PHONY: immediate-power-table
+immediate-power-table:
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(BUILD)/signoff/smap_immediate
