@@ -179,6 +179,32 @@ Reset released  First transfer
                 are high. It is then taken.
 ==============  ================================================================
 
+3.5 Immediate chain mute across resets
+--------------------------------------
+
+The immediate bits of ``MUTE`` (5.5) are held in the ring register and in a
+core copy on the free-running core_clk, which every word of the mask stage
+reads. The table gives what each reset does to them.
+
+==============  ======================  ==================================  ==========================================
+Reset           Ring register (7:4)     Core copy                           A chain muted when the reset comes
+==============  ======================  ==================================  ==========================================
+``core_rst_n``  kept                    cleared to 0 in the reset, loaded   stays muted: no pair leaves until the
+                                        again with the other registers      restart header is taken, and that waits
+                                        after release (3.4)                 for the same transfer (3.4)
+``fh_rst_n``    kept                    kept                                stays muted through the flush and the
+                                                                            restart
+``ring_rst_n``  cleared to 0            kept during the reset, 0 with the   muted until the transfer after release,
+                                        first transfer after release        then unmuted from the first word whose
+                                                                            mask stage begins at that copy
+==============  ======================  ==================================  ==========================================
+
+After a ring reset the copy takes 0 within 16 ring_clk cycles after ring_rst_n
+rises (3.4), and the chain's first true word follows by the rule of 5.5. A
+regional clock gate that is closed does not stop the copy, because the copy is
+clocked ahead of every gate.
+
+
 4. Ingress
 ==========
 
@@ -355,6 +381,45 @@ carriers for the whole symbol, subcarriers 0 to 3,167, as inside a switch window
 the pacing, the latency and the beam commands and strobes are those of an unmuted
 symbol. A symbol's ``MUTE`` value is the one latched with its set header (7.2).
 
+5.5 Immediate chain mute
+------------------------
+
+Bit ``4 + c`` of ``MUTE`` mutes chain ``c`` from the first word after the
+write reaches the core side, without waiting for a set header, for the power
+amplifier's protection. A word is one subcarrier of both carriers of a chain.
+While the bit is set, the chain's samples of both carriers are zero.
+``egress_valid``, ``egress_symbol_start``, the pacing, the latency and the beam
+commands and strobes are unchanged. A sample is zero when the immediate bit, the
+symbol's ``MUTE`` bit or a switch window applies to it. Clearing the bit gives
+the chain its true samples again, in the same way.
+
+The value travels with the other registers over the configuration handshake
+and is copied on the core side at a core_clk rising edge ``C``. Every word
+passes one core_clk cycle in the mask stage (S+11). The first word that takes
+the new value is the first whose mask stage begins at ``C`` or later. A word
+whose mask stage began before ``C`` leaves with the old value. Words leave the
+east port in order, each pair starting 4 to 6 core_clk cycles after its mask
+stage began.
+
+``C`` is bounded as follows, counted from the ring_clk rising edge ``E`` that
+samples byte 3 of the write frame. ``Tr`` and ``Tc`` are the ring_clk and
+core_clk periods.
+
+================================  ==========================  ==========================
+Case                              Earliest ``C``              Latest ``C``
+================================  ==========================  ==========================
+No transfer in progress at ``E``  after ``E + Tr + 2 Tc``     ``E + Tr + 4 Tc``
+A transfer in progress at ``E``   after ``E + Tr + 2 Tc``     ``E + 8 Tr + 4 Tc``
+================================  ==========================  ==========================
+
+A transfer is in progress from the ring_clk edge that starts it until the
+node has seen its acknowledge fall, about seven ring_clk cycles. With the
+clocks of 2.2, the latest ``C`` is 82.5 ns after ``E`` and the last sample with
+the old value leaves the east port at most 7 core_clk cycles later, 87 ns in
+all, within the 1 us that the radio unit's protection allows. A write of the
+same value changes nothing. Two writes in close succession end with the later
+value, and a word takes either value only between them.
+
 6. Egress
 =========
 
@@ -420,9 +485,9 @@ The registers are 16 bits wide. Unused bits read 0.
 =======  ============  ======  ========  ==========================================
 Address  Name          Access  Reset     Meaning
 =======  ============  ======  ========  ==========================================
-0x00     ``ID``        R       0x5302    block identifier: bits 15:8, block
+0x00     ``ID``        R       0x5303    block identifier: bits 15:8, block
                                          code 0x53; bits 7:0, ``REVISION``,
-                                         0x02, settable by a metal-only change
+                                         0x03, settable by a metal-only change
 0x01     ``CARRIERS``  RW      0x0003    bits 1:0, carrier enable mask
 0x02     ``SUBBAND``   RW      0x0006    bits 8:0, subband size when the header
                                          field is 0
@@ -430,8 +495,10 @@ Address  Name          Access  Reset     Meaning
                                          boundary
 0x04     ``POST``      RW      0x0000    bits 9:0, switch window slots after the
                                          boundary
-0x05     ``MUTE``      RW      0x0000    bit c mutes chain c (c = 0 to 3); bits
-                                         15:4 read 0
+0x05     ``MUTE``      RW      0x0000    bit c mutes chain c for the symbols of
+                                         later set headers (c = 0 to 3); bit
+                                         4 + c mutes chain c at once (5.5);
+                                         bits 15:8 read 0
 =======  ============  ======  ========  ==========================================
 
 A written value applies to every set header that the block takes more than 16
@@ -441,8 +508,11 @@ block takes the set header, and hold for that symbol. A set header taken within
 16 ring_clk cycles after byte 3 latches either the old or the new value of the
 written register.
 
-``MUTE`` is new in release 1.3; in release 1.2 address 0x05 is unused and reads
-0, and ``ID`` reads 0x5301.
+Bits 7:4 of ``MUTE`` (5.5) do not pass through the set header latch. ``MUTE``
+bits 3:0 are new in release 1.3, and bits 7:4 in release 2.2. In releases 1.3,
+2.0 and 2.1 bits 15:4 read 0, writes to them are ignored, and ``ID`` reads
+0x5302. In release 1.2 address 0x05 is unused and reads 0, and ``ID`` reads
+0x5301.
 
 8. Conflicts
 ============
@@ -467,6 +537,17 @@ Two beats of one class in staging         Moved on in arrival order.
 Beam strobes of several chains            Independent; they can share a cycle.
 Read frame and write frame to one         Each frame acts in arrival order on ring_in.
 register
+``MUTE`` bits 7:4 written in the core     The set header latches bits 3:0 as in the row
+cycle of a set header                     above. Bits 7:4 are not latched, and act from
+                                          their copy edge (5.5) whatever header comes.
+``MUTE`` bits 7:4 written during a        The transfer in progress carries the old value.
+transfer in progress                      The write is carried by the next transfer, which
+                                          starts once the first has ended (5.5, latest
+                                          ``C``).
+``MUTE`` bits 7:4 written while the       The copy is clocked ahead of the gate and takes
+egress region's clock gate is closed      the value at its edge. No word is in the mask
+                                          stage while the gate is closed, so the first word
+                                          after it opens carries the new value.
 ========================================  ==============================================
 
 9. Test ports
