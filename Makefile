@@ -183,14 +183,17 @@ CI_STEPS := bench regions regions-faults gates gates-faults xcheck mute-resets m
             reset-bypass-cases views check-views check-footprint check-footprint-cases grade-timing \
             grade-cases power-table-cases metal-eco metal-eco-cases
 
-# The whole sign-off and every check that it does not make, on a full
-# rebuild, ending with the neutral metal-only trial on the base layers.
+# The whole sign-off of release 2.2 and every check that it does not make,
+# on a full rebuild: release 2.1's base layers, checked against their
+# recorded sums, then the metal-only change on them, whose layout is the
+# released one. The benches of release 2.1's RTL run with their planted
+# faults, and the patched copy's benches run among the change's checks.
 SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
                  ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
-                 lane-record-mutant eco check-route final check-floorplan check-floorplan-cases check-bumps \
-                 check-bumps-cases check-slvt trunk-report final-trunk-report check-spares scan-sim equiv \
-                 reset-bypass views check-views check-footprint check-footprint-cases worst-paths leakage \
-                 grade-timing full-signoff power-table grade-power metal-signoff metal-eco-cases
+                 lane-record-mutant eco check-route final base-check base-check-cases check-floorplan \
+                 check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
+                 check-spares check-footprint-cases immediate-layout immediate-checks immediate-spares-cases \
+                 immediate-mute-faults immediate-signoff immediate-power-table metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the
