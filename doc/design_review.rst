@@ -855,3 +855,63 @@ reader of the beat register waiting for a valid beat.
        again on release 2.1's layout.
      - ``make product-check``; locked bench; ``make equiv``;
        ``make scan-sim``
+
+10. Release 2.2 immediate chain mute
+====================================
+
+Release 2.2 builds the immediate chain mute from spare cells on release 2.1's
+base layers (specification, section 14.13). The plan was read before any
+work against the interface specification and the specification's sections on
+crossings and spare cells, through writes, clears, each reset, a closed
+region gate, scan, the ECO class and the timing. That reading found no fault
+of high severity, and the four below were fixed in the plan. It found the
+rest sound, and noted that the floorplan table places the ring node in the
+centre strip while its revision ties, and so its spare groups, lie at the
+south-east corner, and that ring_clk keeps 4 spare flops after the change.
+The table gives each fault and the test or run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - I1
+     - The four new transfer bits are spare flops that feed the core copy
+       across ring_clk to core_clk, and the block's configuration lists only
+       the transfer register as a qualified crossing.
+     - medium
+     - The change's sign-off configuration lists the four flops of g06 as a
+       qualified crossing with its reason, and the core copy loads on
+       ``capture``.
+     - sign-off ``crossings`` of the change (``make immediate-signoff``)
+   * - I2
+     - A direct equivalence proof of registers built in spare flops did not
+       end in release 1.3, since they pair with no RTL name.
+     - medium
+     - A register map, the sign-off command's retimed entry for the three
+       registers, and the two-job proof of release 1.3. The records list
+       the map's limit.
+     - ``make equiv-eco`` and its bad case ``equiv_eco_wrong_bit.txt`` in
+       ``make immediate-checks``; sign-off ``equivalence`` of the change
+   * - I3
+     - The copy in the south-east corner and the mask OR at the tracker are
+       about 60 um apart, twice the reach, with about 60 ps of wire and
+       driver.
+     - low
+     - The OR is built next to each chain's sample gates, so the long wire
+       carries the copy alone, and chain 0's copy, about 110 um long, has a
+       buffer midway.
+     - slack and slew of the new paths in the change's run record
+   * - I4
+     - The first muted word was put one word early: a word already in the
+       mask stage at the edge where the copy changes leaves unmuted.
+     - low
+     - The first word that takes a new value is the first whose mask stage
+       begins at the copy edge or later (interface specification, section
+       5.5), which gives the earliest and latest word.
+     - immediate mute bench at every slot phase (``make immediate-mute``)
+       and its planted designs

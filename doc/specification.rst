@@ -1378,3 +1378,65 @@ that builds registers in spare flops would need such a map again, and a map
 only guides the search for register pairs: in release 1.3 a map with two
 registers swapped still passed the project's own check. Such a change must
 then list this limit with its results.
+
+14.13 Release 2.2: immediate chain mute in metal
+------------------------------------------------
+
+Release 2.2 adds the immediate chain mute, ``MUTE`` bits 7:4 (interface
+specification, sections 3.5 and 5.5), and sets ``REVISION`` to 0x03, as a
+metal-only change on the base layers of release 2.1. The RTL of the change
+stands as a patch on release 2.1's RTL, and its registers are built from
+spare cells by the edit list of the metal-only ECO stage. The table gives each
+register and where it is built.
+
+============================  =====  ===============  ===========================  ===========
+Register                      Bits   Clock            Loaded                       Spare flops
+============================  =====  ===============  ===========================  ===========
+``immediate_q`` (ring node)   4      ring_clk         write frame to 0x05,         g05
+                                                      cleared by the ring reset
+``transfer_immediate_q``      4      ring_clk         with the transfer register   g06
+                                                      (``start``)
+``cfg_immediate``             4      core_clk, free   on ``capture``, cleared by   g04
+                                                      the core reset
+============================  =====  ===============  ===========================  ===========
+
+The ring register uses the load and hold terms of ``MUTE`` bits 3:0, so a
+write to 0x05 sets ``pending`` as before and reaches the core side by the same
+handshake. The four transfer bits are held stable under the request like the
+transfer register, and the core copy takes them on ``capture``. They form a
+ring_clk to core_clk crossing of their own, which the change's sign-off
+configuration lists as qualified. Unlike the per-symbol copy, the core copy is
+read in every cycle, so its clear is built into its load multiplexer: with
+both the load and the hold term low in a core reset, its data pin is 0. The
+beam tracker's zero mask of each chain is ORed with the copy in the mask stage
+(S+11), next to the two sample gates of the chain's egress, where the inverted
+mask meets the copy in one AND gate (a NAND gate and an inverter for chain 1). The ID read-back is changed by the
+exchange of 14.8 on bit 0.
+
+The change takes 12 flops and 40 gates, all in the ring node except the six at
+the egress. The ring node's part is 34 gates and 12 flops, within the ECO
+class of 14.1: the load multiplexers of the three registers with the ring
+register's write data (22 gates) and the read-back of bits 7:4 (12 gates).
+The flops are the 8 of groups g05 and g06 on ring_clk and the 4 of g04 on the
+free core_clk, so no flop is re-clocked. The gates come from g04 to g07 in the
+south-east corner, and the egress gates from g04 (chain 3), g21 (chains 1 and
+2 and a buffer on chain 0's copy) and g34 (chain 0). The copy runs from the
+south-east corner to each chain's sample gates: about 12 um for chain 3,
+about 60 um for chains 1 and 2, and about 110 um for chain 0, whose buffer at
+g21 splits the wire. Their slack is measured on the routed result (run
+records).
+
+Every flop that the change uses leaves its chain (14.7), so chains 11 and 15
+are 4 and 8 flops shorter. After the change the ring_clk domain has 4 spare
+flops left, below the 12 of the ECO class, so a later metal-only change on
+ring_clk is limited to 4 flops.
+
+The new registers pair with no register of the layout by name, so equivalence
+uses the map ``eco/immediate/registers.txt``, under which the patched copy's
+synthesized netlist gives each register its spare flop's name, and the
+sign-off command's retimed entry for the three registers. The proof is made
+in the two jobs of release 1.3: the synthesized netlist against the patched
+RTL, then the final netlist against the synthesized netlist. The map only
+guides the second job's search for register pairs, so it proves the function
+of the block and not the pairing: two of its registers swapped in the map
+still give a proof.
