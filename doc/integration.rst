@@ -54,7 +54,13 @@ differ, so the chip floorplan must take the new LEF.
 
 Release 2.1 is the 1597.44 MHz speed grade of release 2.0, for chips whose
 PLL runs the mapper at 13 x 122.88 MHz. Its function, register map (``ID``
-0x5302) and footprint are release 2.0's. Every mask is new, since the lanes'
+0x5302) and footprint are release 2.0's, so software cannot tell releases 2.0
+and 2.1 apart by ``ID``. Apart from the speed grade they differ only in the
+ring framing through a ring reset (section 7): release 2.1 drops a frame that
+straddles the release of ``ring_rst_n`` to its end, where release 2.0 can read
+it from its middle, and needs three idle bytes after power-up. A ring master
+that keeps to section 7 serves both, and the chip's own records must tell
+which release it holds. Every mask is new, since the lanes'
 product pipeline is cut again in the RTL. One netlist serves both grades, so
 a release 2.1 block can also run core_clk at 1474.56 MHz in place of release
 2.0. The table gives both grades of release 2.1. The figures at 1597.44 MHz
@@ -301,6 +307,16 @@ Release 1.3 adds the ``MUTE`` register at address 0x05, which silences a
 chain's samples for whole symbols, and reads ``ID`` as 0x5302 (interface
 specification, sections 5.4 and 7.2). A ring master that writes 0x05 to a
 release 1.2 block is ignored, and a read returns 0.
+
+Release 2.2 adds bits 7:4 of ``MUTE``, which mute chain ``c`` (bit 4 + c)
+from the first word after the write reaches the core side, for the power
+amplifier's protection, and reads ``ID`` as 0x5303 (interface specification,
+sections 3.5 and 5.5). The last sample with the old value leaves the east
+port at most 87 ns after byte 3 of the write, and a clear brings the true
+samples back within the same time. Bits 7:4 are cleared by a ring reset and
+kept through a core or fh reset. Releases 2.0 and 2.1 ignore a write to bits
+7:4 and read them as 0, so software can check ``ID`` for 0x5303 before it
+relies on them.
 
 While ``ring_rst_n`` is low the node drives ``ring_out`` to 0 and ignores
 ``ring_in``, so the ring is broken downstream of the block. The ring should

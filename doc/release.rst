@@ -66,7 +66,14 @@ Changes from release 2.0 that a chip team sees:
 - A ring frame that starts while ``ring_rst_n`` is low and ends after it is
   dropped to its end. The ring master must send three idle bytes after
   power-up before its first frame.
-- Every mask is new, and ``ID`` still reads 0x5302.
+- Every mask is new, and ``ID`` still reads 0x5302, as in release 2.0.
+  Software cannot tell releases 2.0 and 2.1 apart by ``ID``. Their register
+  maps are the same. What differs is the speed grade and the ring framing
+  through a ring reset: release 2.0 can read a frame that straddles the
+  release of ``ring_rst_n`` from its middle, and release 2.1 drops it to its
+  end and needs three idle bytes after power-up. A ring master that serves
+  both must send those idle bytes and must not start a frame during a ring
+  reset. The chip's own records must tell which release it holds.
 
 Release 2.0
 ===========
