@@ -98,7 +98,7 @@ IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lan
                    check-footprint final-picture worst-paths leakage
 
 immediate-spares: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl
-	@USED=$(IMMEDIATE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(IMMEDIATE_LAYOUT)/smap.def,$(IMMEDIATE_LAYOUT)/check_spares.log)
+	@TABLE=$(IMMEDIATE_LAYOUT)/spares.txt USED=$(IMMEDIATE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(IMMEDIATE_LAYOUT)/smap.def,$(IMMEDIATE_LAYOUT)/check_spares.log)
 
 # The spare check of the result must fail when cells that the change uses
 # are left out of the list of cells in use.
@@ -129,6 +129,11 @@ immediate-signoff: immediate-layout
 # What CI runs of the change: the patched bench, its coverage and mutants
 immediate-bench: eco-copy
 	$(IMMEDIATE_SIGNOFF) --only $(CI_FUNCTION) --out $(BUILD)/signoff/immediate_bench
+
+# The spare group table of the integration notes, after the change
+.PHONY: immediate-spare-table
+immediate-spare-table:
+	$(MAKE) --no-print-directory spare-table SPARE_CHECK=immediate-spares SPARE_TABLE=$(IMMEDIATE_LAYOUT)/spares.txt
 
 .PHONY: immediate-power-table
 immediate-power-table:

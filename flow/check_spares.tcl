@@ -415,10 +415,13 @@ judge spare_areas [expr {![llength $empty_areas]}] "groups in each clock area: [
 # Each clock domain must clock the class's flops among the spares.
 set domain_figures {}
 set short_domains {}
+set flop_domain [dict create]
 foreach port {core_clk fh_clk ring_clk} {
   set count 0
   foreach inst [clock_sinks [[$block findBTerm $port] getNet]] {
-    if {[string match $spare(prefix)* [$inst getName]] && ![dict exists $used [$inst getName]]} { incr count }
+    if {![string match $spare(prefix)* [$inst getName]]} continue
+    dict set flop_domain [$inst getName] $port
+    if {![dict exists $used [$inst getName]]} { incr count }
   }
   lappend domain_figures "$port $count"
   if {$count < $spare(class_flops)} { lappend short_domains $port }
@@ -510,11 +513,22 @@ judge spare_distance [expr {$length <= $spare(reach)}] \
 # ---------------------------------------------------------------- table
 if {[info exists ::env(TABLE)] && $::env(TABLE) ne ""} {
   set table [open $::env(TABLE) w]
-  puts $table [format "%-6s %9s %9s  %s" group x_um y_um "cells (each group: [join [lmap {n c} $spare(cells) {expr {"$c $n"}}] {, }])"]
+  puts $table "cells in each group: [join [lmap {n c} $spare(cells) {expr {"$c $n"}}] {, }]"
+  puts $table ""
+  puts $table [format "%-6s %9s %9s  %5s  %4s  %s" group x_um y_um cells used "flop clock"]
   dict for {group centre} $centres {
     lassign $centre cx cy
-    puts $table [format "%-6s %9.2f %9.2f  %d" $group [um $cx] [um $cy] [llength [dict get $groups $group]]]
+    set members [dict get $groups $group]
+    set in_use [llength [lmap inst $members {expr {[dict exists $used [$inst getName]] ? 1 : [continue]}}]]
+    set clock -
+    foreach inst $members {
+      if {[dict exists $flop_domain [$inst getName]]} { set clock [dict get $flop_domain [$inst getName]]; break }
+    }
+    puts $table [format "%-6s %9.2f %9.2f  %5d  %4d  %s" $group [um $cx] [um $cy] [llength $members] $in_use $clock]
   }
+  puts $table ""
+  puts $table "spare flops left by clock domain: [join $domain_figures {, }]; ECO class $spare(class_flops)"
+  puts $table ""
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $revision_partners] {
     lassign [$inst getLocation] x y
     puts $table [format "%-6s %9.2f %9.2f  %s" rev [um $x] [um $y] [$inst getName]]
