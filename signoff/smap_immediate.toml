@@ -22,13 +22,14 @@ def   = "$layout/smap.def"
 gds   = "$layout/smap.gds"
 
 # ---------------------------------------------------------------- modes
+# The copy's constraints, which are release 2.1's
 [[mode]]
 name = "func"
-sdc  = ["constraints/smap_func.sdc"]
+sdc  = ["build/eco/immediate/tree/constraints/smap_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/smap_shift.sdc"]
+sdc  = ["build/eco/immediate/tree/constraints/smap_shift.sdc"]
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
