@@ -93,8 +93,8 @@ immediate-layout: $(IMMEDIATE_LAYOUT)/smap.def eco-synth
 # base's stage databases are named old, so that nothing is rebuilt there.
 IMMEDIATE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
             EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt
-IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute \
-                   final-trunk-report immediate-spares scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
+IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute-copy \
+                   final-trunk-report immediate-spares immediate-paths scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
                    check-footprint final-picture worst-paths leakage
 
 immediate-spares: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl
@@ -115,7 +115,7 @@ immediate-checks: immediate-layout
 	@passed=0; failed=0; \
 	for step in $(IMMEDIATE_STEPS); do \
 	  echo "==== immediate $$step"; \
-	  if [ $$step = immediate-spares ]; then $(MAKE) --no-print-directory immediate-spares && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	  if [ $${step#immediate-} != $$step ]; then $(MAKE) --no-print-directory $$step && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
 	  elif $(IMMEDIATE_MAKE) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "==== immediate $$step failed"; fi; \
 	done; \
@@ -177,3 +177,18 @@ base-check-cases: $(BASE_FILES) $(BASE_SUMS)
 	@if ( $(call base_compare,$(SMAP_BUILD)/synth/smap.v $(SMAP_BUILD)/place/smap.def $(BASE_CASE)/smap/final/smap.def) ) > $(BASE_CASE)/check.log 2>&1; then \
 	  echo "MISSED base-check-cases: a moved cell passed"; exit 1; \
 	else echo "CAUGHT base-check-cases: $$(grep -c '^[<>]' $(BASE_CASE)/check.log) lines differ, one cell moved in the final DEF"; fi
+
+# ---------------------------------------------------------------- the change's nets
+# Wire, slew and slack of every net that the edit list makes or joins, setup
+# at SS and hold at FF, for the run record (specification, section 14.13).
+.PHONY: immediate-paths
+immediate-paths: $(IMMEDIATE_LAYOUT)/smap.def flow/metal_paths.tcl flow/metal_wires.py $(IMMEDIATE_EDITS)
+	@for corner in SS FF; do \
+	  ( CORNER=$$corner OUT=$(IMMEDIATE_LAYOUT)/nets_$$corner.txt EDITS=$(IMMEDIATE_EDITS) SDC=constraints/smap_func.sdc \
+	    SPEF=$(IMMEDIATE_LAYOUT)/smap.spef DEF=$(IMMEDIATE_LAYOUT)/smap.def \
+	    $(OPENROAD) -no_init -exit flow/metal_paths.tcl > $(IMMEDIATE_LAYOUT)/nets_$$corner.log 2>&1 ) & \
+	done; wait; \
+	for corner in SS FF; do grep -q "^metal_paths: [0-9]* nets" $(IMMEDIATE_LAYOUT)/nets_$$corner.log \
+	  || { grep "^metal_paths" $(IMMEDIATE_LAYOUT)/nets_$$corner.log; exit 1; }; done
+	python3 flow/metal_wires.py $(IMMEDIATE_LAYOUT)/smap.def $(IMMEDIATE_LAYOUT)/nets_SS.txt $(IMMEDIATE_LAYOUT)/nets_FF.txt
+	@cat $(IMMEDIATE_LAYOUT)/nets_SS.txt
