@@ -94,7 +94,7 @@ immediate-layout: $(IMMEDIATE_LAYOUT)/smap.def eco-synth
 IMMEDIATE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
             EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt
 IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute-copy \
-                   final-trunk-report immediate-spares immediate-paths scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
+                   final-trunk-report immediate-spares immediate-paths immediate-paths-cases scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
                    check-footprint final-picture worst-paths leakage
 
 immediate-spares: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl
@@ -181,7 +181,14 @@ base-check-cases: $(BASE_FILES) $(BASE_SUMS)
 # ---------------------------------------------------------------- the change's nets
 # Wire, slew and slack of every net that the edit list makes or joins, setup
 # at SS and hold at FF, for the run record (specification, section 14.13).
-.PHONY: immediate-paths
+# The bad case names a net that the layout lacks, which must fail.
+.PHONY: immediate-paths immediate-paths-cases
+immediate-paths-cases: $(IMMEDIATE_LAYOUT)/smap.def flow/metal_wires.py tests/cases/metal_nets_missing.txt
+	@cp tests/cases/metal_nets_missing.txt $(IMMEDIATE_LAYOUT)/nets_case.txt
+	@if python3 flow/metal_wires.py $(IMMEDIATE_LAYOUT)/smap.def $(IMMEDIATE_LAYOUT)/nets_case.txt > $(IMMEDIATE_LAYOUT)/nets_case.log 2>&1; then \
+	  echo "MISSED tests/cases/metal_nets_missing.txt: the report took a missing net"; exit 1; \
+	else echo "CAUGHT tests/cases/metal_nets_missing.txt: $$(tail -1 $(IMMEDIATE_LAYOUT)/nets_case.log)"; fi
+
 immediate-paths: $(IMMEDIATE_LAYOUT)/smap.def flow/metal_paths.tcl flow/metal_wires.py $(IMMEDIATE_EDITS)
 	@for corner in SS FF; do \
 	  ( CORNER=$$corner OUT=$(IMMEDIATE_LAYOUT)/nets_$$corner.txt EDITS=$(IMMEDIATE_EDITS) SDC=constraints/smap_func.sdc \

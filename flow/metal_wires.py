@@ -15,9 +15,9 @@ import sys
 def_path, reports = sys.argv[1], sys.argv[2:]
 wanted = set()
 for report in reports:
-    for line in open(report).read().splitlines()[1:]:
-        if line.split():
-            wanted.add(line.split()[0])
+    lines = [line for line in open(report).read().splitlines() if line.split() and not line.startswith("#")]
+    for line in lines[1:]:
+        wanted.add(line.split()[0])
 
 text = open(def_path).read()
 begin = text.find("\nNETS ")
