@@ -92,7 +92,8 @@ immediate-layout: $(IMMEDIATE_LAYOUT)/smap.def eco-synth
 # Each runs in the copy with the release's layout folder as its build. The
 # base's stage databases are named old, so that nothing is rebuilt there.
 IMMEDIATE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
-            EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt
+            EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt \
+            FOOTPRINT_FLOORPLAN=$(abspath $(SMAP_BUILD))/floorplan
 IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute-copy \
                    final-trunk-report immediate-spares immediate-paths immediate-paths-cases scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
                    check-footprint final-picture worst-paths leakage

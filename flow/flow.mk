@@ -357,19 +357,22 @@ check-bumps-cases: $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py $(BUMP_CA
 FOOTPRINT_REFERENCE := flow/footprint_2.0.txt
 FOOTPRINT_CASES     := $(wildcard tests/cases/footprint_moved_*.txt)
 FOOTPRINT_BUILD     := $(SMAP_BUILD)/footprint
-FOOTPRINT_INPUTS    := $(SMAP_BUILD)/views/smap.lef $(SMAP_BUILD)/floorplan/smap.odb flow/bump_sites.py flow/footprint.py
+# A metal-only change's views are checked against the bump sites of its
+# base's floorplan (FOOTPRINT_FLOORPLAN), which the change cannot alter.
+FOOTPRINT_FLOORPLAN ?= $(SMAP_BUILD)/floorplan
+FOOTPRINT_INPUTS    := $(SMAP_BUILD)/views/smap.lef $(FOOTPRINT_FLOORPLAN)/smap.odb flow/bump_sites.py flow/footprint.py
 
 .PHONY: check-footprint check-footprint-cases
 check-footprint: $(FOOTPRINT_INPUTS) $(FOOTPRINT_REFERENCE)
 	@mkdir -p $(FOOTPRINT_BUILD)
-	python3 flow/footprint.py check $(SMAP_BUILD)/views/smap.lef --sites $(SMAP_BUILD)/floorplan/smap.def \
+	python3 flow/footprint.py check $(SMAP_BUILD)/views/smap.lef --sites $(FOOTPRINT_FLOORPLAN)/smap.def \
 	  $(FOOTPRINT_REFERENCE) --out $(FOOTPRINT_BUILD)/footprint.txt
 
 check-footprint-cases: $(FOOTPRINT_INPUTS) $(FOOTPRINT_CASES)
 	@rm -rf $(FOOTPRINT_BUILD)/cases && mkdir -p $(FOOTPRINT_BUILD)/cases
-	@python3 flow/footprint.py write $(SMAP_BUILD)/views/smap.lef --sites $(SMAP_BUILD)/floorplan/smap.def \
+	@python3 flow/footprint.py write $(SMAP_BUILD)/views/smap.lef --sites $(FOOTPRINT_FLOORPLAN)/smap.def \
 	  --out $(FOOTPRINT_BUILD)/cases/unmoved.txt
-	@python3 flow/bump_sites.py $(SMAP_BUILD)/floorplan/smap.def > $(FOOTPRINT_BUILD)/cases/bump_sites.toml
+	@python3 flow/bump_sites.py $(FOOTPRINT_FLOORPLAN)/smap.def > $(FOOTPRINT_BUILD)/cases/bump_sites.toml
 	@caught=0; missed=0; for case in $(FOOTPRINT_CASES); do \
 	  copy=$(FOOTPRINT_BUILD)/cases/$$(basename $$case .txt); expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  cp $(SMAP_BUILD)/views/smap.lef $$copy.lef; cp $(FOOTPRINT_BUILD)/cases/bump_sites.toml $$copy.toml; \
