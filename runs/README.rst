@@ -66,6 +66,7 @@ r26  41f3fa1  partial check  +15.7       0         +6.4       none      0    n/a
 r27  0923d87  partial check  +30.5       0         +5.9       none      0    n/a         ``r27_cut_attempt.rst``
 r28  4c6b775  sign-off       +12.0       0         +6.4       none      0    22,314      ``r28_clean_rebuild.rst``
 r29  4c6b775  release        +12.0       0         +6.4       none      0    22,314      ``r29_release.rst``
+r30  b67fad6  metal ECO      +12.0       0         +6.4       none      0    22,314      ``r30_immediate_metal.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
