@@ -18,12 +18,15 @@ SMAP_SDC     := $(wildcard constraints/*.sdc)
 
 # A file under the build folder is recorded by its path inside that folder,
 # so that the same build named by another path (absolute, or through the
-# link) reruns nothing.
+# link) reruns nothing. Every make that needs a stage writes its stamp
+# afresh, and CI runs several such makes at once, so each writes a file of
+# its own (named by its shell's process id) and only a changed stamp is moved
+# into place.
 # $(call content_stamp,stamp,settings text,files)
 define content_stamp
-@mkdir -p $(dir $(1))
-@{ echo "$(2)"; sha256sum $(3) | sed 's|  $(BUILD)/|  build/|'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+@mkdir -p $(dir $(1)) && new=$(1).new.$$$$ && \
+{ echo "$(2)"; sha256sum $(3) | sed 's|  $(BUILD)/|  build/|'; } > $$new && \
+if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
 # ---------------------------------------------------------------- synthesis
