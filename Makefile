@@ -53,7 +53,8 @@ help:
 	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
 	@echo "make path-classes STAGE=place   late endpoints of a stage by unit and pipeline stage"
 	@echo "make model       protocol model checks"
-	@echo "make ci          what CI runs"
+	@echo "make ci          what CI runs, its steps side by side as ci/steps.txt lists them"
+	@echo "make ci-cases    a failing step and the step waiting for it, which the CI report must fail"
 	@echo "make signoff     the whole sign-off and the project's own checks"
 
 include tools/tools.mk
@@ -174,15 +175,6 @@ power-table-cases:
 	  echo "CAUGHT tests/cases/power_run_mismatch: $$(cat $(BUILD)/power_table_case.log)"; \
 	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
 
-# Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := bench regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
-            ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
-            lane-record-mutant synth floorplan check-bumps check-bumps-cases place early check-floorplan \
-            check-floorplan-cases check-slvt stamp-flag-case scan cts route eco check-route check-route-cases final \
-            trunk-report final-trunk-report check-spares check-spares-cases scan-sim equiv reset-bypass \
-            reset-bypass-cases views check-views check-footprint check-footprint-cases grade-timing \
-            grade-cases power-table-cases metal-eco metal-eco-cases
-
 # The whole sign-off of release 2.2 and every check that it does not make,
 # on a full rebuild: release 2.1's base layers, checked against their
 # recorded sums, then the metal-only change on them, whose layout is the
@@ -213,12 +205,27 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- CI
+# The steps and the steps that each waits for are listed in ci/steps.txt.
+# Every step runs once those have passed, beside the others, each with its
+# own log in build/ci, and the report at the end lists them all.
+CI_STEP_LIST ?= ci/steps.txt
+CI_THREADS   ?= 15
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "==== $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	python3 ci/run_steps.py $(CI_STEP_LIST) --threads $(CI_THREADS) --layout-threads $(LAYOUT_THREADS) --logs $(BUILD)/ci
+
+# A step that fails must be reported as failed and the step waiting for it
+# as not run, and the run must end with a failure.
+CI_CASE := tests/cases/ci_steps_failed_wait.txt
+
+.PHONY: ci-cases
+ci-cases: ci/run_steps.py $(CI_CASE)
+	@python3 ci/run_steps.py $(CI_CASE) --threads $(CI_THREADS) --layout-threads $(LAYOUT_THREADS) \
+	  --logs $(BUILD)/ci_case > $(BUILD)/ci_case.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "MISSED $(CI_CASE): the run passed"; exit 1; \
+	elif grep -q "^ci-planted-failure  *FAIL .* exit 2" $(BUILD)/ci_case.log \
+	     && grep -q "^check-route-cases  *FAIL .*not run, waits for ci-planted-failure" $(BUILD)/ci_case.log \
+	     && grep -q "^help  *PASS" $(BUILD)/ci_case.log && tail -1 $(BUILD)/ci_case.log | grep -qx "ci: 1 passed, 2 failed"; then \
+	  echo "CAUGHT $(CI_CASE): exit $$status, $$(tail -1 $(BUILD)/ci_case.log)"; \
+	else echo "BROKEN $(CI_CASE): exit $$status"; tail -20 $(BUILD)/ci_case.log; exit 1; fi

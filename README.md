@@ -160,7 +160,8 @@ and rumur (Debian package, for `make model`) are used as installed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region and memory gate checks with their planted faults, the four-state reset check, the MUTE reset, ring frame and lane product benches with their faults, the flow through routing, the ECO stage and GDS, the bump, floorplan, SLVT, routed, trunk and spare checks with their bad cases, the early sign-off, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, the footprint check and its cases, the slower grade's timing and its bad cases, and the metal-only ECO trial and its bad case |
+| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region and memory gate checks with their planted faults, the four-state reset check, the MUTE reset, ring frame and lane product benches with their faults, the flow through routing, the ECO stage and GDS, the bump, floorplan, SLVT, routed, trunk and spare checks with their bad cases, the early sign-off, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, the footprint check and its cases, the slower grade's timing and its bad cases, and the metal-only ECO trial and its bad case. The steps of `ci/steps.txt` run side by side within 15 threads, each once the steps that it waits for have passed, with a log of its own in `build/ci/` and a closing report of every step's result and wall time |
+| `make ci-cases` | a step list with a failing step and a step waiting for it, which the CI report must fail |
 | `make signoff` | on a full rebuild, the whole sign-off and every own check, ending with the neutral metal-only trial's sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own |
 | `make synth floorplan place scan cts route eco final` | the flow by stage; a stage reruns when its inputs' content changes |
 | `make congestion` | the global router's congestion report and heat map of the clocked placement |
