@@ -200,3 +200,11 @@ immediate-paths: $(IMMEDIATE_LAYOUT)/smap.def flow/metal_paths.tcl flow/metal_wi
 	  || { grep "^metal_paths" $(IMMEDIATE_LAYOUT)/nets_$$corner.log; exit 1; }; done
 	python3 flow/metal_wires.py $(IMMEDIATE_LAYOUT)/smap.def $(IMMEDIATE_LAYOUT)/nets_SS.txt $(IMMEDIATE_LAYOUT)/nets_FF.txt
 	@cat $(IMMEDIATE_LAYOUT)/nets_SS.txt
+
+# ---------------------------------------------------------------- equivalence of the change, for CI
+.PHONY: immediate-equiv immediate-equiv-cases
+immediate-equiv: immediate-layout
+	$(IMMEDIATE_MAKE) equiv-eco
+
+immediate-equiv-cases: immediate-layout
+	$(IMMEDIATE_MAKE) equiv-eco-cases
