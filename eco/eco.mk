@@ -208,3 +208,9 @@ immediate-equiv: immediate-layout
 
 immediate-equiv-cases: immediate-layout
 	$(IMMEDIATE_MAKE) equiv-eco-cases
+
+# ---------------------------------------------------------------- masks of the change
+# Routing and via layers whose wiring differs from the base's final layout
+.PHONY: immediate-layers
+immediate-layers: $(IMMEDIATE_LAYOUT)/smap.def eco/changed_layers.py
+	python3 eco/changed_layers.py $(SMAP_BUILD)/final/smap.def $(IMMEDIATE_LAYOUT)/smap.def | tee $(IMMEDIATE_LAYOUT)/changed_layers.txt
