@@ -10,7 +10,7 @@ delphos-smap integration notes
 1. Block
 ========
 
-``smap`` is one flat hard block in ASAP7. In releases 2.0 and 2.1 it has a
+``smap`` is one flat hard block in ASAP7. In releases 2.0, 2.1 and 2.2 it has a
 die of 207.09 x 138.78 um (28,740 um2) and a core of 204.93 x 136.62 um, 1.08
 um inside the die on every side. The outline is fixed from release 2.0 on. Its ports,
 beats and registers are given in the delphos-smap interface specification, and
@@ -22,12 +22,13 @@ M7, and the M8 and M9 straps cross it. The build hands off the GDS, a LEF
 abstract, Liberty timing models, the netlist, SPEF, the SDC of both modes and
 the routed trunk reports, which section 9 lists.
 
-1.1 Footprint of releases 2.0 and 2.1
--------------------------------------
+1.1 Footprint of releases 2.0, 2.1 and 2.2
+------------------------------------------
 
 The LEF abstract of release 2.0 has an outline of 207.09 x 138.78 um. Release
 2.1 keeps that outline and every pin shape, layer and bump site, so it is a
-drop-in for release 2.0. Its floorplan places each signal pin at its release
+drop-in for release 2.0, and release 2.2, a metal-only change of release
+2.1, keeps them too. Its floorplan places each signal pin at its release
 2.0 shape, and ``make check-footprint`` compares the hand-off abstract and the
 bump sites of each build with release 2.0's, item by item. The
 table gives the signal pins of each edge in the final layout, with the first
@@ -637,6 +638,38 @@ configuration, and the targets that used them (``make eco-copy``,
 with them. In release 2.0 the chain mute is in the RTL (specification, section
 14.12).
 
+10.3 Release 2.2
+----------------
+
+Release 2.2 is release 2.1's base layers with the immediate chain mute of the
+interface specification (sections 3.5 and 5.5) made in metal, and ``ID``
+0x5303. ``make immediate-layout`` runs the edit list
+``flow/metal_edits/immediate.txt`` on release 2.1's final routed database and
+lays the result out in ``build/immediate/``; the hand-off views come from
+there. ``make base-check`` first holds the rebuilt base's synthesized netlist,
+placed DEF and final DEF to their recorded sums (``eco/base_2.1.sha256``).
+
+The change uses 40 spare gates of six groups (g04 to g07, g21 and g34), 12
+spare flops of three of them (g04, g05 and g06) and the partner tie of
+revision bit 0. No flop is re-clocked. Every other cell stays where it was,
+and the frozen check counts only the partner tie brought into use and the
+instanced tie left open. The stage routed 89 nets again, and 95 nets differ in
+their wiring from release 2.1, all on M1 to M7 and the vias V1 to V6 between
+them (``make immediate-layers``). M8 and M9, the power grid and every layer
+below M1 are release 2.1's. The footprint is release 2.0's, pin for pin and
+site for site (``make check-footprint`` on the change's views).
+
+The 12 new registers are not in the scan chains. Chain 11 is 4 flops shorter
+(888) and chain 15 is 8 flops shorter (97), and the tester's patterns must
+follow the new lengths, which the scan shift simulation of the result
+confirms. The spare cell groups document, generated from release 2.2's
+layout, gives the cells that each group has in use and the spare flops that
+each clock domain keeps: 84 on core_clk, 40 on fh_clk and 4 on ring_clk,
+against the ECO class of 12. A later metal-only change in the ring node can
+therefore add at most 4 ring_clk registers, and one that needs more must
+re-clock core_clk spares near the ring node (specification, section 14.7) or
+wait for a full-mask release.
+
 11. Known limitations
 =====================
 
@@ -663,10 +696,10 @@ The hand-off carries the limitations below.
    energy, which a compiled SRAM would not spend in the same way.
 #. The lanes' rarely loaded register banks are not clock gated, because their
    gates could not be balanced within the skew target (specification, 7.7).
-#. The revision field has been changed in metal only by exchanging the tie
-   nets of two bits (release 1.3). A value that needs a bit's spare partner
-   tie has not been made, and it would count as two cells added and removed
-   in the frozen check (section 10.1).
+#. The revision field was changed in metal by exchanging the tie nets of two
+   bits in release 1.3, and by bringing bit 0's spare partner tie into use
+   in release 2.2, which counts as one cell added and one removed in the
+   frozen check (section 10.1).
 #. The spare flops sit in the scan chains and their clock pins load the
    trees. Every spare flop that a metal-only change uses leaves its chain
    (specification, 14.7).
@@ -687,6 +720,11 @@ The hand-off carries the limitations below.
    of the lane product stand within about 6 ps of each other (run r28). Its
    figures at 1474.56 MHz come from the project's own timing and power
    scripts, not from the sign-off command.
+#. The following hold for release 2.2 alone. Its 12 immediate mute registers
+   are not scanned, and its ring_clk domain has 4 spare flops left, below the
+   ECO class of 12 (section 10.3). Its equivalence proof runs in two jobs and
+   pairs the registers built in spare flops by a committed name map, which
+   guides the proof and does not check the pairing itself.
 #. The ECO class and the 15 ps of wire and load of a full-reach connection are
    estimates from the plan's distances and the kit's tables. Release 1.3's
    connections, up to about 113 um, were measured on its routed layout
