@@ -214,3 +214,12 @@ immediate-equiv-cases: immediate-layout
 .PHONY: immediate-layers
 immediate-layers: $(IMMEDIATE_LAYOUT)/smap.def eco/changed_layers.py
 	python3 eco/changed_layers.py $(SMAP_BUILD)/final/smap.def $(IMMEDIATE_LAYOUT)/smap.def | tee $(IMMEDIATE_LAYOUT)/changed_layers.txt
+
+# ---------------------------------------------------------------- picture
+# Release 2.2's layout with the groups that the change uses in green
+.PHONY: immediate-picture
+immediate-picture: $(IMMEDIATE_LAYOUT)/smap.def $(IMMEDIATE_LAYOUT)/smap.gds flow/spare_picture.py $(IMMEDIATE_EDITS)
+	DEF=$(IMMEDIATE_LAYOUT)/smap.def GDS=$(IMMEDIATE_LAYOUT)/smap.gds PNG=$(IMMEDIATE_LAYOUT)/smap_change.png USED=$(IMMEDIATE_EDITS) \
+	  $(KLAYOUT) -zz -r flow/spare_picture.py > $(IMMEDIATE_LAYOUT)/change_picture.log 2>&1 \
+	  || { tail -20 $(IMMEDIATE_LAYOUT)/change_picture.log; exit 1; }
+	@tail -1 $(IMMEDIATE_LAYOUT)/change_picture.log

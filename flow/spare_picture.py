@@ -2,11 +2,12 @@
 # spare_picture.py
 # Layout picture of smap with the spare groups and revision tie pairs marked
 # ============================================================================
-# Run as: DEF=... GDS=... PNG=... klayout -zz -r flow/spare_picture.py
+# Run as: DEF=... GDS=... PNG=... [USED=edit list] klayout -zz -r flow/spare_picture.py
 #
 # Draws the final GDS with its macros, cells and M1 to M3 dimmed, and a
 # filled box over each spare group (red) and each revision tie pair (blue),
-# grown to at least 3 um so that it shows at the picture's scale.
+# grown to at least 3 um so that it shows at the picture's scale. With USED,
+# the groups whose cells a metal-only change's edit list uses are green.
 
 import os
 import re
@@ -30,6 +31,11 @@ for match in re.finditer(r"^\s*- (spare_(g\d+|revision_\d+)_\S*) \S+.*?\+ (?:FIX
     boxes[group].append((x, y))
 if not boxes:
     raise SystemExit("spare_picture: no spare cells in %s" % def_file)
+used = set()
+if os.environ.get("USED"):
+    used = set(re.findall(r"\bspare_(g\d+)_", open(os.environ["USED"]).read()))
+    if not used or not used <= set(boxes):
+        raise SystemExit("spare_picture: %s names no group of %s, or one it lacks" % (os.environ["USED"], def_file))
 
 # ---------------------------------------------------------------- layout
 layout = pya.Layout()
@@ -39,6 +45,7 @@ dbu = layout.dbu
 scale = 1.0 / (units * dbu)
 groups_layer = layout.layer(900, 0)
 revision_layer = layout.layer(901, 0)
+used_layer = layout.layer(902, 0)
 least = int(3.0 / dbu)
 for group, points in boxes.items():
     xs = [round(x * scale) for x, _ in points]
@@ -46,7 +53,7 @@ for group, points in boxes.items():
     x0, x1, y0, y1 = min(xs), max(xs) + int(1.0 / dbu), min(ys), max(ys) + int(0.27 / dbu)
     cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
     half_w, half_h = max(x1 - x0, least) // 2, max(y1 - y0, least) // 2
-    layer = revision_layer if group.startswith("revision") else groups_layer
+    layer = revision_layer if group.startswith("revision") else used_layer if group in used else groups_layer
     top.shapes(layer).insert(pya.Box(cx - half_w, cy - half_h, cx + half_w, cy + half_h))
 
 # ---------------------------------------------------------------- picture
@@ -67,6 +74,9 @@ for layer_info in layout.layer_infos():
     elif layer_info.layer == 901:
         node.fill_color = node.frame_color = 0x0030d0
         node.dither_pattern = 0
+    elif layer_info.layer == 902:
+        node.fill_color = node.frame_color = 0x00a000
+        node.dither_pattern = 0
     else:
         node.fill_color = node.frame_color = 0xc8c8c8
         node.dither_pattern = 1
@@ -75,5 +85,5 @@ for layer_info in layout.layer_infos():
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1600, 1100)
-print("spare_picture: %d groups and %d revision pairs marked in %s" % (
-    sum(1 for g in boxes if g.startswith("g")), sum(1 for g in boxes if g.startswith("revision")), png_file))
+print("spare_picture: %d groups (%d in use) and %d revision pairs marked in %s" % (
+    sum(1 for g in boxes if g.startswith("g")), len(used), sum(1 for g in boxes if g.startswith("revision")), png_file))
