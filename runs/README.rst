@@ -14,19 +14,23 @@ Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
 The table lists every run of the flow at full size. Runs r05, r08, r15, r17,
-r21, r24 and r28 gave SIGNOFF PASS, r08, r15, r17, r21, r24 and r28 from a
-fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25 and r29 are
-the release runs on the builds of r08, r15, r17, r21, r24 and r28. Run r28 is
-release 2.1, the 1597.44 MHz grade on release 2.0's outline, and its figures
-are recorded in ``signoff.csv``; those of r08, r15, r17, r21 and r24 are in
-its history at commits cbae337, 3591df0, ce883ac, 52a4c7d and 29f29ac.
+r21, r24, r28 and r31 gave SIGNOFF PASS, r08, r15, r17, r21, r24, r28 and r31
+from a fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25, r29
+and r32 are the release runs on the builds of r08, r15, r17, r21, r24, r28
+and r31. Run r31 is release 2.2, the immediate chain mute in metal on release
+2.1's base layers, and its figures are recorded in ``signoff.csv``; those of
+r08, r15, r17, r21, r24 and r28 are in its history at commits cbae337,
+3591df0, ce883ac, 52a4c7d, 29f29ac and d5b000c.
 ``excerpts/`` holds the verdict lines of the sign-off runs r03, r05, r08, r09,
 r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24 and r28
-(each with the metal-only trial), r25 and r29, the routed trunk reports of
-r03, r08, r15, r17, r21, r24 and r28, the ten worst paths of each mode in r08,
-r15, r17, r21, r24 and r28, the slower grade's timing and power of r28, and
-the metal-only stage's reports of the trial (r17, r24 and r28) and of release
-1.3's change (r20). ``smap_final.png`` is the picture of ``make
+(each with the metal-only trial), r25, r29, r31 and r32, the routed trunk
+reports of r03, r08, r15, r17, r21, r24, r28 and r31, the ten worst paths of each mode
+in r08, r15, r17, r21, r24, r28 and r31, the slower grade's timing and power
+of r28, and the metal-only stage's reports of the trial (r17, r24 and r28)
+and of the changes of release 1.3 (r20) and release 2.2 (r31, with the new
+nets and the rewired layers). ``smap_change.png`` is release 2.2's layout of
+r31 with the groups that its change uses in green (``make
+immediate-picture``), scaled alike. ``smap_final.png`` is the picture of ``make
 final-picture`` of release 2.1's layout in r28, and ``smap_spares.png`` the
 same layout with the spare groups marked, both scaled to 800 pixels wide with
 ImageMagick; ``smap_congestion.png`` is the congestion map of ``make
@@ -67,6 +71,8 @@ r27  0923d87  partial check  +30.5       0         +5.9       none      0    n/a
 r28  4c6b775  sign-off       +12.0       0         +6.4       none      0    22,314      ``r28_clean_rebuild.rst``
 r29  4c6b775  release        +12.0       0         +6.4       none      0    22,314      ``r29_release.rst``
 r30  b67fad6  metal ECO      +12.0       0         +6.4       none      0    22,314      ``r30_immediate_metal.rst``
+r31  272fe63  sign-off       +12.0       0         +6.4       none      0    22,314      ``r31_clean_rebuild.rst``
+r32  272fe63  release        +12.0       0         +6.4       none      0    22,314      ``r32_release.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -84,6 +90,7 @@ r30  b67fad6  metal ECO      +12.0       0         +6.4       none      0    22,
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
 207.09 x 138.78 um from run r23 on (releases 2.0 and 2.1). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r29 at 626.00 ps (release 2.1).
+time core_clk at 678.17 ps, and runs r26 to r32 at 626.00 ps (releases 2.1
+and 2.2).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.
