@@ -1,11 +1,74 @@
 .. ============================================================================
 .. release.rst
-.. Releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
+.. Releases 2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's base layers with an immediate chain mute made in
+metal, for the radio unit's power amplifier protection. Bits 7:4 of ``MUTE``
+mute chain ``c`` (bit 4 + c) from the first word after the write reaches the
+core side, without waiting for a set header, and a clear brings the true
+samples back in the same way (interface specification, sections 3.5 and
+5.5). ``ID`` reads 0x5303. Everything else is release 2.1's: core_clk at
+626.00 ps, the footprint of release 2.0, the goals and the locked limits.
+
+The change stands as patches on release 2.1's RTL, testbench and model
+(``eco/immediate/``) and as the edit list ``flow/metal_edits/immediate.txt``
+of the metal-only ECO stage, which builds it from 40 spare gates, 12 spare
+flops and the partner tie of revision bit 0 (specification, section 14.13).
+The layout is that of ``make signoff`` at commit 272fe63, which rebuilds
+release 2.1's base layers, holds them to their recorded sums and applies the
+change. Run r31, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and every own step passing, and wrote ``runs/signoff.csv``.
+Run r32, the release run of the sign-off command on the same build, gave
+@R32@. Run r30 was the first look. ``signoff/pending`` is empty. All timing
+and power rest on the typical-only SRAM views and are estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 2.2 (r31, r32)
+===============================================  =================  ==========================
+core_clk, functional mode                        626.00 ps          626.00 ps
+Die area                                         28,800 um2         28,740 um2
+Footprint against release 2.0                    the same           identical (504 pins, 27
+                                                                    sites per net)
+Immediate mute at the east port after byte 3     1 us or less       87 ns or less by the
+                                                                    specification, 22.7 ns at
+                                                                    most in the bench
+Base cells added, removed, resized, moved        none               none; one revision tie
+                                                                    brought into use
+Workload power, typical corner                   160 mW or less     149.48 mW
+Setup slack, both modes, SS and FF               not negative       +12.0 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +6.4 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     311.9 / 182.4 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      32.7 / 17.0 ps
+Flops behind the six regional gates              85% or more        95.4%
+SLVT share                                       25% or less        11.9%
+Static drop, VDD / VSS                           3% per rail        2.00% / 1.54%
+Throughput                                       790 Msc/s or more  796.11 Msc/s
+Router and DRC violations                        none               0 and 0
+===============================================  =================  ==========================
+
+Changes from release 2.1 that a chip team sees:
+
+- ``MUTE`` bits 7:4 mute chain ``c`` (bit 4 + c) at once, and read back;
+  bits 15:8 read 0. The last sample with the old value leaves the east port
+  at most 87 ns after byte 3 of the write. A ring reset clears the bits, and a
+  core or fh reset keeps them (interface specification, sections 3.5 and
+  5.5; integration notes, section 7).
+- ``ID`` reads 0x5303, so software can tell release 2.2 from releases 2.0
+  and 2.1, which both read 0x5302.
+- Only M1 to M7 and the vias between them differ from release 2.1. The base
+  layers, M8, M9 and the power grid, the LEF, the pins and the bump sites are
+  release 2.1's.
+- Scan chains 11 and 15 are 4 and 8 flops shorter, since the 12 new registers
+  are spare flops taken out of their chains. ring_clk keeps 4 spare flops for
+  a later metal-only change (integration notes, section 10.3).
 
 Release 2.1
 ===========

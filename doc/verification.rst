@@ -477,3 +477,114 @@ do not pair register by register, so equivalence covers 2.1's netlist against
 2.1's RTL only. The product bench and the locked bench, which compares every
 egress sample with the model, stand for the comparison with release 2.0's
 function.
+
+8. Release 2.2
+==============
+
+Release 2.2's testbench and model stand as the patch
+``eco/immediate/bench.patch`` on release 2.1's files, which stay in the
+repository as they are. The patch changes the expected ``ID`` to 0x5303,
+keeps ``MUTE`` bits 7:0 in the model, and adds the immediate mute to the
+egress checker. A write or clear of bits 7:4 takes effect at a word that the
+ports do not fix exactly, so the model gives each change two times from the
+bounds of the interface specification (section 5.5): up to the first, every
+pair of the chain must carry the old value, and from the second the new one.
+The first is one ring_clk period and 7 core_clk periods after the ring_clk
+edge of byte 3, and the second one ring_clk period and 11 core_clk periods
+after it, or 8 ring_clk and 11 core_clk periods when a transfer may be in
+progress. Between them a chain may change once, and both carriers of a pair
+must agree. A ring reset keeps the old value until its release and requires
+0 from 16 ring_clk cycles after it.
+
+The sign-off command takes twelve runs at most, so the run ``late`` became
+``immediate``: it plays the ``late`` scenario with the same seed and checks,
+and then sets and clears bits 7:4 of all four chains about 30 times in
+mid-symbol with traffic, with chain 3 also muted by its symbol bit and in
+switch windows, in a symbol with carrier 0 disabled, behind another frame so
+that the write meets a transfer in progress, with a value written twice, and
+through a ring reset and a core reset with two chains muted. The run fails
+if no pair inside a window shows the old value or none shows the new one.
+``ring_reset`` reads back ``MUTE`` as 0x00FF, 0x00A5 and 0x005A for writes of
+0xFFFF, 0xA5A5 and 0x5A5A. With the patch on release 2.1's RTL every run
+fails (``register 00 reads 5302, expected 5303``, and a sample of a chain
+under the immediate mute that is not zero).
+
+The bench ``make immediate-mute`` (``bench/smap_immediate_mute_tb.sv``) runs
+in the patched copy and checks the rule of section 5.5 exactly. It probes the
+core copy (``u_ring_node.cfg_immediate``) for the edge ``C`` and the mask
+stage (``u_beam_tracker.m_valid``) for each word, pairs the words with the
+east port's pairs in order, and checks that the word in the mask stage in
+the cycle before ``C`` leaves with the old value and every later one with the
+new, that ``C`` lies within the earliest and latest bounds from the ring_clk
+edge of byte 3, and that the last old sample leaves the east port within 87
+ns. Its cases, each with a set and a clear:
+
+- 16 writes whose copy edge falls in each of the four word phases, twice for
+  sets and twice for clears;
+- copy edges at subcarriers 22, 1,586 and 3,110 and at the boundary from 3,167
+  to 0;
+- a clear inside a switch window, where 1,436 words of chain 0 stay zero;
+- the per-symbol bit set, one carrier disabled, and a write in the core cycle
+  of a set header (bits 3:0 follow the header's latch, bits 7:4 their copy
+  edge);
+- each reset alone with a chain muted: the copy is cleared by the core reset
+  and loaded again 29.4 ns after its release, is kept through an fh reset,
+  and takes 0 49.4 ns after a ring reset's release;
+- a write while the egress region's gate is closed after 2 us without
+  traffic, where the first word after the gate opens carries the new value;
+- two writes 50 ns apart, the second held by the first transfer, with the
+  copy edge 21.3 ns after its byte 3;
+- read-back of ``MUTE`` bits 7:4 and of ``ID`` 0x5303.
+
+It passes with 349 checks, and compares 2,034,216 east-port words with the
+model on the way. The latest copy edge with no transfer in progress was 11.86
+ns after byte 3 against a bound of 12.50 ns, and the last old sample left
+22.71 ns after byte 3. Two planted designs in ``tests/cases/`` fail it (``make
+immediate-mute-faults``): bits 7:4 latched with the set header like bits 3:0,
+and a clear that never reaches the core copy. On release 2.1's RTL it does
+not build, since the core copy does not exist there.
+
+Further broken designs, written for the purpose in scratch copies of the
+patched RTL, were run on the patched testbench: the immediate bits taken
+straight from the ring register, the core copy cleared by a ring reset,
+chain 3's bit stuck at 0, and the mute acting 5 core_clk cycles late each
+failed it; the mute 1 or 3 cycles late passed it, since the specification's
+bounds at the ports leave a window of 4 core_clk cycles. The immediate mute
+bench caught a mute one cycle late at the writes whose copy edge falls on a
+word.
+
+The sign-off command's coverage and mutant checks ran on the patched copy
+in runs r31 and r32, with the figures below. The uncovered branch is the
+staging slot's implicit else of section 6. The draw put no mutant in the
+immediate mute's logic. The four survivors are the four of release 2.0
+(section 2): the slot sequencer's ``lanes_needed[1]`` stuck at 1, the
+precoder FIFO's ``nonempty_q`` stuck at 1, and two faults of a reset
+condition in the egress (``chain_egress.sv`` lines 54 and 118). The lane
+shadow bit mutant of section 7 was drawn again and was proved equivalent this
+time.
+
+==================================  ======================  ========  ===========
+Measure                             Figure                  Bar       Result
+==================================  ======================  ========  ===========
+RTL lines                           882 of 882, 100%        90%       pass
+RTL branches                        342 of 343, 99.7%       90%       pass
+Mutants over all modules            28 of 30, 93.3%, one    85%       pass
+                                    proved equivalent
+Mutants in control logic            18 of 20, 90%           70%       pass
+==================================  ======================  ========  ===========
+
+Known limits of these checks:
+
+- The testbench cannot tell whether a transfer is in progress, so it allows
+  the later bound for 10 ring_clk cycles after any write to the node, 18
+  after two in a row and 26 after a reset's release. Its short windows saw
+  only the new value, so the old value inside a window was seen only after
+  writes during a transfer and after a ring reset.
+- The immediate mute bench uses one seed and one set of clock phases at
+  626.00 ps, back-to-back writes for the transfer in progress, and one reset
+  length mid-symbol. It does not write during a reset, reset the ring during
+  a transfer or check beam commands and strobes, and it infers the closed
+  gate from 2 us of idle time. To move writes in steps finer than a cycle it
+  stretches one ring_clk low phase before some writes.
+- The header's latch cycle is not probed; the bench finds which bits 3:0 a
+  symbol took by search, to about 0.9 ns.
