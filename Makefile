@@ -185,7 +185,7 @@ SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck mute-resets mu
                  lane-record-mutant eco check-route final base-check base-check-cases check-floorplan \
                  check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
                  check-spares check-footprint-cases immediate-layout immediate-checks immediate-spares-cases \
-                 immediate-mute-faults immediate-signoff immediate-power-table metal-eco-cases
+                 immediate-mute-faults immediate-xcheck-cases immediate-signoff immediate-power-table metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the

@@ -11,9 +11,9 @@
 # final views and its scan chain list, so that the project's own checks run
 # on it from the copy, unchanged, with that folder as their build.
 
-ECO_PATCHES  := $(sort $(wildcard eco/immediate/*.patch))
-ECO_COPY     := $(BUILD)/eco/immediate
-ECO_TREE     := $(ECO_COPY)/tree
+ECO_PATCHES       := $(sort $(wildcard eco/immediate/*.patch))
+ECO_COPY          := $(BUILD)/eco/immediate
+ECO_TREE          := $(ECO_COPY)/tree
 IMMEDIATE_BUILD   := $(BUILD)/immediate
 IMMEDIATE_EDITS   := flow/metal_edits/immediate.txt
 IMMEDIATE_METAL    = $(SMAP_BUILD)/metal/immediate
@@ -64,10 +64,10 @@ $(IMMEDIATE_BUILD)/smap/synth/smap.v: $(IMMEDIATE_BUILD)/smap/synth/smap_rtl_nam
 eco-synth: $(IMMEDIATE_BUILD)/smap/synth/smap.v
 
 # ---------------------------------------------------------------- metal-only ECO
-# The stage runs on the base's final routed database; CI stops there. The
-# release's layout folder takes its results with the merged GDS, and is
-# made again when the base's final layout, the edit list or a script that
-# the stage reads changes in content.
+# The stage runs on the base's final routed database. The release's layout
+# folder takes its results with the merged GDS, and is made again when the
+# base's final layout, the edit list or a script that the stage reads
+# changes in content.
 immediate-eco:
 	$(MAKE) --no-print-directory metal-eco METAL_EDITS=$(IMMEDIATE_EDITS)
 
@@ -89,14 +89,16 @@ immediate-layout: $(IMMEDIATE_LAYOUT)/smap.def eco-synth
 	@echo "immediate-layout: release 2.2 layout in $(IMMEDIATE_LAYOUT)"
 
 # ---------------------------------------------------------------- checks on the result
-# Each runs in the copy with the release's layout folder as its build. The
-# base's stage databases are named old, so that nothing is rebuilt there.
-IMMEDIATE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
-            EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v EQUIV_REGISTERS=eco/immediate/registers.txt \
-            FOOTPRINT_FLOORPLAN=$(abspath $(SMAP_BUILD))/floorplan
+# Each runs in the copy with the release's layout folder as its build, or
+# from the root for the steps named immediate-*. FINAL_GIVEN takes the
+# change's final files as they are, and the footprint check reads the base's
+# floorplan, so that no stage is built again in that folder.
+IMMEDIATE_MAKE  = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(IMMEDIATE_BUILD)) FINAL_GIVEN=1 \
+                  EQUIV_VIA=$(abspath $(IMMEDIATE_BUILD))/smap/synth/smap_rtl_names.v \
+                  EQUIV_REGISTERS=eco/immediate/registers.txt FOOTPRINT_FLOORPLAN=$(abspath $(SMAP_BUILD))/floorplan
 IMMEDIATE_STEPS := xcheck regions gates mute-resets ring-frame product-check lane-record immediate-mute-copy \
-                   final-trunk-report immediate-spares immediate-paths immediate-paths-cases scan-sim equiv-eco equiv-eco-cases reset-bypass views check-views \
-                   check-footprint final-picture worst-paths leakage
+                   final-trunk-report immediate-spares immediate-paths immediate-paths-cases scan-sim equiv-eco \
+                   equiv-eco-cases reset-bypass views check-views check-footprint final-picture worst-paths leakage
 
 immediate-spares: $(IMMEDIATE_LAYOUT)/smap.def flow/check_spares.tcl
 	@TABLE=$(IMMEDIATE_LAYOUT)/spares.txt USED=$(IMMEDIATE_EDITS) START=$(SMAP_BUILD)/final/smap.def $(call run_check,flow/check_spares.tcl,$(IMMEDIATE_LAYOUT)/smap.def,$(IMMEDIATE_LAYOUT)/check_spares.log)
@@ -116,8 +118,8 @@ immediate-checks: immediate-layout
 	@passed=0; failed=0; \
 	for step in $(IMMEDIATE_STEPS); do \
 	  echo "==== immediate $$step"; \
-	  if [ $${step#immediate-} != $$step ]; then $(MAKE) --no-print-directory $$step && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
-	  elif $(IMMEDIATE_MAKE) $$step; then passed=$$((passed + 1)); \
+	  if [ $${step#immediate-} != $$step ]; then runner="$(MAKE) --no-print-directory"; else runner="$(IMMEDIATE_MAKE)"; fi; \
+	  if $$runner $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "==== immediate $$step failed"; fi; \
 	done; \
 	echo "immediate-checks: $$passed passed, $$failed failed"; \
@@ -223,3 +225,18 @@ immediate-picture: $(IMMEDIATE_LAYOUT)/smap.def $(IMMEDIATE_LAYOUT)/smap.gds flo
 	  $(KLAYOUT) -zz -r flow/spare_picture.py > $(IMMEDIATE_LAYOUT)/change_picture.log 2>&1 \
 	  || { tail -20 $(IMMEDIATE_LAYOUT)/change_picture.log; exit 1; }
 	@tail -1 $(IMMEDIATE_LAYOUT)/change_picture.log
+
+# ---------------------------------------------------------------- four-state check of the copy
+# The bad case takes the core reset off the immediate copy in a scratch copy
+# of the patched tree; the four-state check must then fail on it.
+XCHECK_CASE := tests/cases/xcheck_immediate_copy_unreset.patch
+
+.PHONY: immediate-xcheck-cases
+immediate-xcheck-cases: eco-copy $(XCHECK_CASE)
+	@copy=$(IMMEDIATE_BUILD)/xcheck_case; rm -rf $$copy && mkdir -p $$copy/build; \
+	rsync -a --exclude /build $(ECO_TREE)/ $$copy/; \
+	if ! patch -s -d $$copy -p1 < $(XCHECK_CASE); then echo "BROKEN $(XCHECK_CASE): does not apply"; exit 1; \
+	elif $(MAKE) --no-print-directory -C $$copy xcheck > $$copy.log 2>&1; then echo "MISSED $(XCHECK_CASE): xcheck passed"; exit 1; \
+	elif ! grep -q "cfg_immediate" $$copy.log $$copy/build/sim/xcheck.log 2>/dev/null; then \
+	  echo "BROKEN $(XCHECK_CASE): xcheck failed for another reason ($$copy.log)"; exit 1; \
+	else echo "CAUGHT $(XCHECK_CASE): $$(grep -h -m 1 'cfg_immediate' $$copy/build/sim/xcheck.log $$copy.log | cut -c 1-160)"; fi
