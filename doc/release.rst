@@ -27,7 +27,7 @@ release 2.1's base layers, holds them to their recorded sums and applies the
 change. Run r31, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and every own step passing, and wrote ``runs/signoff.csv``.
 Run r32, the release run of the sign-off command on the same build, gave
-@R32@. Run r30 was the first look. ``signoff/pending`` is empty. All timing
+SIGNOFF PASS with 30 checks passed and every figure equal to the record. Run r30 was the first look. ``signoff/pending`` is empty. All timing
 and power rest on the typical-only SRAM views and are estimates.
 
 ===============================================  =================  ==========================
