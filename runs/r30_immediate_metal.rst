@@ -85,8 +85,21 @@ copy's synthesized netlist against the patched RTL in about 30 s, and the
 final netlist, with the twelve spare flops under their registers' names,
 against that netlist in about two minutes. Its bad case, MUTE bit 5's
 read-back moved to ``ring_out`` bit 4, was not proved (exit 2). A direct
-proof of the final netlist against the patched RTL with the register map was
-started after these, and the record run gives its outcome.
+proof of the final netlist against the patched RTL, with the register map and
+the patched synthesis's stages as hints, ended undecided when its search
+used up its share of the budget at 2,626 s:
+
+::
+
+    diagnosis: 575 points rest on registers without partner and were not compared in full
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+    used up its share at 2626 s; no-proof no relation between the registers was found
+
+So the two-job proof of release 1.3 stands for release 2.2, as the plan's
+review (row I2) foresaw. Its limit is the map's: the map only guides the
+second job's search for register pairs, so two registers swapped in it would
+still give a proof, and the pairing itself rests on the sign-off command's
+RTL check with its retimed entry.
 
 4. First sign-off
 =================

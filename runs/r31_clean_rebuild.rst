@@ -97,7 +97,18 @@ of run r30, equal figure for figure; the least setup slack of a new path is
 +233.0 ps (chain 0's copy into its sample gates) and the least hold +24.3 ps
 on a functional path.
 
-4. Not run
+4. After the run
+================
+
+The four-state reset check looked only at the ports, where no word flows in
+it, so it did not cover the immediate mute's core copy. Commit d221639 added
+a probe of the copy in the patched copy's check (``eco/immediate/xcheck.patch``)
+and a bad case without the copy's core reset. On the RTL of this run the check
+passed and the bad case failed (``end of reset: u_ring_node.cfg_immediate
+xxxx``), in the working build; the layout and the sign-off are not touched by
+it.
+
+5. Not run
 ==========
 
 The slower grade's timing and power scripts of release 2.1 were not run on
