@@ -25,10 +25,14 @@ flops and the partner tie of revision bit 0 (specification, section 14.13).
 The layout is that of ``make signoff`` at commit 272fe63, which rebuilds
 release 2.1's base layers, holds them to their recorded sums and applies the
 change. Run r31, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
-clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and every own step passing, and wrote ``runs/signoff.csv``.
-Run r32, the release run of the sign-off command on the same build, gave
-SIGNOFF PASS with 30 checks passed and every figure equal to the record. Run r30 was the first look. ``signoff/pending`` is empty. All timing
-and power rest on the typical-only SRAM views and are estimates.
+clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and
+every own step passing, and wrote ``runs/signoff.csv``. Run r32, the release
+run of the sign-off command on the same build, gave SIGNOFF PASS with 30
+checks passed and every figure equal to the record. ``make ci`` passed 65 of
+65 steps in a fresh clone of commit d221639, which adds the four-state check
+of the core copy, in 36.2 minutes alone on the machine (run r33). Run r30 was
+the first look. ``signoff/pending`` is empty. All timing and power rest on the
+typical-only SRAM views and are estimates.
 
 ===============================================  =================  ==========================
 Target                                           Limit              Release 2.2 (r31, r32)

@@ -73,6 +73,7 @@ r29  4c6b775  release        +12.0       0         +6.4       none      0    22,
 r30  b67fad6  metal ECO      +12.0       0         +6.4       none      0    22,314      ``r30_immediate_metal.rst``
 r31  272fe63  sign-off       +12.0       0         +6.4       none      0    22,314      ``r31_clean_rebuild.rst``
 r32  272fe63  release        +12.0       0         +6.4       none      0    22,314      ``r32_release.rst``
+r33  d221639  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r33_ci.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -86,6 +87,8 @@ r32  272fe63  release        +12.0       0         +6.4       none      0    22,
 .. [#] The router's own timing on its extraction; the stage failed its check.
 .. [#] Floorplan A' of the record, the router's own timing on its
    extraction; floorplans A and B read +17.5 and +9.9 ps.
+.. [#] The router's own timing on its extraction, at the ECO stage of CI's
+   base, as the change's stage reads it.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
