@@ -652,8 +652,8 @@ placed DEF and final DEF to their recorded sums (``eco/base_2.1.sha256``).
 The change uses 40 spare gates of six groups (g04 to g07, g21 and g34), 12
 spare flops of three of them (g04, g05 and g06) and the partner tie of
 revision bit 0. No flop is re-clocked. Every other cell stays where it was,
-and the frozen check counts only the partner tie brought into use and the
-instanced tie left open. The stage routed 89 nets again, and 95 nets differ in
+and the sign-off command counts only the partner tie brought into use, as
+one cell added (run r31). The stage routed 89 nets again, and 95 nets differ in
 their wiring from release 2.1, all on M1 to M7 and the vias V1 to V6 between
 them (``make immediate-layers``). M8 and M9, the power grid and every layer
 below M1 are release 2.1's. The footprint is release 2.0's, pin for pin and
@@ -698,8 +698,8 @@ The hand-off carries the limitations below.
    gates could not be balanced within the skew target (specification, 7.7).
 #. The revision field was changed in metal by exchanging the tie nets of two
    bits in release 1.3, and by bringing bit 0's spare partner tie into use
-   in release 2.2, which counts as one cell added and one removed in the
-   frozen check (section 10.1).
+   in release 2.2, which the sign-off command counted as one cell added
+   and none removed (run r31; section 10.1).
 #. The spare flops sit in the scan chains and their clock pins load the
    trees. Every spare flop that a metal-only change uses leaves its chain
    (specification, 14.7).

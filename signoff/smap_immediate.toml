@@ -45,8 +45,8 @@ reason = "a metal-only change: spare cells and wires alone, on release 2.1's bas
 
 # ---------------------------------------------------------------- targets of the change
 # The revision exchange brings the partner tie of bit 0 into use and leaves
-# the instanced tie open, which the frozen figures count as one cell added
-# and one removed (specification, section 14.8).
+# the instanced tie open. The specification (section 14.8) counts them as a
+# cell added and a cell removed, so the goals allow one of each.
 [[goal]]
 figure = "cells_added"
 max    = 1

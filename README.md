@@ -89,7 +89,7 @@ views and are estimates.
 | Hand-off views read back | all pass | pass, at 626.00 ps, each timing view in a session of its own corner | pass, at 626.00 ps, each timing view in a session of its own corner |
 | Base layers against release 2.1's sums (`make base-check`) | equal | the reference | equal: synthesized netlist, placed and final DEF |
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 35 groups, 848 cells, 0.88%, 27.6 um, ring_clk 12 flops | 35 groups, 53 cells in use (40 gates, 12 flops, a revision tie), ring_clk 4 flops left |
-| Metal-only change on the base layers: cells added / removed / resized / moved | 0 each by the stage; SIGNOFF PASS with the frozen base layers | the neutral trial: 0 / 0 / 0 / 0, 10 nets routed again, SIGNOFF PASS (30 passed) | the change: 0 / 0 / 0 / 0 by the stage, 1 / 1 revision ties by the frozen check, 89 nets routed again |
+| Metal-only change on the base layers: cells added / removed / resized / moved | 0 each by the stage; SIGNOFF PASS with the frozen base layers | the neutral trial: 0 / 0 / 0 / 0, 10 nets routed again, SIGNOFF PASS (30 passed) | the change: 0 / 0 / 0 / 0 by the stage; 1 / 0 / 0 / 0 by the sign-off command's figures (the revision tie brought into use), 89 nets routed again |
 | CI (`make ci`), fresh clone | all steps pass | 49 of 49 in 58 minutes alone on the machine (commit d5b000c) | 65 of 65 in 36.2 minutes alone on the machine, steps side by side (r33, commit d221639) |
 
 The table gives release 2.1 at 1474.56 MHz, the slower grade, from the
