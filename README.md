@@ -70,7 +70,7 @@ views and are estimates.
 | core_clk insertion delay, SS / FF, memory pins included | 380 ps or less | 311.8 / 182.5 ps | 311.9 / 182.4 ps |
 | core_clk skew, SS / FF, memory pins included | 60 ps or less | 32.7 / 17.1 ps | 32.7 / 17.0 ps |
 | Regional gates, flops behind them | six, 85% | six, 95.4% | six, 95.4% |
-| Worst enable slack, regional gates: setup SS / hold SS / setup FF / hold FF | not negative | +196.9 / +231.0 / +397.5 / +109.6 ps | +196.8 / +232.0 / +378.5 / +120.3 ps |
+| Worst enable slack, regional gates: setup SS / hold SS / setup FF / hold FF | not negative | +196.9 / +231.0 / +378.5 / +119.9 ps | +196.8 / +232.0 / +378.5 / +120.3 ps |
 | Worst enable slack, memory gates, same order | not negative | +236.0 / +105.7 / +420.2 / +52.8 ps | +235.9 / +105.7 / +420.2 / +52.9 ps |
 | Worst enable slack, staging slot gates, same order | not negative | +1,475.2 / +303.0 / +1,931.2 / +154.2 ps | +1,475.2 / +303.0 / +1,931.2 / +154.2 ps |
 | Coefficient read to FIFO write | 10 cycles or less, fixed | 9 | 9 |
