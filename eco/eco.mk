@@ -240,3 +240,26 @@ immediate-xcheck-cases: eco-copy $(XCHECK_CASE)
 	elif ! grep -q "cfg_immediate" $$copy.log $$copy/build/sim/xcheck.log 2>/dev/null; then \
 	  echo "BROKEN $(XCHECK_CASE): xcheck failed for another reason ($$copy.log)"; exit 1; \
 	else echo "CAUGHT $(XCHECK_CASE): $$(grep -h -m 1 'cfg_immediate' $$copy/build/sim/xcheck.log $$copy.log | cut -c 1-160)"; fi
+
+# ---------------------------------------------------------------- slower grade
+# Timing and workload power of release 2.2's layout at the slower grade, from
+# the project's own sessions. The metal-only stage's whole-block figures
+# stand for the routed check, and the sign-off run of the change, where
+# there is one, calibrates the power. The bad case is that stage's report
+# with one line cut, on which the verdicts must fail.
+IMMEDIATE_GRADE_SIGNOFF ?= $(wildcard $(BUILD)/signoff/smap_immediate/report.json)
+IMMEDIATE_GRADE = $(MAKE) --no-print-directory GRADE_BUILD=$(IMMEDIATE_BUILD)/smap GRADE_TREE=$(abspath $(ECO_TREE)) \
+                  GRADE_ROUTED=$(IMMEDIATE_METAL)/metal.rpt GRADE_SIGNOFF=$(IMMEDIATE_GRADE_SIGNOFF)
+GRADE_METAL_CASE := tests/cases/grade_metal_report_cut.rpt
+
+.PHONY: immediate-grade
+immediate-grade: immediate-layout $(GRADE_METAL_CASE)
+	$(IMMEDIATE_GRADE) grade-timing
+	@results=$(IMMEDIATE_BUILD)/smap/grade; expect=$$(sed -n 's/^# expect: //p' $(GRADE_METAL_CASE)); \
+	if tclsh flow/grade_timing.tcl verdicts $$results/timing $(GRADE_METAL_CASE) $(ROUTED_PERIOD) $(GRADE_PERIOD) \
+	     $(ROUTED_PERIOD) > $$results/metal_case.log 2>&1; then \
+	  echo "MISSED $(GRADE_METAL_CASE): the verdicts passed"; exit 1; \
+	elif grep -q "^FAIL .*$$expect" $$results/metal_case.log; then \
+	  echo "CAUGHT $(GRADE_METAL_CASE): $$(grep -m 1 '^FAIL' $$results/metal_case.log | tr -s ' ')"; \
+	else echo "BROKEN $(GRADE_METAL_CASE)"; grep '^FAIL' $$results/metal_case.log; exit 1; fi
+	$(IMMEDIATE_GRADE) grade-power

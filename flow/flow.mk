@@ -220,12 +220,14 @@ $(SMAP_BUILD)/final/leakage_%.txt: $(FINAL_FILES) flow/leakage.tcl flow/corners.
 # period, 678.17 ps (1474.56 MHz), and at the routed check's 626.00 ps, from
 # the project's own sessions. GRADE_BUILD is the build whose final layout
 # and ECO log are read, GRADE_OUT where the figures go, and GRADE_TREE the
-# tree whose RTL that layout was synthesized from.
+# tree whose RTL that layout was synthesized from. GRADE_ROUTED is the log
+# or report that holds the routed figures of that layout.
 GRADE_BUILD    ?= $(SMAP_BUILD)
 GRADE_OUT      ?= $(GRADE_BUILD)/grade
 GRADE_TREE     ?= $(CURDIR)
 GRADE_FUNC_SDC ?= constraints/smap_func.sdc
 GRADE_SIGNOFF  ?= $(wildcard $(BUILD)/signoff/smap/report.json)
+GRADE_ROUTED   ?= $(GRADE_BUILD)/eco/eco.log
 GRADE_PERIOD   := 678.17
 ROUTED_PERIOD  := 626.00
 GRADE_FINAL     = $(GRADE_BUILD)/final
@@ -253,7 +255,7 @@ grade-timing: grade-sdc $(GRADE_FINAL)/smap.def $(GRADE_FINAL)/smap.spef
 	    $(LAYOUT_TOOL) -threads 1 -no_init -exit flow/grade_timing.tcl > $(GRADE_OUT)/timing/$$name.log 2>&1 & \
 	done; wait
 	@grep -h "^grade_timing: FAIL" $(GRADE_OUT)/timing/*.log || true
-	@tclsh flow/grade_timing.tcl verdicts $(GRADE_OUT)/timing $(GRADE_BUILD)/eco/eco.log $(ROUTED_PERIOD) \
+	@tclsh flow/grade_timing.tcl verdicts $(GRADE_OUT)/timing $(GRADE_ROUTED) $(ROUTED_PERIOD) \
 	  $(GRADE_PERIOD) $(ROUTED_PERIOD) | tee $(GRADE_OUT)/grade_timing.txt; exit $${PIPESTATUS[0]}
 
 # The RTL bench runs the workload test at each period with a monitor of

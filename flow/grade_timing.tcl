@@ -8,7 +8,9 @@
 #   tclsh flow/grade_timing.tcl sdc SOURCE PERIOD OUT
 #   tclsh flow/grade_timing.tcl verdicts RESULTS ECO_LOG ROUTED_PERIOD PERIOD...
 #
-# where the figures at ROUTED_PERIOD must repeat the routed check's. Under
+# where the figures at ROUTED_PERIOD must repeat the routed check's. For a
+# metal-only change, ECO_LOG is that stage's report, whose table of the
+# whole block's worst slack after the change stands for the routed check. Under
 # the timer, one session of one mode at one corner (MODE=func or shift,
 # CORNER=SS or FF, and for func PERIOD in ps and its SDC), which writes its
 # worst setup and hold slack to OUT. Every part exits 1 on anything that
@@ -130,13 +132,26 @@ if {[info commands read_def] eq ""} {
     set routed_text [read $handle]
     close $handle
   }
+  # A metal-only change's report gives the same figures in one table, after
+  # its heading line.
+  set metal_table ""
+  regexp {Worst slack of the whole block after the ECO, ps\n(.*)} $routed_text -> metal_table
   foreach {scene mode corner period} [list ss func SS $routed_period ff func FF $routed_period \
                                          shift_ss shift SS - shift_ff shift FF -] {
     foreach delay {max min} {
       set item same_as_route_${scene}_$delay
-      if {![regexp -line "^(?:PASS|OPEN|FAIL)  route_slack_${scene}_$delay +(\\S+) ps" $routed_text -> routed]
-          || ![string is double -strict $routed]} {
-        judge $item 0 "no route_slack_${scene}_$delay line in $eco_log"
+      set routed ""
+      if {$metal_table ne ""} {
+        regexp -line "^$scene +setup +(\\S+) +hold +(\\S+)\$" $metal_table -> setup hold
+        if {[info exists setup]} {
+          set routed [expr {$delay eq "max" ? $setup : $hold}]
+          unset setup hold
+        }
+      } else {
+        regexp -line "^(?:PASS|OPEN|FAIL)  route_slack_${scene}_$delay +(\\S+) ps" $routed_text -> routed
+      }
+      if {![string is double -strict $routed]} {
+        judge $item 0 "no routed figure of $scene $delay in $eco_log"
       } elseif {![info exists slacks($mode,$corner,$period,$delay)]} {
         judge $item 0 "no own figure at $period ps"
       } else {
