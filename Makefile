@@ -213,7 +213,7 @@ CI_STEP_LIST ?= ci/steps.txt
 CI_THREADS   ?= 15
 
 ci:
-	python3 ci/run_steps.py $(CI_STEP_LIST) --threads $(CI_THREADS) --layout-threads $(LAYOUT_THREADS) --logs $(BUILD)/ci
+	python3 ci/run_steps.py $(CI_STEP_LIST) --threads $(CI_THREADS) --logs $(BUILD)/ci
 
 # A step that fails must be reported as failed and the step waiting for it
 # as not run, and the run must end with a failure.
@@ -221,7 +221,7 @@ CI_CASE := tests/cases/ci_steps_failed_wait.txt
 
 .PHONY: ci-cases
 ci-cases: ci/run_steps.py $(CI_CASE)
-	@python3 ci/run_steps.py $(CI_CASE) --threads $(CI_THREADS) --layout-threads $(LAYOUT_THREADS) \
+	@python3 ci/run_steps.py $(CI_CASE) --threads $(CI_THREADS) \
 	  --logs $(BUILD)/ci_case > $(BUILD)/ci_case.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "MISSED $(CI_CASE): the run passed"; exit 1; \
 	elif grep -q "^ci-planted-failure  *FAIL .* exit 2" $(BUILD)/ci_case.log \

@@ -3,9 +3,10 @@
 # CI steps side by side within a thread budget
 # ============================================================================
 """Run the make targets of a step list side by side, each once every step
-that it waits for has passed, and report each step with its wall time.
+that it waits for has passed, and report each step with its wall and CPU
+time and the critical path of the run.
 
-    run_steps.py STEPS [--threads N] [--layout-threads N] [--logs DIR]
+    run_steps.py STEPS [--threads N] [--logs DIR]
 """
 
 import argparse
@@ -21,21 +22,24 @@ SAMPLE_SECONDS = 5
 
 
 class Step:
-    def __init__(self, name, threads, waits, line):
+    def __init__(self, name, threads, seconds, waits, line):
         self.name = name
         self.threads = threads
+        self.seconds = seconds
         self.waits = waits
+        self.remaining = seconds
         self.line = line
         self.state = "waiting"
         self.note = ""
         self.start = None
+        self.end = None
         self.wall = None
         self.cpu = None
         self.process = None
 
 
 # ---------------------------------------------------------------- step list
-def read_steps(path, budget, layout_threads):
+def read_steps(path, budget):
     steps = {}
     errors = []
     with open(path) as handle:
@@ -44,19 +48,16 @@ def read_steps(path, budget, layout_threads):
             if not fields:
                 continue
             where = f"{path}:{number}"
-            if len(fields) < 2 or not fields[1].isdigit():
-                errors.append(f"{where}: expected a step, its threads and the steps it waits for")
+            if len(fields) < 3 or not fields[1].isdigit() or not fields[2].isdigit():
+                errors.append(f"{where}: expected a step, its threads, its planned seconds and the steps it waits for")
                 continue
-            name, threads, waits = fields[0], int(fields[1]), fields[2:]
+            name, threads, seconds, waits = fields[0], int(fields[1]), int(fields[2]), fields[3:]
             if name in steps:
                 errors.append(f"{where}: {name} is listed twice")
                 continue
             if not 1 <= threads <= budget:
                 errors.append(f"{where}: {name} keeps {threads} threads busy, the budget is {budget}")
-            elif threads < layout_threads and threads > budget - layout_threads:
-                errors.append(f"{where}: {name} keeps {threads} threads busy, at most "
-                              f"{budget - layout_threads} beside a layout step")
-            steps[name] = Step(name, threads, waits, where)
+            steps[name] = Step(name, threads, seconds, waits, where)
     for step in steps.values():
         for wait in step.waits:
             if wait not in steps:
@@ -64,7 +65,28 @@ def read_steps(path, budget, layout_threads):
             elif wait == step.name:
                 errors.append(f"{step.line}: {step.name} waits for itself")
     errors += find_cycles(steps)
+    if not errors:
+        plan_remaining(steps)
     return list(steps.values()), errors
+
+
+# A step's remaining path is its planned seconds and the longest remaining
+# path of the steps that wait for it.
+def plan_remaining(steps):
+    waiting = {name: [] for name in steps}
+    for step in steps.values():
+        for wait in step.waits:
+            waiting[wait].append(step)
+    done = set()
+
+    def visit(step):
+        if step.name not in done:
+            step.remaining = step.seconds + max((visit(after) for after in waiting[step.name]), default=0)
+            done.add(step.name)
+        return step.remaining
+
+    for step in steps.values():
+        visit(step)
 
 
 def find_cycles(steps):
@@ -137,10 +159,9 @@ class Sampler(threading.Thread):
 
 # ---------------------------------------------------------------- scheduling
 class Runner:
-    def __init__(self, steps, budget, layout_threads, logs):
+    def __init__(self, steps, budget, logs):
         self.steps = steps
         self.budget = budget
-        self.layout_threads = layout_threads
         self.logs = logs
         self.running = {}
         self.begin = time.monotonic()
@@ -148,22 +169,8 @@ class Runner:
     def clock(self):
         return f"[{time.monotonic() - self.begin:5.0f} s]"
 
-    def threads_in_use(self, light_only=False):
-        return sum(step.threads for step in self.running.values()
-                   if not light_only or step.threads < self.layout_threads)
-
-    def layout_step_to_come(self):
-        return any(step.threads >= self.layout_threads and step.state in ("waiting", "running")
-                   for step in self.steps)
-
-    # Steps below the layout threads share what a layout step leaves, so that
-    # the next layout step never waits behind them.
-    def fits(self, step):
-        if self.threads_in_use() + step.threads > self.budget:
-            return False
-        if step.threads < self.layout_threads and self.layout_step_to_come():
-            return self.threads_in_use(True) + step.threads <= self.budget - self.layout_threads
-        return True
+    def threads_in_use(self):
+        return sum(step.threads for step in self.running.values())
 
     def mark_not_run(self):
         by_name = {step.name: step for step in self.steps}
@@ -180,29 +187,33 @@ class Runner:
                     print(f"{self.clock()} NOT RUN {step.name}: waits for {', '.join(blocked)}", flush=True)
                     changed = True
 
+    # Ready steps start by their remaining path, longest first, and a step
+    # that does not fit lets the next ones that fit go ahead.
     def start_ready(self):
         by_name = {step.name: step for step in self.steps}
-        for step in self.steps:
-            if step.state != "waiting":
+        ready = [step for step in self.steps if step.state == "waiting"
+                 and all(by_name[wait].state == "passed" for wait in step.waits)]
+        for step in sorted(ready, key=lambda step: -step.remaining):
+            if self.threads_in_use() + step.threads > self.budget:
                 continue
-            if all(by_name[wait].state == "passed" for wait in step.waits) and self.fits(step):
-                log = open(os.path.join(self.logs, step.name + ".log"), "w")
-                step.process = subprocess.Popen(["make", "--no-print-directory", step.name], stdout=log,
-                                                stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
-                                                start_new_session=True)
-                log.close()
-                step.state = "running"
-                step.start = time.monotonic()
-                self.running[step.process.pid] = step
-                print(f"{self.clock()} start   {step.name} ({step.threads} threads, "
-                      f"{self.threads_in_use()} in use)", flush=True)
+            log = open(os.path.join(self.logs, step.name + ".log"), "w")
+            step.process = subprocess.Popen(["make", "--no-print-directory", step.name], stdout=log,
+                                            stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                            start_new_session=True)
+            log.close()
+            step.state = "running"
+            step.start = time.monotonic()
+            self.running[step.process.pid] = step
+            print(f"{self.clock()} start   {step.name} ({step.threads} threads, "
+                  f"{self.threads_in_use()} in use)", flush=True)
 
     def reap(self):
         pid, status, usage = os.wait4(-1, 0)
         step = self.running.pop(pid, None)
         if step is None:
             return
-        step.wall = time.monotonic() - step.start
+        step.end = time.monotonic()
+        step.wall = step.end - step.start
         step.cpu = usage.ru_utime + usage.ru_stime
         step.process.returncode = os.waitstatus_to_exitcode(status)
         step.state = "passed" if step.process.returncode == 0 else "failed"
@@ -250,19 +261,50 @@ def tail(path, lines):
         return [f"no log: {error}"]
 
 
+# The run's critical path: from the step that ended last, back through the
+# step that it waited for which ended last. A gap between that end and the
+# step's start is time that it was held for threads.
+def critical_path(runner):
+    by_name = {step.name: step for step in runner.steps}
+    ended = [step for step in runner.steps if step.end is not None]
+    if not ended:
+        return []
+    path = [max(ended, key=lambda step: step.end)]
+    while True:
+        waits = [by_name[wait] for wait in path[-1].waits if by_name[wait].end is not None]
+        if not waits:
+            break
+        path.append(max(waits, key=lambda step: step.end))
+    path.reverse()
+    rows = ["critical path             threads  start s   wall s    cpu s   held s"]
+    ready = 0.0
+    held_total = 0.0
+    for step in path:
+        start = step.start - runner.begin
+        held = max(start - ready, 0.0)
+        held_total += held
+        rows.append(f"  {step.name:26s} {step.threads:3d} {start:8.0f} {step.wall:8.0f} {step.cpu:8.0f} {held:8.0f}")
+        ready = step.end - runner.begin
+    rows.append(f"  {len(path)} steps, {sum(step.wall for step in path):.0f} s running and {held_total:.0f} s held for threads")
+    return rows
+
+
 def report(runner, sampler, wall, out):
-    rows = ["step                         result   wall s    cpu s  note"]
+    rows = ["step                         result threads  start s   wall s    cpu s  note"]
     for step in runner.steps:
         result = "PASS" if step.state == "passed" else "FAIL"
+        start_text = f"{step.start - runner.begin:8.0f}" if step.start is not None else "       -"
         wall_text = f"{step.wall:8.0f}" if step.wall is not None else "       -"
         cpu_text = f"{step.cpu:8.0f}" if step.cpu is not None else "       -"
-        rows.append(f"{step.name:28s} {result:6s} {wall_text} {cpu_text}  {step.note}".rstrip())
+        rows.append(f"{step.name:28s} {result:6s} {step.threads:7d} {start_text} {wall_text} {cpu_text}  {step.note}".rstrip())
     for step in runner.steps:
         if step.state == "failed":
             path = os.path.join(runner.logs, step.name + ".log")
             rows.append("")
             rows.append(f"---- {step.name} failed, the end of {path}:")
             rows += ["  " + line for line in tail(path, TAIL_LINES)]
+    rows.append("")
+    rows += critical_path(runner)
     rows.append("")
     rows.append(f"wall time {wall:.0f} s, at most {runner.budget} threads planned")
     if sampler.samples:
@@ -276,12 +318,12 @@ def report(runner, sampler, wall, out):
     with open(os.path.join(runner.logs, "report.txt"), "w") as handle:
         handle.write(text)
     with open(os.path.join(runner.logs, "steps.csv"), "w") as handle:
-        handle.write("step,threads,result,start_s,wall_s,cpu_s\n")
+        handle.write("step,threads,planned_s,result,start_s,wall_s,cpu_s\n")
         for step in runner.steps:
             start = f"{step.start - runner.begin:.0f}" if step.start is not None else ""
             wall_text = f"{step.wall:.0f}" if step.wall is not None else ""
             cpu_text = f"{step.cpu:.0f}" if step.cpu is not None else ""
-            handle.write(f"{step.name},{step.threads},{step.state},{start},{wall_text},{cpu_text}\n")
+            handle.write(f"{step.name},{step.threads},{step.seconds},{step.state},{start},{wall_text},{cpu_text}\n")
     return passed == len(runner.steps)
 
 
@@ -289,11 +331,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("steps")
     parser.add_argument("--threads", type=int, default=15)
-    parser.add_argument("--layout-threads", type=int, default=8)
     parser.add_argument("--logs", default="build/ci")
     args = parser.parse_args()
 
-    steps, errors = read_steps(args.steps, args.threads, args.layout_threads)
+    steps, errors = read_steps(args.steps, args.threads)
     if errors or not steps:
         for error in errors or [f"{args.steps}: no steps"]:
             print("ci: " + error)
@@ -303,7 +344,7 @@ def main():
     os.makedirs(args.logs, exist_ok=True)
     sampler = Sampler(os.path.join(args.logs, "machine.csv"))
     sampler.start()
-    runner = Runner(steps, args.threads, args.layout_threads, args.logs)
+    runner = Runner(steps, args.threads, args.logs)
     runner.run()
     sampler.stop_event.set()
     print(f"==== {len(steps)} steps, logs in {args.logs}")
