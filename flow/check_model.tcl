@@ -86,7 +86,9 @@ if {[info exists ::env(DRIVER)]} {
 foreach {edge direction clock ports} $port_groups {
   append text "set_${direction}_delay 0 -clock $clock \[get_ports {$ports}\]\n"
 }
-set sdc $work/ports_${role}_$corner.sdc
+# Each case writes files of its own, since the cases run side by side.
+set case [expr {[info exists ::env(DRIVER)] ? "${corner}_$::env(DRIVER)" : $corner}]
+set sdc $work/ports_${role}_$case.sdc
 write_file $sdc $text
 
 # ---------------------------------------------------------------- design
@@ -110,10 +112,10 @@ if {$role eq "block"} {
   }
   set ports [split [string map {" " "" "\n" ""} $port_list] ","]
   set connections [lmap port $ports { format ".%s(%s)" $port $port }]
-  write_file $work/smap_boundary.v \
+  write_file $work/smap_boundary_$case.v \
     "module smap_boundary ([join $ports ", "]);\n$declarations  smap u_smap ([join $connections ", "]);\nendmodule\n"
   read_liberty $library
-  read_verilog $work/smap_boundary.v
+  read_verilog $work/smap_boundary_$case.v
   link_design smap_boundary
   read_sdc $sdc
 } else {

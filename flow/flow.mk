@@ -104,10 +104,12 @@ $(SMAP_BUILD)/cts/inputs.sha256: $(SMAP_BUILD)/scan/smap.odb stamp-always
 $(SMAP_BUILD)/cts/smap.odb: $(SMAP_BUILD)/cts/inputs.sha256
 	$(call run_layout,flow/clock_trunk.tcl,$(SMAP_BUILD)/cts/cts.log)
 
-# Both corners run, each in a session of its own, before the result counts.
+# Both corners run side by side, each in a session of its own, before the
+# result counts.
 trunk-report: $(SMAP_BUILD)/cts/smap.odb
-	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/cts/smap.def,$(SMAP_BUILD)/cts/trunk_report_ss.txt); ss=$$?; \
+	@$(call run_report,flow/trunk_report.tcl,SS,$(SMAP_BUILD)/cts/smap.def,$(SMAP_BUILD)/cts/trunk_report_ss.txt) & ss_job=$$!; \
 	$(call run_report,flow/trunk_report.tcl,FF,$(SMAP_BUILD)/cts/smap.def,$(SMAP_BUILD)/cts/trunk_report_ff.txt); ff=$$?; \
+	wait $$ss_job; ss=$$?; \
 	cat $(SMAP_BUILD)/cts/trunk_report_ss.txt $(SMAP_BUILD)/cts/trunk_report_ff.txt > $(SMAP_BUILD)/cts/trunk_report.txt; \
 	test $$ss -eq 0 -a $$ff -eq 0
 
@@ -195,8 +197,9 @@ $(SMAP_BUILD)/final/smap.gds: $(SMAP_BUILD)/final/smap.def flow/gds_merge.py
 FINAL_TRUNK_REPORTS := $(SMAP_BUILD)/final/trunk_report_ss.txt $(SMAP_BUILD)/final/trunk_report_ff.txt
 TRUNK_SCRIPTS       := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trunk_report.tcl $(SMAP_SDC)
 
-final-trunk-report: $(FINAL_TRUNK_REPORTS)
-	@cat $^ > $(SMAP_BUILD)/final/trunk_report.txt
+final-trunk-report:
+	@$(MAKE) --no-print-directory -j 2 $(FINAL_TRUNK_REPORTS)
+	@cat $(FINAL_TRUNK_REPORTS) > $(SMAP_BUILD)/final/trunk_report.txt
 
 $(SMAP_BUILD)/final/trunk_report_%.txt: $(FINAL_FILES) $(TRUNK_SCRIPTS)
 	@$(call run_report,flow/trunk_report.tcl,$(if $(filter ss,$*),SS,FF),$(SMAP_BUILD)/final/smap.def,$@,$(SMAP_BUILD)/final/smap.spef)
@@ -525,7 +528,8 @@ VIEW_FILES    := $(VIEWS)/smap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sma
                  $(VIEWS)/trunk_report_ss.txt $(VIEWS)/trunk_report_ff.txt
 
 .PHONY: views check-views
-views: $(VIEW_FILES)
+views:
+	@$(MAKE) --no-print-directory -j 4 $(VIEW_FILES)
 
 $(VIEWS)/smap.lef: $(SMAP_BUILD)/final/smap.def flow/settings.tcl flow/setup.tcl flow/abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -553,18 +557,32 @@ $(VIEWS)/smap_%.lib: $(FINAL_FILES) $(VIEWS)/model/smap_func.sdc \
                      flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/timing_model.tcl
 	CORNER=$* SDC=$(VIEWS)/model/smap_func.sdc $(call run_layout,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
-# Every part runs even when an earlier one fails: the LEF and Liberty ports,
+# Every part runs even when another one fails: the LEF and Liberty ports,
 # each mode's constraints in a fresh session, and each model's values
-# against the routed block.
+# against the routed block. The parts run side by side, each printing into a
+# file of its own, which are shown in this order once all have ended.
+CHECK_VIEWS_OUT := $(VIEWS)/check_views_parts
+
 check-views: $(VIEW_FILES) flow/check_views.tcl
-	@status=0; \
-	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) || status=1; \
-	for mode in $(VIEW_MODES); do $(MAKE) --no-print-directory check-sdc MODE=$$mode || status=1; done; \
-	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner || status=1; done; \
-	for corner in $(MODEL_CORNERS); do $(MAKE) --no-print-directory check-model CORNER=$$corner \
-	  MODEL_DRIVER=$(BUDGET_DRIVER) MODEL_LIMIT_PS=$(BUDGET_MARGIN_PS) || status=1; done; \
-	echo "check-views: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
-	exit $$status
+	@rm -rf $(CHECK_VIEWS_OUT) && mkdir -p $(CHECK_VIEWS_OUT); \
+	( CORNERS="$(VIEW_CORNERS)" VIEWS=$(VIEWS) $(call run_check,flow/check_views.tcl,$(SMAP_BUILD)/final/smap.def,$(VIEWS)/check_views.log) ) \
+	  > $(CHECK_VIEWS_OUT)/0_views.txt 2>&1 || touch $(CHECK_VIEWS_OUT)/0_views.failed & \
+	for mode in $(VIEW_MODES); do \
+	  $(MAKE) --no-print-directory check-sdc MODE=$$mode > $(CHECK_VIEWS_OUT)/1_sdc_$$mode.txt 2>&1 \
+	    || touch $(CHECK_VIEWS_OUT)/1_sdc_$$mode.failed & \
+	done; \
+	for corner in $(MODEL_CORNERS); do \
+	  { $(MAKE) --no-print-directory check-model CORNER=$$corner || touch $(CHECK_VIEWS_OUT)/2_model_$$corner.failed; } \
+	    > $(CHECK_VIEWS_OUT)/2_model_$$corner.txt 2>&1 & \
+	  { $(MAKE) --no-print-directory check-model CORNER=$$corner MODEL_DRIVER=$(BUDGET_DRIVER) \
+	      MODEL_LIMIT_PS=$(BUDGET_MARGIN_PS) || touch $(CHECK_VIEWS_OUT)/3_driver_$$corner.failed; } \
+	    > $(CHECK_VIEWS_OUT)/3_driver_$$corner.txt 2>&1 & \
+	done; \
+	wait; \
+	cat $(CHECK_VIEWS_OUT)/*.txt; \
+	parts=$$(ls $(CHECK_VIEWS_OUT)/*.txt | wc -l); failed=$$(ls $(CHECK_VIEWS_OUT) | grep -c '\.failed$$'); \
+	echo "check-views: $$parts parts, $$failed failed"; \
+	test $$parts -eq 7 -a $$failed -eq 0
 
 # One mode's constraints, from the views or from HANDOFF_SDC
 MODE        ?= func
