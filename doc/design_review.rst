@@ -868,7 +868,9 @@ of high severity, and the four below were fixed in the plan. It found the
 rest sound, and noted that the floorplan table places the ring node in the
 centre strip while its revision ties, and so its spare groups, lie at the
 south-east corner, and that ring_clk keeps 4 spare flops after the change.
-The table gives each fault and the test or run that covers its fix.
+The ring node's cells do stand in the south-east corner on release 2.1's
+layout, and the floorplan table now says so (specification, section 8.3,
+run r34). The table gives each fault and the test or run that covers its fix.
 
 .. list-table::
    :header-rows: 1

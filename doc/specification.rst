@@ -714,7 +714,10 @@ A wider east band of 27.486 um was also placed and routed in run r23. It routed
 clean as well, but gave 9.9 ps of routed setup slack against 17.5 ps with the
 26.0 um band, so the east band stays at 26.0 um.
 
-The table gives the band edges of release 2.0 in die coordinates.
+The table gives the band edges of release 2.0, which later releases keep,
+in die coordinates. The contents are those of the final layout of run r31
+(release 2.2, whose cells stand where release 2.1 placed them), counted by
+``make cell-extent``.
 
 ================  =================  ==============================================
 Band              x (um)             Contents
@@ -724,13 +727,24 @@ West              1.08 to 47.574     ingress pins, ``ingress_unpack``, the eight
                                      reader
 Carrier 0 group   47.574 to 103.14   lanes 0 to 3, R0 north, R1 south
 Center strip      103.14 to 124.47   north of the keep-out the ungated control
-                                     strip under the trunk tap, south of it the
-                                     ring node and the south flank pipeline
+                                     strip under the trunk tap, south of it part
+                                     of ``ingress_unpack`` and of the precoder
+                                     loader
 Carrier 1 group   124.47 to          lanes 4 to 7, R2 north, R3 south
                   180.036
 East              180.036 to         output FIFOs, ``chain_egress``,
-                  206.01             ``beam_tracker``, egress and beam pins
+                  206.01             ``beam_tracker``, most of the precoder
+                                     loader, egress and beam pins, and in the
+                                     south-east corner the ring node with spare
+                                     groups g04 to g07
 ================  =================  ==============================================
+
+The ring node has 457 cells. On that layout 445 of them stand in the east
+band south of the keep-out, nine tenths within x = 196.5 to 205.1 um and
+y = 2.0 to 15.0 um, some 75 um east of the ring pins, which lie on the south
+edge below the keep-out (section 8.5). Its request synchronizer and six gates
+stand at the north edge of the center strip, and four further cells, among
+them the register of cfg_valid, in the east band north of the keep-out.
 
 The ingress unpack is twice the plan's estimate, so the west band is overfull
 and part of its logic lies in the center strip and the east band.

@@ -515,6 +515,18 @@ check-route-cases: flow/check_route.tcl
 	  else echo "PASS  $$report fails the routed check"; fi; \
 	done; test $$failed -eq 0
 
+# Where a unit's cells stand on a layout, counted by the bands of the
+# floorplan and by side of the keep-out (specification, section 8.3)
+EXTENT_DEF   ?= $(SMAP_BUILD)/final/smap.def
+EXTENT_CELLS ?= u_ring_node.*
+EXTENT_BANDS := west 1.08 47.574 carrier_0 47.574 103.14 center 103.14 124.47 carrier_1 124.47 180.036 east 180.036 206.01
+
+.PHONY: cell-extent
+cell-extent: flow/cell_extent.tcl
+	@DEF=$(EXTENT_DEF) CELLS='$(EXTENT_CELLS)' BANDS="$(EXTENT_BANDS)" KEEPOUT_Y="51.84 73.17" \
+	  $(OPENROAD) -no_init -exit flow/cell_extent.tcl > $(BUILD)/cell_extent.log 2>&1; status=$$?; \
+	grep "^ *cell_extent\|^  " $(BUILD)/cell_extent.log; exit $$status
+
 # ---------------------------------------------------------------- hand-off views
 # A LEF abstract, a timing model at each corner, the final netlist,
 # parasitics and GDS, both modes' constraints and the routed trunk reports.
