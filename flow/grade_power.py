@@ -404,10 +404,13 @@ def report(arguments):
                 fail(f"no {key} in {arguments.signoff}")
         if abs(period_ns * 1000 - fast["period_ps"]) > 0.005:
             fail(f"the sign-off run times core_clk at {period_ns} ns, not at {fast['period_ps']} ps")
-        layout = [value for key, value in inputs.items() if key.endswith("final/smap.def")]
+        # A metal-only change's run also lists its base's final DEF for the
+        # frozen check. The layout that it judged is the change's own, whose
+        # path below the build folder is the longer one.
         if arguments.def_file:
+            layouts = sorted((len(key), value) for key, value in inputs.items() if key.endswith("final/smap.def"))
             own = hashlib.sha256(open(arguments.def_file, "rb").read()).hexdigest()
-            if layout != [own]:
+            if not layouts or layouts[-1][1] != own:
                 fail(f"the sign-off run was not made on {arguments.def_file}")
         signoff = {group: figures[f"{group}_power_mw"] for group in CLASSES}
         signoff["macro"] -= fast["added"]
