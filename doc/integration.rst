@@ -85,6 +85,11 @@ scaling the sign-off figure with the clock, with leakage and the macro
 allowance held, gives 143.42 mW. The throughput at 1474.56 MHz is that of the
 locked bench's workload run at 678.17 ps on release 2.1's RTL.
 
+Release 2.2 keeps both grades. On its final layout (run r31) the same scripts
+give +58.8 ps of setup at SS, +6.9 ps of hold at FF and 143.68 mW at 1474.56
+MHz, the power calibrated against run r31's sign-off (run r34). The
+throughput at 1474.56 MHz was not measured again on release 2.2's RTL.
+
 2. Ports by edge
 ================
 

@@ -126,7 +126,7 @@ Changes from release 2.0 that a chip team sees:
 
 - core_clk may run at 1597.44 MHz. At 1474.56 MHz the same block has +58.8 ps
   of setup at SS and about 143.7 mW of workload power by the project's own
-  scripts (integration notes, section 1.2).
+  scripts (run r28; integration notes, section 1.2).
 - The footprint is release 2.0's: LEF outline, pin names, layers and shapes
   and the 27 bump sites per net are identical, item by item.
 - The timing views and the functional SDC are written at 626.00 ps.

@@ -92,16 +92,19 @@ views and are estimates.
 | Metal-only change on the base layers: cells added / removed / resized / moved | 0 each by the stage; SIGNOFF PASS with the frozen base layers | the neutral trial: 0 / 0 / 0 / 0, 10 nets routed again, SIGNOFF PASS (30 passed) | the change: 0 / 0 / 0 / 0 by the stage; 1 / 0 / 0 / 0 by the sign-off command's figures (the revision tie brought into use), 89 nets routed again |
 | CI (`make ci`), fresh clone | all steps pass | 49 of 49 in 58 minutes alone on the machine (commit d5b000c) | 65 of 65 in 36.2 minutes alone on the machine, steps side by side (r33, commit d221639) |
 
-The table gives release 2.1 at 1474.56 MHz, the slower grade, from the
-project's own timing and power scripts on the final layout of run r28 (`make
-grade-timing`, `make grade-power`). These figures are no sign-off claim.
+The table gives release 2.2 at 1474.56 MHz, the slower grade, from the
+project's own timing and power scripts on the final layout of run r31 (run
+r34, `make grade-timing` and `make grade-power` as `make immediate-grade`
+runs them). The metal-only stage's whole-block timing stands for the routed
+check, and run r31's sign-off calibrates the power. These figures are no
+sign-off claim. Release 2.1's, from run r28, are in the release document.
 
 | Figure | 1474.56 MHz | 1597.44 MHz, same scripts |
 |---|---|---|
-| Setup slack, func SS / FF | +58.8 / +239.4 ps | +6.6 / +187.2 ps |
+| Setup slack, func SS / FF | +58.8 / +240.3 ps | +6.6 / +188.1 ps |
 | Hold slack, func SS / FF | +21.6 / +6.9 ps | +21.6 / +6.9 ps |
-| Setup slack, shift SS / FF | +4,482.4 / +4,578.6 ps | the same |
-| Workload power, typical | 143.67 mW, calibrated by class (184.25 mW raw) | 149.47 mW by the sign-off command (193.26 mW raw) |
+| Setup slack, shift SS / FF | +4,455.3 / +4,567.6 ps | the same |
+| Workload power, typical | 143.68 mW, calibrated by class (184.18 mW raw) | 149.48 mW by the sign-off command (193.18 mW raw) |
 
 The own scripts time in the router's timer, which reads setup at SS 5.4 ps
 below the sign-off command's on this layout.
@@ -226,6 +229,8 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `make lane-record`, `make lane-record-faults`, `make lane-record-mutant` | one lane's record writes, prefetches and slots against exact results, two planted faults, and the drawn mutant that it must pass |
 | `make check-footprint`, `make check-footprint-cases` | the hand-off abstract and bump sites against release 2.0's footprint, and a moved pin and bump site, which must fail |
 | `make grade-timing`, `make grade-power`, `make grade-cases` | timing and workload power of the final layout at 1474.56 MHz beside 1597.44 MHz, and their bad cases |
+| `make immediate-grade` | the same on release 2.2's layout, against the metal-only stage's whole-block timing and the change's sign-off run, with a cut stage report as its bad case |
+| `make cell-extent EXTENT_CELLS=...` | where a unit's cells stand on the final layout, by band of the floorplan |
 | `make path-classes STAGE=place` | late endpoints of a stage by unit and pipeline stage |
 | `make gates`, `make gates-faults` | the memory clock gate checks on the RTL, with the measured duty of each port kind, and their planted faults |
 | `make equiv` | equivalence of the final netlist with the RTL |
