@@ -52,6 +52,7 @@ help:
 	@echo "make check-footprint check-footprint-cases   abstract and bump sites against release 2.0's, and a moved pin and bump"
 	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
 	@echo "make path-classes STAGE=place   late endpoints of a stage by unit and pipeline stage"
+	@echo "make excepted-endpoints [EXCEPT_MODE=shift] excepted-endpoints-cases   endpoints of each path exception against the sign-off record, and bad records"
 	@echo "make cell-extent [EXTENT_CELLS=...] [EXTENT_DEF=...]   where a unit's cells stand, by band of the floorplan"
 	@echo "make model       protocol model checks"
 	@echo "make ci          what CI runs, its steps side by side as ci/steps.txt lists them"

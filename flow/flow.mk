@@ -515,6 +515,43 @@ check-route-cases: flow/check_route.tcl
 	  else echo "PASS  $$report fails the routed check"; fi; \
 	done; test $$failed -eq 0
 
+# ---------------------------------------------------------------- excepted endpoints
+# Endpoints of each path exception of one mode on a final layout (smap.v and
+# smap.spef), held to the sign-off record of the same layout and mode.
+# Release 2.2's layout is $(IMMEDIATE_LAYOUT) with the record under
+# $(BUILD)/signoff/smap_immediate.
+EXCEPT_LAYOUT ?= $(SMAP_BUILD)/final
+EXCEPT_MODE   ?= func
+EXCEPT_RECORD ?= $(BUILD)/signoff/smap/timing/$(EXCEPT_MODE)/SS/audit.tsv
+EXCEPT_OUT    ?= $(BUILD)/except/$(EXCEPT_MODE)
+
+# The bad records hold release 2.1's functional record (run r28), so they
+# run on release 2.1's layout. Each must fail at exactly the line that its
+# header names.
+EXCEPT_CASE_LAYOUT ?= $(SMAP_BUILD)/final
+EXCEPT_CASES       := $(wildcard tests/cases/excepted_*.tsv)
+
+.PHONY: excepted-endpoints excepted-endpoints-cases
+excepted-endpoints excepted-endpoints-cases: LAYOUT_THREADS := 4
+
+excepted-endpoints: flow/excepted_endpoints.tcl flow/corners.tcl $(EXCEPT_LAYOUT)/smap.v $(EXCEPT_LAYOUT)/smap.spef $(EXCEPT_RECORD)
+	@mkdir -p $(EXCEPT_OUT)
+	@$(call run_timing,flow/excepted_endpoints.tcl,$(EXCEPT_OUT)/excepted.log, \
+	  MODE=$(EXCEPT_MODE) FINAL=$(EXCEPT_LAYOUT) RECORD=$(EXCEPT_RECORD) OUT=$(EXCEPT_OUT)/endpoints.tsv)
+
+excepted-endpoints-cases: flow/excepted_endpoints.tcl flow/corners.tcl $(EXCEPT_CASE_LAYOUT)/smap.v $(EXCEPT_CASE_LAYOUT)/smap.spef $(EXCEPT_CASES)
+	@mkdir -p $(EXCEPT_OUT)/cases
+	@status=0; for case in $(EXCEPT_CASES); do \
+	  name=$$(basename $$case .tsv); expected=$$(sed -n 's/^# fails at: //p' $$case); \
+	  if ( $(call run_timing,flow/excepted_endpoints.tcl,$(EXCEPT_OUT)/cases/$$name.log, \
+	    MODE=func FINAL=$(EXCEPT_CASE_LAYOUT) RECORD=$$case OUT=$(EXCEPT_OUT)/cases/$$name.tsv) ) > /dev/null; then \
+	    echo "MISSED $$case: the record passed"; status=1; continue; fi; \
+	  failed=$$(grep '^FAIL  ' $(EXCEPT_OUT)/cases/$$name.log | grep -v 'exceptions differ from the record$$'); \
+	  if [ -n "$$expected" ] && [ $$(echo "$$failed" | wc -l) -eq 1 ] && echo "$$failed" | grep -qF "$$expected "; then \
+	    echo "CAUGHT $$case: $$(echo "$$failed" | tr -s ' ' | cut -c1-120)"; \
+	  else echo "BROKEN $$case: expected one failure at '$$expected', got: $$failed"; status=1; fi; \
+	done; exit $$status
+
 # Where a unit's cells stand on a layout, counted by the bands of the
 # floorplan and by side of the keep-out (specification, section 8.3)
 EXTENT_DEF   ?= $(SMAP_BUILD)/final/smap.def
