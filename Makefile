@@ -37,6 +37,7 @@ help:
 	@echo "make eco-copy eco-synth   release 2.2: the tree with eco/immediate's patches, and its synthesis"
 	@echo "make immediate-eco immediate-layout   release 2.2: the immediate mute's edit list on the base, and its layout folder"
 	@echo "make immediate-checks immediate-signoff immediate-bench   the project's checks and the sign-off on release 2.2, and CI's bench of it"
+	@echo "make immediate-grade immediate-excepted-paths   release 2.2: the slower grade on its layout, and the functional exceptions that match its paths"
 	@echo "make base-check base-check-cases   release 2.1's rebuilt base layers against their recorded sums, and a changed file"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"

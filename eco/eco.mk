@@ -263,3 +263,40 @@ immediate-grade: immediate-layout $(GRADE_METAL_CASE)
 	  echo "CAUGHT $(GRADE_METAL_CASE): $$(grep -m 1 '^FAIL' $$results/metal_case.log | tr -s ' ')"; \
 	else echo "BROKEN $(GRADE_METAL_CASE)"; grep '^FAIL' $$results/metal_case.log; exit 1; fi
 	$(IMMEDIATE_GRADE) grade-power
+
+# ---------------------------------------------------------------- excepted paths of the change
+# Every functional-mode exception's paths through the change's cells, one
+# timer session per exception and four at a time, because the timer can
+# lose a query with -through after queries of another shape in the same
+# session. The first session gives the count of exceptions. The bad case
+# adds a false path through chain 0's mute buffer, which must fail.
+EXCEPT_MUTE_OUT     = $(IMMEDIATE_LAYOUT)/excepted_paths
+EXCEPT_MUTE_CASE   := tests/cases/excepted_mute_false_path.sdc
+EXCEPT_MUTE_SESSION = MODE=func FINAL=$(IMMEDIATE_LAYOUT) EDITS=$(IMMEDIATE_EDITS) \
+                      $(STA) -threads 2 -no_init -no_splash -exit flow/excepted_mute_paths.tcl
+
+.PHONY: immediate-excepted-paths
+immediate-excepted-paths: $(IMMEDIATE_LAYOUT)/smap.def flow/excepted_mute_paths.tcl $(EXCEPT_MUTE_CASE)
+	@rm -rf $(EXCEPT_MUTE_OUT) && mkdir -p $(EXCEPT_MUTE_OUT)/case
+	@INDEX=0 OUT=$(EXCEPT_MUTE_OUT)/exception_0.tsv $(EXCEPT_MUTE_SESSION) > $(EXCEPT_MUTE_OUT)/exception_0.log 2>&1 \
+	  || { grep "^excepted_mute_paths" $(EXCEPT_MUTE_OUT)/exception_0.log; exit 1; }
+	@count=$$(tail -1 $(EXCEPT_MUTE_OUT)/exception_0.tsv | cut -f 3); \
+	for index in $$(seq 1 $$((count - 1))) case; do \
+	  while [ $$(jobs -pr | wc -l) -ge 4 ]; do wait -n; done; \
+	  if [ $$index = case ]; then \
+	    INDEX=$$count EXTRA_SDC=$(EXCEPT_MUTE_CASE) OUT=$(EXCEPT_MUTE_OUT)/case/exception_$$count.tsv \
+	      $(EXCEPT_MUTE_SESSION) > $(EXCEPT_MUTE_OUT)/case/exception_$$count.log 2>&1 & \
+	  else \
+	    INDEX=$$index OUT=$(EXCEPT_MUTE_OUT)/exception_$$index.tsv \
+	      $(EXCEPT_MUTE_SESSION) > $(EXCEPT_MUTE_OUT)/exception_$$index.log 2>&1 & \
+	  fi; \
+	done; wait
+	@tclsh flow/excepted_mute_paths.tcl verdicts $(EXCEPT_MUTE_OUT) > $(EXCEPT_MUTE_OUT)/verdicts.txt; status=$$?; \
+	cat $(EXCEPT_MUTE_OUT)/verdicts.txt; \
+	expect=$$(sed -n 's/^# expect: //p' $(EXCEPT_MUTE_CASE)); \
+	if tclsh flow/excepted_mute_paths.tcl verdicts $(EXCEPT_MUTE_OUT)/case > $(EXCEPT_MUTE_OUT)/case/verdicts.txt; then \
+	  echo "MISSED $(EXCEPT_MUTE_CASE): the verdicts passed"; status=1; \
+	elif grep "^FAIL .*$$expect" $(EXCEPT_MUTE_OUT)/case/verdicts.txt > /dev/null; then \
+	  echo "CAUGHT $(EXCEPT_MUTE_CASE): $$(grep -m 1 "^FAIL .*$$expect" $(EXCEPT_MUTE_OUT)/case/verdicts.txt)"; \
+	else echo "BROKEN $(EXCEPT_MUTE_CASE)"; cat $(EXCEPT_MUTE_OUT)/case/verdicts.txt; status=1; fi; \
+	exit $$status
