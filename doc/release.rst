@@ -34,6 +34,11 @@ of the core copy, in 36.2 minutes alone on the machine (run r33). Run r30 was
 the first look. ``signoff/pending`` is empty. All timing and power rest on the
 typical-only SRAM views and are estimates.
 
+After the release, CI runs its steps by the cores that each uses and by
+remaining path, and the hand-off views run their sessions side by side. Run
+r35 passed the same 65 steps in 14.7 minutes from commit 4ccf050. The
+release, its layout and its sign-off figures are unchanged.
+
 ===============================================  =================  ==========================
 Target                                           Limit              Release 2.2 (r31, r32)
 ===============================================  =================  ==========================

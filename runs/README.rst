@@ -26,7 +26,9 @@ r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24 and r28
 (each with the metal-only trial), r25, r29, r31 and r32, the routed trunk
 reports of r03, r08, r15, r17, r21, r24, r28 and r31, the ten worst paths of each mode
 in r08, r15, r17, r21, r24, r28 and r31, the slower grade's timing and power
-of r28, and the metal-only stage's reports of the trial (r17, r24 and r28)
+of r28 and r34 (release 2.2), the excepted endpoints by exception of r34,
+the CI reports of r33 and r35, and the metal-only stage's reports of the
+trial (r17, r24 and r28)
 and of the changes of release 1.3 (r20) and release 2.2 (r31, with the new
 nets and the rewired layers). ``smap_change.png`` is release 2.2's layout of
 r31 with the groups that its change uses in green (``make
@@ -74,6 +76,8 @@ r30  b67fad6  metal ECO      +12.0       0         +6.4       none      0    22,
 r31  272fe63  sign-off       +12.0       0         +6.4       none      0    22,314      ``r31_clean_rebuild.rst``
 r32  272fe63  release        +12.0       0         +6.4       none      0    22,314      ``r32_release.rst``
 r33  d221639  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r33_ci.rst``
+r34  386f5c2  analysis       +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
+r35  4ccf050  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -89,11 +93,15 @@ r33  d221639  CI             +6.6 [#]_   0         +6.9       none      0    22,
    extraction; floorplans A and B read +17.5 and +9.9 ps.
 .. [#] The router's own timing on its extraction, at the ECO stage of CI's
    base, as the change's stage reads it.
+.. [#] The project's own grade sessions in the router's timer on r31's final
+   layout at 626.00 ps; the run holds the grade, exception and band analyses
+   of release 2.2.
+.. [#] As r33, on CI's rebuilt base.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
 207.09 x 138.78 um from run r23 on (releases 2.0 and 2.1). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r32 at 626.00 ps (releases 2.1
+time core_clk at 678.17 ps, and runs r26 to r35 at 626.00 ps (releases 2.1
 and 2.2).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.

@@ -43,8 +43,9 @@ from commit 272fe63: the base rebuilt and held to its recorded sums, then the
 change. Run r31, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 with an empty build folder, gave SIGNOFF PASS with every own step passing, and
 run r32 (`--release`) gave SIGNOFF PASS with 30 checks passed and every figure
-equal to the record. CI passed its 65 steps side by side in 36.2 minutes alone
-on the machine (run r33). Run r30 was the first look. Release 2.1 stays
+equal to the record. CI passed its 65 steps in 14.7 minutes alone on the
+machine, from a fresh clone of commit 4ccf050 (run r35). Run r30 was the
+first look. Release 2.1 stays
 buildable from commit 4c6b775 (runs r28, r29), and the release document,
 "delphos-smap releases", gives releases 1.0 to 2.2. Every figure in the table
 comes from the run it names; all timing and power rest on the typical-only SRAM
@@ -90,7 +91,7 @@ views and are estimates.
 | Base layers against release 2.1's sums (`make base-check`) | equal | the reference | equal: synthesized netlist, placed and final DEF |
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 35 groups, 848 cells, 0.88%, 27.6 um, ring_clk 12 flops | 35 groups, 53 cells in use (40 gates, 12 flops, a revision tie), ring_clk 4 flops left |
 | Metal-only change on the base layers: cells added / removed / resized / moved | 0 each by the stage; SIGNOFF PASS with the frozen base layers | the neutral trial: 0 / 0 / 0 / 0, 10 nets routed again, SIGNOFF PASS (30 passed) | the change: 0 / 0 / 0 / 0 by the stage; 1 / 0 / 0 / 0 by the sign-off command's figures (the revision tie brought into use), 89 nets routed again |
-| CI (`make ci`), fresh clone | all steps pass | 49 of 49 in 58 minutes alone on the machine (commit d5b000c) | 65 of 65 in 36.2 minutes alone on the machine, steps side by side (r33, commit d221639) |
+| CI (`make ci`), fresh clone | all steps pass, 30 minutes aimed at | 49 of 49 in 58 minutes alone on the machine (commit d5b000c) | 65 of 65 in 14.7 minutes alone on the machine (r35, commit 4ccf050); 36.2 minutes in r33 (commit d221639) |
 
 The table gives release 2.2 at 1474.56 MHz, the slower grade, from the
 project's own timing and power scripts on the final layout of run r31 (run
@@ -121,6 +122,27 @@ ps (run r28), so placement moves the routed slack by about 20 ps here. A
 further gain would need a third product stage, which spends the spare latency
 cycle.
 
+Closed after release 2.2, without a change to its layout or figures (record
+`runs/r34_upkeep.rst`):
+
+- CI runs its steps by the cores that each uses and by remaining path, and
+  the hand-off views run their sessions side by side: 14.7 minutes alone on
+  the machine in run r35 (commit 4ccf050), against 36.2 in run r33, with every
+  step and its work kept. Its critical path is the layout chain, the change's
+  layout and equivalence, and the equivalence's bad case, which runs to its
+  240 s budget.
+- The 67,371 excepted endpoints of run r31 break down by exception and mode
+  as the sign-off command's record gives them, and the timer lists the same
+  counts on the same layouts (`make excepted-endpoints`, run r34). The 56
+  more than release 2.1's are the D pins of the core copy (g04) and of
+  `MUTE` bits 7:4 (g05), counted under their resets' exceptions and, for the
+  copy, the ring_clk to core_clk crossing. No functional exception other
+  than the resets' and that listed crossing matches a path through the
+  change's cells (`make immediate-excepted-paths`).
+- The specification's band table places the ring node where the layout has
+  it, in the south-east corner of the east band (`make cell-extent`).
+- The slower grade's figures above come from release 2.2's layout (run r34).
+
 Open or limited in release 2.2:
 
 - The 12 registers of the immediate mute are spare flops taken out of their
@@ -141,11 +163,6 @@ Open or limited in release 2.2:
 - The locked bench size allows twelve runs, so the run `late` became
   `immediate`, which plays the `late` scenario with the same seed before the
   immediate mute's part.
-- CI takes 36.2 minutes alone on the machine (run r33), within the 40
-  minutes asked of this release but above the 30 minutes that the
-  requirements aim at. It is held by the 8-thread steps, which run one at a
-  time and add up to the whole run; the views steps among them use about 2
-  cores each but were not shown to fit beside another at their peaks.
 - Release 2.1's open items below stand for release 2.2, since its base layers
   are release 2.1's.
 
@@ -205,7 +222,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region and memory gate checks with their planted faults, the four-state reset check, the MUTE reset, ring frame and lane product benches with their faults, the flow through routing, the ECO stage and GDS, the bump, floorplan, SLVT, routed, trunk and spare checks with their bad cases, the early sign-off, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, the footprint check and its cases, the slower grade's timing and its bad cases, the metal-only ECO trial and its bad case, and release 2.2: the base's sums, the change's layout on CI's base, its two-job equivalence, spare and net reports with their bad cases, the patched bench with coverage and mutants, and the immediate mute bench with its planted designs. The steps of `ci/steps.txt` run side by side within 15 threads, each once the steps that it waits for have passed, with a log of its own in `build/ci/` and a closing report of every step's result and wall time |
+| `make ci` | sign-off lock, design, bench, coverage and mutant checks, the region and memory gate checks with their planted faults, the four-state reset check, the MUTE reset, ring frame and lane product benches with their faults, the flow through routing, the ECO stage and GDS, the bump, floorplan, SLVT, routed, trunk and spare checks with their bad cases, the early sign-off, the flag case of the stage stamps, the scan shift simulation, equivalence, the reset bypass proof, the hand-off views, the footprint check and its cases, the slower grade's timing and its bad cases, the metal-only ECO trial and its bad case, and release 2.2: the base's sums, the change's layout on CI's base, its two-job equivalence, spare and net reports with their bad cases, the patched bench with coverage and mutants, and the immediate mute bench with its planted designs. The steps of `ci/steps.txt` run side by side within 15 cores, each once the steps that it waits for have passed, the longest remaining path first, with a log of its own in `build/ci/` and a closing report of every step's result, start, wall and CPU time and the run's critical path |
 | `make ci-cases` | a step list with a failing step and a step waiting for it, which the CI report must fail |
 | `make signoff` | on a full rebuild, release 2.1's base layers held to their recorded sums with their own checks, then release 2.2's change, its checks in the patched copy and its whole sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own |
 | `make eco-copy`, `make eco-synth` | the tree with the patches of `eco/immediate/` applied, in `build/eco/immediate/tree`, and its synthesis with the spare flops' names |
@@ -230,6 +247,8 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `make check-footprint`, `make check-footprint-cases` | the hand-off abstract and bump sites against release 2.0's footprint, and a moved pin and bump site, which must fail |
 | `make grade-timing`, `make grade-power`, `make grade-cases` | timing and workload power of the final layout at 1474.56 MHz beside 1597.44 MHz, and their bad cases |
 | `make immediate-grade` | the same on release 2.2's layout, against the metal-only stage's whole-block timing and the change's sign-off run, with a cut stage report as its bad case |
+| `make excepted-endpoints`, `make excepted-endpoints-cases` | the endpoints of each path exception of a mode (EXCEPT_MODE) on a final layout, held to the sign-off record of that layout, and four bad records |
+| `make immediate-excepted-paths` | every functional exception's paths through release 2.2's spare cells, one timer session per exception, which must be reset, scan or the listed crossing, and a planted false path that must fail |
 | `make cell-extent EXTENT_CELLS=...` | where a unit's cells stand on the final layout, by band of the floorplan |
 | `make path-classes STAGE=place` | late endpoints of a stage by unit and pipeline stage |
 | `make gates`, `make gates-faults` | the memory clock gate checks on the RTL, with the measured duty of each port kind, and their planted faults |
@@ -256,7 +275,7 @@ and rumur (Debian package, for `make model`) are used as installed.
 | `model/` | the bit-exact reference model |
 | `bench/` | the project's own benches outside the testbench: ring frames across a ring reset, lane product terms, a lane's record path, the immediate chain mute |
 | `eco/` | release 2.2's change: the patches on release 2.1's RTL, testbench, model and ring frame bench, the register map, the base's recorded sums, and its make rules |
-| `ci/` | the CI step list with each step's threads and waits, and its runner |
+| `ci/` | the CI step list with each step's cores, planned time and waits, and its runner |
 | `tb/` | release 2.1's self-checking testbench, the region and memory gate checks, the MUTE reset bench, the four-state reset check and the scan shift simulation (release 2.2's are patched in `eco/immediate/`) |
 | `formal/` | Murphi models of the precoder set protocol |
 | `constraints/` | SDC by mode (func, shift) |
