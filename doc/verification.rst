@@ -573,6 +573,21 @@ Mutants over all modules            28 of 30, 93.3%, one    85%       pass
 Mutants in control logic            18 of 20, 90%           70%       pass
 ==================================  ======================  ========  ===========
 
+No functional path of the change is hidden behind a timing exception.
+``make immediate-excepted-paths`` takes each exception of the functional
+mode in a timer session of its own on the change's layout and lists every
+path through its spare cells that the exception matches. Each must be a
+reset pin's path, a scan port's path or the listed ring_clk to core_clk
+crossing from a transfer flop to its core copy flop. In run r34 the
+crossing matched exactly the four transfer paths, core_rst_n and ring_rst_n
+matched the reset paths of the copy and of ``MUTE`` bits 7:4, and nothing
+else matched. A false path through chain 0's mute buffer, planted in
+``tests/cases/``, fails it. ``make excepted-endpoints`` lists the endpoints
+of every exception of a mode and holds each count to the sign-off command's
+record of the same layout; the 56 endpoints that release 2.2 adds to release
+2.1's are the D pins of the core copy and of ``MUTE`` bits 7:4 under those
+exceptions (record r34).
+
 Known limits of these checks:
 
 - The testbench cannot tell whether a transfer is in progress, so it allows
