@@ -35,7 +35,10 @@ Three changes followed.
   held for cores.
 * The parts of ``trunk-report``, ``final-trunk-report``, ``views`` and
   ``check-views`` that do not depend on each other run side by side. The
-  model check's cases write files of their own for this.
+  model check's cases write files of their own for this, and
+  ``check-views`` gathers its seven parts' results once all have ended. On
+  r35's build, a driver cell that the libraries lack
+  (``BUDGET_DRIVER=NO_SUCH_CELL``) made it fail with ``7 parts, 2 failed``.
 
 No wait was dropped, since each one that r33 had guards a file that the
 waiting step reads. No step repeats another's result: the nearest are the
