@@ -36,8 +36,10 @@ typical-only SRAM views and are estimates.
 
 After the release, CI runs its steps by the cores that each uses and by
 remaining path, and the hand-off views run their sessions side by side. Run
-r35 passed the same 65 steps in 14.7 minutes from commit 4ccf050. The
-release, its layout and its sign-off figures are unchanged.
+r35 passed the same 65 steps in 14.7 minutes from commit 4ccf050, and run
+r36, ``make signoff`` from commit 43d312a, gave SIGNOFF PASS with every
+figure equal to r31's. The release, its layout and its sign-off figures are
+unchanged.
 
 ===============================================  =================  ==========================
 Target                                           Limit              Release 2.2 (r31, r32)

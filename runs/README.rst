@@ -14,8 +14,8 @@ Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
 The table lists every run of the flow at full size. Runs r05, r08, r15, r17,
-r21, r24, r28 and r31 gave SIGNOFF PASS, r08, r15, r17, r21, r24, r28 and r31
-from a fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25, r29
+r21, r24, r28, r31 and r36 gave SIGNOFF PASS, r08, r15, r17, r21, r24, r28,
+r31 and r36 from a fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25, r29
 and r32 are the release runs on the builds of r08, r15, r17, r21, r24, r28
 and r31. Run r31 is release 2.2, the immediate chain mute in metal on release
 2.1's base layers, and its figures are recorded in ``signoff.csv``; those of
@@ -23,7 +23,7 @@ r08, r15, r17, r21, r24 and r28 are in its history at commits cbae337,
 3591df0, ce883ac, 52a4c7d, 29f29ac and d5b000c.
 ``excerpts/`` holds the verdict lines of the sign-off runs r03, r05, r08, r09,
 r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24 and r28
-(each with the metal-only trial), r25, r29, r31 and r32, the routed trunk
+(each with the metal-only trial), r25, r29, r31, r32 and r36, the routed trunk
 reports of r03, r08, r15, r17, r21, r24, r28 and r31, the ten worst paths of each mode
 in r08, r15, r17, r21, r24, r28 and r31, the slower grade's timing and power
 of r28 and r34 (release 2.2), the excepted endpoints by exception of r34,
@@ -78,6 +78,7 @@ r32  272fe63  release        +12.0       0         +6.4       none      0    22,
 r33  d221639  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r33_ci.rst``
 r34  386f5c2  analysis       +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 r35  4ccf050  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
+r36  43d312a  sign-off       +12.0       0         +6.4       none      0    22,314      ``r34_upkeep.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -101,7 +102,7 @@ r35  4ccf050  CI             +6.6 [#]_   0         +6.9       none      0    22,
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
 207.09 x 138.78 um from run r23 on (releases 2.0 and 2.1). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r35 at 626.00 ps (releases 2.1
+time core_clk at 678.17 ps, and runs r26 to r36 at 626.00 ps (releases 2.1
 and 2.2).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.

@@ -3,15 +3,16 @@
 .. Release 2.2 upkeep: CI time, exceptions, bands, slower grade
 .. ============================================================================
 
-=====================================================================
-r34 and r35: CI time, excepted endpoints, band table and slower grade
-=====================================================================
+=============================================================================
+r34 to r36: CI time, excepted endpoints, band table, slower grade, sign-off
+=============================================================================
 
 Release 2.2 is unchanged: no RTL, patch, constraint, flow setting, edit list
 or limit was touched, and no figure of its sign-off (runs r31 and r32)
 moves. Run r34 is the set of analyses below on release 2.2's final layout,
-and run r35 is CI from a fresh clone of commit 4ccf050, alone on the machine.
-The scripts of r34 are those of commit 386f5c2.
+run r35 is CI from a fresh clone of commit 4ccf050, alone on the machine,
+and run r36 is ``make signoff`` from a fresh clone of commit 43d312a, which
+holds this work. The scripts of r34 are those of commit 386f5c2.
 
 1. CI in 14.7 minutes
 =====================
@@ -210,10 +211,21 @@ verdicts. The
 figures rest on the typical-only SRAM views and are estimates.
 ``runs/excerpts/grade_r34.txt`` gives the lines.
 
-5. Not run
+5. Sign-off after the change of the scripts
+===========================================
+
+The steps that now run side by side are also steps of ``make signoff``, so
+run r36 repeated it from a fresh clone of commit 43d312a with an empty build
+folder, beside the lock, without ``--record``. Its 36 own steps passed in
+3,957 s (r31: 35 steps in 86 minutes, before the four-state check's bad case
+was added), and the sign-off command gave SIGNOFF PASS with 30 checks
+passed, lock and record included. Every one of its 109 figures equals r31's
+except the RTL simulation time. ``runs/excerpts/signoff_r36.txt`` gives the
+verdict lines.
+
+6. Not run
 ==========
 
-``make signoff`` was not rerun, since no input of release 2.2 changed. The
-excepted endpoint listings and the grade ran on r31's build, and the
+The excepted endpoint listings and the grade ran on r31's build, and the
 change's path classes on r35's identical rebuild. The throughput at 1474.56
 MHz was not measured again on release 2.2's RTL.

@@ -43,8 +43,10 @@ from commit 272fe63: the base rebuilt and held to its recorded sums, then the
 change. Run r31, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 with an empty build folder, gave SIGNOFF PASS with every own step passing, and
 run r32 (`--release`) gave SIGNOFF PASS with 30 checks passed and every figure
-equal to the record. CI passed its 65 steps in 14.7 minutes alone on the
-machine, from a fresh clone of commit 4ccf050 (run r35). Run r30 was the
+equal to the record. Run r36, `make signoff` from a fresh clone of commit
+43d312a after the CI and view steps were changed, gave SIGNOFF PASS again
+with every figure equal to r31's. CI passed its 65 steps in 14.7 minutes
+alone on the machine, from a fresh clone of commit 4ccf050 (run r35). Run r30 was the
 first look. Release 2.1 stays
 buildable from commit 4c6b775 (runs r28, r29), and the release document,
 "delphos-smap releases", gives releases 1.0 to 2.2. Every figure in the table
@@ -56,7 +58,7 @@ views and are estimates.
 | core_clk, func | 1597.44 MHz | 626.00 ps | 626.00 ps |
 | Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
 | Release bars of the sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (r29) | SIGNOFF PASS, 30 passed (r32) |
-| Own steps of `make signoff` | all pass | 37 of 37 (the lane record bench came after) | 35 of 35 |
+| Own steps of `make signoff` | all pass | 37 of 37 (the lane record bench came after) | 35 of 35; 36 of 36 in r36 (commit 43d312a) |
 | Die area | 28,800 um2 or less | 28,740 um2 | 28,740 um2 |
 | Footprint against release 2.0 (`make check-footprint`) | same outline, pins, layers and bump sites | identical: 504 pins, 540 shapes, 27 sites per net | identical, on the change's views |
 | Starting utilization, synthesized cells and macros over the core less the keep-out | 68.4% (2.0), 70.7% (2.1), within half a point | 70.66% | release 2.1's base layers |
