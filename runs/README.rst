@@ -79,6 +79,7 @@ r33  d221639  CI             +6.6 [#]_   0         +6.9       none      0    22,
 r34  386f5c2  analysis       +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 r35  4ccf050  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 r36  43d312a  sign-off       +12.0       0         +6.4       none      0    22,314      ``r34_upkeep.rst``
+r37  ce56b1f  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -98,11 +99,12 @@ r36  43d312a  sign-off       +12.0       0         +6.4       none      0    22,
    layout at 626.00 ps; the run holds the grade, exception and band analyses
    of release 2.2.
 .. [#] As r33, on CI's rebuilt base.
+.. [#] As r33, on CI's rebuilt base.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
 207.09 x 138.78 um from run r23 on (releases 2.0 and 2.1). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r36 at 626.00 ps (releases 2.1
+time core_clk at 678.17 ps, and runs r26 to r37 at 626.00 ps (releases 2.1
 and 2.2).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.

@@ -4,15 +4,15 @@
 .. ============================================================================
 
 =============================================================================
-r34 to r36: CI time, excepted endpoints, band table, slower grade, sign-off
+r34 to r37: CI time, excepted endpoints, band table, slower grade, sign-off
 =============================================================================
 
 Release 2.2 is unchanged: no RTL, patch, constraint, flow setting, edit list
 or limit was touched, and no figure of its sign-off (runs r31 and r32)
 moves. Run r34 is the set of analyses below on release 2.2's final layout,
 run r35 is CI from a fresh clone of commit 4ccf050, alone on the machine,
-and run r36 is ``make signoff`` from a fresh clone of commit 43d312a, which
-holds this work. The scripts of r34 are those of commit 386f5c2.
+run r36 is ``make signoff`` from a fresh clone of commit 43d312a, which
+holds this work, and run r37 is CI again from commit ce56b1f. The scripts of r34 are those of commit 386f5c2.
 
 1. CI in 14.7 minutes
 =====================
@@ -90,8 +90,11 @@ and mutants. ::
     immediate-equiv-cases        5      647      235     1064      115
     10 steps, 745 s running and 138 s held for threads
 
-A trial of the same list on commit 7ae9bb2, with other work on the machine,
-took 931 s and is not a record. ``runs/excerpts/ci_r35.txt`` gives every
+Run r37 repeated CI alone on the machine from a fresh clone of commit
+ce56b1f, which adds the records and the make rules of sections 2 and 4: 65
+of 65 steps in 883 s, 11.7 cores busy on average. A trial of the same list
+on commit 7ae9bb2, with other work on the machine, took 931 s and is not a
+record. ``runs/excerpts/ci_r35.txt`` gives every
 step. The lock check compared the project with the lock in r35 (PASS, 2 of 2
 items), which r33's clone, outside the lock's parent folder, could not.
 

@@ -46,8 +46,9 @@ run r32 (`--release`) gave SIGNOFF PASS with 30 checks passed and every figure
 equal to the record. Run r36, `make signoff` from a fresh clone of commit
 43d312a after the CI and view steps were changed, gave SIGNOFF PASS again
 with every figure equal to r31's. CI passed its 65 steps in 14.7 minutes
-alone on the machine, from a fresh clone of commit 4ccf050 (run r35). Run
-r30 was the first look. Release 2.1 stays buildable from commit 4c6b775
+alone on the machine, from a fresh clone of commit 4ccf050 (run r35), and
+again in 14.7 minutes from commit ce56b1f (run r37). Run r30 was the first
+look. Release 2.1 stays buildable from commit 4c6b775
 (runs r28, r29), and the release document,
 "delphos-smap releases", gives releases 1.0 to 2.2. Every figure in the table
 comes from the run it names; all timing and power rest on the typical-only SRAM
