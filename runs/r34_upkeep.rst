@@ -192,26 +192,27 @@ stage's whole-block table stands for the routed check, and r31's sign-off
 calibrates the power. The power report took the record of a metal-only
 change only after a fix, since that run also lists the base's final DEF for
 its frozen check; the base's DEF against that record now fails.
-``make immediate-grade`` in r35's build repeated the figures.
+``make immediate-grade`` in r35's build repeated the figures. The table
+compares them with release 2.1's.
 
-==================================  ==================  ==================
-Figure                              2.1 (r28)           2.2 (r34)
-==================================  ==================  ==================
-Setup, func SS, 1474.56 MHz         +58.81 ps           +58.80 ps
-Setup, func FF, 1474.56 MHz         +239.39 ps          +240.26 ps
-Hold, func SS / FF                  +21.64 / +6.93 ps   +21.64 / +6.93 ps
-Setup, func SS, 1597.44 MHz         +6.64 ps            +6.63 ps
-Setup, shift SS / FF                +4,482.4 / +4,578.6 +4,455.3 / +4,567.6
-Power, 1474.56 MHz, calibrated      143.67 mW           143.68 mW
-Power, 1474.56 MHz, own raw         184.25 mW           184.18 mW
-==================================  ==================  ==================
+====================================  ======================  ======================
+Figure                                2.1 (r28)               2.2 (r34)
+====================================  ======================  ======================
+Setup, func SS, 1474.56 MHz           +58.81 ps               +58.80 ps
+Setup, func FF, 1474.56 MHz           +239.39 ps              +240.26 ps
+Hold, func SS / FF                    +21.64 / +6.93 ps       +21.64 / +6.93 ps
+Setup, func SS, 1597.44 MHz           +6.64 ps                +6.63 ps
+Setup, shift SS / FF                  +4,482.4 / +4,578.6 ps  +4,455.3 / +4,567.6 ps
+Power, 1474.56 MHz, calibrated        143.67 mW               143.68 mW
+Power, 1474.56 MHz, own raw           184.25 mW               184.18 mW
+====================================  ======================  ======================
 
 Shift setup at SS fell by 27 ps on the paths from ``ring_in[4]`` to
 ``ring_in[7]``, whose nets now also drive the gates of ``MUTE`` bits 7:4
 (worst ``ring_in[6]`` to ``ring_out_q[6]``, against ``ring_in[3]`` to
 ``frame_mine_q`` in r28). The metal-only report cut by one line fails the
-verdicts. The
-figures rest on the typical-only SRAM views and are estimates.
+verdicts. The figures rest on the typical-only SRAM views and are
+estimates.
 ``runs/excerpts/grade_r34.txt`` gives the lines.
 
 5. Sign-off after the change of the scripts
