@@ -84,7 +84,7 @@
       "+test=config +seed=4",
       "+test=beams +seed=5",
       "+test=bursts +seed=6",
-      "+test=late +seed=7",
+      "+test=immediate +seed=7",
       "+test=core_reset +seed=8 +restart_field=0",
       "+test=fh_reset +seed=9",
       "+test=ring_reset +seed=10",

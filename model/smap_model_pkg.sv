@@ -107,7 +107,7 @@ package smap_model_pkg;
   localparam logic [7:0]  ADDR_PRE      = 8'h03;
   localparam logic [7:0]  ADDR_POST     = 8'h04;
   localparam logic [7:0]  ADDR_MUTE     = 8'h05;
-  localparam logic [15:0] ID_VALUE      = 16'h5302;
+  localparam logic [15:0] ID_VALUE      = 16'h5303;
 
   class ring_registers;
     logic [15:0] carriers;
@@ -146,7 +146,7 @@ package smap_model_pkg;
         ADDR_SUBBAND:  subband  = {7'd0, data[8:0]};
         ADDR_PRE:      pre      = {8'd0, data[7:0]};
         ADDR_POST:     post     = {6'd0, data[9:0]};
-        ADDR_MUTE:     mute     = {12'd0, data[3:0]};
+        ADDR_MUTE:     mute     = {8'd0, data[7:0]};
         default:       ;
       endcase
     endfunction
@@ -379,6 +379,180 @@ package smap_model_pkg;
 
     function logic [255:0] close_beat();
       return header(TYPE_CLOSE, 0, 0, 0);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Immediate chain mute
+  // ==========================================================================
+  // The core copy of MUTE bits 7:4 is loaded at an edge that the ports fix
+  // only within bounds. Each change of a chain therefore carries two pair
+  // times: pairs up to old_until keep the old value, pairs from new_from on
+  // carry the new one, and the chain changes once in between.
+  localparam realtime NEVER = 1.0e15;
+
+  class immediate_chain;
+    bit      value;
+    bit      change_value [$];
+    realtime old_until    [$];
+    realtime new_from     [$];
+
+    function new();
+      value = 0;
+    endfunction
+
+    function bit last_value();
+      return change_value.size() > 0 ? change_value[change_value.size() - 1] : value;
+    endfunction
+
+    function void add(bit next, realtime old_limit, realtime new_limit);
+      if (next == last_value())
+        return;
+      change_value.push_back(next);
+      old_until.push_back(old_limit);
+      new_from.push_back(new_limit);
+    endfunction
+
+    function void drop_first();
+      value = change_value.pop_front();
+      void'(old_until.pop_front());
+      void'(new_from.pop_front());
+    endfunction
+
+    // All changes, from a point that every later word follows
+    function void settle();
+      while (change_value.size() > 0)
+        drop_first();
+    endfunction
+
+    // Changes that every pair from time t on must show
+    function void retire(realtime t);
+      while (change_value.size() > 0 && t >= new_from[0])
+        drop_first();
+    endfunction
+
+    // A pair at time t may show the first q changes
+    function bit allowed(int q, realtime t);
+      for (int j = 0; j < change_value.size(); j++)
+        if (j < q ? t <= old_until[j] : t >= new_from[j])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit value_at(int q);
+      return q == 0 ? value : change_value[q - 1];
+    endfunction
+
+    // Bit 0: the pair may be unmuted, bit 1: it may be muted
+    function logic [1:0] choices(realtime t);
+      logic [1:0] result;
+      result = '0;
+      for (int q = 0; q <= change_value.size(); q++)
+        if (allowed(q, t))
+          result |= value_at(q) ? 2'b10 : 2'b01;
+      return result;
+    endfunction
+
+    // The pair at time t showed one value. The earliest place that fits is
+    // taken, so that no later change is ruled out. Returns 1 when the pair
+    // lies inside a window and kept the old value there, 2 when it took the
+    // new one there, else 0.
+    function int take(realtime t, bit shown);
+      int q;
+      int result;
+      q = -1;
+      for (int p = 0; p <= change_value.size() && q < 0; p++)
+        if (allowed(p, t) && value_at(p) == shown)
+          q = p;
+      if (q < 0)
+        return 0;
+      result = 0;
+      for (int j = 0; j < change_value.size(); j++)
+        if (t > old_until[j] && t < new_from[j])
+          result = j < q ? 2 : 1;
+      repeat (q)
+        drop_first();
+      return result;
+    endfunction
+
+    // Bounds of a ring reset's clear, once the release is known
+    function void place_pending(realtime old_limit, realtime new_limit);
+      for (int j = 0; j < change_value.size(); j++)
+        if (old_until[j] == NEVER) begin
+          old_until[j] = old_limit;
+          new_from[j]  = new_limit;
+        end
+    endfunction
+  endclass
+
+  class immediate_mute;
+    immediate_chain chain [CHAINS];
+    real            core_period;
+    real            ring_period;
+    realtime        busy_until;
+    int             kept_inside;
+    int             taken_inside;
+
+    function new();
+      for (int c = 0; c < CHAINS; c++)
+        chain[c] = new();
+      core_period  = 0.626;
+      ring_period  = 10.0;
+      busy_until   = NEVER;
+      kept_inside  = 0;
+      taken_inside = 0;
+    endfunction
+
+    // Byte 3 of a write frame for the node, sampled at ring_clk edge e.
+    // A word keeps the old value while its mask stage begins no later than
+    // e + Tr + 2 Tc, and takes the new one from the latest copy edge on. A
+    // pair starts 4 to 6 cycles after its mask stage and is seen one cycle
+    // later, which gives the pair times below.
+    function void written(realtime e, logic [3:0] old_bits, logic [3:0] new_bits);
+      realtime latest;
+      if (e <= busy_until)
+        latest = e + 8.0 * ring_period + 4.0 * core_period;
+      else
+        latest = e + ring_period + 4.0 * core_period;
+      for (int c = 0; c < CHAINS; c++)
+        if (new_bits[c] != old_bits[c])
+          chain[c].add(new_bits[c], e + ring_period + 7.0 * core_period, latest + 7.0 * core_period);
+
+      // A transfer takes about seven ring_clk cycles and a write made during
+      // one waits for the next. Both are given room beyond that.
+      if (e <= busy_until)
+        busy_until = e + 18.0 * ring_period;
+      else
+        busy_until = e + 10.0 * ring_period;
+    endfunction
+
+    function void ring_reset();
+      for (int c = 0; c < CHAINS; c++)
+        chain[c].add(0, NEVER, NEVER);
+      busy_until = NEVER;
+    endfunction
+
+    // A core reset drops every word in flight, and the restart header waits
+    // for a transfer after release, so later words carry the register value.
+    function void core_reset();
+      for (int c = 0; c < CHAINS; c++)
+        chain[c].settle();
+      busy_until = NEVER;
+    endfunction
+
+    // Both resets high at time t. The copy takes the transfer after release
+    // within 16 ring_clk cycles.
+    function void released(realtime t);
+      for (int c = 0; c < CHAINS; c++)
+        chain[c].place_pending(t + 5.0 * core_period, t + 16.0 * ring_period + 7.0 * core_period);
+      busy_until = t + 26.0 * ring_period;
+    endfunction
+
+    function void count(int kind);
+      if (kind == 1)
+        kept_inside++;
+      else if (kind == 2)
+        taken_inside++;
     endfunction
   endclass
 

@@ -18,6 +18,7 @@ module beam_tracker
   input  logic [7:0]                  slot_pre,
   input  logic [9:0]                  slot_post,
   input  logic [CHAINS-1:0]           head_mute,
+  input  logic [CHAINS-1:0]           immediate_mute,
   output logic                        m_valid,
   output logic [CHAINS-1:0]           m_zero,
   output logic [1:0]                  m_enables,
@@ -214,7 +215,9 @@ module beam_tracker
   end
 
   assign m_valid        = mask_valid_q[MASK_STAGES-1];
-  assign m_zero         = mask_q[MASK_STAGES-1].zero | mute_q;
+  // The immediate mute comes from a core_clk register outside this region's
+  // gate, and acts on the word in this stage from the edge that loads it.
+  assign m_zero         = mask_q[MASK_STAGES-1].zero | mute_q | immediate_mute;
   assign m_enables      = mask_q[MASK_STAGES-1].enables;
   assign m_symbol_start = mask_q[MASK_STAGES-1].symbol_start;
 

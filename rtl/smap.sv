@@ -133,22 +133,24 @@ module smap
   logic [7:0] cfg_pre;
   logic [9:0] cfg_post;
   logic [3:0] cfg_mute;
+  logic [3:0] cfg_immediate;
   logic       cfg_valid;
 
   ring_node u_ring_node (
-    .ring_clk     (ring_clk),
-    .ring_rst     (ring_rst),
-    .core_down    (ring_core_down),
-    .ring_in      (ring_in),
-    .ring_out     (ring_out),
-    .core_clk     (core_clk),
-    .core_rst     (core_rst),
-    .cfg_carriers (cfg_carriers),
-    .cfg_subband  (cfg_subband),
-    .cfg_pre      (cfg_pre),
-    .cfg_post     (cfg_post),
-    .cfg_mute     (cfg_mute),
-    .cfg_valid    (cfg_valid)
+    .ring_clk      (ring_clk),
+    .ring_rst      (ring_rst),
+    .core_down     (ring_core_down),
+    .ring_in       (ring_in),
+    .ring_out      (ring_out),
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .cfg_carriers  (cfg_carriers),
+    .cfg_subband   (cfg_subband),
+    .cfg_pre       (cfg_pre),
+    .cfg_post      (cfg_post),
+    .cfg_mute      (cfg_mute),
+    .cfg_immediate (cfg_immediate),
+    .cfg_valid     (cfg_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -413,6 +415,7 @@ module smap
     .slot_pre        (slot_pre),
     .slot_post       (slot_post),
     .head_mute       (head_mute),
+    .immediate_mute  (cfg_immediate),
     .m_valid         (m_valid),
     .m_zero          (m_zero),
     .m_enables       (m_enables),

@@ -58,7 +58,7 @@ package smap_pkg;
   localparam logic [7:0] REG_PRE       = 8'h03;
   localparam logic [7:0] REG_POST      = 8'h04;
   localparam logic [7:0] REG_MUTE      = 8'h05;
-  localparam logic [15:0] ID_VALUE     = 16'h5302;
+  localparam logic [15:0] ID_VALUE     = 16'h5303;
 
   // ---------------------------------------------------------------- pipeline
   localparam int MAC_LATENCY   = 9;

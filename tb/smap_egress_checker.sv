@@ -9,6 +9,7 @@ module smap_egress_checker (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         fh_rst_n,
+  input  logic         ring_rst_n,
   input  logic [127:0] egress_data,
   input  logic [3:0]   egress_valid,
   input  logic [3:0]   egress_symbol_start,
@@ -35,6 +36,10 @@ module smap_egress_checker (
   bit           flush_core;
   bit           flushed;
   int           reset_edges;
+  realtime      edge_time;
+  realtime      edge_before;
+  realtime      pair_time;
+  logic [1:0]   pair_choices [CHAINS];
 
   initial begin
     tracker         = new();
@@ -48,6 +53,9 @@ module smap_egress_checker (
     flush_core      = 0;
     flushed         = 0;
     reset_edges     = 0;
+    edge_time       = 0;
+    edge_before     = 0;
+    pair_time       = 0;
     for (int c = 0; c < CHAINS; c++) begin
       strobes[c]      = new();
       command_last[c] = '0;
@@ -79,6 +87,21 @@ module smap_egress_checker (
     tracker.forget();
     output_symbol = -1;
   endfunction
+
+  // ==========================================================================
+  // Immediate mute across resets
+  // ==========================================================================
+  always @(core_rst_n)
+    if (immediate != null)
+      immediate.core_reset();
+
+  always @(negedge ring_rst_n)
+    if (immediate != null)
+      immediate.ring_reset();
+
+  always @(posedge core_rst_n or posedge ring_rst_n)
+    if (immediate != null && core_rst_n && ring_rst_n)
+      immediate.released($realtime);
 
   // ==========================================================================
   // Switch windows and strobes
@@ -158,7 +181,8 @@ module smap_egress_checker (
       logic [31:0] word;
       word = (!current.enable[k] || masked(c, subcarrier)) ? '0 : current.output_word(k, c, subcarrier);
       for (int j = 0; j < 2; j++)
-        if (egress_data[32 * c +: 32] !== (choice[j][c] ? 32'd0 : word))
+        if (!(pair_choices[c][0] && egress_data[32 * c +: 32] === (choice[j][c] ? 32'd0 : word)) &&
+            !(pair_choices[c][1] && egress_data[32 * c +: 32] === 32'd0))
           fits[j] = 0;
     end
     if (fits[0] != fits[1]) begin
@@ -181,16 +205,36 @@ module smap_egress_checker (
     for (int c = 0; c < CHAINS && settled; c++) begin
       logic [31:0] want;
       logic [31:0] got;
+      logic [1:0]  fits;
       got = egress_data[32 * c +: 32];
       if (!current.enable[k] || masked(c, subcarrier) || current.muted(c))
         want = '0;
       else
         want = current.output_word(k, c, subcarrier);
-      if (got !== want) begin
-        fail($sformatf("symbol %0d subcarrier %0d carrier %0d chain %0d: egress_data %08h, expected %08h%s%s",
+      fits = pair_choices[c] & {got === 32'd0, got === want};
+      if (fits == 2'b01 || fits == 2'b10) begin
+        if (pair_choices[c] == 2'b11) begin
+          immediate.count(immediate.chain[c].take(pair_time, fits[1]));
+          if (verbose)
+            note($sformatf("chain %0d immediate mute %0b from symbol %0d subcarrier %0d",
+                           c, fits[1], current.serial, subcarrier));
+        end
+        pair_choices[c] = fits;
+      end
+      if (fits == 2'b00) begin
+        string immediate_text;
+        immediate_text = "";
+        if (pair_choices[c] == 2'b11)
+          immediate_text = " or 0 (immediate mute changing)";
+        else if (pair_choices[c] == 2'b10) begin
+          immediate_text = " (immediate mute)";
+          want = '0;
+        end
+        fail($sformatf("symbol %0d subcarrier %0d carrier %0d chain %0d: egress_data %08h, expected %08h%s%s%s",
                        current.serial, subcarrier, k, c, got, want,
                        masked(c, subcarrier) ? " (switch window)" : "",
-                       current.muted(c) ? " (muted)" : ""));
+                       current.muted(c) ? " (muted)" : "",
+                       immediate_text));
         if (c == 0 && k == 0)
           foreach (expected[i])
             if (expected[i] != current && expected[i].output_word(k, c, subcarrier) === got)
@@ -226,11 +270,18 @@ module smap_egress_checker (
     return 1;
   endfunction
 
-  function automatic void start_pair(longint start);
+  function automatic void start_pair(longint start, realtime start_time);
     if (last_pair_start >= 0 && start - last_pair_start < 4)
       fail($sformatf("pair of subcarrier %0d starts %0d cycles after the previous pair",
                      subcarrier, start - last_pair_start));
     last_pair_start = start;
+    pair_time       = start_time;
+
+    // immediate mute choices, shared by both carriers of the pair
+    for (int c = 0; c < CHAINS; c++) begin
+      immediate.chain[c].retire(pair_time);
+      pair_choices[c] = immediate.chain[c].choices(pair_time);
+    end
     if (subcarrier == 0) begin
       current.started = 1;
       symbols_started++;
@@ -275,7 +326,7 @@ module smap_egress_checker (
     end
 
     if (current.enable[0]) begin
-      start_pair(core_cycle);
+      start_pair(core_cycle, edge_time);
       if (egress_symbol_start !== {4{subcarrier == 0}})
         fail($sformatf("symbol %0d subcarrier %0d: egress_symbol_start %04b", current.serial,
                        subcarrier, egress_symbol_start));
@@ -284,13 +335,13 @@ module smap_egress_checker (
     end else if (egress_symbol_start != 4'b0000) begin
       if (subcarrier != 0)
         fail($sformatf("egress_symbol_start at subcarrier %0d of symbol %0d", subcarrier, current.serial));
-      start_pair(core_cycle);
+      start_pair(core_cycle, edge_time);
       check_carrier(0);
       second_pending = 1;
     end else begin
       if (subcarrier == 0)
         fail($sformatf("symbol %0d starts without egress_symbol_start", current.serial));
-      start_pair(core_cycle - 1);
+      start_pair(core_cycle - 1, edge_before);
       check_carrier(1);
       advance();
     end
@@ -332,6 +383,8 @@ module smap_egress_checker (
 
   always @(posedge core_clk) begin
     core_cycle++;
+    edge_before = edge_time;
+    edge_time   = $realtime;
 
     if (core_rst_n && fh_rst_n) begin
       reset_edges = 0;

@@ -90,6 +90,7 @@ module smap_mute_reset_tb;
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .fh_rst_n            (fh_rst_n),
+    .ring_rst_n          (ring_rst_n),
     .egress_data         (egress_data),
     .egress_valid        (egress_valid),
     .egress_symbol_start (egress_symbol_start),
@@ -365,6 +366,9 @@ module smap_mute_reset_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     test_name = {"mute_", kind_name};
+    immediate = new();
+    immediate.core_period = CORE_PERIOD_NS;
+    immediate.ring_period = RING_PERIOD_NS;
 
     // The model checker reports every wrong sample, thousands for one wrongly
     // muted chain, so the limit is raised to let every step report.

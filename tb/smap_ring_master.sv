@@ -103,6 +103,7 @@ module smap_ring_master (
           node_registers.write(frame_address, {frame_high, in_byte.value});
           if (frame_address == ADDR_MUTE)
             mute_written(mute_old[3:0], node_registers.mute[3:0]);
+          immediate.written($realtime, mute_old[7:4], node_registers.mute[7:4]);
           if (settle_until < $realtime + 180.0)
             settle_until = $realtime + 180.0;
         end

@@ -127,6 +127,7 @@ module smap_tb;
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .fh_rst_n            (fh_rst_n),
+    .ring_rst_n          (ring_rst_n),
     .egress_data         (egress_data),
     .egress_valid        (egress_valid),
     .egress_symbol_start (egress_symbol_start),
@@ -371,6 +372,9 @@ module smap_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("restart_edge=%d", restart_edge));
     void'($urandom(seed));
+    immediate = new();
+    immediate.core_period = core_period_ns;
+    immediate.ring_period = RING_PERIOD_NS;
     $display("RUN test %s seed %0d core period %0.5f ns", test_name, seed, core_period_ns);
     run_test(test_name);
   end

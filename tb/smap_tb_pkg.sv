@@ -174,6 +174,9 @@ package smap_tb_pkg;
   realtime        mute_written_at    = -1.0e9;
   logic [3:0]     mute_before        = '0;
 
+  // immediate mute state, made by the top module
+  immediate_mute  immediate;
+
   // ==========================================================================
   // Errors
   // ==========================================================================

@@ -204,7 +204,7 @@
   // ==========================================================================
   // Precoders at their latest place
   // ==========================================================================
-  task automatic test_late();
+  task automatic late_symbols();
     logic [9:0] beams [CHAINS];
     credit_loop        = 2;
     precoder_lookahead = 0;
@@ -214,6 +214,10 @@
     void'(plan_symbol(beams, 2'b11, 9'd32));
     void'(plan_symbol(beams, 2'b11, 9'd6));
     void'(plan_symbol(beams, 2'b11, 9'd11, 1));
+  endtask
+
+  task automatic test_late();
+    late_symbols();
     finish_run(100000.0);
   endtask
 
@@ -567,12 +571,12 @@
     u_ring.write(ADDR_PRE, 16'hffff);
     u_ring.write(ADDR_POST, 16'hffff);
     u_ring.read_all();
-    expect_register(ADDR_ID, 16'h5302);
-    expect_register(ADDR_MUTE, 16'h000f);
+    expect_register(ADDR_ID, 16'h5303);
+    expect_register(ADDR_MUTE, 16'h00ff);
     u_ring.write(ADDR_MUTE, 16'ha5a5);
-    expect_register(ADDR_MUTE, 16'h0005);
+    expect_register(ADDR_MUTE, 16'h00a5);
     u_ring.write(ADDR_MUTE, 16'h5a5a);
-    expect_register(ADDR_MUTE, 16'h000a);
+    expect_register(ADDR_MUTE, 16'h005a);
     u_ring.write(ADDR_CARRIERS, 16'h0001);
     u_ring.write(ADDR_SUBBAND, 16'd12);
     u_ring.write(ADDR_PRE, 16'd20);
@@ -730,6 +734,97 @@
   endtask
 
   // ==========================================================================
+  // Immediate chain mute in mid-symbol
+  // ==========================================================================
+  // MUTE written with bits 3:0 kept and bits 15:8 set, so that only the
+  // immediate bits change, then read back while the symbol runs
+  task automatic immediate_write(logic [3:0] chains, bit read_back = 0);
+    logic [15:0] value;
+    value = {8'($urandom), chains, node_registers.mute[3:0]};
+    u_ring.write(ADDR_MUTE, value);
+    if (read_back)
+      expect_register(ADDR_MUTE, {8'h00, value[7:0]});
+  endtask
+
+  // The same write queued right behind another frame, so that it meets the
+  // transfer of that frame
+  task automatic immediate_write_busy(logic [3:0] chains);
+    int tag;
+    u_ring.queue_frame({2'b11, NODE_ID}, ADDR_CARRIERS, node_registers.carriers, tag);
+    immediate_write(chains);
+  endtask
+
+  task automatic immediate_writes(logic [3:0] values [], int busy_every);
+    foreach (values[i]) begin
+      #(real'($urandom_range(450, 150)) + real'($urandom_range(999)) / 1000.0);
+      if (busy_every > 0 && i % busy_every == busy_every - 1)
+        immediate_write_busy(values[i]);
+      else
+        immediate_write(values[i], i % 4 == 1);
+    end
+  endtask
+
+  // The bench allows twelve runs, so the late scenario runs first here and
+  // keeps its own checks.
+  task automatic test_immediate();
+    logic [9:0] beams [CHAINS];
+    logic [3:0] first_values []  = '{4'b0001, 4'b0011, 4'b0010, 4'b0110, 4'b0110, 4'b0100,
+                                     4'b1100, 4'b1111, 4'b0111, 4'b0101, 4'b1101, 4'b1000,
+                                     4'b1010, 4'b0000, 4'b0001, 4'b0000};
+    logic [3:0] second_values [] = '{4'b0010, 4'b1011, 4'b1001, 4'b0001, 4'b0000, 4'b1110,
+                                     4'b0100, 4'b0101, 4'b0000};
+    logic [3:0] third_values []  = '{4'b0110, 4'b0010, 4'b0000, 4'b1100, 4'b0100};
+    int         restart;
+
+    late_symbols();
+    wait_checked(4, 80000.0);
+
+    // chain 3 muted by its symbol bit as well, windows at every boundary
+    u_ring.write(ADDR_PRE, 16'd40);
+    u_ring.write(ADDR_POST, 16'd60);
+    u_ring.write(ADDR_MUTE, 16'h0008);
+    expect_register(ADDR_ID, 16'h5303);
+    same_beams(beams, 20);
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    beams[0] += 1;
+    beams[1] += 1;
+    void'(plan_symbol(beams, 2'b10, 9'd12));
+    beams[2] += 1;
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    wait_output(symbols_checked, 100);
+    immediate_writes(first_values, 5);
+
+    // a ring reset with chains 1 and 2 muted at once
+    immediate_write(4'b0110, 1);
+    #(real'($urandom_range(300, 100)));
+    pulse_resets(0, 0, 1);
+    u_ring.idle(4);
+    expect_register(ADDR_MUTE, 16'h0000);
+    u_ring.write(ADDR_PRE, 16'd40);
+    u_ring.write(ADDR_POST, 16'd60);
+    immediate_writes(second_values, 4);
+
+    // a core reset with chains 0 and 3 muted at once, which the restart
+    // symbol must keep
+    immediate_write(4'b1001, 1);
+    restart = next_sequence;
+    plan.delete();
+    beams[3] += 1;
+    void'(plan_symbol(beams, 2'b11, 9'd0));
+    void'(plan_symbol(beams, 2'b11, 9'd0, 1));
+    pulse_resets(1, 0, 0);
+    wait_output(restart, 300);
+    immediate_writes(third_values, 0);
+
+    wait_checked(symbols_checked + 1, 60000.0);
+    note($sformatf("immediate mute inside its window: %0d pairs kept the old value, %0d took the new one",
+                   immediate.kept_inside, immediate.taken_inside));
+    if (immediate.kept_inside == 0 || immediate.taken_inside == 0)
+      fail("the writes did not give both outcomes inside an immediate mute window");
+    finish_run(100000.0);
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
   task automatic run_test(string name);
@@ -746,6 +841,7 @@
       "ring_reset":   test_ring_reset();
       "reset_sweep":  test_reset_sweep();
       "random_start": test_random_start();
+      "immediate":    test_immediate();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $finish;
