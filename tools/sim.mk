@@ -216,15 +216,14 @@ lane-record-mutant:
 
 # ---------------------------------------------------------------- immediate chain mute
 # One run of the immediate mute bench on the RTL of design.json, judged by
-# its last line. The bench needs release 2.2's RTL, so it runs in the
-# patched copy, which immediate-mute-copy makes first.
+# its last line.
 IMMEDIATE_MUTE_BUILD   := $(BUILD)/immediate_mute
 IMMEDIATE_MUTE_BENCH   := model/smap_model_pkg.sv tb/smap_tb_pkg.sv tb/smap_sender.sv \
                           bench/smap_immediate_mute_tb.sv
 IMMEDIATE_MUTE_FAULTS   = $(wildcard tests/cases/immediate_*.patch)
 IMMEDIATE_MUTE_RESULTS  = $(patsubst tests/cases/%.patch,$(IMMEDIATE_MUTE_BUILD)/faults/%.result,$(IMMEDIATE_MUTE_FAULTS))
 
-.PHONY: immediate-mute immediate-mute-copy immediate-mute-faults
+.PHONY: immediate-mute immediate-mute-faults
 
 immediate-mute:
 	@mkdir -p $(IMMEDIATE_MUTE_BUILD)
@@ -235,14 +234,11 @@ immediate-mute:
 	else echo "immediate-mute: $$(grep -m 1 '^IMMEDIATE MUTE' $$log || echo 'IMMEDIATE MUTE FAIL no result line') ($$log)"; \
 	  { grep -m 3 '^ERROR' $$log || grep -m 3 'error' $$log || tail -3 $$log; } | cut -c 1-200; exit 1; fi
 
-immediate-mute-copy: eco-copy
-	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(BUILD)) immediate-mute
-
-# Each patch goes on its own copy of the patched tree, where the bench must
+# Each patch goes on its own copy of the tree, where the bench must
 # fail with its FAIL line; a copy that fails without one is BROKEN. Three
 # copies run at a time, each judged in a result file of its own. The copy
 # holds tracked files only, so the bench must be committed first.
-immediate-mute-faults: eco-copy
+immediate-mute-faults:
 	@rm -f $(IMMEDIATE_MUTE_RESULTS); $(MAKE) --no-print-directory -j 3 $(IMMEDIATE_MUTE_RESULTS); \
 	cat $(IMMEDIATE_MUTE_RESULTS) /dev/null; \
 	caught=$$(cat $(IMMEDIATE_MUTE_RESULTS) /dev/null | grep -c '^CAUGHT'); \
@@ -251,7 +247,7 @@ immediate-mute-faults: eco-copy
 
 $(IMMEDIATE_MUTE_BUILD)/faults/%.result: tests/cases/%.patch
 	@copy=$(IMMEDIATE_MUTE_BUILD)/faults/$*; rm -rf $$copy; mkdir -p $$copy/build; \
-	rsync -a --exclude /build $(ECO_TREE)/ $$copy/; \
+	git ls-files | rsync -a --files-from=- . $$copy; \
 	log=$$copy/build/immediate_mute/immediate_mute.log; \
 	if ! patch -s -d $$copy -p1 < $<; then echo "BROKEN $<: does not apply" > $@; \
 	elif $(MAKE) --no-print-directory -C $$copy immediate-mute > $$copy.log 2>&1; then echo "MISSED $<" > $@; \
