@@ -34,11 +34,6 @@ help:
 	@echo "make stamp-flag-case   a change of a kept flag alone must rerun the next stage"
 	@echo "make metal-eco [METAL_EDITS=...] [METAL_BASE=...]   metal-only ECO on a release's routed database (default: the trial)"
 	@echo "make metal-signoff metal-eco-cases   sign-off of the trial's result, and the moved-cell case that must fail"
-	@echo "make eco-copy eco-synth   release 2.2: the tree with eco/immediate's patches, and its synthesis"
-	@echo "make immediate-eco immediate-layout   release 2.2: the immediate mute's edit list on the base, and its layout folder"
-	@echo "make immediate-checks immediate-signoff immediate-bench   the project's checks and the sign-off on release 2.2, and CI's bench of it"
-	@echo "make immediate-grade immediate-excepted-paths   release 2.2: the slower grade on its layout, and the functional exceptions that match its paths"
-	@echo "make base-check base-check-cases   release 2.1's rebuilt base layers against their recorded sums, and a changed file"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make worst-paths ten worst setup (SS) and hold (FF) paths of each mode"
 	@echo "make leakage    standard cell and macro leakage of the final layout at SS and TT"
@@ -46,6 +41,8 @@ help:
 	@echo "make check-floorplan check-floorplan-cases   floorplan and scan targets, and the bad floorplans"
 	@echo "make check-bumps check-bumps-cases   bump sites of the power sources, and the first outline's sites"
 	@echo "make mute-resets mute-resets-faults   MUTE across the three resets, and its planted faults"
+	@echo "make immediate-mute immediate-mute-faults   the immediate chain mute against its bounds, and its planted designs"
+	@echo "make xcheck xcheck-cases   the four-state reset check, and a register left without reset"
 	@echo "make ring-frame ring-frame-faults   ring frames across the release of a ring reset, and its planted faults"
 	@echo "make product-check product-check-faults   the lane product terms against exact products, and its planted faults"
 	@echo "make lane-record lane-record-faults lane-record-mutant   a lane's record path, its planted faults, and the drawn mutant that it must pass"
@@ -64,7 +61,6 @@ include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
 include tools/sim.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off checks
 SIGNOFF      := signoff run signoff/smap.toml
@@ -161,6 +157,21 @@ $(GATE_BUILD)/faults/%.result: tests/cases/%.patch
 	else echo "CAUGHT $<: $$(grep -h -m 1 -E '^ERROR|Assertion failed' $$copy/build/gates/*.log | head -1 \
 	  | sed -e 's/.*\]: //' -e 's/.*Assertion failed in [^ ]*\.\([^.]*\): .*/RTL assertion \1/')" > $@; fi
 
+# ---------------------------------------------------------------- four-state check case
+# The core copy of the immediate mute without its core reset, in a scratch
+# copy of the tree: the four-state check must fail on it.
+XCHECK_CASE := tests/cases/xcheck_immediate_copy_unreset.patch
+
+.PHONY: xcheck-cases
+xcheck-cases: $(XCHECK_CASE)
+	@copy=$(BUILD)/xcheck_case; rm -rf $$copy && mkdir -p $$copy/build; \
+	git ls-files | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $(XCHECK_CASE); then echo "BROKEN $(XCHECK_CASE): does not apply"; exit 1; \
+	elif $(MAKE) --no-print-directory -C $$copy xcheck > $$copy.log 2>&1; then echo "MISSED $(XCHECK_CASE): xcheck passed"; exit 1; \
+	elif ! grep -q "cfg_immediate" $$copy.log $$copy/build/sim/xcheck.log 2>/dev/null; then \
+	  echo "BROKEN $(XCHECK_CASE): xcheck failed for another reason ($$copy.log)"; exit 1; \
+	else echo "CAUGHT $(XCHECK_CASE): $$(grep -h -m 1 'cfg_immediate' $$copy/build/sim/xcheck.log $$copy.log | cut -c 1-160)"; fi
+
 # ---------------------------------------------------------------- power table
 # Workload power of a sign-off run by unit and class. The bad case is a run
 # whose instance powers disagree with its class figures, which must fail.
@@ -178,17 +189,17 @@ power-table-cases:
 	  echo "CAUGHT tests/cases/power_run_mismatch: $$(cat $(BUILD)/power_table_case.log)"; \
 	else echo "BROKEN tests/cases/power_run_mismatch"; cat $(BUILD)/power_table_case.log; exit 1; fi
 
-# The whole sign-off of release 2.2 and every check that it does not make,
-# on a full rebuild: release 2.1's base layers, checked against their
-# recorded sums, then the metal-only change on them, whose layout is the
-# released one. The benches of release 2.1's RTL run with their planted
-# faults, and the patched copy's benches run among the change's checks.
-SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck mute-resets mute-resets-faults ring-frame \
-                 ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
-                 lane-record-mutant eco check-route final base-check base-check-cases check-floorplan \
+# The whole sign-off and every check that it does not make, on a full
+# rebuild from the RTL: the RTL benches with their planted faults, the
+# layout and its stage checks, the hand-off views, the sign-off command and
+# the project's own figures of its run.
+SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck xcheck-cases mute-resets mute-resets-faults \
+                 ring-frame ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
+                 lane-record-mutant immediate-mute immediate-mute-faults eco check-route final check-floorplan \
                  check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
-                 check-spares check-footprint-cases immediate-layout immediate-checks immediate-spares-cases \
-                 immediate-mute-faults immediate-xcheck-cases immediate-signoff immediate-power-table metal-eco-cases
+                 check-spares check-spares-cases scan-sim equiv reset-bypass reset-bypass-cases views check-views \
+                 check-footprint check-footprint-cases worst-paths leakage grade-timing grade-cases full-signoff \
+                 power-table grade-power metal-eco metal-eco-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run
 # (SIGNOFF_FLAGS=--release) compares its figures with that record, so the

@@ -2,8 +2,14 @@
 # eco.mk
 # Release 2.2 immediate mute: patched copy, metal-only ECO and checks
 # ============================================================================
-# The base stays release 2.1: rtl/, tb/, model/, constraints/ and the flow
-# build its database in $(SMAP_BUILD). The change stands as patches in
+# Release 2.2 made the immediate chain mute in metal on release 2.1's base
+# layers. From release 2.3 the mute is in the RTL and the layout is built
+# from it, so neither the Makefile nor CI includes these rules. They run, with
+# the patches of eco/immediate/ and the edit list flow/metal_edits/immediate.txt,
+# at commit 73d88ad, whose tree is release 2.1's with this file included.
+#
+# There the base stays release 2.1: rtl/, tb/, model/, constraints/ and the
+# flow build its database in $(SMAP_BUILD). The change stands as patches in
 # eco/immediate/, which are applied to a copy of the tree, and as the edit list
 # flow/metal_edits/immediate.txt, which the metal-only ECO stage runs on the
 # base's final routed database. The result is laid out as a build folder of

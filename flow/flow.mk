@@ -518,16 +518,14 @@ check-route-cases: flow/check_route.tcl
 # ---------------------------------------------------------------- excepted endpoints
 # Endpoints of each path exception of one mode on a final layout (smap.v and
 # smap.spef), held to the sign-off record of the same layout and mode.
-# Release 2.2's layout is $(IMMEDIATE_LAYOUT) with the record under
-# $(BUILD)/signoff/smap_immediate.
 EXCEPT_LAYOUT ?= $(SMAP_BUILD)/final
 EXCEPT_MODE   ?= func
 EXCEPT_RECORD ?= $(BUILD)/signoff/smap/timing/$(EXCEPT_MODE)/SS/audit.tsv
 EXCEPT_OUT    ?= $(BUILD)/except/$(EXCEPT_MODE)
 
 # The bad records hold release 2.1's functional record (run r28), so they
-# run on release 2.1's layout. Each must fail at exactly the line that its
-# header names.
+# run on release 2.1's layout, which the flow builds at commit 73d88ad. Each
+# must fail at exactly the line that its header names.
 EXCEPT_CASE_LAYOUT ?= $(SMAP_BUILD)/final
 EXCEPT_CASES       := $(wildcard tests/cases/excepted_*.tsv)
 

@@ -137,8 +137,8 @@ reason = "Gray-coded FIFO pointers, the fh pending flag for the R5 wake, and the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.transfer_q"]
-reason = "configuration held stable by the ring side while its request is up; the core side takes it after the synchronized request"
+from   = ["u_ring_node.transfer_q", "u_ring_node.transfer_immediate_q"]
+reason = "configuration, with MUTE bits 7:4, held stable by the ring side while its request is up; the core side takes it after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

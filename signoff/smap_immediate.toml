@@ -5,7 +5,7 @@
 # The same limits and block settings as smap.toml, on the layout that the
 # metal-only ECO stage made from release 2.1's final routed database, with
 # the patched copy's RTL, bench and synthesized netlist (make
-# immediate-layout).
+# immediate-layout). It runs at commit 73d88ad, with eco/eco.mk.
 
 include  = ["signoff/smap.limits.toml", "signoff/smap_block.toml"]
 name     = "smap"
