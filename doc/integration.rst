@@ -263,9 +263,10 @@ The block follows these rules for its resets.
    side (section 6).
 #. ``core_rst_n`` can be pulsed alone in traffic. The deframer needs to take no
    action, because the block drops beats and returns their credits until the
-   restart header. A set header sampled before the 6th fh_clk rising edge after
-   ``core_rst_n`` rises can be dropped, so the restart symbol is the first one
-   whose header comes later.
+   restart header, which is the first set header sampled on the 6th or a later
+   fh_clk edge after both resets are high again; after an fh reset alone, the
+   first set header sent against a credit. An earlier set header can be
+   dropped, so the restart symbol is the first one whose header comes later.
 #. ``ring_rst_n`` returns every register to its reset value. The ring master must
    write the registers again after it.
 #. For scan, ``test_mode`` is set high before shift starts and held through
@@ -283,9 +284,11 @@ The deframer that feeds the west port must keep the following rules.
    header.
 #. It sends a closing header after the last symbol of every burst, so that the
    end of that symbol leaves without waiting for the next burst.
-#. It sends a beat only against a credit of its class. Full rate needs a credit
-   loop of 16 fh_clk cycles or less, from a credit pulse to the
-   ``ingress_valid`` cycle of the beat that uses it.
+#. It sends a beat only against a credit of its class. The credit loop runs
+   from a credit pulse to the ``ingress_valid`` cycle of the beat that uses it.
+   A credit loop of 16 fh_clk cycles or less carries the rate of the interface
+   specification, section 4.1; the block's full rate needs 15 or less at
+   1597.44 MHz and 17 or less at 1474.56 MHz.
 #. While ``fh_rst_n`` is low it clears its credit counts and sends nothing. After
    release it waits for the two credit pulses of each class, which start between
    the 3rd and the 8th fh_clk rising edge.
@@ -318,8 +321,8 @@ Release 2.2 adds bits 7:4 of ``MUTE``, which mute chain ``c`` (bit 4 + c)
 from the first word after the write reaches the core side, for the power
 amplifier's protection, and reads ``ID`` as 0x5303 (interface specification,
 sections 3.5 and 5.5). The last sample with the old value leaves the east
-port at most 87 ns after byte 3 of the write, and a clear brings the true
-samples back within the same time. Bits 7:4 are cleared by a ring reset and
+port at most 87 ns after byte 3 of the write at 1597.44 MHz and 88 ns at
+1474.56 MHz, and a clear brings the true samples back within the same time. Bits 7:4 are cleared by a ring reset and
 kept through a core or fh reset. Releases 2.0 and 2.1 ignore a write to bits
 7:4 and read them as 0, so software can check ``ID`` for 0x5303 before it
 relies on them.

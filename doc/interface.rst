@@ -19,8 +19,11 @@ that fall inside a beam switch window.
 
 The block is built with ``LANES = 8``, which carries both carriers. With
 ``LANES = 4`` the block carries carrier 0 only, and every statement below about
-carrier 1 does not apply. This document describes ``LANES = 8`` unless it says
-otherwise.
+carrier 1 does not apply. With ``LANES = 4``, bit 4 of ``ingress_credit`` is
+class 8, ``CARRIERS`` keeps both bits and bit 1 has no effect, the sender sends
+carrier 0's beats alone, and the block maps one subcarrier every 4 core_clk
+cycles (368.64 million per second at 1474.56 MHz). This document describes
+``LANES = 8`` unless it says otherwise.
 
 This document gives everything that is visible at the ports and registers, and is
 the reference for the testbench and the reference model.
@@ -122,8 +125,9 @@ Reset           Own domain                                      Other domains
 During a core reset, ``egress_valid``, ``egress_symbol_start`` and
 ``beam_strobe`` are low from the third core_clk cycle after core_rst_n falls.
 During the flush caused by an fh reset they are low from the fifth core_clk cycle
-after fh_rst_n falls. ``beam_command`` is 0 after a core reset or an fh reset
-until the first strobe.
+after fh_rst_n falls. Both counts take the core_clk cycle in which the pin falls
+as the first. ``beam_command`` is 0 from the same cycle as the strobes until the
+first strobe.
 
 3.2 Minimum reset length
 ------------------------
@@ -147,9 +151,10 @@ Reset           Minimum length             What it must clear
 -----------------------------------
 
 After a reset of either ``core_rst_n`` or ``fh_rst_n``, both sides restart at a
-symbol boundary. The fh side drops every beat until the first set header sampled
-on the 8th or a later fh_clk edge after both resets are high again (the restart
-header). A set header sampled earlier may be dropped. After the restart
+symbol boundary. The fh side drops every beat until the restart header, which
+is the first set header sampled on the 6th or a later fh_clk edge after both
+resets are high again; after an fh reset alone, it is the first set header sent
+against a credit. A set header sampled earlier may be dropped. After the restart
 header, layer beats of each (carrier, layer) stream are dropped until a layer beat
 of that stream arrives with resource block 0 and the restart header's symbol
 number. Precoder beats that follow the restart header are used. Dropped beats
@@ -165,14 +170,16 @@ The first transfer after each reset is served as follows.
 Reset released  First transfer
 ==============  ================================================================
 ``fh_rst_n``    The first credit pulses of every class start between the 3rd and
-                the 8th fh_clk rising edge after fh_rst_n rises. A beat may be sent
+                the 8th fh_clk rising edge after fh_rst_n rises. The two pulses of
+                each class come in consecutive fh_clk cycles. A beat may be sent
                 in the cycle after its credit pulse.
 ``ring_rst_n``  A frame whose command byte is sampled while ring_rst_n is low,
                 or on the 1st or 2nd ring_clk rising edge after ring_rst_n
                 rises, is dropped and not forwarded. This holds for a frame
                 that starts during the reset and ends after it. Its bytes after
-                the release leave as 0. From the 3rd edge on, frames are
-                served, the first frame after a dropped one among them.
+                the release leave as 0. Every byte sampled before the 3rd edge
+                leaves as 0. From the 3rd edge on, frames are served, the first
+                frame after a dropped one among them.
 ``core_rst_n``  The restart header (3.3) waits in the precoder FIFO until the
                 ring register values have reached the core side, which happens
                 within 16 ring_clk cycles after both core_rst_n and ring_rst_n
@@ -290,7 +297,8 @@ block ``rb`` lies in subband ``floor(rb / S)``.
 
 A closing header (type 3, payload zero) follows the last symbol of a burst. It
 tells the block that no symbol follows, so that the end of the last symbol leaves
-the east port without waiting for another set header (5.3).
+the east port without waiting for another set header (5.3). Its carrier, symbol
+and index fields are ignored.
 
 4.6 Ordering rules
 ------------------
@@ -312,7 +320,8 @@ they are broken.
    symbols sent.
 #. The set header of symbol ``m+1`` and its precoder beats may be sent while layer
    beats of symbol ``m`` are still being sent. At most three symbols are open at a
-   time (a symbol is open from its set header until its last layer beat).
+   time (a symbol is open from its set header until its last layer beat). Open
+   symbols carry different symbol numbers.
 #. The last symbol of a burst must be followed by a closing header, after its
    last beat of class 8. Without it, the last ``PRE`` subcarriers of that symbol
    wait for the next set header. The next set header may follow a closing header
@@ -412,13 +421,18 @@ No transfer in progress at ``E``  after ``E + Tr + 2 Tc``     ``E + Tr + 4 Tc``
 A transfer in progress at ``E``   after ``E + Tr + 2 Tc``     ``E + 8 Tr + 4 Tc``
 ================================  ==========================  ==========================
 
-A transfer is in progress from the ring_clk edge that starts it until the
-node has seen its acknowledge fall, about seven ring_clk cycles. With the
-clocks of 2.2, the latest ``C`` is 82.5 ns after ``E`` and the last sample with
+A transfer starts on the ring_clk edge after byte 3 of any write to addresses
+0x01 to 0x05 when none is in progress, otherwise on the edge after the one in
+progress ends, and within 6 ring_clk cycles after ``ring_rst_n`` or
+``core_rst_n`` rises with the other pin high. It is in progress from that edge
+until the node has seen its acknowledge fall, 5 ring_clk cycles after the
+start, or 7 when the synchronizers sample a changing acknowledge late. At
+1597.44 MHz the latest ``C`` is 82.5 ns after ``E`` and the last sample with
 the old value leaves the east port at most 7 core_clk cycles later, 87 ns in
-all, within the 1 us that the radio unit's protection allows. A write of the
-same value changes nothing. Two writes in close succession end with the later
-value, and a word takes either value only between them.
+all. At 1474.56 MHz the figures are 82.7 ns and 88 ns. Both are within the 1 us
+that the radio unit's protection allows. A write of the same value changes
+nothing. Two writes in close succession end with the later value, and a word
+takes either value only between them.
 
 6. Egress
 =========
@@ -444,6 +458,10 @@ cycles, 737.28 million subcarriers per second, against the 709.6 million needed.
 From the cycle in which a lane reads the coefficient of layer 0 of a subcarrier
 to the cycle in which its word is written to the output FIFO, the latency is
 fixed at 9 core_clk cycles. The word leaves the east port 3 to 5 cycles later.
+When its precoder records are loaded and nothing waits before it, the first
+cycle of a subcarrier's pair at the east port comes at most 8 fh_clk cycles and
+26 core_clk cycles after the fh_clk edge that samples the last layer beat that
+the subcarrier needs: 36.8 ns at 1597.44 MHz and 38.1 ns at 1474.56 MHz.
 
 7. Register ring
 ================
@@ -506,7 +524,15 @@ ring_clk cycles after byte 3 of the write frame. The set header's parameters
 (``CARRIERS``, ``SUBBAND``, ``PRE``, ``POST``, ``MUTE``) are latched when the
 block takes the set header, and hold for that symbol. A set header taken within
 16 ring_clk cycles after byte 3 latches either the old or the new value of the
-written register.
+written register. When a base is free, the configuration has reached the core
+side (3.4) and no earlier class 8 beat waits, a set header is taken within 4
+fh_clk cycles of the edge that samples it (at most 9.5 ns at 1597.44 MHz and
+9.9 ns at 1474.56 MHz).
+
+``SUBBAND`` is written only while no symbol whose set header has a subband field
+of 0 is open, and the next such header is sent more than 16 ring_clk cycles
+after byte 3. A header that took either size would leave the sender unable to
+tell which precoder beats to send (4.6, rule 2).
 
 Bits 7:4 of ``MUTE`` (5.5) do not pass through the set header latch. ``MUTE``
 bits 3:0 are new in release 1.3, and bits 7:4 in release 2.2. In releases 1.3,
@@ -532,7 +558,10 @@ Credit return and fh reset in the same    The reset wins and no pulse is sent. T
 cycle                                     credits per class follow release.
 Token return and set header in the same   The header waits one cycle if no base is free. The
 cycle                                     order in which bases are reused is free.
-Set header with no free base              It waits in the precoder FIFO and holds its credit.
+Set header with no free base              It waits at the head of the precoder FIFO. Its
+                                          credit has already returned (4.1), and later
+                                          class 8 beats wait behind it once the FIFO and
+                                          the staging slots are full.
 Two beats of one class in staging         Moved on in arrival order.
 Beam strobes of several chains            Independent; they can share a cycle.
 Read frame and write frame to one         Each frame acts in arrival order on ring_in.

@@ -323,12 +323,16 @@ busy. Each layer class needs one beat every 3,487.7 / 264 = 13.2 cycles. The
 write port of a layer buffer is busy 6 cycles per beat, or 45% of the time.
 
 A staging slot is taken when its beat is sampled, the six words are written in
-the next six cycles, and the credit pulse follows in the seventh. The slot is
-free again after 7 + L cycles, where L is the credit loop of the sender. Two
-slots carry one beat every (7 + L) / 2 cycles. The required 13.2 cycles allow
-L = 19.4. The block's own peak rate is one beat per stream every 48 core_clk
-cycles (12.7 fh_clk cycles), which allows L = 18.4. The interface states a loop
-of 16 cycles or less, which leaves 2.4 cycles for implementation.
+the next six cycles, and the credit pulse follows in the eighth, launched on
+the 7th fh_clk edge after the one that samples the beat. The slot is free again
+after 8 + L cycles, where L is the credit loop of the sender. Two slots carry
+one beat every (8 + L) / 2 cycles. The required 13.2 cycles allow L = 18.4. The
+block's own peak rate is one beat per stream every 48 core_clk cycles (11.7
+fh_clk cycles at 626.00 ps, 12.7 at 678.17 ps), which allows L = 15.5 (17.4).
+The interface states a loop of 16 cycles or less, at which two slots carry one
+beat every 12 cycles. That leaves 2.4 cycles of loop for implementation
+against the required rate, while the block's full rate at 1597.44 MHz needs a
+loop of 15 cycles or less.
 
 4.2 Buffer capacity
 -------------------
@@ -401,7 +405,9 @@ the last slot of its symbol starts, so a used set holds its base only briefly.
 ---------------------------------
 
 The loader takes a set header only when a base is free. Otherwise the header
-waits in the precoder FIFO and keeps its credit. A base returned in the same
+waits at the head of the precoder FIFO. Its credit has already returned, since
+a class 8 credit returns when its beat moves into the FIFO, and later class 8
+beats wait behind it once the FIFO and the staging slots are full. A base returned in the same
 cycle is seen one cycle later. The new token joins the tail of the token FIFO
 and becomes the fill set. A closing header sets the closed flag of the tail
 token, and is ignored when the token FIFO is empty.

@@ -31,7 +31,8 @@ resources with no overflow (records r27 and r28).
 Release 2.2 is release 2.1's base layers with an immediate chain mute made in
 metal, for the radio unit's power amplifier protection: `MUTE` bits 7:4 mute
 chain c (bit 4 + c) from the first word after the write reaches the core side,
-at most 87 ns after byte 3 of the write, where the per-symbol bits 3:0 wait for
+at most 87 ns after byte 3 of the write at 1597.44 MHz and 88 ns at 1474.56
+MHz, where the per-symbol bits 3:0 wait for
 a set header, up to a symbol later (interface specification, sections 3.5 and
 5.5). `ID` reads 0x5303. core_clk, the footprint, the goals and the locked
 limits are release 2.1's. The RTL, testbench and model changes stand as patches
