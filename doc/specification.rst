@@ -972,11 +972,29 @@ All              231,186    87.67  28.92       10.84  22.04          149.47  2.7
 10. Test
 ========
 
-The block is full scan with 16 chains. Each chain lies within one clock domain,
-so no lockup latch is needed. Chains 0 to 11 are on core_clk, 12 to 14 on fh_clk
-and 15 on ring_clk, each domain balanced by flop count. They shift at 100 MHz.
-No chain ends on the first stage of a synchronizer. The chains are stitched by
-location in the layout, and ``scan_out`` is driven low in the RTL.
+The block is full scan with 16 chains, and every flop is on a chain. Each chain
+lies within one clock domain, so no lockup latch is needed. Chains 0 to 11 are
+on core_clk, 12 to 14 on fh_clk and 15 on ring_clk, each domain balanced by
+flop count. They shift at 100 MHz. The chains are stitched by location in the
+layout, and ``scan_out`` is driven low in the RTL.
+
+The two stages of every synchronizer are scanned, from release 2.3: 140
+``sync_cell`` instances and 3 ``reset_sync`` instances, 286 flops. The
+``sync_cell`` stages take the kit's scan flop like every other flop. The
+``reset_sync`` stages clear asynchronously, and the kit has no scan flop with a
+clear, so each keeps its flop and takes a 2:1 multiplexer on its data pin,
+selected by ``scan_en``, with the chain on the other input. The tester holds
+the reset pins high while it shifts, so these flops shift like the others.
+Each second stage follows its own first stage in the chain, so no chain ends
+on a first stage and a first stage drives only its second stage, in shift as
+in function. Up to release 2.2 the synchronizer flops were plain and on no
+chain.
+
+In functional mode the scan multiplexer lies between the two stages. The scan
+flop's setup is about 12 ps above the plain flop's at SS, and a reset
+synchronizer's multiplexer adds about 25 ps, and both come off the first
+stage's resolution time. At 626.00 ps that time stays above 500 ps for every
+core_clk synchronizer, and it is longer in the fh_clk and ring_clk domains.
 
 With ``test_mode`` high the reset synchronizers pass the reset pins directly, so
 every flop can be reset from the pin. The regional gates, the memory gates and
@@ -1460,3 +1478,25 @@ RTL, then the final netlist against the synthesized netlist. The map only
 guides the second job's search for register pairs, so it proves the function
 of the block and not the pairing: two of its registers swapped in the map
 still give a proof.
+
+14.14 Release 2.3: immediate chain mute in the RTL
+--------------------------------------------------
+
+Release 2.3 is a full-mask revision on release 2.1's outline, pins and bump
+sites. It writes the immediate chain mute of release 2.2 into the RTL as
+ordinary registers, as release 2.0 did for the chain mute of release 1.3, and
+puts the synchronizer flops on the scan chains (section 10). Its function, its
+programming model and ``ID`` (0x5303) are release 2.2's.
+
+The three registers of 14.13 keep their RTL names and the loads and clears
+given there, with the core copy's clear written as a synchronous reset. They
+are in the scan chains like every other register and use no spare cell. The
+transfer bits join the transfer register in its qualified crossing (section
+11). The spare groups of 14.2 are placed afresh with the layout and every
+spare cell is free. Equivalence proves the final netlist against the RTL
+directly, with no register map.
+
+The limits that release 2.2's change left do not apply to release 2.3: its 12
+unscanned registers, the 4 spare ring_clk flops and the two-job equivalence
+with its map. The patches, the edit list and the make rules of release 2.2
+stay in the tree outside the build and CI, and run at commit 73d88ad.
