@@ -917,3 +917,75 @@ run r34). The table gives each fault and the test or run that covers its fix.
        5.5), which gives the earliest and latest word.
      - immediate mute bench at every slot phase (``make immediate-mute``)
        and its planted designs
+
+11. Release 2.3 scanned synchronizers
+=====================================
+
+Release 2.3 writes the immediate chain mute into the RTL and puts the 286
+synchronizer flops on the scan chains (specification, sections 10 and 14.14).
+The plan was read before the layout was built, against the requirements and
+the sections on resets, test and crossings, by working the chain order, shift
+and capture across the three domains, the reset pins in shift, the
+resolution time at 626.00 ps and the crossing declarations through it. The
+five faults below were fixed in the plan. The reading found the counts (140
+``sync_cell`` and 3 ``reset_sync`` instances), the area of about 22 um2, the
+scan flop's setup cost, the shift hold between stages, the shift constraints,
+the reset crossings by mode and section 14.14 sound. The table gives each
+fault and the test or run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - Chains stitched by location in stripes and cut by count put a first
+       stage ahead of another flop's scan input, or at a chain's end, by
+       chance; the sign-off command's crossings check fails such a layout.
+       The stitcher and the floorplan check still required the synchronizer
+       flops to stay plain.
+     - high
+     - The two stages of a synchronizer form one unit of the location order,
+       and chains are cut only between units. The floorplan check requires
+       every synchronizer flop on a chain, each second stage right after its
+       own first stage, and no chain ending on a first stage.
+     - ``make check-floorplan`` and its bad chain listings in
+       ``make check-floorplan-cases``; sign-off ``crossings``
+   * - T2
+     - A capture that pulses ring_clk and core_clk together lets
+       ``u_request_sync.meta_q`` take the new request, or race it, where a
+       zero-delay pattern expects the old value; the same holds for the Gray
+       pointers from fh_clk. The shift constraints check no hold across
+       clocks.
+     - medium
+     - Each capture cycle pulses the clock of one domain only (specification,
+       section 10; interface specification, section 9).
+     - none: capture has no constraints or timing, as the integration notes'
+       limitations state
+   * - T3
+     - A reset pin held low through shift clears a reset synchronizer's
+       stages over its scan multiplexer, and every bit ahead of them in the
+       chain is lost. The interface and the crossing reason said only that
+       the pins are static.
+     - medium
+     - The reset pins are high in every shift cycle (interface specification,
+       section 9; integration notes, section 5).
+     - scan shift simulation, and its bad case with ``fh_rst_n`` low
+   * - T4
+     - The core reset synchronizer keeps its cleared flop behind an AO22
+       multiplexer, so its resolution time is about 485 ps, below the plan's
+       "above 500 ps".
+     - low
+     - The figure is given for each kind of synchronizer. The mean time
+       between failures stays far above any need.
+     - timer report of the stage-to-stage paths in the run record
+   * - T5
+     - The crossing table gave the configuration transfer as 33 bits, without
+       the four immediate mute bits.
+     - low
+     - 37 bits from release 2.2.
+     - sign-off ``crossings``

@@ -270,7 +270,10 @@ The block follows these rules for its resets.
 #. ``ring_rst_n`` returns every register to its reset value. The ring master must
    write the registers again after it.
 #. For scan, ``test_mode`` is set high before shift starts and held through
-   shift and capture. The reset pins then reach the flops directly.
+   shift and capture. The reset pins then reach the flops directly. They are
+   held high in every shift cycle, because the reset synchronizers are on the
+   chains and their clear overrides the scan multiplexer, and each capture
+   cycle pulses the clock of one domain only.
 
 6. Sender obligations
 =====================

@@ -584,7 +584,10 @@ egress region's clock gate is closed      the value at its edge. No word is in t
 
 ``test_mode`` is 0 in functional operation and 1 in scan shift and capture. With
 ``test_mode`` high, the reset synchronizers pass the reset pins directly.
-``scan_en`` selects shift in the scan flops and opens every regional clock gate.
+``scan_en`` selects shift in the scan flops and in the multiplexers of the three
+reset synchronizers, and opens every regional clock gate. ``core_rst_n``,
+``fh_rst_n`` and ``ring_rst_n`` are high in every shift cycle, and each capture
+cycle pulses the clock of one domain only.
 ``scan_in`` and ``scan_out`` are 16 chains, each within one clock domain:
 chains 0 to 11 on core_clk, 12 to 14 on fh_clk and 15 on ring_clk. In the RTL
 ``scan_out`` is driven low; the chains are stitched in the layout.

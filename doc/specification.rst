@@ -983,18 +983,27 @@ The two stages of every synchronizer are scanned, from release 2.3: 140
 ``sync_cell`` stages take the kit's scan flop like every other flop. The
 ``reset_sync`` stages clear asynchronously, and the kit has no scan flop with a
 clear, so each keeps its flop and takes a 2:1 multiplexer on its data pin,
-selected by ``scan_en``, with the chain on the other input. The tester holds
-the reset pins high while it shifts, so these flops shift like the others.
-Each second stage follows its own first stage in the chain, so no chain ends
-on a first stage and a first stage drives only its second stage, in shift as
-in function. Up to release 2.2 the synchronizer flops were plain and on no
-chain.
+selected by ``scan_en``, with the chain on the other input. With the reset
+pins high these flops shift like the others. The two stages of a synchronizer
+form one unit of the location order, first stage then second stage, and the
+chains are cut only between units, so no chain ends on a first stage and a
+first stage drives only its second stage, in shift as in function. The
+floorplan check holds the chain listing to this rule. Up to release 2.2 the
+synchronizer flops were plain and on no chain.
 
 In functional mode the scan multiplexer lies between the two stages. The scan
-flop's setup is about 12 ps above the plain flop's at SS, and a reset
-synchronizer's multiplexer adds about 25 ps, and both come off the first
-stage's resolution time. At 626.00 ps that time stays above 500 ps for every
-core_clk synchronizer, and it is longer in the fh_clk and ring_clk domains.
+flop's setup is about 12 ps above the plain flop's at SS, which comes off the
+first stage's resolution time. A ``sync_cell`` on core_clk keeps about 518 ps
+of its 626.00 ps period for resolution, against about 531 ps with plain flops.
+The core reset synchronizer keeps about 485 ps, since its multiplexer is an
+AO22 gate of about 30 ps ahead of a flop with the larger clock-to-output of the
+cleared flop. Both figures count the setup uncertainty and the 5% derate of
+section 3.5. The fh_clk and ring_clk synchronizers have longer periods.
+
+A capture cycle pulses the clocks of one domain only, with the other two held
+low, because a crossing's first stage would race its source if both clocks
+pulsed in one cycle. The reset pins are high in every shift cycle, since the
+reset synchronizers' clear overrides their scan multiplexer.
 
 With ``test_mode`` high the reset synchronizers pass the reset pins directly, so
 every flop can be reset from the pin. The regional gates, the memory gates and
@@ -1021,7 +1030,7 @@ Precoder FIFO                 fh to core           4 flop entries of 224 bits, 3
 ``fh_pending``                fh to core           ``sync_cell`` in ``clock_regions``
 Configuration                 ring to core         four-phase request and acknowledge,
                                                    29 bits held stable (33 from
-                                                   release 1.3)
+                                                   release 1.3, 37 from release 2.2)
 Core reset status             core to fh, ring     ``sync_cell``, reset value 1
 fh reset status               fh to core           ``sync_cell``, reset value 1
 Reset pins                    pin to each domain   ``reset_sync``, bypassed by

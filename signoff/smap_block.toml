@@ -121,7 +121,7 @@ reason = "each reset is asserted asynchronously through its synchronizer's clear
 scheme = "other"
 from   = ["core_rst_n", "fh_rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "test_mode passes the reset pins straight to the logic in scan; the tester holds them static while it shifts"
+reason = "test_mode passes the reset pins straight to the logic in scan; the tester holds them high while it shifts"
 
 [[crossing]]
 scheme = "reset"
