@@ -50,21 +50,73 @@ proc clock_port {net} {
   return ""
 }
 
+# ---------------------------------------------------------------- scan input of each flop
+# A scan flop shifts through SI. A flop with an asynchronous clear shifts
+# through B1 of the scan mux that drives its D, in any drive strength.
+regsub {x\d.*$} $scan(mux) {} mux_function
+
+proc scan_input {flop} {
+  global mux_function
+  set master [[$flop getMaster] getName]
+  if {[string match SDF* $master]} {
+    return [$flop findITerm SI]
+  }
+  set mux ""
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
+  }
+  if {$mux eq "" || ![string match ${mux_function}x* [[$mux getMaster] getName]]} {
+    error "scan_stitch: [$flop getName] ($master) has no scan mux in front of D"
+  }
+  return [$mux findITerm B1]
+}
+
 set flops [dict create]
+set flop_clock [dict create]
+set first_stages [dict create]
+set second_stages [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} continue
-  if {![string match SDFH* $master]} {
+  if {![string match SDF* $master] && ![regexp $scan(async_flops) $master]} continue
+  if {[string match SDFL* $master]} {
     error "scan_stitch: [$inst getName] ($master) is not a rising-edge scan flop"
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $chain_clocks $clock]} {
     error "scan_stitch: no chain clock found for [$inst getName] (clock '$clock')"
   }
+  dict set flop_clock $inst $clock
+
+  # A second stage is left out of the ordering and follows its first stage.
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp $scan(second_stage) $name -> unit]} {
+    dict set second_stages $unit $inst
+    continue
+  }
+  if {[regexp $scan(first_stage) $name -> unit]} {
+    dict set first_stages $unit $inst
+  }
   set box [$inst getBBox]
   dict lappend flops $clock [list [expr {([$box xMin] + [$box xMax]) / 2}] \
                                   [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
+
+# ---------------------------------------------------------------- synchronizer pairs
+set follower [dict create]
+dict for {unit first} $first_stages {
+  if {![dict exists $second_stages $unit]} {
+    error "scan_stitch: synchronizer $unit has no second stage"
+  }
+  set second [dict get $second_stages $unit]
+  if {[dict get $flop_clock $first] ne [dict get $flop_clock $second]} {
+    error "scan_stitch: the two stages of synchronizer $unit are on different clocks"
+  }
+  dict set follower $first $second
+}
+if {[dict size $second_stages] != [dict size $first_stages]} {
+  error "scan_stitch: [dict size $second_stages] second stages for [dict size $first_stages] first stages"
+}
+puts "scan_stitch: [dict size $first_stages] synchronizers, each first stage ahead of its second"
 
 # ---------------------------------------------------------------- order by location
 # Flops are grouped by the net on their clock pin, so that a chain mostly
@@ -112,17 +164,29 @@ proc grouped_order {points} {
   return $order
 }
 
+# A chain that would end on a first stage takes its second stage too, and
+# the chains after it share what is left.
 set chains {}
 set chain_clock {}
 dict for {clock count} $chain_clocks {
   if {![dict exists $flops $clock]} {
     error "scan_stitch: no scan flops on $clock"
   }
-  set order [grouped_order [dict get $flops $clock]]
+  set order {}
+  foreach flop [grouped_order [dict get $flops $clock]] {
+    lappend order $flop
+    if {[dict exists $follower $flop]} {
+      lappend order [dict get $follower $flop]
+    }
+  }
   set total [llength $order]
   set start 0
   for {set part 0} {$part < $count} {incr part} {
-    set length [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
+    set left [expr {$count - $part}]
+    set length [expr {($total - $start + $left - 1) / $left}]
+    if {[dict exists $follower [lindex $order [expr {$start + $length - 1}]]]} {
+      incr length
+    }
     lappend chains [lrange $order $start [expr {$start + $length - 1}]]
     lappend chain_clock $clock
     incr start $length
@@ -130,7 +194,7 @@ dict for {clock count} $chain_clocks {
 }
 
 # ---------------------------------------------------------------- stitch
-# SDFH has QN alone, so every flop in a chain inverts the shifted bit.
+# Every chain flop has QN alone, so each one inverts the shifted bit.
 # Each scan_in gets a buffer at its pin. Each scan_out already has a buffer,
 # which is taken off the RTL's tie-low net.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -160,9 +224,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   [$in_buffer findITerm Y] connect $previous
 
   foreach flop $members {
-    set scan_input [$flop findITerm SI]
+    set scan_input [scan_input $flop]
     if {[$scan_input getNet] ne "NULL"} {
-      error "scan_stitch: SI of [$flop getName] is already connected"
+      error "scan_stitch: the scan input of [$flop getName] is already connected"
     }
     $scan_input connect $previous
     set previous [output_net $flop QN scan_chain_${chain}_[$flop getId]]
@@ -206,15 +270,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     if {$driver eq "" || [$driver getName] eq "scan_in_buffer_$chain"} break
     set walked [linsert $walked 0 $driver]
-    set net [[$driver findITerm SI] getNet]
+    set net [[scan_input $driver] getNet]
   }
   if {$walked ne [lindex $chains $chain]
       || [[[$block findInst scan_in_buffer_$chain] findITerm A] getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
     error "scan_stitch: chain $chain does not trace from scan_in\[$chain\] to scan_out\[$chain\]"
   }
-  foreach flop $walked {
-    if {[regexp $scan(plain_flops) [string map {\\ ""} [$flop getName]]]} {
-      error "scan_stitch: synchronizer flop [$flop getName] in chain $chain"
+  set last [lindex $walked end]
+  if {[regexp $scan(first_stage) [string map {\\ ""} [$last getName]]]} {
+    error "scan_stitch: chain $chain ends on the first stage [$last getName]"
+  }
+  for {set index 0} {$index < [llength $walked] - 1} {incr index} {
+    set flop [lindex $walked $index]
+    if {[dict exists $follower $flop] && [lindex $walked $index+1] ne [dict get $follower $flop]} {
+      error "scan_stitch: first stage [$flop getName] in chain $chain is not followed by its second stage"
     }
   }
 }

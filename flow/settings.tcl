@@ -51,9 +51,20 @@ set macro(count)             20
 set lanes(cells)             {^g_lane\[(\d+)\]\.u_lane\.}
 
 # ---------------------------------------------------------------- scan
-# The two stages of every synchronizer and reset synchronizer stay plain
-# flops, so that no chain runs through them.
-set scan(plain_flops)        {\.(meta|sync)_q($|\$|\[)}
+# Both stages of every synchronizer and reset synchronizer are scanned, and
+# a stage's name less its suffix names its synchronizer. A first stage must
+# never end a chain, because the sign-off crossings check fails a first
+# stage that drives scan_out. Each one is therefore stitched straight ahead
+# of its own second stage, so that its output stays inside the synchronizer.
+set scan(first_stage)        {^(.+)\.meta_q($|\$|\[)}
+set scan(second_stage)       {^(.+)\.sync_q($|\$|\[)}
+
+# ASAP7 has no scan flop with an asynchronous clear. The reset
+# synchronizers' flops keep theirs and take a mux in front of D instead:
+# A1 the functional D, A2 scan_en inverted, B1 the chain, B2 scan_en.
+set scan(async_flops)        {^DFFASRHQNx\d_ASAP7_75t_}
+set scan(mux)                AO22x1_ASAP7_75t_L
+set scan(inverter)           INVx1_ASAP7_75t_L
 
 # ---------------------------------------------------------------- taps
 set tap(master)              TAPCELL_ASAP7_75t_L
