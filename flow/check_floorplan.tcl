@@ -411,29 +411,154 @@ judge supply_pins [expr {[llength $supply_layers] && [lsort -unique $supply_laye
   "supply pins on [lsort -unique $supply_layers]"
 
 # ---------------------------------------------------------------- scan
-# Every flop is a scan flop, but for the two stages of each synchronizer and
-# reset synchronizer, which must stay plain.
+# Every flop is a scan flop, or keeps its asynchronous clear behind a scan
+# mux whose select comes from scan_en, inverted on A2. BYPASS_MUX names a
+# flop whose mux is taken out of its D path before the check, for the bad
+# case.
+regsub {x\d.*$} $scan(mux) {} mux_function
+
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_en"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc scan_mux {flop} {
+  global mux_function
+  set data [[$flop findITerm D] getNet]
+  if {$data eq "NULL"} { return "" }
+  foreach iterm [$data getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set mux [$iterm getInst]
+    if {![string match ${mux_function}x* [[$mux getMaster] getName]]} { return "" }
+    set select   [[$mux findITerm B2] getNet]
+    set inverted [[$mux findITerm A2] getNet]
+    if {$select eq "NULL" || $inverted eq "NULL" || ![from_scan_enable $select]} { return "" }
+    foreach other [$inverted getITerms] {
+      if {[$other isOutputSignal]} {
+        set inverter [$other getInst]
+        if {[string match INV* [[$inverter getMaster] getName]]
+            && [from_scan_enable [[$inverter findITerm A] getNet]]} {
+          return $mux
+        }
+      }
+    }
+    return ""
+  }
+  return ""
+}
+
+if {[info exists ::env(BYPASS_MUX)]} {
+  set bypassed ""
+  foreach inst [$block getInsts] {
+    if {[string first $::env(BYPASS_MUX) [string map {\\ ""} [$inst getName]]] == 0
+        && [regexp $scan(async_flops) [[$inst getMaster] getName]]} {
+      set bypassed $inst
+    }
+  }
+  if {$bypassed eq "" || [set mux [scan_mux $bypassed]] eq ""} {
+    error "no flop $::env(BYPASS_MUX) behind a scan mux"
+  }
+  set data [$bypassed findITerm D]
+  $data disconnect
+  $data connect [[$mux findITerm A1] getNet]
+}
+
 set scan_flops 0
-set plain_sync 0
+set muxed_flops 0
 set plain_other {}
-set scan_sync {}
+set first_stages {}
+set second_stages {}
+set scanned_stages 0
+set plain_stages {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(SDF|DFF)} $master -> kind]} continue
-  set synchronizer [regexp $scan(plain_flops) [string map {\\ ""} [$inst getName]]]
-  if {$kind eq "SDF"} {
+  if {![regexp {^(SDF|DFF)} $master]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match SDF* $master]} {
+    set scanned 1
     incr scan_flops
-    if {$synchronizer} { lappend scan_sync [$inst getName] }
-  } elseif {$synchronizer} {
-    incr plain_sync
+  } elseif {[regexp $scan(async_flops) $master] && [scan_mux $inst] ne ""} {
+    set scanned 1
+    incr muxed_flops
   } else {
-    lappend plain_other [$inst getName]
+    set scanned 0
+  }
+  if {[regexp $scan(first_stage) $name -> unit]} {
+    lappend first_stages $unit
+  } elseif {[regexp $scan(second_stage) $name -> unit]} {
+    lappend second_stages $unit
+  } else {
+    if {!$scanned} { lappend plain_other $name }
+    continue
+  }
+  if {$scanned} {
+    incr scanned_stages
+  } else {
+    lappend plain_stages $name
   }
 }
 judge scan_flops [expr {$scan_flops > 0 && ![llength $plain_other]}] \
-  "$scan_flops scan flops, [llength $plain_other] other plain flop(s)[expr {[llength $plain_other] ? ": [lrange $plain_other 0 4]" : ""}]"
-judge synchronizer_flops [expr {$plain_sync > 0 && ![llength $scan_sync]}] \
-  "$plain_sync plain, [llength $scan_sync] swapped for scan flops"
+  "$scan_flops scan flops, $muxed_flops behind a scan mux, [llength $plain_other] other plain flop(s)[expr {[llength $plain_other] ? ": [lrange $plain_other 0 4]" : ""}]"
+
+# Each synchronizer has its two stages, and both are scanned.
+set stages [expr {[llength $first_stages] + [llength $second_stages]}]
+set pairs [dict create]
+foreach unit $first_stages  { dict incr pairs $unit 1 }
+foreach unit $second_stages { dict incr pairs $unit 2 }
+set unpaired 0
+dict for {unit stage_sum} $pairs {
+  if {$stage_sum != 3} { incr unpaired }
+}
+judge synchronizer_flops [expr {$stages > 0 && !$unpaired && ![llength $plain_stages]}] \
+  "$stages flops of [llength $first_stages] synchronizers, $scanned_stages scanned, [llength $plain_stages] plain[expr {[llength $plain_stages] ? " ([join [lrange $plain_stages 0 4] {, }])" : ""}], $unpaired without their other stage"
+
+# The chain list of the scan stage, or CHAINS: no chain may end on a first
+# stage.
+set chain_list [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$build_dir/scan/chains.txt"}]
+set stream [open $chain_list]
+set chains 0
+set last ""
+set listed_first 0
+set ending {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(#|$)} $line]} continue
+  if {[regexp {^chain (\d+) } $line -> number]} {
+    if {$last ne ""} { lappend ending [list [expr {$chains - 1}] $last] }
+    if {$number != $chains} {
+      error "check_floorplan: chain $number out of order in $chain_list"
+    }
+    incr chains
+    set last ""
+  } elseif {$chains && [regexp {^  (\S+)$} $line -> last]} {
+    if {[regexp $scan(first_stage) $last]} { incr listed_first }
+  } else {
+    error "check_floorplan: cannot read '$line' in $chain_list"
+  }
+}
+close $stream
+if {$last ne ""} { lappend ending [list [expr {$chains - 1}] $last] }
+if {!$chains || [llength $ending] != $chains} {
+  error "check_floorplan: [llength $ending] of $chains chains with flops in $chain_list"
+}
+set first_ends {}
+foreach end $ending {
+  lassign $end chain flop
+  if {[regexp $scan(first_stage) $flop]} { lappend first_ends "chain $chain ($flop)" }
+}
+judge chain_ends [expr {![llength $first_ends]}] \
+  "$chains chains holding $listed_first first stages, [llength $first_ends] ending on one[expr {[llength $first_ends] ? ": [join [lrange $first_ends 0 2] {, }]" : ""}]"
 
 } message]} {
   puts "FAIL  could not check $def: $message"

@@ -337,7 +337,8 @@ picture: $(SMAP_BUILD)/place/smap_place.png
 $(SMAP_BUILD)/place/smap_place.png: $(SMAP_BUILD)/place/smap.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,place,$(SMAP_BUILD)/place/picture.log)
 
-check-floorplan: $(SMAP_BUILD)/place/smap.odb
+# The scan items read the chain list of the scan stage.
+check-floorplan: $(SMAP_BUILD)/place/smap.odb $(SMAP_BUILD)/scan/smap.odb
 	@$(call run_check,flow/check_floorplan.tcl,$(SMAP_BUILD)/place/smap.def,$(SMAP_BUILD)/place/check_floorplan.log)
 
 # The power sources of the sign-off settings must be the bump sites that
@@ -397,11 +398,15 @@ check-footprint-cases: $(FOOTPRINT_INPUTS) $(FOOTPRINT_CASES)
 	done; test $$missed -eq 0 -a $$caught -gt 0
 
 # Each bad floorplan of tests/cases must fail the check on the item that its
-# header names.
+# header names. So must each bad chain list, and each flop whose scan mux a
+# case takes out of the placed layout, both judged with this build's
+# placement.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.def)
+CHAIN_CASES     := $(wildcard tests/cases/chains_*.txt)
+MUX_CASES       := $(wildcard tests/cases/scan_mux_*.txt)
 
 .PHONY: check-floorplan-cases
-check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES) $(SMAP_BUILD)/place/smap.odb
+check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES) $(CHAIN_CASES) $(MUX_CASES) $(SMAP_BUILD)/place/smap.odb
 	@mkdir -p $(BUILD)/floorplan_cases; missed=0; for case in $(FLOORPLAN_CASES); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
 	  DEF=$$case FLOORPLAN_DEF=$$case $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
@@ -415,6 +420,17 @@ check-floorplan-cases: flow/check_floorplan.tcl $(FLOORPLAN_CASES) $(SMAP_BUILD)
 	if [ $$status -ne 0 ] && grep -q '^FAIL  macro g_lane.*0.*u_coef_ram' $$log; then \
 	  echo "CAUGHT lane 0 memory mirrored: $$(grep -m 1 '^FAIL  macro g_lane' $$log | tr -s ' ')"; \
 	else echo "MISSED lane 0 memory mirrored: no FAIL of its macro item (exit $$status)"; exit 1; fi
+	@missed=0; for case in $(CHAIN_CASES) $(MUX_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); log=$(BUILD)/floorplan_cases/$$(basename $$case .txt).log; \
+	  case $$case in \
+	    */chains_*) setting="CHAINS=$$case" ;; \
+	    *) setting="BYPASS_MUX=$$(grep -v '^#' $$case | head -1)" ;; \
+	  esac; \
+	  env "$$setting" DEF=$(SMAP_BUILD)/place/smap.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	  if [ -z "$$expect" ]; then echo "BROKEN $$case: no expected item"; missed=$$((missed + 1)); \
+	  elif [ $$status -ne 0 ] && grep -q "^FAIL  $$expect " $$log; then echo "CAUGHT $$case: $$(grep -m 1 "^FAIL  $$expect " $$log | tr -s ' ')"; \
+	  else echo "MISSED $$case: no FAIL of $$expect (exit $$status)"; missed=$$((missed + 1)); fi; \
+	done; test $$missed -eq 0
 	@$(MAKE) --no-print-directory floorplan-gap-case
 
 # The floorplan stage must stop on a macro column whose gaps are below the
