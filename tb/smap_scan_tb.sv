@@ -51,6 +51,8 @@ module smap_scan_tb;
 
   always #(PERIOD_NS / 2) shift_clock = ~shift_clock;
 
+  // The tester holds the reset pins inactive while it shifts, because the
+  // reset synchronizers' flops keep their asynchronous clears in the chains.
   smap u_smap (
     .core_clk            (shift_clock),
     .core_rst_n          (1'b1),
