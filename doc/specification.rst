@@ -534,9 +534,11 @@ R5      layer reader, read side of the layer buffers,       ``seq_wake[5]``, ``l
 ``region_open[i]`` is the enable register of region i. It is set while its wake
 term is high and for 15 cycles after it falls, and it resets to 1. Because the
 register follows its wake term by one cycle, a region opens in the cycle after a
-wake term rises, stays open up to the 16th cycle after the last cycle in which the
-term is high, and for R5 closes at most 28 core_clk cycles after the fh side last
-holds data. The terms
+wake term rises and stays open up to the 16th cycle after the last cycle in which
+the term is high. At 626.00 ps R5 closes at most 29 core_clk cycles after the fh
+side last holds data, which allows two fh_clk periods (9 cycles, rounded up) for
+``fh_pending`` to fall, two synchronizer stages, 17 cycles for the enable register
+and its hold, and one cycle of sampling phase. The terms
 added for R4 keep it open while an egress holds a word in its FIFO or output
 stage or a stage 8 word, and while the tracker has a descriptor in its pipeline,
 a pending strobe or a running window. The terms added for R5 keep it open while

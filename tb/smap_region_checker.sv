@@ -10,6 +10,8 @@ module smap_region_checker
 ) (
   input  logic             clk,
   input  logic             flush,
+  input  real              core_period_ns,
+  input  real              fh_period_ns,
 
   input  logic [5:0]       region_open,
 
@@ -47,8 +49,8 @@ module smap_region_checker
   localparam int EGRESS       = 4;
   localparam int HOLD         = 16;
   localparam int CLOSE        = HOLD + 1;
-  localparam int FH_CLOSE     = 28;
-  localparam int FH_OPEN      = 12;
+  localparam int SYNC_STAGES  = 2;
+  localparam int PHASE        = 1;
   localparam int LANE_SLOT    = 12;
   localparam int EGRESS_SLOT  = 14;
   localparam int READER_SLOT  = 5;
@@ -57,9 +59,19 @@ module smap_region_checker
 
   typedef enum int {ENABLE, WORKING, WAITING, IDLE, FH_SIDE} check_t;
 
-  // The fh side is seen empty two fh_clk edges before fh_pending falls, and
-  // the synchronizer adds two core_clk edges: 8 + 2 + 16 cycles, with two
-  // more for the sampling phase, give FH_CLOSE.
+  // fh_pending follows the fh side up to two fh_clk edges late, fh_lag
+  // core_clk cycles at the running periods. The synchronizer stages, the
+  // enable register and one cycle of sampling phase come on top, and the
+  // hold as well before R5 may close.
+  int fh_lag;
+  int fh_close;
+  int fh_open;
+
+  always_comb begin
+    fh_lag   = int'($ceil(2.0 * fh_period_ns / core_period_ns));
+    fh_close = fh_lag + SYNC_STAGES + CLOSE + PHASE;
+    fh_open  = fh_lag + SYNC_STAGES + 1 + PHASE;
+  end
 
   // --------------------------------------------------------------------------
   // Work of each region
@@ -131,7 +143,8 @@ module smap_region_checker
   always @(negedge clk) begin
     if (flush) begin
       if (!armed)
-        note("region checks armed");
+        note($sformatf("region checks armed, R5 closed by %0d and open by %0d cycles of the fh side",
+                       fh_close, fh_open));
       armed = 1;
       for (int i = 0; i < REGIONS; i++) begin
         wake_history[i] = '1;
@@ -210,11 +223,11 @@ module smap_region_checker
     if (region_open[EGRESS] && idle_for[EGRESS] > CLOSE)
       report(EGRESS, IDLE, $sformatf("open %0d cycles after its last slot, word or strobe", idle_for[EGRESS]));
 
-    if (region_open[READER] && idle_for[READER] > CLOSE && fh_idle_for > FH_CLOSE)
+    if (region_open[READER] && idle_for[READER] > CLOSE && fh_idle_for > fh_close)
       report(READER, IDLE, $sformatf("open %0d cycles after its last slot or beat and %0d cycles after the fh side held data",
                                idle_for[READER], fh_idle_for));
 
-    if (!region_open[READER] && fh_held_for > FH_OPEN)
+    if (!region_open[READER] && fh_held_for > fh_open)
       report(READER, FH_SIDE, $sformatf("closed while the fh side has held data for %0d cycles", fh_held_for));
   endtask
 

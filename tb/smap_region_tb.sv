@@ -57,6 +57,8 @@ module smap_region_tb;
   smap_region_checker #(.LANES(LANES)) u_regions (
     .clk              (u_bench.core_clk),
     .flush            (u_bench.dut.core_flush),
+    .core_period_ns   (u_bench.core_period_ns),
+    .fh_period_ns     (u_bench.FH_PERIOD_NS),
     .region_open      ({u_bench.dut.u_clock_regions.enable_r5_q, u_bench.dut.u_clock_regions.enable_r4_q,
                         u_bench.dut.u_clock_regions.enable_r3_q, u_bench.dut.u_clock_regions.enable_r2_q,
                         u_bench.dut.u_clock_regions.enable_r1_q, u_bench.dut.u_clock_regions.enable_r0_q}),
