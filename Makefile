@@ -7,6 +7,10 @@ SHELL       := /bin/bash
 BUILD       := build
 THREADS     ?= 8
 
+# The benches outside the sign-off command run core_clk at the design's period
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
+$(if $(CORE_PERIOD_NS),,$(error design.json gives no period for core_clk))
+
 .PHONY: all help
 all: place
 
@@ -93,7 +97,7 @@ regions:
 	  || { tail -20 $(REGION_BUILD)/build.log; exit 1; }
 	@failed=0; for run in $(REGION_RUNS); do \
 	  log=$(REGION_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
-	  if $(REGION_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	  if $(REGION_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && grep -q "region checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
@@ -135,7 +139,7 @@ gates:
 	  || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
 	@failed=0; for run in $(REGION_RUNS); do \
 	  log=$(GATE_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
-	  if $(GATE_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	  if $(GATE_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && grep -q "memory gate checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0

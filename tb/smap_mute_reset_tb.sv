@@ -13,17 +13,25 @@ module smap_mute_reset_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  localparam real CORE_PERIOD_NS = 0.67817;
   localparam real FH_PERIOD_NS   = 2.56;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real FH_PHASE_NS    = 0.31;
   localparam real RING_PHASE_NS  = 1.13;
 
-  logic core_clk = 1'b0;
-  logic fh_clk   = 1'b0;
-  logic ring_clk = 1'b0;
+  // The design's core_clk, unless +period_ns gives another. It is read in the
+  // initializer, before any process, because the mute model takes it at time 0.
+  function automatic real core_period_arg();
+    real period = 0.626;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
 
-  always #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
+  real  core_period_ns = core_period_arg();
+  logic core_clk       = 1'b0;
+  logic fh_clk         = 1'b0;
+  logic ring_clk       = 1'b0;
+
+  always #(core_period_ns / 2.0) core_clk = !core_clk;
 
   initial begin
     #(FH_PHASE_NS);
@@ -157,7 +165,7 @@ module smap_mute_reset_tb;
     longint ring_phase_ps;
     longint ring_period_ps;
     now_ps         = longint'($realtime * 1000.0);
-    core_half_ps   = longint'(CORE_PERIOD_NS * 500.0);
+    core_half_ps   = longint'(core_period_ns * 500.0);
     fh_phase_ps    = longint'(FH_PHASE_NS * 1000.0);
     fh_period_ps   = longint'(FH_PERIOD_NS * 1000.0);
     ring_phase_ps  = longint'(RING_PHASE_NS * 1000.0);
@@ -367,13 +375,13 @@ module smap_mute_reset_tb;
     void'($urandom(seed));
     test_name = {"mute_", kind_name};
     immediate = new();
-    immediate.core_period = CORE_PERIOD_NS;
+    immediate.core_period = core_period_ns;
     immediate.ring_period = RING_PERIOD_NS;
 
     // The model checker reports every wrong sample, thousands for one wrongly
     // muted chain, so the limit is raised to let every step report.
     error_limit = 100000;
-    $display("RUN %s seed %0d", test_name, seed);
+    $display("RUN %s seed %0d core period %0.5f ns", test_name, seed, core_period_ns);
     case (kind_name)
       "core": kind = KIND_CORE;
       "fh":   kind = KIND_FH;

@@ -19,7 +19,8 @@ module smap_tb;
   localparam real FH_RESET_NS    = 20.5;
   localparam real RING_RESET_NS  = 80.0;
 
-  real  core_period_ns = 0.67817;
+  // The design's core_clk, unless +period_ns gives another
+  real  core_period_ns = 0.626;
   logic core_clk   = 1'b0;
   logic fh_clk     = 1'b0;
   logic ring_clk   = 1'b0;

@@ -8,13 +8,19 @@
 module smap_xcheck_tb;
 
   // ---------------------------------------------------------------- clocks
-  logic core_clk = 1'b0;
-  logic fh_clk   = 1'b0;
-  logic ring_clk = 1'b0;
+  // The design's core_clk, unless +period_ns gives another
+  real  core_period_ns = 0.626;
+  logic core_clk       = 1'b0;
+  logic fh_clk         = 1'b0;
+  logic ring_clk       = 1'b0;
 
-  always #0.339085 core_clk = !core_clk;
-  always #1.28     fh_clk   = !fh_clk;
-  always #5.0      ring_clk = !ring_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = !core_clk;
+  end
+
+  always #1.28 fh_clk   = !fh_clk;
+  always #5.0  ring_clk = !ring_clk;
 
   // ---------------------------------------------------------------- ports
   logic         core_rst_n;
