@@ -15,7 +15,8 @@ SIM_RUNS      = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", 
 # has been held for its minimum length.
 xcheck:
 	@mkdir -p $(SIM_BUILD)
-	$(SIMULATOR) sim $(SIM_RTL) sim/*.sv tb/smap_xcheck_tb.sv --top smap_xcheck_tb \
+	$(SIMULATOR) sim --threads 4 --build-threads 4 $(SIM_RTL) sim/*.sv tb/smap_xcheck_tb.sv --top smap_xcheck_tb \
+	  +period_ns=$(CORE_PERIOD_NS) \
 	  > $(SIM_BUILD)/xcheck.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck.log; exit 1; }
 	@grep -q "XCHECK PASS" $(SIM_BUILD)/xcheck.log && echo "xcheck: PASS"
 
@@ -28,7 +29,8 @@ sim:
 	@failed=0; for top in smap_tb smap_region_tb; do for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' ' | sed 's/+verilator[^ ]*//'); \
 	  log=$(SIM_BUILD)/$$top$$(echo $$run | tr '+=,' '___').log; \
-	  if $(SIMULATOR) sim -Itb $(SIM_RTL) sim/*.sv $(SIM_BENCH) $(SIM_REGION) --top $$top $$args +period_ns=0.67817 > $$log 2>&1 \
+	  if $(SIMULATOR) sim --threads 4 --build-threads 4 -Itb $(SIM_RTL) sim/*.sv $(SIM_BENCH) $(SIM_REGION) \
+	       --top $$top $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && tail -1 $$log | grep -q "BENCH PASS"; then echo "PASS $$top $$run"; \
 	  else echo "FAIL $$top $$run ($$log)"; failed=$$((failed + 1)); fi; \
 	done; done; test $$failed -eq 0
@@ -74,7 +76,7 @@ mute-resets:
 	@failed=0; for kind in $(MUTE_RESET_KINDS); do \
 	  log=$(MUTE_RESET_BUILD)/$$kind.log; \
 	  if $(SIMULATOR) sim --threads 4 --build-threads 4 -Itb $(SIM_RTL) sim/*.sv $(MUTE_RESET_BENCH) \
-	       --top smap_mute_reset_tb +reset=$$kind +seed=1 > $$log 2>&1 \
+	       --top smap_mute_reset_tb +reset=$$kind +seed=1 +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && tail -1 $$log | grep -q "^MUTE RESETS PASS"; then echo "PASS $$kind: $$(tail -1 $$log)"; \
 	  else echo "FAIL $$kind ($$log): $$(grep -m 1 '^MUTE RESETS' $$log || echo 'no result line')"; \
 	    { grep -m 3 $(MUTE_RESET_STEP) $$log || grep -m 3 -E '^ERROR|rror' $$log || tail -3 $$log; } | cut -c 1-200; \
