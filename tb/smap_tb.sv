@@ -329,6 +329,9 @@ module smap_tb;
     $finish;
   endtask
 
+  // Both carriers with one beat of each class every 13.2 fh_clk cycles
+  localparam real REQUIRED_MSC_PER_S = 710.0;
+
   function automatic real rate_msc(int symbols);
     real span_ns;
     span_ns = real'(last_pair_cycle - first_pair_cycle + 1) * core_period_ns;

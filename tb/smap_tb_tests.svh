@@ -19,8 +19,9 @@
     $display("FIGURE msc_per_s %0.2f", rate);
     $display("FIGURE steady_from_ns %0.1f", first_pair_time);
     $display("FIGURE steady_to_ns %0.1f", last_pair_time);
-    if (rate < 710.0)
-      fail($sformatf("sustained rate %0.2f million subcarriers per second, at least 710 needed", rate));
+    if (rate < REQUIRED_MSC_PER_S)
+      fail($sformatf("sustained rate %0.2f million subcarriers per second, at least %0.1f needed",
+                     rate, REQUIRED_MSC_PER_S));
     finish_run();
   endtask
 
@@ -64,8 +65,9 @@
     wait_checked(3, 80000.0);
     rate = rate_msc(3);
     note($sformatf("credit loop %0d cycles: %0.2f million subcarriers per second", credit_loop, rate));
-    if (rate < 700.0)
-      fail($sformatf("rate %0.2f with the credit loop at 16 cycles", rate));
+    if (rate < REQUIRED_MSC_PER_S)
+      fail($sformatf("rate %0.2f million subcarriers per second with the credit loop at %0d cycles, at least %0.1f needed",
+                     rate, credit_loop, REQUIRED_MSC_PER_S));
     finish_run();
   endtask
 
