@@ -54,6 +54,7 @@ help:
 	@echo "make product-check product-check-faults   the lane product terms against exact products, and its planted faults"
 	@echo "make lane-record lane-record-faults lane-record-mutant   a lane's record path, its planted faults, and the drawn mutant that it must pass"
 	@echo "make regions-faults   planted faults of the region enables, each of which the region bench must catch"
+	@echo "make credit-loop-case   a credit loop too long for the required rate, which the credit loop run must fail"
 	@echo "make check-footprint check-footprint-cases   abstract and bump sites against release 2.0's, and a moved pin and bump"
 	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
 	@echo "make path-classes STAGE=place   late endpoints of a stage by unit and pipeline stage"
@@ -122,6 +123,22 @@ $(REGION_BUILD)/faults/%.result: tests/cases/%.patch
 	if ! patch -s -d $$copy -p1 < $<; then echo "BROKEN $<" > $@; \
 	elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $<" > $@; \
 	else echo "CAUGHT $<: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')" > $@; fi
+
+# The credit loop run must fail on a loop longer than the block's own rate
+# allows. The scratch copy makes that run alone.
+CREDIT_LOOP_CASE := tests/cases/credit_loop_slow.patch
+CREDIT_LOOP_FAIL := '^ERROR .*with the credit loop at'
+
+.PHONY: credit-loop-case
+credit-loop-case:
+	@copy=$(REGION_BUILD)/credit_loop_case; rm -rf $$copy; mkdir -p $$copy/build; \
+	git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $(CREDIT_LOOP_CASE); then echo "BROKEN $(CREDIT_LOOP_CASE): does not apply"; exit 1; \
+	elif $(MAKE) --no-print-directory -C $$copy regions REGION_RUNS=+test=credit_loop,+seed=3 > $$copy.log 2>&1; then \
+	  echo "MISSED $(CREDIT_LOOP_CASE): $$(grep -h -m 1 'credit loop .* cycles:' $$copy/build/regions/*.log | sed 's/.*\]: //')"; exit 1; \
+	elif ! grep -q $(CREDIT_LOOP_FAIL) $$copy/build/regions/*.log; then \
+	  echo "BROKEN $(CREDIT_LOOP_CASE): no rate failure ($$copy.log)"; exit 1; \
+	else echo "CAUGHT $(CREDIT_LOOP_CASE): $$(grep -h -m 1 $(CREDIT_LOOP_FAIL) $$copy/build/regions/*.log | sed 's/.*\]: //')"; fi
 
 # ---------------------------------------------------------------- memory gate checks
 # Like the region bench, the memory gate bench probes the RTL by its names.
