@@ -7,6 +7,10 @@ SHELL       := /bin/bash
 BUILD       := build
 THREADS     ?= 8
 
+# The benches outside the sign-off command run core_clk at the design's period
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
+$(if $(CORE_PERIOD_NS),,$(error design.json gives no period for core_clk))
+
 .PHONY: all help
 all: place
 
@@ -47,6 +51,7 @@ help:
 	@echo "make product-check product-check-faults   the lane product terms against exact products, and its planted faults"
 	@echo "make lane-record lane-record-faults lane-record-mutant   a lane's record path, its planted faults, and the drawn mutant that it must pass"
 	@echo "make regions-faults   planted faults of the region enables, each of which the region bench must catch"
+	@echo "make credit-loop-case   a credit loop too long for the required rate, which the credit loop run must fail"
 	@echo "make check-footprint check-footprint-cases   abstract and bump sites against release 2.0's, and a moved pin and bump"
 	@echo "make grade-timing grade-power grade-cases   timing and workload power of the final layout at 1474.56 MHz, the slower grade, and the bad cases"
 	@echo "make path-classes STAGE=place   late endpoints of a stage by unit and pipeline stage"
@@ -89,7 +94,7 @@ regions:
 	  || { tail -20 $(REGION_BUILD)/build.log; exit 1; }
 	@failed=0; for run in $(REGION_RUNS); do \
 	  log=$(REGION_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
-	  if $(REGION_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	  if $(REGION_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && grep -q "region checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
@@ -115,6 +120,22 @@ $(REGION_BUILD)/faults/%.result: tests/cases/%.patch
 	elif $(MAKE) --no-print-directory -C $$copy regions > $$copy.log 2>&1; then echo "MISSED $<" > $@; \
 	else echo "CAUGHT $<: $$(grep -h -m 1 'region R' $$copy/build/regions/*.log | head -1 | sed 's/.*\]: //')" > $@; fi
 
+# The credit loop run must fail on a loop longer than the block's own rate
+# allows. The scratch copy makes that run alone.
+CREDIT_LOOP_CASE := tests/cases/credit_loop_slow.patch
+CREDIT_LOOP_FAIL := '^ERROR .*with the credit loop at'
+
+.PHONY: credit-loop-case
+credit-loop-case:
+	@copy=$(REGION_BUILD)/credit_loop_case; rm -rf $$copy; mkdir -p $$copy/build; \
+	git ls-files --cached --others --exclude-standard | rsync -a --files-from=- . $$copy; \
+	if ! patch -s -d $$copy -p1 < $(CREDIT_LOOP_CASE); then echo "BROKEN $(CREDIT_LOOP_CASE): does not apply"; exit 1; \
+	elif $(MAKE) --no-print-directory -C $$copy regions REGION_RUNS=+test=credit_loop,+seed=3 > $$copy.log 2>&1; then \
+	  echo "MISSED $(CREDIT_LOOP_CASE): $$(grep -h -m 1 'credit loop .* cycles:' $$copy/build/regions/*.log | sed 's/.*\]: //')"; exit 1; \
+	elif ! grep -q $(CREDIT_LOOP_FAIL) $$copy/build/regions/*.log; then \
+	  echo "BROKEN $(CREDIT_LOOP_CASE): no rate failure ($$copy.log)"; exit 1; \
+	else echo "CAUGHT $(CREDIT_LOOP_CASE): $$(grep -h -m 1 $(CREDIT_LOOP_FAIL) $$copy/build/regions/*.log | sed 's/.*\]: //')"; fi
+
 # ---------------------------------------------------------------- memory gate checks
 # Like the region bench, the memory gate bench probes the RTL by its names.
 GATE_BUILD := $(BUILD)/gates
@@ -131,7 +152,7 @@ gates:
 	  || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
 	@failed=0; for run in $(REGION_RUNS); do \
 	  log=$(GATE_BUILD)/$$(echo $$run | tr '+=,' '___').log; \
-	  if $(GATE_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=0.67817 > $$log 2>&1 \
+	  if $(GATE_BUILD)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
 	     && grep -q "memory gate checks armed" $$log && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS"; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; grep -m 3 "^ERROR" $$log; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
