@@ -214,7 +214,7 @@ power-table-cases:
 # rebuild from the RTL: the RTL benches with their planted faults, the
 # layout and its stage checks, the hand-off views, the sign-off command and
 # the project's own figures of its run.
-SIGNOFF_STEPS := regions regions-faults gates gates-faults xcheck xcheck-cases mute-resets mute-resets-faults \
+SIGNOFF_STEPS := regions regions-faults credit-loop-case gates gates-faults xcheck xcheck-cases mute-resets mute-resets-faults \
                  ring-frame ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
                  lane-record-mutant immediate-mute immediate-mute-faults eco check-route final check-floorplan \
                  check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \

@@ -148,7 +148,11 @@ puts "place: $port_buffers port buffers kept"
 # tree all the same.
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup
+
+# Sizing alone meets the placement's setup margin. Rebuilt cones of logic
+# gained no slack here and added their area inside the lane groups, whose
+# rows bind first, so this repair rebuilds none.
+repair_timing -setup -skip_remap
 
 # ---------------------------------------------------------------- spares
 # The spare groups and the revision tie pairs go in as fixed cells before
