@@ -60,6 +60,23 @@ scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_
 	@grep "^chain" $(SCAN_SIM_BUILD)/scan_sim.log
 	@tail -1 $(SCAN_SIM_BUILD)/scan_sim.log | grep "SCAN PASS"
 
+# The bad case holds fh_rst_n low while the chains shift, which clears the
+# fh reset synchronizer's flops over their scan multiplexer, so the chain
+# that holds them must come out wrong.
+SCAN_SIM_CASE := tests/cases/scan_fh_reset_low.patch
+
+.PHONY: scan-sim-cases
+scan-sim-cases: $(SCAN_SIM_NETLIST) $(SCAN_SIM_BUILD)/smap_scan_chains.svh $(SCAN_SIM_BUILD)/smap_scan_cells.v $(SCAN_SIM_CASE)
+	@case=$(SCAN_SIM_BUILD)/case; rm -rf $$case && mkdir -p $$case; \
+	if ! patch -s -o - tb/smap_scan_tb.sv < $(SCAN_SIM_CASE) > $$case/smap_scan_tb.sv; then \
+	  echo "BROKEN $(SCAN_SIM_CASE): does not apply"; exit 1; fi; \
+	if $(SIMULATOR) sim -nospecify --timescale 1ns/1ps -I$(SCAN_SIM_BUILD) $(addprefix -v ,$(SCAN_KIT_MODELS)) \
+	     $(SCAN_SIM_BUILD)/smap_scan_cells.v sim/*.sv $(SCAN_SIM_NETLIST) $$case/smap_scan_tb.sv --top smap_scan_tb \
+	     > $$case/scan_sim.log 2>&1; then echo "MISSED $(SCAN_SIM_CASE): the chains shifted"; exit 1; \
+	elif grep -q "SCAN FAIL" $$case/scan_sim.log; then \
+	  echo "CAUGHT $(SCAN_SIM_CASE): $$(grep -o 'SCAN FAIL.*' $$case/scan_sim.log | head -1)"; grep "bits wrong" $$case/scan_sim.log; \
+	else echo "BROKEN $(SCAN_SIM_CASE): no result ($$case/scan_sim.log)"; exit 1; fi
+
 # ---------------------------------------------------------------- MUTE across resets
 # One run of the MUTE reset bench per reset, each judged by its last line.
 MUTE_RESET_BUILD  := $(BUILD)/mute_resets
