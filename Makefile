@@ -28,7 +28,7 @@ help:
 	@echo "make final       GDS and picture of the final layout"
 	@echo "make check-route check-route-cases   routed slack, limits and router violations, and the check's bad cases"
 	@echo "make trunk-report final-trunk-report   trunk figures at SS and FF"
-	@echo "make scan-sim    scan shift simulation through every chain"
+	@echo "make scan-sim scan-sim-cases   scan shift simulation through every chain, and fh_rst_n held low, which must fail"
 	@echo "make equiv       equivalence of the final netlist with the RTL"
 	@echo "make reset-bypass reset-bypass-cases   proof that the reset pins reach only their synchronizers in functional mode, and its bad case"
 	@echo "make views check-views   hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC, trunk reports) and their check"
@@ -218,7 +218,7 @@ SIGNOFF_STEPS := regions regions-faults credit-loop-case gates gates-faults xche
                  ring-frame ring-frame-faults product-check product-check-faults lane-record lane-record-faults \
                  lane-record-mutant immediate-mute immediate-mute-faults eco check-route final check-floorplan \
                  check-floorplan-cases check-bumps check-bumps-cases check-slvt trunk-report final-trunk-report \
-                 check-spares check-spares-cases scan-sim equiv reset-bypass reset-bypass-cases views check-views \
+                 check-spares check-spares-cases scan-sim scan-sim-cases equiv reset-bypass reset-bypass-cases views check-views \
                  check-footprint check-footprint-cases worst-paths leakage grade-timing grade-cases full-signoff \
                  power-table grade-power metal-eco metal-eco-cases
 
