@@ -112,15 +112,19 @@ Disabled carrier       the lane groups of a disabled carrier are open only up to
                        write of their lanes
 Idle region            every other region closes at most 17 cycles after its last      17
                        work, which is the wake register and the hold
-fh side                R5 closes at most 28 cycles after the staging slots, layer      28, 12
+fh side                R5 closes at most 29 cycles after the staging slots, layer      29, 13
                        buffers and precoder FIFO are last seen holding data from
-                       fh_clk, and is open after they have held data for 12 cycles
+                       fh_clk, and is open after they have held data for 13 cycles
 =====================  ==============================================================  ================
 
 The fh side is judged from the staging flags and the FIFO pointers, not from the
-precoder FIFO's non-empty flag, so a fault in that flag shows. In the runs a
-region stayed open at most 17 cycles after its last work, and R5 at most 25
-cycles after the fh side was seen empty.
+precoder FIFO's non-empty flag, so a fault in that flag shows. The checker
+works the fh bounds out from the two clock periods, as two fh_clk cycles in
+core_clk cycles (9 at 626.00 ps) plus the synchronizer, the enable register,
+the hold and the sampling phase. The benches run core_clk at the design's
+626.00 ps. In the runs at release 2.0's 678.17 ps a region stayed open at most
+17 cycles after its last work, and R5 at most 25 cycles after the fh side was
+seen empty.
 
 2. Coverage and mutants
 =======================
