@@ -10,7 +10,7 @@ delphos-smap integration notes
 1. Block
 ========
 
-``smap`` is one flat hard block in ASAP7. In releases 2.0, 2.1 and 2.2 it has a
+``smap`` is one flat hard block in ASAP7. In releases 2.0 to 2.3 it has a
 die of 207.09 x 138.78 um (28,740 um2) and a core of 204.93 x 136.62 um, 1.08
 um inside the die on every side. The outline is fixed from release 2.0 on. Its ports,
 beats and registers are given in the delphos-smap interface specification, and
@@ -22,13 +22,13 @@ M7, and the M8 and M9 straps cross it. The build hands off the GDS, a LEF
 abstract, Liberty timing models, the netlist, SPEF, the SDC of both modes and
 the routed trunk reports, which section 9 lists.
 
-1.1 Footprint of releases 2.0, 2.1 and 2.2
-------------------------------------------
+1.1 Footprint of releases 2.0 to 2.3
+------------------------------------
 
 The LEF abstract of release 2.0 has an outline of 207.09 x 138.78 um. Release
 2.1 keeps that outline and every pin shape, layer and bump site, so it is a
-drop-in for release 2.0, and release 2.2, a metal-only change of release
-2.1, keeps them too. Its floorplan places each signal pin at its release
+drop-in for release 2.0. Release 2.2, a metal-only change of release 2.1, and
+release 2.3, a full-mask revision, keep them too. Its floorplan places each signal pin at its release
 2.0 shape, and ``make check-footprint`` compares the hand-off abstract and the
 bump sites of each build with release 2.0's, item by item. The
 table gives the signal pins of each edge in the final layout, with the first
@@ -654,7 +654,7 @@ with them. In release 2.0 the chain mute is in the RTL (specification, section
 
 Release 2.2 is release 2.1's base layers with the immediate chain mute of the
 interface specification (sections 3.5 and 5.5) made in metal, and ``ID``
-0x5303. ``make immediate-layout`` runs the edit list
+0x5303. At commit 73d88ad, ``make immediate-layout`` runs the edit list
 ``flow/metal_edits/immediate.txt`` on release 2.1's final routed database and
 lays the result out in ``build/immediate/``; the hand-off views come from
 there. ``make base-check`` first holds the rebuilt base's synthesized netlist,
@@ -673,13 +673,30 @@ site for site (``make check-footprint`` on the change's views).
 The 12 new registers are not in the scan chains. Chain 11 is 4 flops shorter
 (888) and chain 15 is 8 flops shorter (97), and the tester's patterns must
 follow the new lengths, which the scan shift simulation of the result
-confirms. The spare cell groups document, generated from release 2.2's
-layout, gives the cells that each group has in use and the spare flops that
-each clock domain keeps: 84 on core_clk, 40 on fh_clk and 4 on ring_clk,
+confirms. The spare cell groups document of commit 73d88ad, generated from
+release 2.2's layout, gives the cells that each group has in use and the
+spare flops that each clock domain keeps: 84 on core_clk, 40 on fh_clk and 4 on ring_clk,
 against the ECO class of 12. A later metal-only change in the ring node can
 therefore add at most 4 ring_clk registers, and one that needs more must
 re-clock core_clk spares near the ring node (specification, section 14.7) or
 wait for a full-mask release.
+
+10.4 Release 2.3
+----------------
+
+Release 2.3 is a full-mask revision with release 2.2's function and ``ID``
+(0x5303), so software cannot tell releases 2.2 and 2.3 apart by ``ID``. The
+immediate chain mute is written into the RTL as ordinary, scanned registers,
+and the spare groups are placed afresh with the layout, every spare cell
+free. The spare cell groups document gives release 2.3's groups. The build
+makes the layout from the RTL, and ``make check-footprint`` holds it to
+release 2.0's footprint.
+
+Every flop of release 2.3 is on a scan chain, the 286 synchronizer flops
+among them, which up to release 2.2 were plain (specification, section 10).
+The chain lengths differ from release 2.2's, so the tester's patterns must be
+generated again for release 2.3. The reset pins must be high in every shift
+cycle, and a capture cycle pulses the clock of one domain only (section 5).
 
 11. Known limitations
 =====================
@@ -695,6 +712,14 @@ The hand-off carries the limitations below.
 #. One SPEF stands for every corner (section 9.3).
 #. Scan capture mode has no constraints and no timing, and region open and
    close timing is checked on the RTL by the region bench, not on the netlist.
+   No run checks that a capture cycle pulses the clock of one domain only,
+   which release 2.3's scanned synchronizers need (section 5).
+#. In releases 1.0 to 2.2 the 286 flops of the synchronizers and reset
+   synchronizers are on no scan chain. The logic behind them (the FIFO full,
+   empty and read-available compares, ``core_flush``, ``fh_clear``, the
+   configuration capture and start, the R5 wake) can then be set only by
+   sequential patterns, and stuck-at coverage there is lower than full scan
+   gives. Release 2.3 scans them.
 #. Five mutants survive release 1.2's bench (verification report, section 2),
    and four of them release 1.3's patched bench, whose draws reached none of
    the new logic (section 5).
@@ -735,7 +760,8 @@ The hand-off carries the limitations below.
    are not scanned, and its ring_clk domain has 4 spare flops left, below the
    ECO class of 12 (section 10.3). Its equivalence proof runs in two jobs and
    pairs the registers built in spare flops by a committed name map, which
-   guides the proof and does not check the pairing itself.
+   guides the proof and does not check the pairing itself. Release 2.3 has
+   the immediate mute in the RTL and none of these limits.
 #. The ECO class and the 15 ps of wire and load of a full-reach connection are
    estimates from the plan's distances and the kit's tables. Release 1.3's
    connections, up to about 113 um, were measured on its routed layout
