@@ -489,7 +489,8 @@ table.
      - The plan takes all 28 used spare flops out of their chains, while 12 of
        them keep their clock and 12 more move within core_clk. The 28 new
        registers are then not scanned, where every functional flop of the
-       base is.
+       base is, but for the synchronizer flops, which are scanned from
+       release 2.3 (section 11).
      - medium
      - None in this release. Every flop that a change uses leaves its chain
        (14.7), so that the chains follow from the edit list alone and no chain
