@@ -540,17 +540,18 @@ R5      layer reader, read side of the layer buffers,       ``seq_wake[5]``, ``l
 ``region_open[i]`` is the enable register of region i. It is set while its wake
 term is high and for 15 cycles after it falls, and it resets to 1. Because the
 register follows its wake term by one cycle, a region opens in the cycle after a
-wake term rises and stays open up to the 16th cycle after the last cycle in which
-the term is high. At 626.00 ps R5 closes at most 29 core_clk cycles after the fh
-side last holds data, which allows two fh_clk periods (9 cycles, rounded up) for
-``fh_pending`` to fall, two synchronizer stages, 17 cycles for the enable register
-and its hold, and one cycle of sampling phase. The terms
-added for R4 keep it open while an egress holds a word in its FIFO or output
-stage or a stage 8 word, and while the tracker has a descriptor in its pipeline,
-a pending strobe or a running window. The terms added for R5 keep it open while
+wake term rises and stays open up to the 16th cycle after the last cycle in
+which the term is high. At 626.00 ps R5 closes at most 29 core_clk cycles after
+the fh side last holds data, which allows two fh_clk periods (9 cycles, rounded
+up) for ``fh_pending`` to fall, two synchronizer stages, 17 cycles for the
+enable register and its hold, and one cycle of sampling phase. The terms added
+for R4 keep it open while an egress holds a word in its FIFO or output stage or
+a stage 8 word, and while the tracker has a descriptor in its pipeline, a
+pending strobe or a running window. The terms added for R5 keep it open while
 the loader processes a beat or its FIFO holds one, and while any staging slot,
-layer buffer or precoder FIFO holds data as seen from fh_clk. Samples held in the
-reader are served because the sequencer wakes R5 for every slot that it starts.
+layer buffer or precoder FIFO holds data as seen from fh_clk. Samples held in
+the reader are served because the sequencer wakes R5 for every slot that it
+starts.
 
 The sequencer raises the wake of a region at least one cycle before it needs it
 and holds it while a slot is in flight there. A slot needs R5 from S to its layer
