@@ -249,8 +249,14 @@ read_spef     $out/$design.spef
 # scan shift simulation of the result then proves the list.
 set chains_left 0
 if {[info exists ::env(METAL_CHAINS)] && $::env(METAL_CHAINS) ne ""} {
+  # The reset synchronizers' cleared flops have no SI and shift through the
+  # multiplexer in front of them. They are never spares, so they stay.
   proc on_tie {inst} {
-    set net [[$inst findITerm SI] getNet]
+    set si [$inst findITerm SI]
+    if {$si eq "NULL"} {
+      return 0
+    }
+    set net [$si getNet]
     if {$net eq "NULL"} {
       return 0
     }
