@@ -306,6 +306,24 @@ report_checks -path_delay max -sort_by_slack -group_path_count 5 -format end -di
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -format end -digits 1 >> $build_dir/eco/timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $build_dir/eco/timing.rpt
 
+# ---------------------------------------------------------------- register paths
+# The same figures without the port paths, whose budgets take their
+# reference registers over both loaded corners, for the one-corner sessions
+# of the slower grade. The layout is saved by now.
+foreach mode {func shift} {
+  set_mode $mode
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
+}
+set_mode func
+set report [open $build_dir/eco/internal.rpt w]
+dict for {scene figures} [scene_figures] {
+  lassign $figures setup tns hold
+  puts $report [format "%-9s %-4s internal slack %s" $scene max $setup]
+  puts $report [format "%-9s %-4s internal slack %s" $scene min $hold]
+}
+close $report
+
 # ---------------------------------------------------------------- ECO report
 set resized  [llength [dict get $changes resized]]
 set inserted [llength [dict get $changes inserted]]

@@ -294,7 +294,8 @@ grade-power: grade-sdc $(GRADE_FINAL)/smap.def $(GRADE_FINAL)/smap.spef $(GRADE_
 	  | tee $(GRADE_OUT)/grade_power.txt; exit $${PIPESTATUS[0]}
 
 # A period line that the substitution cannot find must stop the timing
-# before any session, and a power report without its macro group must fail.
+# before any session, a power report without its macro group must fail, and
+# the verdicts must fail a routed register-path figure moved by 1 ps.
 grade-cases: $(GRADE_CASES)
 	@mkdir -p $(GRADE_OUT)/cases
 	@if $(MAKE) --no-print-directory grade-timing GRADE_FUNC_SDC=tests/cases/grade_func_period_expr.sdc \
@@ -310,6 +311,15 @@ grade-cases: $(GRADE_CASES)
 	elif grep -q "FAIL no macro group" $(GRADE_OUT)/cases/power.log; then \
 	  echo "CAUGHT tests/cases/grade_power_no_macro.txt: $$(cat $(GRADE_OUT)/cases/power.log)"; \
 	else echo "BROKEN tests/cases/grade_power_no_macro.txt"; cat $(GRADE_OUT)/cases/power.log; exit 1; fi
+	@routed=$(GRADE_OUT)/cases/routed; rm -rf $$routed && mkdir -p $$routed; \
+	cp $(GRADE_ROUTED) $$routed/eco.log; \
+	awk '$$1 == "ff" && $$2 == "min" { $$5 = $$5 + 1.0 } { print }' $(dir $(GRADE_ROUTED))internal.rpt > $$routed/internal.rpt; \
+	if cmp -s $(dir $(GRADE_ROUTED))internal.rpt $$routed/internal.rpt; then echo "BROKEN grade-cases: the register-path copy did not change"; exit 1; \
+	elif tclsh flow/grade_timing.tcl verdicts $(GRADE_OUT)/timing $$routed/eco.log $(ROUTED_PERIOD) $(GRADE_PERIOD) $(ROUTED_PERIOD) \
+	     > $$routed/verdicts.log 2>&1; then echo "MISSED grade-cases: a routed register-path figure moved by 1 ps passed"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $$routed/verdicts.log)" = 1 ] && grep -q '^FAIL  same_as_route_ff_min ' $$routed/verdicts.log; then \
+	  echo "CAUGHT grade-cases: $$(grep -m 1 '^FAIL' $$routed/verdicts.log | tr -s ' ')"; \
+	else echo "BROKEN grade-cases: the moved figure"; grep '^FAIL' $$routed/verdicts.log; exit 1; fi
 
 final-picture: $(SMAP_BUILD)/final/smap_final.png $(SMAP_BUILD)/final/smap_spares.png
 

@@ -8,13 +8,12 @@
 #   tclsh flow/grade_timing.tcl sdc SOURCE PERIOD OUT
 #   tclsh flow/grade_timing.tcl verdicts RESULTS ECO_LOG ROUTED_PERIOD PERIOD...
 #
-# where the figures at ROUTED_PERIOD must repeat the routed check's. For a
-# metal-only change, ECO_LOG is that stage's report, whose table of the
-# whole block's worst slack after the change stands for the routed check. Under
-# the timer, one session of one mode at one corner (MODE=func or shift,
-# CORNER=SS or FF, and for func PERIOD in ps and its SDC), which writes its
-# worst setup and hold slack to OUT. Every part exits 1 on anything that
-# cannot be read or parsed.
+# where the register-path figures at ROUTED_PERIOD must repeat the routed
+# check's, which ECO_LOG and internal.rpt beside it hold. Under the timer,
+# one session of one mode at one corner (MODE=func or shift, CORNER=SS or FF,
+# and for func PERIOD in ps and its SDC), which writes its worst setup and
+# hold slack, of the whole block and of its register paths, to OUT. Every
+# part exits 1 on anything that cannot be read or parsed.
 
 # ---------------------------------------------------------------- constraints
 # A copy of smap_func.sdc that differs in its period line alone, so that
@@ -84,9 +83,9 @@ if {[info commands read_def] eq ""} {
       return $figures
     }
     foreach line [split [read $handle] "\n"] {
-      if {[regexp "^grade $mode $corner [string map {. \\.} $period] (max|min) worst slack (\\S+)\$" $line -> delay slack]
+      if {[regexp "^grade $mode $corner [string map {. \\.} $period] (max|min) (worst|internal) slack (\\S+)\$" $line -> delay kind slack]
           && [string is double -strict $slack]} {
-        dict set figures $delay $slack
+        dict set figures [expr {$kind eq "worst" ? $delay : "internal_$delay"}] $slack
       }
     }
     close $handle
@@ -115,15 +114,19 @@ if {[info commands read_def] eq ""} {
       }
       set slack [dict get $figures $delay]
       set slacks($mode,$corner,$period,$delay) $slack
+      if {[dict exists $figures internal_$delay]} {
+        set internal($mode,$corner,$period,$delay) [dict get $figures internal_$delay]
+      }
       judge $item [expr {$slack >= 0 && $slack < 1e9}] [format "%.2f ps" $slack]
     }
   }
 
-  # Same method at the routed check's period against its lines in the ECO log.
-  # The port budgets take their reference register over every corner that a
-  # session has loaded, and the routed check loads SS and FF together, so a
-  # port path may read a few tenths of a picosecond apart from it. Setup at
-  # FF, where port paths lead by far, is therefore only shown.
+  # Same method at the routed check's period. The port budgets take their
+  # reference register over every corner that a session has loaded, and the
+  # routed check loads SS and FF together, so a port path reads up to a few
+  # picoseconds apart from these one-corner sessions. The register paths of
+  # each session are therefore held to those of the routed check
+  # (internal.rpt beside its log), and the whole-block figures are shown.
   set agreement 0.5
   set routed_text ""
   if {[catch {open $eco_log} handle]} {
@@ -132,35 +135,32 @@ if {[info commands read_def] eq ""} {
     set routed_text [read $handle]
     close $handle
   }
-  # A metal-only change's report gives the same figures in one table, after
-  # its heading line.
-  set metal_table ""
-  regexp {Worst slack of the whole block after the ECO, ps\n(.*)} $routed_text -> metal_table
+  set internal_file [file join [file dirname $eco_log] internal.rpt]
+  set internal_text ""
+  if {[catch {open $internal_file} handle]} {
+    judge routed_register_paths 0 "cannot read $internal_file"
+  } else {
+    set internal_text [read $handle]
+    close $handle
+  }
   foreach {scene mode corner period} [list ss func SS $routed_period ff func FF $routed_period \
                                          shift_ss shift SS - shift_ff shift FF -] {
     foreach delay {max min} {
       set item same_as_route_${scene}_$delay
       set routed ""
-      if {$metal_table ne ""} {
-        regexp -line "^$scene +setup +(\\S+) +hold +(\\S+)\$" $metal_table -> setup hold
-        if {[info exists setup]} {
-          set routed [expr {$delay eq "max" ? $setup : $hold}]
-          unset setup hold
-        }
-      } else {
-        regexp -line "^(?:PASS|OPEN|FAIL)  route_slack_${scene}_$delay +(\\S+) ps" $routed_text -> routed
-      }
-      if {![string is double -strict $routed]} {
-        judge $item 0 "no routed figure of $scene $delay in $eco_log"
-      } elseif {![info exists slacks($mode,$corner,$period,$delay)]} {
+      set routed_internal ""
+      regexp -line "^(?:PASS|OPEN|FAIL)  route_slack_${scene}_$delay +(\\S+) ps" $routed_text -> routed
+      regexp -line "^$scene +$delay +internal slack (\\S+)\$" $internal_text -> routed_internal
+      if {![string is double -strict $routed] || ![string is double -strict $routed_internal]} {
+        judge $item 0 "no routed figure of $scene $delay in $eco_log or $internal_file"
+      } elseif {![info exists slacks($mode,$corner,$period,$delay)] || ![info exists internal($mode,$corner,$period,$delay)]} {
         judge $item 0 "no own figure at $period ps"
       } else {
-        set own $slacks($mode,$corner,$period,$delay)
-        if {$corner eq "FF" && $delay eq "max"} {
-          puts [format "INFO  %-28s own %.2f ps, routed check %.1f ps, port budgets lead" $item $own $routed]
-        } else {
-          judge $item [expr {abs($own - $routed) <= $agreement}] [format "own %.2f ps, routed check %.1f ps" $own $routed]
-        }
+        set own $internal($mode,$corner,$period,$delay)
+        judge $item [expr {abs($own - $routed_internal) <= $agreement}] \
+          [format "register paths own %.2f ps, routed check %.2f ps" $own $routed_internal]
+        puts [format "INFO  %-28s whole block own %.2f ps, routed check %.1f ps" \
+          ${scene}_$delay $slacks($mode,$corner,$period,$delay) $routed]
       }
     }
   }
@@ -227,6 +227,11 @@ foreach lib [corner_libraries $corner] {
 }
 read_def $def
 set ::clock_tree_built 1
+
+# The port budgets' reference registers are taken from the clock arrivals
+# when the constraints are read, so the parasitics come first, and again
+# after the constraints' loads.
+read_spef $spef
 read_sdc $sdc
 if {$mode eq "func"} {
   set applied [get_property [get_clocks core_clk] period]
@@ -244,6 +249,17 @@ foreach delay {max min} {
     error "no $delay path in mode $mode at $corner"
   }
   lappend lines "grade $mode $corner $period $delay worst slack $slack"
+}
+
+# Register paths alone, without the port paths
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+foreach delay {max min} {
+  set slack [worst_slack -$delay]
+  if {![string is double -strict $slack] || abs($slack) >= 1e9} {
+    error "no internal $delay path in mode $mode at $corner"
+  }
+  lappend lines "grade $mode $corner $period $delay internal slack $slack"
 }
 set handle [open $output w]
 puts $handle [join $lines "\n"]
