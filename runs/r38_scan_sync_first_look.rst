@@ -3,9 +3,9 @@
 .. Release 2.3: first layouts with the synchronizers scanned
 .. ============================================================================
 
-=======================================================
+========================================================
 r38: first layouts of release 2.3, synchronizers scanned
-=======================================================
+========================================================
 
 1. Runs
 =======
