@@ -14,31 +14,30 @@ Placement figures use ideal clocks and estimated wires. All timing rests on the
 typical-only SRAM views, so every slack here is an estimate.
 
 The table lists every run of the flow at full size. Runs r05, r08, r15, r17,
-r21, r24, r28, r31 and r36 gave SIGNOFF PASS, r08, r15, r17, r21, r24, r28,
-r31 and r36 from a fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25, r29
-and r32 are the release runs on the builds of r08, r15, r17, r21, r24, r28
-and r31. Run r31 is release 2.2, the immediate chain mute in metal on release
-2.1's base layers, and its figures are recorded in ``signoff.csv``; those of
-r08, r15, r17, r21, r24 and r28 are in its history at commits cbae337,
-3591df0, ce883ac, 52a4c7d, 29f29ac and d5b000c.
-``excerpts/`` holds the verdict lines of the sign-off runs r03, r05, r08, r09,
-r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24 and r28
-(each with the metal-only trial), r25, r29, r31, r32 and r36, the routed trunk
-reports of r03, r08, r15, r17, r21, r24, r28 and r31, the ten worst paths of each mode
-in r08, r15, r17, r21, r24, r28 and r31, the slower grade's timing and power
-of r28 and r34 (release 2.2), the excepted endpoints by exception of r34,
-the CI reports of r33 and r35, and the metal-only stage's reports of the
-trial (r17, r24 and r28)
-and of the changes of release 1.3 (r20) and release 2.2 (r31, with the new
-nets and the rewired layers). ``smap_change.png`` is release 2.2's layout of
-r31 with the groups that its change uses in green (``make
-immediate-picture``), scaled alike. ``smap_final.png`` is the picture of ``make
-final-picture`` of release 2.1's layout in r28, and ``smap_spares.png`` the
-same layout with the spare groups marked, both scaled to 800 pixels wide with
-ImageMagick; ``smap_congestion.png`` is the congestion map of ``make
-congestion`` of release 2.1's clocked placement (the working build of r28's
-commit, whose placement r28 repeats byte for byte), and ``smap_place.png``
-that of ``make picture`` in r01.
+r21, r24, r28, r31, r36, r39 and r40 gave SIGNOFF PASS, all but r05 from a
+fresh clone in one ``make signoff``, and r09, r16, r18, r22, r25, r29, r32 and
+r41 are the release runs on the builds of r08, r15, r17, r21, r24, r28, r31
+and r40. Run r40 is release 2.3, and its figures are recorded in
+``signoff.csv``; those of r08, r15, r17, r21, r24, r28 and r31 are in its
+history at commits cbae337, 3591df0, ce883ac, 52a4c7d, 29f29ac, d5b000c and
+73d88ad. ``excerpts/`` holds the verdict lines of the sign-off runs r03, r05,
+r08, r09, r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24
+and r28 (each with the metal-only trial), r25, r29, r31, r32, r36, r40 (with
+its power table) and r41, the routed trunk reports of r03, r08, r15, r17, r21,
+r24, r28, r31 and r40, the ten worst paths of each mode in r08, r15, r17, r21,
+r24, r28, r31 and r40, the slower grade's timing and power of r28 and r34
+(release 2.2), the excepted endpoints by exception of r34, the CI reports of
+r33 and r35, and the metal-only stage's reports of the trial (r17, r24 and
+r28) and of the changes of release 1.3 (r20) and release 2.2 (r31, with the
+new nets and the rewired layers). ``smap_final.png`` is the picture of
+``make final-picture`` of release 2.3's layout in r40, and ``smap_spares.png``
+the same layout with the spare groups marked, both scaled to 800 pixels wide
+with ImageMagick; ``smap_congestion.png`` is the congestion map of ``make
+congestion`` of release 2.3's clocked placement (the working build of r38's
+build C, whose clocked placement r40 repeats byte for byte).
+``smap_change.png`` is release 2.2's layout of r31 with the groups that its
+change uses in green (``make immediate-picture`` at commit 73d88ad), and
+``smap_place.png`` that of ``make picture`` in r01.
 
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 Run  Commit   Stage          WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -80,6 +79,10 @@ r34  386f5c2  analysis       +6.6 [#]_   0         +6.9       none      0    22,
 r35  4ccf050  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
 r36  43d312a  sign-off       +12.0       0         +6.4       none      0    22,314      ``r34_upkeep.rst``
 r37  ce56b1f  CI             +6.6 [#]_   0         +6.9       none      0    22,314      ``r34_upkeep.rst``
+r38  5856265  ECO            +15.2 [#]_  0         +5.3       none      0    n/a         ``r38_scan_sync_first_look.rst``
+r39  bf8905f  sign-off       +19.5       0         +6.5       none      0    22,335      ``r39_clean_rebuild.rst``
+r40  fe96ab2  sign-off       +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
+r41  fe96ab2  release        +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -100,11 +103,13 @@ r37  ce56b1f  CI             +6.6 [#]_   0         +6.9       none      0    22,
    of release 2.2.
 .. [#] As r33, on CI's rebuilt base.
 .. [#] As r33, on CI's rebuilt base.
+.. [#] The router's own timing on its extraction at the ECO stage, build C of
+   the record.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
-207.09 x 138.78 um from run r23 on (releases 2.0 and 2.1). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r37 at 626.00 ps (releases 2.1
-and 2.2).
+207.09 x 138.78 um from run r23 on (releases 2.0 to 2.3). Runs r01 to r25
+time core_clk at 678.17 ps, and runs r26 to r41 at 626.00 ps (releases 2.1
+to 2.3).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.
