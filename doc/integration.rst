@@ -90,6 +90,12 @@ give +58.8 ps of setup at SS, +6.9 ps of hold at FF and 143.68 mW at 1474.56
 MHz, the power calibrated against run r31's sign-off (run r34). The
 throughput at 1474.56 MHz was not measured again on release 2.2's RTL.
 
+Release 2.3 keeps both grades. On its final layout (run r40) the same scripts
+give +67.4 ps of setup at SS, +6.5 ps of hold at FF and 143.59 mW at 1474.56
+MHz, the power calibrated against run r40's sign-off, where the sign-off
+command gives +19.5 ps, +6.5 ps and 149.38 mW at 1597.44 MHz. The throughput
+at 1474.56 MHz was not measured again on release 2.3's RTL.
+
 2. Ports by edge
 ================
 
@@ -193,6 +199,12 @@ registers on their ports. The regions' mean register latency was 282.2 to
 304.2 ps at SS and 160.0 to 167.7 ps at FF. Release 2.0's chip clocking
 therefore serves release 2.1 within about 20 ps at SS.
 
+In run r40, the release 2.3 layout, the core_clk registers and memory pins lay
+within 32.3 ps of each other at SS and 19.4 ps at FF, with the latest at 301.0
+and 178.2 ps after the pin, and the memory pins within 22.5 and 13.8 ps of the
+registers on their ports. The regions' mean register latency was 280.5 to
+288.9 ps at SS and 164.7 to 168.2 ps at FF.
+
 4. Power pins and bump sites
 ============================
 
@@ -243,7 +255,9 @@ read 1.94% (13.6 mV) on VDD and 1.49% (10.5 mV) on VSS from its 27 sites per
 net, worst at a supply pin of the chain 0 output FIFO at x = 184.2 um, between
 two site columns and 13.7 um from the nearer. Release 2.1 draws 149.47 mW at
 1597.44 MHz from the same sites, and run r28 read 2.00% (14.0 mV) on VDD and
-1.54% (10.8 mV) on VSS, worst at the same macro. The drop of the chip grid up
+1.54% (10.8 mV) on VSS, worst at the same macro. Release 2.3 draws 149.38 mW,
+and run r40 read the same 2.00% and 1.54%, again at that macro. The drop of the
+chip grid up
 to the sites adds to the block's own, so the chip must budget its share
 separately.
 
@@ -470,6 +484,11 @@ at SS and FF, and +4,482.332 and +4,578.406 ps of setup and +21.647 and
 +6.931 ps of hold in scan shift, each equal to the routed block's. A chip that
 runs release 2.1 at 1474.56 MHz sets ``core_clk_period`` to 678.17 in that
 SDC. The crossing bounds follow it, and the port budgets are absolute.
+
+In run r40 (release 2.3) the same sessions gave +15.537 and +191.871 ps of
+setup and +20.094 and +6.464 ps of hold in the functional mode at SS and FF,
+and +4,488.397 and +4,582.200 ps of setup and +20.094 and +6.464 ps of hold in
+scan shift, each equal to the routed block's.
 
 In the functional mode the first flop of each of the 16 scan chains is left
 unconstrained, because only ``scan_in``, which is a false path there, reaches

@@ -1,11 +1,102 @@
 .. ============================================================================
 .. release.rst
-.. Releases 2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 of smap for chip integration
+.. Releases 2.3 to 1.0 of smap for chip integration
 .. ============================================================================
 
 ========================
 delphos-smap releases
 ========================
+
+Release 2.3
+===========
+
+Release 2.3 is a full-mask revision with release 2.2's function, register map
+and ``ID`` (0x5303). The immediate chain mute of release 2.2, made there in
+metal from spare cells, is written into the RTL as ordinary registers, and
+every flop of the block is on a scan chain, the 286 flops of the 143
+synchronizers and reset synchronizers among them (specification, sections 10
+and 14.14). core_clk runs at 626.00 ps, and the footprint, the goals and the
+locked limits are release 2.1's.
+
+The layout is that of ``make signoff`` at commit fe96ab2, which builds it from
+the RTL. Run r40, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and
+every own step passing, and wrote ``runs/signoff.csv``. Run r41, the release
+run of the sign-off command on the same build, gave SIGNOFF PASS with 29 checks passed and every figure equal to the record. Runs r38 and
+r39 came before. ``signoff/pending`` is empty. All timing and power rest on
+the typical-only SRAM views and are estimates.
+
+===============================================  =================  ==========================
+Target                                           Limit              Release 2.3 (r40, r41)
+===============================================  =================  ==========================
+core_clk, functional mode                        626.00 ps          626.00 ps
+Die area                                         28,800 um2         28,740 um2
+Footprint against release 2.0                    the same           identical (504 pins, 27
+                                                                    sites per net)
+Flops on the scan chains                         every flop         16,891 in 16 chains, the
+                                                                    286 synchronizer flops
+                                                                    among them
+Workload power, typical corner                   160 mW or less     149.38 mW
+Setup slack, both modes, SS and FF               not negative       +19.5 ps (func SS)
+Hold slack, both modes, SS and FF                not negative       +6.5 ps (func FF)
+core_clk insertion delay, SS / FF                380 ps or less     301.0 / 178.2 ps
+core_clk skew, SS / FF, memory pins included     60 ps or less      32.3 / 19.4 ps
+Flops behind the six regional gates              85% or more        95.4%
+Gate enable slack, every gate, SS and FF         not negative       +61.6 ps worst (memory,
+                                                                    hold at FF)
+Coefficient read to FIFO write                   10 cycles or less  9, fixed
+SLVT share                                       25% or less        12.3%
+Static drop, VDD / VSS                           3% per rail        2.00% / 1.54%
+Throughput                                       790 Msc/s or more  796.11 Msc/s
+Router and DRC violations                        none               0 and 0
+Spare cells, share of standard-cell area         about 1%           0.93% (37 groups)
+===============================================  =================  ==========================
+
+Changes from release 2.2 that a chip team sees:
+
+- Every mask is new. The LEF outline, pin names, layers and shapes and the 27
+  bump sites per net are release 2.0's, item by item.
+- ``ID`` still reads 0x5303, since the programming model is release 2.2's, so
+  software cannot tell releases 2.2 and 2.3 apart by ``ID``. The chip's own
+  records must tell which release it holds.
+- The scan chains hold every flop: 904 or 903 flops on each core_clk chain,
+  1,977, 1,976 and 1,976 on the fh_clk chains and 119 on the ring_clk chain.
+  The tester's patterns must be generated again. The reset pins must be high
+  in every shift cycle, and each capture cycle pulses the clock of one domain
+  only (interface specification, section 9; integration notes, section 5).
+- Every spare cell is free, and ring_clk keeps 12 spare flops, the ECO class.
+- At 1474.56 MHz the block has +67.4 ps of setup at SS and about 143.6 mW of
+  workload power by the project's own scripts (run r40; integration notes,
+  section 1.2).
+
+Open or limited in release 2.3:
+
+- Scan capture has no constraints and no timing, and no run checks that a
+  capture cycle pulses the clock of one domain only, which the scanned
+  synchronizers need (integration notes, sections 5 and 11).
+- The lane groups place at 79.7% and 79.4% of their rows, against the
+  floorplan check's 80%. The placement repair rebuilds no logic, since its
+  rebuilt cones put carrier 1 at 80.1% in run r38.
+- The spare share is 0.93% of the standard-cell area against the plan's
+  "about 1%".
+- Four mutants of the sign-off command's draw survive, release 2.0's four
+  (verification report, section 2). One branch, the implicit else of a
+  staging slot's gated load, is never reached with ``scan_en`` low.
+- The credit loop run's bad case (a loop of 19 cycles, 692.79) fails it, but
+  no whole-cycle loop lands between 700 and 710 at 626.00 ps, so no run shows
+  a design that the old bar of 700 passed.
+- The interface specification's bounds from the sampling of a set header to
+  its take (4 fh_clk cycles) and from the last layer beat to the east port (8
+  fh_clk and 26 core_clk cycles) are worked out from the RTL's registers and
+  synchronizers; no test measures them.
+- The routed check loads SS and FF together, so its port budgets read up to
+  1.2 ps apart from the sign-off command's (hold at an ``ingress_data`` port,
+  +5.3 against +6.5 ps), and its hold repair works from that view.
+- The whole sign-off of the metal-only trial (``make metal-signoff``) was not
+  run on release 2.3; the stage and its moved-cell case were.
+- The figures at 1474.56 MHz come from the project's own scripts, and the
+  throughput at 1474.56 MHz was not measured on release 2.3's RTL.
+- Timing and power rest on the typical-only SRAM views and are estimates.
 
 Release 2.2
 ===========
@@ -81,6 +172,34 @@ Changes from release 2.1 that a chip team sees:
   are spare flops taken out of their chains. ring_clk keeps 4 spare flops for
   a later metal-only change (integration notes, section 10.3).
 
+Open or limited in release 2.2:
+
+- The 12 registers of the immediate mute are spare flops taken out of their
+  chains, so they are not scanned, and the ring_clk domain keeps 4 spare
+  flops, below the ECO class of 12 (integration notes, section 10.3).
+- Equivalence of the final netlist with the patched RTL is proved in two
+  jobs. The direct proof with the register map ended undecided at its budget
+  after 2,626 s (575 compare points rest on registers without a partner). The
+  map guides the proof and does not check the pairing: two registers swapped
+  in it would still pass.
+- At the ports the specification's bounds leave a window of 4 core_clk
+  cycles for the first muted word, so the patched testbench does not see a
+  mute 1 or 3 cycles late. The immediate mute bench checks the exact rule by
+  probing the core copy and the mask stage, on the RTL only.
+- The sign-off command's mutant draw put no mutant in the new logic; the two
+  planted designs of the immediate mute bench and the broken designs of the
+  verification report stand in for it.
+- The locked bench size allows twelve runs, so the run ``late`` became
+  ``immediate``, which plays the ``late`` scenario with the same seed before the
+  immediate mute's part.
+- The 286 flops of the synchronizers and reset synchronizers are on no scan
+  chain, as in every release before 2.3.
+- The RTL benches ran core_clk at release 2.0's 678.17 ps, with the region
+  checker's fh bounds worked out for that period, and the credit loop run
+  failed only below 700 million subcarriers per second.
+- Release 2.1's open items stand for release 2.2, since its base layers are
+  release 2.1's.
+
 Release 2.1
 ===========
 
@@ -148,6 +267,46 @@ Changes from release 2.0 that a chip team sees:
   end and needs three idle bytes after power-up. A ring master that serves
   both must send those idle bytes and must not start a frame during a ring
   reset. The chip's own records must tell which release it holds.
+
+Open or limited in release 2.1:
+
+- Setup slack at 1597.44 MHz is +12.0 ps, below release 2.0's +15.6 ps, and
+  routed slack moved by about 20 ps between two placements of the same RTL.
+- The lane groups place at 79.6% and 79.5% of their rows, against the
+  floorplan check's 80%. The floorplan check's macro side rule now allows a
+  memory's cells to centre within a tenth of its extent of its middle, since
+  the carrier 1 lane memories failed the strict rule by 0.5 and 0.8 um in
+  run r27; a mirrored memory still fails it.
+- The spare share is 0.88% of the standard-cell area against the plan's
+  "about 1%".
+- Five mutants of the sign-off command's draw survive: the four of release
+  2.0, and a new draw, bit 48 of lane 1's shadow record written as 0 by an
+  odd record's first-half load. The next cycle's load writes the bit again
+  before the shadow is used, so no output shows it; the lane record bench
+  passes on it and fails on a form that holds the bit (verification report,
+  section 7).
+  One branch, the implicit else of a staging slot's gated load, is never
+  reached with ``scan_en`` low.
+- Equivalence proves 2.1's netlist against 2.1's RTL only. The lanes of 2.0
+  and 2.1 do not pair register by register, and the product bench and the
+  locked bench stand for the comparison with 2.0's function.
+- The figures at 1474.56 MHz come from the project's own scripts. The power
+  script's raw figure is 29% above the sign-off command's at 1597.44 MHz,
+  almost all in combinational logic, so its figures are calibrated by class
+  against that run.
+- CI took 58 minutes alone on the machine against release 2.0's 34, with
+  its steps one after another. The added steps (the region and memory gate
+  faults, three benches with their faults, the footprint and slower grade
+  checks) accounted for about 8 of them; the rest of the increase was not
+  broken down by step. From release 2.2 the steps run side by side (run
+  r33).
+- Timing and power rest on the typical-only SRAM views and are estimates.
+
+Release 2.0's open items of the ring frame across a ring reset and of the
+region and memory gate faults outside sign-off and CI are closed: the
+interface specification states the frame's outcome, the ring node follows
+the framing through the reset, and both fault sets run in ``make signoff`` and
+in CI.
 
 Release 2.0
 ===========

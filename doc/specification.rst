@@ -17,7 +17,7 @@ zeroes the samples that fall inside a beam switch window. What is seen at the
 ports and registers is given in the delphos-smap interface specification. This
 document gives the structure behind it and the physical plan, for ``LANES = 8``.
 It is built flat in ASAP7 and signed off at 1597.44 MHz at the SS corner
-(0.63 V, 100 C), the speed grade of release 2.1. The same netlist serves the
+(0.63 V, 100 C), the speed grade of releases 2.1 to 2.3. The same netlist serves the
 1474.56 MHz grade of release 2.0 (section 13).
 
 1.1 Data flow
@@ -1123,6 +1123,21 @@ reset that the interface specification now states. Run r28, one ``make
 signoff`` from a fresh clone of commit 4c6b775 with an empty build folder,
 gave SIGNOFF PASS with every own step passing, and run r29 applied the
 release bars to the same build.
+
+Release 2.2 adds the immediate chain mute of section 14.13 in metal alone, on
+release 2.1's base layers. Run r31, one ``make signoff`` from a fresh clone of
+commit 272fe63, rebuilt the base, held it to its recorded sums, made the
+change and gave SIGNOFF PASS on the change's configuration. Its RTL change
+stands as a patch, whose reason is the change itself.
+
+Release 2.3 is a full-mask revision with release 2.2's function written into
+the RTL and every synchronizer flop on the scan chains (sections 10 and
+14.14). Its RTL change, the immediate mute as ordinary registers, has its
+reason in that revision, and the scanned synchronizers theirs in the full
+scan that the block must have. The plan was reviewed before the layout
+(design review, section 11). Run r40, one ``make signoff`` from a fresh clone
+of commit fe96ab2 with an empty build folder, gave SIGNOFF PASS with every own
+step passing, and run r41 applied the release bars to the same build.
 
 14. Spare cells and metal-only changes
 ======================================

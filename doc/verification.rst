@@ -607,3 +607,54 @@ Known limits of these checks:
   stretches one ring_clk low phase before some writes.
 - The header's latch cycle is not probed; the bench finds which bits 3:0 a
   symbol took by search, to about 0.9 ns.
+
+9. Release 2.3
+==============
+
+Release 2.3's RTL, testbench, model and ring frame bench are release 2.2's
+patched files, written into the tree, so every bench of release 2.2 runs on
+them unchanged. The RTL benches run core_clk at the design's 626.00 ps,
+taken from the design's configuration: the testbench in the simulator, the
+region and memory gate benches, the four-state reset check and the MUTE reset
+bench, where they ran at release 2.0's 678.17 ps up to release 2.2. The
+region checker works its fh bounds out from the two periods (section 1.1).
+The four MUTE reset faults were written again on the folded RTL, each still
+making its fault on bits 3:0, and all four are caught.
+
+The credit loop run fails below 710 million subcarriers per second, the rate
+that the interface specification, section 4.1, promises at a loop of 16
+fh_clk cycles; it failed only below 700 up to release 2.2. At 16 cycles it
+measures 776.52. ``make credit-loop-case`` runs it with a loop of 19 cycles,
+which gives 692.79 and fails. No whole-cycle loop lands between 700 and 710
+at this clock (18 cycles give 718.92), so no run shows a design that the old
+bar passed and the new one fails.
+
+The scan shift simulation shifts through the 16 chains with the 286
+synchronizer flops in them, and with ``fh_rst_n`` held low it fails on
+chain 14, which holds the fh reset synchronizer (``make scan-sim-cases``).
+The floorplan check's synchronizer items fail on two chain listings in
+``tests/cases/``: a chain that ends on a first stage, and a reset
+synchronizer flop left plain. Equivalence proves the final netlist against
+the RTL directly, with no register map.
+
+The slower grade's own timing is held to the routed check on register paths
+alone, since the port budgets' reference registers depend on the corners
+that a session has loaded (run r39). A routed figure moved by 1 ps fails it
+(``make grade-cases``).
+
+The sign-off command's coverage and mutant checks ran on release 2.3's RTL in
+run r40. The draw and its survivors are those of release 2.2 (section 8).
+
+==================================  ======================  ========  ===========
+Measure                             Figure                  Bar       Result
+==================================  ======================  ========  ===========
+RTL lines                           882 of 882, 100%        90%       pass
+RTL branches                        342 of 343, 99.7%       90%       pass
+Mutants over all modules            28 of 30, 93.3%, one    85%       pass
+                                    proved equivalent
+Mutants in control logic            18 of 20, 90%           70%       pass
+==================================  ======================  ========  ===========
+
+Not run on release 2.3: the whole sign-off of the metal-only trial (``make
+metal-signoff``), and the throughput of the locked bench at 678.17 ps. No run
+checks that a capture cycle pulses the clock of one domain only.
