@@ -22,9 +22,12 @@ The layout is that of ``make signoff`` at commit fe96ab2, which builds it from
 the RTL. Run r40, one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 clone with an empty build folder, gave SIGNOFF PASS with 28 checks passed and
 every own step passing, and wrote ``runs/signoff.csv``. Run r41, the release
-run of the sign-off command on the same build, gave SIGNOFF PASS with 29 checks passed and every figure equal to the record. Runs r38 and
-r39 came before. ``signoff/pending`` is empty. All timing and power rest on
-the typical-only SRAM views and are estimates.
+run of the sign-off command on the same build, gave SIGNOFF PASS with 29 checks
+passed and every figure equal to the record. ``make ci`` passed its 55 steps in
+a fresh clone of commit 194198e, which records those runs, in 11.1 minutes
+alone on the machine (run r42). Runs r38 and r39 came before.
+``signoff/pending`` is empty. All timing and power rest on the typical-only
+SRAM views and are estimates.
 
 ===============================================  =================  ==========================
 Target                                           Limit              Release 2.3 (r40, r41)

@@ -27,7 +27,7 @@ its power table) and r41, the routed trunk reports of r03, r08, r15, r17, r21,
 r24, r28, r31 and r40, the ten worst paths of each mode in r08, r15, r17, r21,
 r24, r28, r31 and r40, the slower grade's timing and power of r28 and r34
 (release 2.2), the excepted endpoints by exception of r34, the CI reports of
-r33 and r35, and the metal-only stage's reports of the trial (r17, r24 and
+r33, r35 and r42, and the metal-only stage's reports of the trial (r17, r24 and
 r28) and of the changes of release 1.3 (r20) and release 2.2 (r31, with the
 new nets and the rewired layers). ``smap_final.png`` is the picture of
 ``make final-picture`` of release 2.3's layout in r40, and ``smap_spares.png``
@@ -83,6 +83,7 @@ r38  5856265  ECO            +15.2 [#]_  0         +5.3       none      0    n/a
 r39  bf8905f  sign-off       +19.5       0         +6.5       none      0    22,335      ``r39_clean_rebuild.rst``
 r40  fe96ab2  sign-off       +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
 r41  fe96ab2  release        +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
+r42  194198e  CI             +15.2 [#]_  0         +5.3       none      0    22,335      ``r42_ci.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -105,6 +106,8 @@ r41  fe96ab2  release        +19.5       0         +6.5       none      0    22,
 .. [#] As r33, on CI's rebuilt base.
 .. [#] The router's own timing on its extraction at the ECO stage, build C of
    the record.
+.. [#] The router's own timing on its extraction at CI's ECO stage, the same
+   layout as r40's.
 
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and

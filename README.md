@@ -41,13 +41,14 @@ the goals and the locked limits are release 2.1's.
 Run r40, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
 commit fe96ab2 with an empty build folder, gave SIGNOFF PASS with every own
 step passing, and run r41 (`--release`) gave SIGNOFF PASS on the same build.
-CI runs on release 2.3 from a fresh clone of the commit that records these
-runs (run r42). Run r38 was the first look, and run r39, the same rebuild from
-commit bf8905f, gave SIGNOFF PASS with three own steps failing (record r39).
-Release 2.2 stays buildable from commit 73d88ad (runs r31, r32), and the
-release document, "delphos-smap releases", gives releases 1.0 to 2.3. Every
-figure in the table comes from the run it names; all timing and power rest on
-the typical-only SRAM views and are estimates.
+CI passed its 55 steps in 11.1 minutes alone on the machine from a fresh clone
+of commit 194198e, which records these runs (run r42). Run r38 was the first
+look, and run r39, the same rebuild from commit bf8905f, gave SIGNOFF PASS
+with three own steps failing (record r39). Release 2.2 stays buildable from
+commit 73d88ad (runs r31, r32), and the release document, "delphos-smap
+releases", gives releases 1.0 to 2.3. Every figure in the table comes from the
+run it names; all timing and power rest on the typical-only SRAM views and are
+estimates.
 
 | Item | Target | 2.2 measured (r31) | 2.3 measured (r40) |
 |---|---|---|---|
@@ -89,7 +90,7 @@ the typical-only SRAM views and are estimates.
 | Hand-off views read back | all pass | pass, at 626.00 ps, each timing view in a session of its own corner | pass, at 626.00 ps, each timing view in a session of its own corner |
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 35 groups, 53 cells in use, ring_clk 4 flops left | 37 groups, 888 cells, 0.93%, 25.4 um, ring_clk 12 flops |
 | Metal-only ECO trial on the final layout (`make metal-eco`) | 0 cells added, removed, resized or moved | release 2.2's change itself: 0 / 0 / 0 / 0 by the stage | 0 / 0 / 0 / 0, 10 nets routed again; the moved-cell case fails the stage and the frozen check |
-| CI (`make ci`), fresh clone | all steps pass, 30 minutes aimed at | 65 of 65 in 14.7 minutes alone on the machine (r35) | run r42, from the commit that records r40 and r41 |
+| CI (`make ci`), fresh clone | all steps pass, 30 minutes aimed at | 65 of 65 in 14.7 minutes alone on the machine (r35) | 55 of 55 in 11.1 minutes alone on the machine (r42, commit 194198e) |
 
 The table gives release 2.3 at 1474.56 MHz, the slower grade, from the
 project's own timing and power scripts on the final layout of run r40 (`make
