@@ -25,7 +25,9 @@ every own step passing, and wrote ``runs/signoff.csv``. Run r41, the release
 run of the sign-off command on the same build, gave SIGNOFF PASS with 29 checks
 passed and every figure equal to the record. ``make ci`` passed its 55 steps in
 a fresh clone of commit 194198e, which records those runs, in 11.1 minutes
-alone on the machine (run r42). Runs r38 and r39 came before.
+alone on the machine (run r42), and the neutral metal-only trial's whole
+sign-off on the same layout gave SIGNOFF PASS with 30 checks passed (run r43).
+Runs r38 and r39 came before.
 ``signoff/pending`` is empty. All timing and power rest on the typical-only
 SRAM views and are estimates.
 
@@ -95,8 +97,6 @@ Open or limited in release 2.3:
 - The routed check loads SS and FF together, so its port budgets read up to
   1.2 ps apart from the sign-off command's (hold at an ``ingress_data`` port,
   +5.3 against +6.5 ps), and its hold repair works from that view.
-- The whole sign-off of the metal-only trial (``make metal-signoff``) was not
-  run on release 2.3; the stage and its moved-cell case were.
 - The figures at 1474.56 MHz come from the project's own scripts, and the
   throughput at 1474.56 MHz was not measured on release 2.3's RTL.
 - Timing and power rest on the typical-only SRAM views and are estimates.

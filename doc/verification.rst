@@ -655,6 +655,7 @@ Mutants over all modules            28 of 30, 93.3%, one    85%       pass
 Mutants in control logic            18 of 20, 90%           70%       pass
 ==================================  ======================  ========  ===========
 
-Not run on release 2.3: the whole sign-off of the metal-only trial (``make
-metal-signoff``), and the throughput of the locked bench at 678.17 ps. No run
-checks that a capture cycle pulses the clock of one domain only.
+The whole sign-off of the neutral metal-only trial on release 2.3's layout
+gave SIGNOFF PASS (run r43). Not run on release 2.3: the throughput of the
+locked bench at 678.17 ps. No run checks that a capture cycle pulses the
+clock of one domain only.

@@ -23,7 +23,7 @@ history at commits cbae337, 3591df0, ce883ac, 52a4c7d, 29f29ac, d5b000c and
 73d88ad. ``excerpts/`` holds the verdict lines of the sign-off runs r03, r05,
 r08, r09, r15, r16, r17 (with the metal-only trial), r18, r20, r21, r22, r24
 and r28 (each with the metal-only trial), r25, r29, r31, r32, r36, r40 (with
-its power table) and r41, the routed trunk reports of r03, r08, r15, r17, r21,
+its power table), r41 and r43 (the metal-only trial), the routed trunk reports of r03, r08, r15, r17, r21,
 r24, r28, r31 and r40, the ten worst paths of each mode in r08, r15, r17, r21,
 r24, r28, r31 and r40, the slower grade's timing and power of r28 and r34
 (release 2.2), the excepted endpoints by exception of r34, the CI reports of
@@ -84,6 +84,7 @@ r39  bf8905f  sign-off       +19.5       0         +6.5       none      0    22,
 r40  fe96ab2  sign-off       +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
 r41  fe96ab2  release        +19.5       0         +6.5       none      0    22,335      ``r40_clean_rebuild.rst``
 r42  194198e  CI             +15.2 [#]_  0         +5.3       none      0    22,335      ``r42_ci.rst``
+r43  83a4270  metal ECO      +19.5       0         +6.5       none      0    22,335      ``r43_metal_trial.rst``
 ===  =======  =============  ==========  ========  =========  ========  ===  ==========  ===============================
 
 .. [#] Before the clock tree; eight hold buffers were inserted at placement and
@@ -112,7 +113,7 @@ r42  194198e  CI             +15.2 [#]_  0         +5.3       none      0    22,
 Area is the standard cell and macro area. The core is 213.354 x 142.290 um and
 the die 215.514 x 144.450 um in runs r01 to r22, and 204.93 x 136.62 um and
 207.09 x 138.78 um from run r23 on (releases 2.0 to 2.3). Runs r01 to r25
-time core_clk at 678.17 ps, and runs r26 to r41 at 626.00 ps (releases 2.1
+time core_clk at 678.17 ps, and runs r26 to r43 at 626.00 ps (releases 2.1
 to 2.3).
 Runs r26 and r27 ran the sign-off command's slack, power and clocks checks
 alone.

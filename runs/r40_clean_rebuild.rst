@@ -75,6 +75,6 @@ and sample registers, +15.5 ps in OpenSTA with propagated clocks:
 3. Not run
 ==========
 
-The whole sign-off of the metal-only trial (``make metal-signoff``) was not
-run; the stage and its moved-cell case, with the frozen check, were. The
-locked bench's throughput at 678.17 ps was not measured.
+The whole sign-off of the metal-only trial (``make metal-signoff``) is not a
+step of ``make signoff``; it ran on the same layout in run r43. The locked
+bench's throughput at 678.17 ps was not measured.

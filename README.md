@@ -89,7 +89,7 @@ estimates.
 | Scan shift simulation through every chain | all chains pass | 16 chains, chain 11 of 888 and chain 15 of 97 flops | 16 chains of 903 to 1,977 flops; `fh_rst_n` low in shift fails chain 14 |
 | Hand-off views read back | all pass | pass, at 626.00 ps, each timing view in a session of its own corner | pass, at 626.00 ps, each timing view in a session of its own corner |
 | Spare-cell groups (`make check-spares`) | about 1% of cell area, every register within 30 um, the ECO class in each domain | 35 groups, 53 cells in use, ring_clk 4 flops left | 37 groups, 888 cells, 0.93%, 25.4 um, ring_clk 12 flops |
-| Metal-only ECO trial on the final layout (`make metal-eco`) | 0 cells added, removed, resized or moved | release 2.2's change itself: 0 / 0 / 0 / 0 by the stage | 0 / 0 / 0 / 0, 10 nets routed again; the moved-cell case fails the stage and the frozen check |
+| Metal-only ECO trial on the final layout (`make metal-eco`) | 0 cells added, removed, resized or moved | release 2.2's change itself: 0 / 0 / 0 / 0 by the stage | 0 / 0 / 0 / 0, 10 nets routed again; the moved-cell case fails the stage and the frozen check; the trial's whole sign-off gives SIGNOFF PASS, 30 passed (r43) |
 | CI (`make ci`), fresh clone | all steps pass, 30 minutes aimed at | 65 of 65 in 14.7 minutes alone on the machine (r35) | 55 of 55 in 11.1 minutes alone on the machine (r42, commit 194198e) |
 
 The table gives release 2.3 at 1474.56 MHz, the slower grade, from the
@@ -137,6 +137,8 @@ Closed in release 2.3:
 - The slower grade's sessions read the parasitics before the constraints, so
   the port budgets' reference registers come from extracted arrivals, and
   they are held to the routed check on register paths (record r39).
+- The neutral metal-only trial is redrawn on the new layout, and its whole
+  sign-off with the frozen base layers gives SIGNOFF PASS (run r43).
 
 Open or limited in release 2.3:
 
@@ -162,8 +164,6 @@ Open or limited in release 2.3:
   1.2 ps apart from the sign-off command's: +5.3 ps of hold at an
   `ingress_data` path, where the sign-off command's worst hold is +6.5 ps. The
   ECO stage's hold repair works from that view.
-- The whole sign-off of the metal-only trial (`make metal-signoff`) was not
-  run on release 2.3; the stage and its moved-cell case were.
 - The figures at 1474.56 MHz come from the project's own scripts, and the
   throughput at 1474.56 MHz was not measured on release 2.3's RTL.
 - Timing and power rest on the typical-only SRAM views and are estimates.
