@@ -924,15 +924,16 @@ run r34). The table gives each fault and the test or run that covers its fix.
 
 Release 2.3 writes the immediate chain mute into the RTL and puts the 286
 synchronizer flops on the scan chains (specification, sections 10 and 14.14).
-The plan was read before the layout was built, against the requirements and
-the sections on resets, test and crossings, by working the chain order, shift
-and capture across the three domains, the reset pins in shift, the
-resolution time at 626.00 ps and the crossing declarations through it. The
-five faults below were fixed in the plan. The reading found the counts (140
-``sync_cell`` and 3 ``reset_sync`` instances), the area of about 22 um2, the
-scan flop's setup cost, the shift hold between stages, the shift constraints,
-the reset crossings by mode and section 14.14 sound. The table gives each
-fault and the test or run that covers its fix.
+The plan was read while the first layouts of run r38 were built and before the
+release's layout, against the requirements and the sections on resets, test
+and crossings, by working the chain order, shift and capture across the three
+domains, the reset pins in shift, the resolution time at 626.00 ps and the
+crossing declarations through it. The five faults below were fixed in the
+plan. The reading found the counts (140 ``sync_cell`` and 3 ``reset_sync``
+instances), the area of about 22 um2, the scan flop's setup cost, the shift
+hold between stages, the shift constraints, the reset crossings by mode and
+section 14.14 sound. The table gives each fault and the test or run that
+covers its fix.
 
 .. list-table::
    :header-rows: 1

@@ -1134,8 +1134,8 @@ Release 2.3 is a full-mask revision with release 2.2's function written into
 the RTL and every synchronizer flop on the scan chains (sections 10 and
 14.14). Its RTL change, the immediate mute as ordinary registers, has its
 reason in that revision, and the scanned synchronizers theirs in the full
-scan that the block must have. The plan was reviewed before the layout
-(design review, section 11). Run r40, one ``make signoff`` from a fresh clone
+scan that the block must have. The plan was reviewed before the release's
+layout (design review, section 11). Run r40, one ``make signoff`` from a fresh clone
 of commit fe96ab2 with an empty build folder, gave SIGNOFF PASS with every own
 step passing, and run r41 applied the release bars to the same build.
 
